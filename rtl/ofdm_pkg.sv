@@ -102,7 +102,7 @@ package ofdm_pkg;
     logic [11:0] position;
     int digits;
     position = '0;
-    digits = (fft_size == 2'd0 || fft_size == 2'd2) ? ((9 + fft_size) - 1) / 2 : (9 + fft_size) / 2;
+    digits = (9 + int'(fft_size)) / 2;
     if (fft_size == 2'd0 || fft_size == 2'd2) begin
       // position = b + 2 * (digit-reversed t), b = t >> (2 * digits)
       position[0] = t[2 * digits];
