@@ -1,0 +1,57 @@
+// Length-31 Gold sequence generator, 32 output bits per step.
+module gold_sequence (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        load,                     // restart from cinit
+  input  logic [30:0] cinit,
+  input  logic        step,                     // advance the word by 32 bits
+  output logic [31:0] word,                     // c(n) in bit 0 .. c(n + 31) in bit 31
+  output logic        ready
+);
+
+  localparam int ADVANCE_STEPS = 50;            // 1600 / 32
+
+  logic [30:0] x1;                              // x1(n) in bit 0 .. x1(n + 30) in bit 30
+  logic [30:0] x2;
+  logic [62:0] x1_ext;
+  logic [62:0] x2_ext;
+  logic [5:0]  advance_count;
+
+  // UNROLLED RECURRENCE
+  // x1(n + 31) = x1(n + 3) ^ x1(n)
+  // x2(n + 31) = x2(n + 3) ^ x2(n + 2) ^ x2(n + 1) ^ x2(n)
+  always_comb begin
+    x1_ext = {32'd0, x1};
+    x2_ext = {32'd0, x2};
+    for (int q = 31; q < 63; q++) begin
+      x1_ext[q] = x1_ext[q - 28] ^ x1_ext[q - 31];
+      x2_ext[q] = x2_ext[q - 28] ^ x2_ext[q - 29] ^ x2_ext[q - 30] ^ x2_ext[q - 31];
+    end
+  end
+
+  assign word = x1_ext[31:0] ^ x2_ext[31:0];
+  assign ready = (advance_count == '0);
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (load) begin
+      x1 <= 31'd1;
+      x2 <= cinit;
+    end else if (step || !ready) begin
+      x1 <= x1_ext[62:32];
+      x2 <= x2_ext[62:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance_count <= '0;
+    end else if (load) begin
+      advance_count <= 6'(ADVANCE_STEPS);
+    end else if (!ready) begin
+      advance_count <= advance_count - 6'd1;
+    end
+  end
+
+endmodule
