@@ -1,0 +1,157 @@
+// Ping-pong sample buffers of both antenna ports, each side owned in turn by the precoder, IFFT and CP inserter.
+module sample_buffers
+  import ofdm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // PRECODER
+  input  logic                   buf_we,
+  input  logic                   buf_side,
+  input  logic [8:0]             buf_word,
+  input  logic [255:0]           buf_data0,
+  input  logic [255:0]           buf_data1,
+  input  logic                   buf_fill_done,    // pulse
+  input  logic                   buf_fill_side,
+  input  symbol_ctx_t            buf_ctx,
+
+  // IFFT ENGINE, [port][bank]
+  input  logic                   ifft_side,
+  input  logic [1:0][1:0]        ifft_ce,
+  input  logic [1:0][1:0]        ifft_we,
+  input  logic [1:0][1:0][7:0]   ifft_addr,
+  input  logic [1:0][1:0][255:0] ifft_wdata,
+  output logic [1:0][1:0][255:0] ifft_rdata,
+  input  logic                   ifft_done,        // pulse
+  input  logic                   ifft_done_side,
+
+  // CP INSERTER
+  input  logic                   rd_en,
+  input  logic                   rd_side,
+  input  logic [8:0]             rd_word,
+  output logic [255:0]           rd_data0,         // cycle after rd_en
+  output logic [255:0]           rd_data1,
+  input  logic                   cp_start,         // pulse
+  input  logic                   cp_start_side,
+  input  logic                   cp_release,       // pulse
+  input  logic                   cp_release_side,
+
+  // SIDE STATE
+  output logic [1:0][1:0]        side_state,
+  output symbol_ctx_t [1:0]      side_ctx,
+  output logic                   last_fill_side
+);
+
+  localparam logic [1:0] SIDE_EMPTY = 2'd0;
+  localparam logic [1:0] SIDE_FILLED = 2'd1;
+  localparam logic [1:0] SIDE_DONE = 2'd2;
+  localparam logic [1:0] SIDE_PLAYING = 2'd3;
+
+  // SIDE STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_state <= {SIDE_EMPTY, SIDE_EMPTY};
+      last_fill_side <= 1'b1;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        case (side_state[s])
+          SIDE_EMPTY:
+            if (buf_fill_done && buf_fill_side == 1'(s)) begin
+              side_state[s] <= SIDE_FILLED;
+              last_fill_side <= 1'(s);
+            end
+          SIDE_FILLED:
+            if (ifft_done && ifft_done_side == 1'(s)) begin
+              side_state[s] <= SIDE_DONE;
+            end
+          SIDE_DONE:
+            if (cp_start && cp_start_side == 1'(s)) begin
+              side_state[s] <= SIDE_PLAYING;
+            end
+          default:
+            if (cp_release && cp_release_side == 1'(s)) begin
+              side_state[s] <= SIDE_EMPTY;
+            end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (side_state[s] == SIDE_EMPTY && buf_fill_done && buf_fill_side == 1'(s)) begin
+        side_ctx[s] <= buf_ctx;
+      end
+    end
+  end
+
+  // CP INSERTER READ SELECT
+  logic rd_side_q;
+  logic rd_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (rd_en) begin
+      rd_side_q <= rd_side;
+      rd_bank_q <= word_bank(rd_word);
+    end
+  end
+
+  // BANKS
+  // Each bank serves the unit that owns its side: the precoder while empty, the engine while
+  // filled, the CP inserter while done or playing.
+  logic [1:0][1:0][1:0][255:0] bank_rdata;     // [port][side][bank]
+
+  for (genvar p = 0; p < 2; p++) begin : gen_port
+    for (genvar s = 0; s < 2; s++) begin : gen_side
+      for (genvar b = 0; b < 2; b++) begin : gen_bank
+        logic         precoder_hit;
+        logic         engine_hit;
+        logic         reader_hit;
+        logic         ce;
+        logic         we;
+        logic [7:0]   addr;
+        logic [255:0] wdata;
+
+        assign precoder_hit = (side_state[s] == SIDE_EMPTY) && buf_we && (buf_side == 1'(s))
+                              && (word_bank(buf_word) == 1'(b));
+        assign engine_hit = (side_state[s] == SIDE_FILLED) && ifft_ce[p][b] && (ifft_side == 1'(s));
+        assign reader_hit = side_state[s][1] && rd_en && (rd_side == 1'(s)) && (word_bank(rd_word) == 1'(b));
+
+        assign ce = precoder_hit || engine_hit || reader_hit;
+        assign we = precoder_hit || (engine_hit && ifft_we[p][b]);
+
+        always_comb begin
+          case (side_state[s])
+            SIDE_EMPTY: begin
+              addr = word_addr(buf_word);
+              wdata = p ? buf_data1 : buf_data0;
+            end
+            SIDE_FILLED: begin
+              addr = ifft_addr[p][b];
+              wdata = ifft_wdata[p][b];
+            end
+            default: begin
+              addr = word_addr(rd_word);
+              wdata = ifft_wdata[p][b];
+            end
+          endcase
+        end
+
+        sram_256x256 u_sram (
+          .clk   (clk),
+          .ce    (ce),
+          .we    (we),
+          .addr  (addr),
+          .wdata (wdata),
+          .rdata (bank_rdata[p][s][b])
+        );
+      end
+    end
+
+    assign ifft_rdata[p] = ifft_side ? bank_rdata[p][1] : bank_rdata[p][0];
+  end
+
+  assign rd_data0 = bank_rdata[0][rd_side_q][rd_bank_q];
+  assign rd_data1 = bank_rdata[1][rd_side_q][rd_bank_q];
+
+endmodule
