@@ -1,0 +1,68 @@
+set top $env(SYNTH_TOP)
+set netlist $env(SYNTH_NETLIST)
+set reports $env(SYNTH_REPORTS)
+file mkdir $reports [file dirname $netlist]
+
+# LIBRARIES
+# SS at 0.63 V and 100 C. The first library sets the units (ps, fF); the SRAM's Liberty is
+# in ns and comes last. The SRAM flavour of the kit is left out.
+set lib_dir $env(ASAP7_LIB_DIR)
+foreach vt $env(SYNTH_VT) {
+  foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+  }
+}
+read_liberty $lib_dir/fakeram7_256x256.lib
+
+# CELLS BARRED
+# Scan flops replace the plain flops after the floorplan, so every flop must be a DFFHQN with an
+# SDFH twin. DFFHQx4 and DFFLQx4 (Q output) and DFFASRHQN (asynchronous set and clear) have none.
+# Latches and clock gates appear only where the RTL instantiates them. The x1p and xp sizes are
+# barred as the platform bars them for the router.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* DHL* DLL*}
+
+set_thread_count $env(SYNTH_THREADS)
+
+# SOURCES AND SETTINGS
+set parameters {}
+foreach assignment $env(SYNTH_PARAMETERS) { lappend parameters -parameter $assignment }
+read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
+
+# Registers pair by name with the RTL, and none holds its complement, for the equivalence checks.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CONSTRAINTS
+if {$env(SYNTH_SDC) ne ""} {
+  read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
+}
+
+# The OCC gates and muxes and the select latches stay as the RTL places them.
+set clock_cells [get_cells -quiet {*u_icg *u_mux *u_select_inv *u_select_latch}]
+if {[llength $clock_cells]} {
+  set_dont_touch $clock_cells
+  puts "clock cells held: [llength $clock_cells]"
+}
+
+# SYNTHESIS
+set options {}
+if {$env(SYNTH_STAGES) ne ""} {
+  file delete -force $env(SYNTH_STAGES)
+  lappend options -stages $env(SYNTH_STAGES)
+}
+if {$env(SYNTH_PERIOD) ne ""} {
+  lappend options -period $env(SYNTH_PERIOD)
+}
+synthesize -effort $env(SYNTH_EFFORT) {*}$options
+
+write_netlist $netlist
+
+# REPORTS
+report_results > $reports/results.txt
+report_cell_usage > $reports/cells.txt
+report_estimate > $reports/estimate.txt
+report_checks -path_count 20 -group_path_count 5 > $reports/paths.txt
+report_wns > $reports/wns.txt
+report_tns > $reports/tns.txt

@@ -1,0 +1,71 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 4
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# LIBRARIES
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT ?= LVT RVT SLVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+
+# SYNTHESIS
+# The netlist is built at the functional clocks of constraints/func.sdc. The stages folder guides
+# the equivalence check of this netlist.
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_EFFORT ?= medium
+
+$(SYNTH_NETLIST): $(RTL) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk design.json
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_PERIOD= SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_VT="$(SYNTH_VT)" ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR).log
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# build folder with its inputs one level down. scan_en is held low, as in functional operation.
+EQCHECK_DIR = $(realpath build)/eqcheck
+EQCHECK_CLOCKS = core_clk, sample_clk, ring_clk, test_clk
+
+eqcheck-run: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/inputs
+	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/inputs/stages
+	$(GATESYN) ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+		--findings $(EQCHECK_DIR)/inputs/findings.txt -o $(EQCHECK_DIR)/inputs/reference.v $(RTL)
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQCHECK_CLOCKS)]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
+
+.PHONY: eqcheck-run
