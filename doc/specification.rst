@@ -1,0 +1,215 @@
+Dunstable-OFDM specification
+============================
+
+Dunstable-OFDM maps one NR downlink carrier onto the resource grid, precodes two layers onto two antenna ports and modulates each port with an inverse FFT of up to 4,096 points and a cyclic prefix. It is one hardened block of a vector signal generator ASIC, which places two copies, one per RF output pair. The block is implemented flat as the level ``dunstable_ofdm`` in ASAP7 and is signed off at 1.125 GHz in functional, scan-shift and at-speed capture modes.
+
+The external behaviour, every format and every register are in the Dunstable-OFDM interface note. This document covers the structure behind it: the units, the memories and their schedules, the symbol timing, the clocks, the floorplan and the test structure, with the sizes and margins that follow.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - range
+   * - carrier
+     - one, up to 200 MHz, 15, 30, 60 or 120 kHz spacing
+   * - layers and antenna ports
+     - two layers onto two ports
+   * - transform
+     - 512, 1,024, 2,048 or 4,096 points
+   * - output rate
+     - N times the spacing, 7.68 to 245.76 Msps per port
+   * - rate divider R
+     - 2 to 64, a power of two, in sample clocks per sample
+   * - butterfly and twiddle width
+     - ``BFLY_WIDTH`` = 16 (14 to 18 allowed)
+
+Data flow
+---------
+
+::
+
+  re_*   -> skid -> allocator + RS generators -> grid (4 SRAM) -> precoder -> sample buffers (8 SRAM) <-> IFFT engine
+  desc_* -> skid -> descriptor demux -^            weight FIFO -^       |
+                                                                     CP inserter -> async FIFO -> sample output -> tx0_*, tx1_*
+  ring_* -> ring node -> registers -> core copy -> sample copy
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - job
+   * - stream input
+     - ``axis_skid``, ``descriptor_demux``
+     - register both streams; split allocation descriptors from phase and weight beats
+   * - allocator
+     - ``allocator``, ``gold_sequence``, ``sync_sequence``
+     - build 16-RE lines of both layers from data REs, reference signals and zeros; write a grid side
+   * - grid
+     - ``grid``
+     - two sides (ping-pong), each one SRAM per layer, 256 lines of 16 RE codes
+   * - precoder
+     - ``precoder``, ``weight_fifo``
+     - one RE of both layers per cycle through the RE's weight set; writes whole buffer words
+   * - sample buffers
+     - ``sample_buffers``
+     - per port two sides, each two banks of 256 words of 8 samples
+   * - IFFT engine
+     - ``ifft_engine``, ``ifft_butterfly``, ``twiddle_rom``
+     - in-place transform of both ports, one radix-4 butterfly per cycle
+   * - output
+     - ``cp_inserter``, ``async_fifo``, ``sample_output``
+     - prefix then body for both ports in lockstep, across to the sample clock, one sample pair every R cycles
+   * - configuration
+     - ``ring_node``, ``config_regs``, ``config_core``, ``config_sample``
+     - register ring, staged settings, core and sample copies loaded by handshake
+   * - clocks and resets
+     - ``occ``, ``clock_gate``, ``clock_mux``, ``reset_sync``, ``sync_2ff``
+     - on-chip clock controllers, ring test mux, reset synchronizers, synchronizers
+
+Every SRAM stands behind ``sram_256x256``, which wraps ``fakeram7_256x256``. Every SRAM output passes at most a side multiplexer before a flip-flop, so the read path is clock-to-output, wire, one mux and setup.
+
+Memories
+--------
+
+Grid
+~~~~
+
+A grid side holds one symbol, one SRAM per layer. Line ``k / 16`` holds subcarriers ``16 (k / 16)`` to ``16 (k / 16) + 15`` of the layer, RE code i in bits ``16 i + 15:16 i``. The allocator fills lines 0 to ``ceil(K / 16) - 1`` of an empty side and hands it to the precoder with the symbol's allocation descriptor. The precoder reads one line of both layers every 16 cycles and releases the side when its walk is done.
+
+Sample buffers
+~~~~~~~~~~~~~~
+
+Each port has two sides of 4,096 samples, each side two banks of 256 words, 8 samples a word, ``{I, Q}`` sample j in bits ``32 j + 31:32 j``. Sample position i lies in word ``w = i / 8``, lane ``i mod 8``. Word w lives in bank ``parity(w)`` at address ``w / 2``. A radix-4 group reads words ``w + m 2^a`` (m = 0 to 3) whose bits a and a + 1 are zero in w, and their parities come out p, p', p', p. Every group therefore splits two and two between the banks, and the two words of one bank have different addresses.
+
+Both ports share the side state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - owner
+     - leaves when
+   * - empty
+     - none
+     - the precoder takes it
+   * - filled
+     - IFFT engine
+     - both ports' transforms are written
+   * - done
+     - none
+     - the CP inserter takes it
+   * - playing
+     - CP inserter
+     - the last body sample has entered the FIFO
+
+Only the owner reaches a side's banks, so the three users never meet on a bank.
+
+IFFT schedule
+-------------
+
+The engine works in place, by decimation in frequency, on words in natural position order. The transform of N points has ``log4 N`` radix-4 passes at 1,024 and 4,096 points, and ``(log2 N - 1) / 2`` radix-4 passes and a final radix-2 pass at 512 and 2,048 points. Pass p of stride s reads a group of four words for eight butterflies while ``s >= 8``, two words for four butterflies at stride 4, and one word for two butterflies at strides 2 and 1 (four radix-2 butterflies in the radix-2 pass). Each pass is ``N / 4`` cycles.
+
+The ports are interleaved by pass: port 0 pass p, port 1 pass p, port 0 pass p + 1. The pipeline never drains between passes, because a word written in one pass of a port is read again at the earliest ``N / 4`` cycles later, when the other port's pass has run. At 4,096 points both transforms take ``6 x 1,024 x 2 = 12,288`` cycles plus the pipeline's fill and drain, against the 12,400 allowed.
+
+Output leaves the transform in digit-reversed position. Time sample t lies at position ``time_to_position(t)``: the base-4 digits of t in reverse order, with the top bit of t as the lowest position bit at 512 and 2,048 points.
+
+Read-to-write latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. With whole words in natural order a word of a stride-8-or-more pass carries one input of each of eight butterflies, so it can be written back only after all eight, at least ten cycles after its read, and more with a pipelined datapath. The plan's answer is a regrouped layout filled by read-modify-write. We have not built that layout. The engine holds the natural order, its latency is the figure that its assertion states, and the item is a listed miss in the review table (R3). The port interleaving keeps every pass safe, because a word is read again at least ``N / 4 - latency`` cycles after its last write.
+
+Symbol timing
+-------------
+
+At 60 kHz with 4,096 points a normal-CP symbol is 4,384 samples at 245.76 Msps, which is ``4,384 x 2 x 1,125 / 491.52 = 20,068`` core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - note
+   * - allocator, symbol k + 1
+     - about 1,650
+     - 3,168 data RE pairs at two a beat, plus the header; overlaps everything below
+   * - precoder fill, symbol k
+     - 4,096 plus about 10
+     - one bin per cycle
+   * - IFFT, both ports
+     - 12,288 plus the pipeline
+     - limit 12,400
+   * - before the CP inserter needs the side
+     - about 16,400
+     - 82% of 20,068
+
+At 120 kHz with 2,048 points the symbol has 10,034 cycles and the chain needs about 8,200. At 15 kHz with 512 points and R = 64 a symbol lasts 80,000 cycles.
+
+Descriptors of symbol k come as its allocation descriptor, its phase and its PRG weights. The precoder consumes symbol k's weights during its fill, and the allocator runs at most one symbol ahead, so neither waits on a descriptor that stands behind the other's. The weight FIFO holds four beats. A PRG lasts at least 24 cycles and its weights need four cycles on the shared complex multiplier to be folded with the phase.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - tree root
+   * - ``core_clk``
+     - core PLL through the core OCC
+     - 888.89 ps
+     - core OCC output
+   * - ``sample_clk``
+     - DAC clock synthesizer through the sample OCC
+     - 2,034.51 ps
+     - sample OCC output
+   * - ``ring_clk``
+     - ring input through the ring test mux
+     - 10 ns
+     - ring mux output
+   * - ``test_clk``
+     - test pin
+     - 10 ns
+     - the three muxes' other inputs
+
+Each OCC is a clock gate (``ICGx1_ASAP7_75t_R``) followed by a clock mux built from an AO22 cell, because ASAP7 has no mux cell. With ``test_mode`` at 0 the mux select is forced to the PLL side and the gate is forced open, so the functional clock depends on neither ``test_clk`` nor the select latch. In test mode the select follows ``scan_en`` through a latch that is open while ``test_clk`` is low, and it may change only while the gate is closed. The capture pulse counter runs on the ungated PLL clock and starts from the retimed select, synchronized into the PLL domain, so the two pulses cannot come before the mux has switched. The OCC's own counter and synchronizer are not scanned.
+
+The constraints define no generated clocks. Each clock propagates from its port through the gate and mux, and case analysis on ``test_mode`` and ``scan_en`` selects the mux input in each mode. Core, sample and ring are asynchronous to each other. Every crossing goes through a synchronizer wrapper and is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+Insertion is counted from each OCC's clock gate input, so the gate and mux (100 to 170 ps at SS) count against the 350 ps. The tree below them has about 180 to 250 ps. The OCCs sit at the centroid of their sinks, the core OCC east of the keep-out at mid-height and the sample OCC at the east edge, with LVT or SLVT root cells.
+
+Resets
+------
+
+Every functional flip-flop resets synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset. Each domain has a reset synchronizer that synchronizes assertion as well as release, so a boundary signal changes only on its own clock. It gives two outputs: ``port_rst``, which clears the flip-flops behind ``re_tready``, ``desc_tready`` and ``txN_valid``, and ``rst``, one cycle later, for the rest of the domain. In test mode both follow the reset pin.
+
+Configuration
+-------------
+
+The ring domain keeps the staged carrier settings. An apply is a level request that the core domain acknowledges; the core loads its copy on the request's synchronized rising edge and then loads the sample domain's copy (``RATE``) by a second request and acknowledge. A ring reset therefore loads nothing. A sample reset reloads the sample copy from the core's copy by the same handshake, with no apply, so a running carrier can recover from a sample reset alone. Each symbol's own settings travel with its grid side and buffer side.
+
+Floorplan
+---------
+
+The outline is square and set by 52% utilization, standard cells and macros over the core. With about 8,000 um2 of cells and 33,500 um2 of SRAM (12 x 33.25 x 84 um) the core is about 285 um on a side.
+
+- The keep-out for the thermal sensor and process monitor is a square one third of the side, centred 40% from the west and halfway up. It holds no cells and no routing below M5.
+- The SRAMs stand upright in a south band (N and FN) and a north band (S and FS), in facing pairs whose pin edges open into a shared channel of about 20 um. The clock and address end of each pin edge faces the middle band.
+- The grid pairs are at the west end, side A in the south band and side B in the north, so that the precoder reads both layers of a side from one channel. Port 0's sample buffers are in the south band and port 1's in the north, east of the grid.
+- The butterfly, twiddle ROM and IFFT control sit east of the keep-out between the bands. The CP inserter, FIFO and sample output are at the east edge, the ring node at the north edge and the scan and OCC controls at the south edge.
+- Signals use M1 to M7. The supply grid has M1 and M2 rails that stop at the keep-out, M5 and M6 straps that cross it, and an M8 and M9 mesh that carries the block's supply pins.
+
+Test
+----
+
+Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops after the floorplan, and twelve chains are stitched by location after the first global placement: ten for the core, one for the sample domain and one for the ring. A chain stays within a clock domain and never ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and ``scan_out`` is gated by ``test_mode``.
+
+Verification
+------------
+
+The bit-exact Python model writes the test cases, and the self-checking testbench compares every output sample with them. The testbench drives only the block's ports and reads the ``IFFT_CYCLES`` register for the throughput figure. The transform's hazard rule and latency are assertions in the engine. The OCC pulse count and the scan shift are simulated by the project's own scripts.
