@@ -105,7 +105,7 @@ package ofdm_pkg;
     digits = (9 + int'(fft_size)) / 2;
     if (fft_size == 2'd0 || fft_size == 2'd2) begin
       // position = b + 2 * (digit-reversed t), b = t >> (2 * digits)
-      position[0] = t[2 * digits];
+      position[0] = (fft_size == 2'd0) ? t[8] : t[10];
       for (int j = 0; j < 6; j++) begin
         if (j < digits) begin
           position[1 + 2 * (digits - 1 - j) +: 2] = t[2 * j +: 2];
