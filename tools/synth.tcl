@@ -19,8 +19,10 @@ read_liberty $lib_dir/fakeram7_256x256.lib
 # Scan flops replace the plain flops after the floorplan, so every flop must be a DFFHQN with an
 # SDFH twin. DFFHQx4 and DFFLQx4 (Q output) and DFFASRHQN (asynchronous set and clear) have none.
 # Latches and clock gates appear only where the RTL instantiates them. The x1p and xp sizes are
-# barred as the platform bars them for the router.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* DHL* DLL*}
+# barred as the platform bars them for the router. The full and half adder cells are single-stage
+# mirror cells: a ripple of ten FAx1 took 1,250 ps after the first placement, against 889 ps, so
+# sums are built from ordinary gates.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* DHL* DLL* FAx1_* HAxp5_*}
 
 set_thread_count $env(SYNTH_THREADS)
 

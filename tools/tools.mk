@@ -5,6 +5,10 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 THREADS ?= 4
 
+# LAYOUT
+# The layout scripts in flow/ are plain OpenROAD Tcl, run by the layout tool.
+PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
