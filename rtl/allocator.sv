@@ -62,6 +62,9 @@ module allocator
   localparam int BOUND_OFFSET [BOUNDS] = '{0, 48, 56, 183, 192, 240};
 
   state_t       state;
+  logic         setup;                          // state is SETUP
+  logic         window_setup;                   // copy of setup for the PBCH window
+  logic [2:0]   gold_load;                      // copies of setup, one per generator
   alloc_desc_t  desc;
   logic         fill_side;
   logic         re_flush;                       // dropping the first RE packet after reset
@@ -90,7 +93,6 @@ module allocator
   logic         dmrs_ready;
   logic         csirs_ready;
   logic         pbch_ready;
-  logic         gold_load;
   logic         dmrs_step;
   logic         csirs_step;
   logic         pbch_step;
@@ -145,8 +147,8 @@ module allocator
   logic [3:0]   pbch_slot_used;
   logic [1:0]   pbch_slot_index [4];
   logic [2:0]   pbch_used_count;
-  logic [2:0]   pbch_shift_count;
-  logic         pbch_shift;
+  logic [2:0]   pbch_moves_left;
+  logic [7:0]   pbch_moving;                    // one copy per 16 window bits
   logic [15:0]  pbch_dmrs_position;
 
   // LINE PLAN (stage 2)
@@ -272,12 +274,11 @@ module allocator
   end
 
   // SEQUENCE GENERATORS
-  assign gold_load = (state == SETUP);
 
   gold_sequence u_dmrs_gold (
     .clk  (clk),
     .rst  (rst),
-    .load (gold_load),
+    .load (gold_load[0]),
     .cinit(desc.dmrs_cinit),
     .step (dmrs_step),
     .word (dmrs_word),
@@ -287,7 +288,7 @@ module allocator
   gold_sequence u_csirs_gold (
     .clk  (clk),
     .rst  (rst),
-    .load (gold_load),
+    .load (gold_load[1]),
     .cinit(desc.csirs_cinit),
     .step (csirs_step),
     .word (csirs_word),
@@ -297,14 +298,24 @@ module allocator
   gold_sequence u_pbch_gold (
     .clk  (clk),
     .rst  (rst),
-    .load (gold_load),
+    .load (gold_load[2]),
     .cinit(desc.pbch_dmrs_cinit),
     .step (pbch_step),
     .word (pbch_word),
     .ready(pbch_ready)
   );
 
-  assign sync_start = (state == SETUP) && (desc.ssb_kind == SSB_PSS || desc.ssb_kind == SSB_SSS);
+  // Start and shift of the sync sequence come from flops. The shift lands a cycle after the
+  // plan load, in time because the next load is at least eight cycles later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sync_start <= 1'b0;
+      sync_shift <= 1'b0;
+    end else begin
+      sync_start <= start && (alloc_desc.ssb_kind == SSB_PSS || alloc_desc.ssb_kind == SSB_SSS);
+      sync_shift <= load_plan && s1_seq_shift;
+    end
+  end
 
   sync_sequence u_sync (
     .clk    (clk),
@@ -331,7 +342,7 @@ module allocator
   end
 
   always_ff @(posedge clk) begin
-    if (state == SETUP) begin
+    if (setup) begin
       num_rbs <= cfg.carrier_rbs;
       last_line <= 8'((({2'd0, cfg.carrier_rbs} << 1) + {2'd0, cfg.carrier_rbs} - 11'd1) >> 2);
       pdsch_end <= {1'b0, desc.pdsch_start_rb} + {1'b0, desc.pdsch_rbs};
@@ -356,29 +367,33 @@ module allocator
   end
 
   always_ff @(posedge clk) begin
-    if (state == SETUP) begin
+    if (window_setup) begin
       pbch_loads <= '0;
     end else if (pbch_step) begin
       pbch_window <= {pbch_word, pbch_window[127:32]};
       pbch_loads <= pbch_loads + 3'd1;
-    end else if (pbch_shift) begin
-      pbch_window <= pbch_window >> (2 * pbch_shift_count);
+    end else begin
+      for (int i = 0; i < 128; i++) begin
+        if (pbch_moving[i / 16]) begin
+          pbch_window[i] <= (i < 126) ? pbch_window[(i + 2) % 128] : 1'b0;
+        end
+      end
     end
   end
 
-  // The window moves in the cycle after the plan load, which is in time
-  // because the next load is at least eight cycles later.
+  // The window moves by one value a cycle, starting in the cycle after the plan load, which is
+  // in time because the next load is at least eight cycles later. Each copy of the move flag
+  // drives 16 bits of the window, to keep the count off a 128-bit shifter.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pbch_shift <= 1'b0;
-    end else begin
-      pbch_shift <= load_plan;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_plan) begin
-      pbch_shift_count <= pbch_used_count;
+      pbch_moves_left <= '0;
+      pbch_moving <= '0;
+    end else if (load_plan) begin
+      pbch_moves_left <= pbch_used_count;
+      pbch_moving <= {8{pbch_used_count != 3'd0}};
+    end else if (pbch_moves_left != 3'd0) begin
+      pbch_moves_left <= pbch_moves_left - 3'd1;
+      pbch_moving <= {8{pbch_moves_left != 3'd1}};
     end
   end
 
@@ -478,7 +493,7 @@ module allocator
 
   // Stage 0 counters advance with every line handed to stage 1.
   always_ff @(posedge clk) begin
-    if (state == SETUP) begin
+    if (setup) begin
       s0_line <= '0;
       s0_phase <= '0;
       s0_group <= '0;
@@ -569,7 +584,6 @@ module allocator
   end
 
   assign load_plan = s1_valid && (!plan_valid || line_finish);
-  assign sync_shift = load_plan && s1_seq_shift;
 
   always_ff @(posedge clk) begin
     if (load_plan) begin
@@ -665,7 +679,7 @@ module allocator
         walk_count <= walk_count + 3'd1;
       end
       grid_we <= line_finish;
-      if (state == SETUP) begin
+      if (setup) begin
         starved <= 1'b0;
       end else if (walk_step && ((need0 && !have0) || (need1 && !have1))) begin
         starved <= 1'b1;
@@ -683,11 +697,17 @@ module allocator
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      setup <= 1'b0;
+      window_setup <= 1'b0;
+      gold_load <= '0;
       fill_side <= 1'b0;
       side_fill_done <= 1'b0;
       realign <= 1'b0;
       stream_error <= 1'b0;
     end else begin
+      setup <= start;
+      window_setup <= start;
+      gold_load <= {3{start}};
       side_fill_done <= 1'b0;
       realign <= reject || drop_re;
       stream_error <= 1'b0;

@@ -31,7 +31,6 @@ module gold_sequence (
   end
 
   assign word = x1_ext[31:0] ^ x2_ext[31:0];
-  assign ready = (advance_count == '0);
 
   // STATE
   always_ff @(posedge clk) begin
@@ -44,13 +43,17 @@ module gold_sequence (
     end
   end
 
+  // ready is kept equal to advance_count == 0 as a flop of its own.
   always_ff @(posedge clk) begin
     if (rst) begin
       advance_count <= '0;
+      ready <= 1'b1;
     end else if (load) begin
       advance_count <= 6'(ADVANCE_STEPS);
+      ready <= 1'b0;
     end else if (!ready) begin
       advance_count <= advance_count - 6'd1;
+      ready <= (advance_count == 6'd1);
     end
   end
 

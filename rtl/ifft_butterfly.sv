@@ -28,6 +28,8 @@ module ifft_butterfly #(
   localparam int PW = 16 + TW;                  // full product
   localparam int SW = PW + 1;                   // sum of two products
   localparam int KW = SW - (BFLY_WIDTH - 1);    // sum after the rounding shift
+  localparam int UW = 16 + HI;                  // product bits above the low part
+  localparam int MW = UW / 2;                   // lower half of those
 
   localparam logic signed [SW-1:0] PRODUCT_ROUND = SW'(1) <<< (BFLY_WIDTH - 2);
   localparam logic signed [TW-1:0] UNIT = TW'(1) <<< (BFLY_WIDTH - 1);
@@ -56,7 +58,7 @@ module ifft_butterfly #(
   logic [1:0]         s1_shift;
   logic signed [17:0] s1_p_re [4];
   logic signed [17:0] s1_p_im [4];
-  logic [9:0]         s1_index [3];
+  logic [9:0]         s1_index [6][3];          // copies per third of the cosine and sine words
   logic [1:0]         s1_quadrant [3];
   logic               s1_mirror [3];
 
@@ -84,14 +86,16 @@ module ifft_butterfly #(
     for (int q = 0; q < 3; q++) begin
       s1_quadrant[q] <= exponent[q][11:10];
       s1_mirror[q] <= exponent[q][9] && (exponent[q][8:0] != '0);
-      s1_index[q] <= exponent[q][9] && (exponent[q][8:0] != '0) ? 10'd0 - exponent[q][9:0] : exponent[q][9:0];
+      for (int c = 0; c < 6; c++) begin
+        s1_index[c][q] <= exponent[q][9] && (exponent[q][8:0] != '0) ? 10'd0 - exponent[q][9:0] : exponent[q][9:0];
+      end
     end
   end
 
   // STAGE 2: RADIX-4 SUMS, TABLE LOOKUP
   logic               s2_valid;
   logic               s2_radix2;
-  logic [1:0]         s2_shift;
+  logic [1:0]         s2_shift [4];             // one copy per output pair
   logic signed [18:0] s2_u_re [4];
   logic signed [18:0] s2_u_im [4];
   logic [BFLY_WIDTH-2:0] s2_cos [3];
@@ -102,23 +106,43 @@ module ifft_butterfly #(
   logic [BFLY_WIDTH-2:0] table_cos [3];
   logic [BFLY_WIDTH-2:0] table_sin [3];
 
-  twiddle_rom #(
-    .BFLY_WIDTH(BFLY_WIDTH)
-  ) u_twiddle_rom (
-    .index0 (s1_index[0]),
-    .index1 (s1_index[1]),
-    .index2 (s1_index[2]),
-    .cos0   (table_cos[0]),
-    .sin0   (table_sin[0]),
-    .cos1   (table_cos[1]),
-    .sin1   (table_sin[1]),
-    .cos2   (table_cos[2]),
-    .sin2   (table_sin[2])
-  );
+  // Each third of the cosine and sine words is looked up from its own copy of the index, to
+  // split the index fan-out. Table outputs that a copy does not serve are dropped.
+  localparam int PART = (BFLY_WIDTH + 1) / 3;   // bits of a table word per copy
+
+  logic [BFLY_WIDTH-2:0] copy_cos [6][3];
+  logic [BFLY_WIDTH-2:0] copy_sin [6][3];
+
+  for (genvar c = 0; c < 6; c++) begin : gen_table
+    twiddle_rom #(
+      .BFLY_WIDTH(BFLY_WIDTH)
+    ) u_twiddle_rom (
+      .index0 (s1_index[c][0]),
+      .index1 (s1_index[c][1]),
+      .index2 (s1_index[c][2]),
+      .cos0   (copy_cos[c][0]),
+      .sin0   (copy_sin[c][0]),
+      .cos1   (copy_cos[c][1]),
+      .sin1   (copy_sin[c][1]),
+      .cos2   (copy_cos[c][2]),
+      .sin2   (copy_sin[c][2])
+    );
+  end
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) begin
+      for (int i = 0; i < BFLY_WIDTH - 1; i++) begin
+        table_cos[q][i] = copy_cos[i / PART][q][i];
+        table_sin[q][i] = copy_sin[3 + i / PART][q][i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     s2_radix2 <= s1_radix2;
-    s2_shift <= s1_shift;
+    for (int q = 0; q < 4; q++) begin
+      s2_shift[q] <= s1_shift;
+    end
     if (s1_radix2) begin
       for (int q = 0; q < 4; q++) begin
         s2_u_re[q] <= 19'(s1_p_re[q]);
@@ -145,9 +169,12 @@ module ifft_butterfly #(
   // STAGE 3: SCALING, TWIDDLE ROTATION
   logic               s3_valid;
   logic               s3_saturated;
-  logic [31:0]        s3_t [4];
-  logic signed [TW-1:0] s3_w_re [3];
-  logic signed [TW-1:0] s3_w_im [3];
+  logic [31:0]        s3_y0;
+  logic signed [15:0] s3_factor [3][4];         // t operand of each product, see stage 4
+  logic signed [TW-1:0] s3_w [3][4];            // twiddle factor of each product, see stage 4
+
+  logic signed [TW-1:0] rotated_re [3];
+  logic signed [TW-1:0] rotated_im [3];
 
   logic signed [18:0] scaled_re [4];
   logic signed [18:0] scaled_im [4];
@@ -157,33 +184,42 @@ module ifft_butterfly #(
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      scaled_re[q] = s2_u_re[q] >>> s2_shift;
-      scaled_im[q] = s2_u_im[q] >>> s2_shift;
+      scaled_re[q] = s2_u_re[q] >>> s2_shift[q];
+      scaled_im[q] = s2_u_im[q] >>> s2_shift[q];
       scaled_clip[q] = clips16(32'(scaled_re[q])) || clips16(32'(scaled_im[q]));
     end
     for (int q = 0; q < 3; q++) begin
       octant_cos[q] = s2_mirror[q] ? TW'(s2_sin[q]) : TW'(s2_cos[q]);
       octant_sin[q] = s2_mirror[q] ? TW'(s2_cos[q]) : TW'(s2_sin[q]);
+      if (s2_radix2) begin
+        rotated_re[q] = UNIT;
+        rotated_im[q] = '0;
+      end else begin
+        case (s2_quadrant[q])
+          2'd0: begin rotated_re[q] = octant_cos[q];  rotated_im[q] = octant_sin[q];  end
+          2'd1: begin rotated_re[q] = -octant_sin[q]; rotated_im[q] = octant_cos[q];  end
+          2'd2: begin rotated_re[q] = -octant_cos[q]; rotated_im[q] = -octant_sin[q]; end
+          default: begin rotated_re[q] = octant_sin[q]; rotated_im[q] = -octant_cos[q]; end
+        endcase
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      s3_t[q] <= {clip16(32'(scaled_re[q])), clip16(32'(scaled_im[q]))};
+    s3_y0 <= {clip16(32'(scaled_re[0])), clip16(32'(scaled_im[0]))};
+    for (int q = 0; q < 3; q++) begin
+      s3_factor[q][0] <= clip16(32'(scaled_re[q + 1]));
+      s3_factor[q][1] <= clip16(32'(scaled_im[q + 1]));
+      s3_factor[q][2] <= clip16(32'(scaled_re[q + 1]));
+      s3_factor[q][3] <= clip16(32'(scaled_im[q + 1]));
     end
     s3_saturated <= s2_valid && (scaled_clip != '0);
+    // One copy of w_re or w_im for each of the four products, to split the multiplier fan-out
     for (int q = 0; q < 3; q++) begin
-      if (s2_radix2) begin
-        s3_w_re[q] <= UNIT;
-        s3_w_im[q] <= '0;
-      end else begin
-        case (s2_quadrant[q])
-          2'd0: begin s3_w_re[q] <= octant_cos[q];  s3_w_im[q] <= octant_sin[q];  end
-          2'd1: begin s3_w_re[q] <= -octant_sin[q]; s3_w_im[q] <= octant_cos[q];  end
-          2'd2: begin s3_w_re[q] <= -octant_cos[q]; s3_w_im[q] <= -octant_sin[q]; end
-          default: begin s3_w_re[q] <= octant_sin[q]; s3_w_im[q] <= -octant_cos[q]; end
-        endcase
-      end
+      s3_w[q][0] <= rotated_re[q];
+      s3_w[q][1] <= rotated_im[q];
+      s3_w[q][2] <= rotated_im[q];
+      s3_w[q][3] <= rotated_re[q];
     end
   end
 
@@ -200,20 +236,16 @@ module ifft_butterfly #(
 
   always_comb begin
     for (int q = 0; q < 3; q++) begin
-      factor_t[q][0] = re(s3_t[q + 1]);
-      factor_t[q][1] = im(s3_t[q + 1]);
-      factor_t[q][2] = re(s3_t[q + 1]);
-      factor_t[q][3] = im(s3_t[q + 1]);
-      factor_w[q][0] = s3_w_re[q];
-      factor_w[q][1] = s3_w_im[q];
-      factor_w[q][2] = s3_w_im[q];
-      factor_w[q][3] = s3_w_re[q];
+      for (int k = 0; k < 4; k++) begin
+        factor_t[q][k] = s3_factor[q][k];
+        factor_w[q][k] = s3_w[q][k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     s4_saturated <= s3_saturated;
-    s4_y0 <= s3_t[0];
+    s4_y0 <= s3_y0;
     for (int q = 0; q < 3; q++) begin
       for (int k = 0; k < 4; k++) begin
         s4_high[q][k] <= factor_t[q][k] * $signed(factor_w[q][k][TW-1:LO]);
@@ -223,17 +255,36 @@ module ifft_butterfly #(
   end
 
   // STAGE 5: FULL PRODUCTS
+  // The product is high << LO + low. Its LO lowest bits are those of low, and the UW bits above
+  // are added in two halves, the upper one for both carries, so no adder is wider than MW + 1.
   logic               s5_valid;
   logic               s5_saturated;
   logic [31:0]        s5_y0;
   logic signed [PW-1:0] s5_product [3][4];
+
+  logic [UW-1:0]      low_above [3][4];         // low >>> LO, sign-extended
+  logic [MW:0]        sum_middle [3][4];
+  logic [UW-MW-1:0]   sum_upper [3][4];
+  logic [UW-MW-1:0]   sum_upper_carry [3][4];
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        low_above[q][k] = UW'(s4_low[q][k] >>> LO);
+        sum_middle[q][k] = {1'b0, s4_high[q][k][MW-1:0]} + {1'b0, low_above[q][k][MW-1:0]};
+        sum_upper[q][k] = s4_high[q][k][UW-1:MW] + low_above[q][k][UW-1:MW];
+        sum_upper_carry[q][k] = s4_high[q][k][UW-1:MW] + low_above[q][k][UW-1:MW] + 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     s5_saturated <= s4_saturated;
     s5_y0 <= s4_y0;
     for (int q = 0; q < 3; q++) begin
       for (int k = 0; k < 4; k++) begin
-        s5_product[q][k] <= (PW'(s4_high[q][k]) <<< LO) + PW'(s4_low[q][k]);
+        s5_product[q][k] <= {sum_middle[q][k][MW] ? sum_upper_carry[q][k] : sum_upper[q][k],
+                             sum_middle[q][k][MW-1:0], s4_low[q][k][LO-1:0]};
       end
     end
   end

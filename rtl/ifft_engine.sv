@@ -345,20 +345,82 @@ module ifft_engine
   // SLOT SELECTION
   // Slots 0 to 4 in phases 3 to 7, slots 5 and 6 in phases 0 and 1 of the next period.
   // C and D leave the capture flops after phase 1, so slot 7 is selected together with slot 6.
+  // The phase decodes and the slot group of this stage are registered a cycle ahead from the
+  // next phase and records, with copies of the slot, the tail select and the capture select,
+  // to keep the phase off the operand multiplexers.
   group_t           slot_group;
+  group_t           record_next [2];
+  logic [7:0]       slot_port;                 // per 64 bits of C and D
+  logic [7:0]       slot_bank;
   logic [2:0]       slot;
   logic [3:0][255:0] slot_words;
   operands_t        slot_operands;
   operands_t        last_operands;
+  operands_t        copy_operands [4];
+  logic [2:0]       phase_next;
+  logic [3:0][2:0]  slot_copy;                 // phase - 3, per operand
+  logic [3:0]       tail_pick;                 // phase == 2, per operand
 
   always_comb begin
-    slot_group = (phase >= 3'd3) ? record[0] : record[1];
-    slot = phase - 3'd3;
+    if (start) begin
+      phase_next = 3'd7;
+    end else if (running) begin
+      phase_next = phase + 3'd1;
+    end else begin
+      phase_next = phase;
+    end
+  end
+
+  always_comb begin
+    if (start) begin
+      record_next[0] = '0;
+      record_next[1] = '0;
+    end else if (running && phase == 3'd7) begin
+      record_next[0] = next_group;
+      record_next[1] = record[0];
+    end else begin
+      record_next[0] = record[0];
+      record_next[1] = record[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_copy <= {4{3'd5}};
+      tail_pick <= '0;
+      slot_group <= '0;
+      slot_port <= '0;
+      slot_bank <= '0;
+    end else begin
+      slot_copy <= {4{phase_next - 3'd3}};
+      tail_pick <= {4{phase_next == 3'd2}};
+      if (phase_next >= 3'd3) begin
+        slot_group <= record_next[0];
+        slot_port <= {8{record_next[0].port}};
+        slot_bank <= {8{record_next[0].bank_a}};
+      end else begin
+        slot_group <= record_next[1];
+        slot_port <= {8{record_next[1].port}};
+        slot_bank <= {8{record_next[1].bank_a}};
+      end
+    end
+  end
+
+  always_comb begin
+    slot = slot_copy[0];
     slot_words[0] = hold_a;
     slot_words[1] = hold_b;
-    slot_words[2] = captured[slot_group.port][!slot_group.bank_a];
-    slot_words[3] = captured[slot_group.port][slot_group.bank_a];
-    slot_operands = select_operands(slot_group.mode, slot_group.radix2, slot, slot_words);
+    for (int g = 0; g < 4; g++) begin
+      slot_words[2][64 * g +: 64] = captured[slot_port[g]][!slot_bank[g]][64 * g +: 64];
+      slot_words[3][64 * g +: 64] = captured[slot_port[4 + g]][slot_bank[4 + g]][64 * g +: 64];
+    end
+    for (int k = 0; k < 4; k++) begin
+      copy_operands[k] = select_operands(slot_group.mode, slot_group.radix2, slot_copy[k], slot_words);
+    end
+    slot_operands.a = copy_operands[0].a;
+    slot_operands.b = copy_operands[1].b;
+    slot_operands.c = copy_operands[2].c;
+    slot_operands.d = copy_operands[3].d;
     last_operands = select_operands(slot_group.mode, slot_group.radix2, 3'd7, slot_words);
   end
 
@@ -385,7 +447,10 @@ module ifft_engine
     operand_mode <= slot_group.mode;
     operand_slot <= slot;
     operand_exponent <= slot_group.base_exponent | 10'({7'd0, slot} << slot_group.slot_shift);
-    operand <= (phase == 3'd2) ? tail : slot_operands;
+    operand.a <= tail_pick[0] ? tail.a : slot_operands.a;
+    operand.b <= tail_pick[1] ? tail.b : slot_operands.b;
+    operand.c <= tail_pick[2] ? tail.c : slot_operands.c;
+    operand.d <= tail_pick[3] ? tail.d : slot_operands.d;
     if (phase == 3'd1) begin
       tail <= last_operands;
     end
@@ -419,42 +484,69 @@ module ifft_engine
 
   assign saturated = result_saturated;
 
-  // Slot tags follow the butterfly's seven stages
-  logic [6:0][1:0] tag_mode;
-  logic [6:0][2:0] tag_slot;
+  // Slot tags follow the butterfly's stages up to its last one
+  logic [5:0][1:0] tag_mode;
+  logic [5:0][2:0] tag_slot;
+  logic [5:0]      tag_valid;                  // butterfly valid of the same stage
 
   always_ff @(posedge clk) begin
-    tag_mode <= {tag_mode[5:0], operand_mode};
-    tag_slot <= {tag_slot[5:0], operand_slot};
+    tag_mode <= {tag_mode[4:0], operand_mode};
+    tag_slot <= {tag_slot[4:0], operand_slot};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[4:0], operand_valid};
+    end
   end
 
   // RESULT COLLECTION
+  // Sample x of word w takes output collect_source of the next result when collect_hit is set.
+  // Both are decoded a cycle ahead from the tags, so that the tags do not drive 1,024 enables.
   logic [3:0][7:0][31:0] collected;
+  logic [3:0][7:0]       collect_hit;
+  logic [3:0][7:0][1:0]  collect_source;
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
+    if (rst) begin
+      collect_hit <= '0;
+    end else begin
+      collect_hit <= '0;
       for (int q = 0; q < 4; q++) begin
         int w;
         int x;
-        case (tag_mode[6])
+        case (tag_mode[5])
           MODE_WIDE: begin
             w = q;
-            x = int'(tag_slot[6]);
+            x = int'(tag_slot[5]);
           end
           MODE_STRIDE4: begin
-            w = (tag_slot[6][2] ? 2 : 0) + q / 2;
-            x = int'(tag_slot[6][1:0]) + 4 * (q % 2);
+            w = (tag_slot[5][2] ? 2 : 0) + q / 2;
+            x = int'(tag_slot[5][1:0]) + 4 * (q % 2);
           end
           MODE_STRIDE2: begin
-            w = int'(tag_slot[6][2:1]);
-            x = int'(tag_slot[6][0]) + 2 * q;
+            w = int'(tag_slot[5][2:1]);
+            x = int'(tag_slot[5][0]) + 2 * q;
           end
           default: begin
-            w = int'(tag_slot[6][2:1]);
-            x = (tag_slot[6][0] ? 4 : 0) + q;
+            w = int'(tag_slot[5][2:1]);
+            x = (tag_slot[5][0] ? 4 : 0) + q;
           end
         endcase
-        collected[w][x] <= result[q];
+        collect_hit[w][x] <= tag_valid[5];
+        collect_source[w][x] <= 2'(q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      for (int x = 0; x < 8; x++) begin
+        if (collect_hit[w][x]) begin
+          collected[w][x] <= result[collect_source[w][x]];
+        end
       end
     end
   end

@@ -23,21 +23,24 @@ module precoder_phase_multiplier (
   logic [3:0]  tag4;
 
   // STAGE 1: OPERANDS
-  // Byte h of a value is signed for h = 1 and unsigned for h = 0.
-  logic signed [8:0] weight_i [2];
-  logic signed [8:0] weight_q [2];
-  logic signed [8:0] phase_i [2];
-  logic signed [8:0] phase_q [2];
+  // Byte h of a value is signed for h = 1 and unsigned for h = 0. Each byte is held in four
+  // copies, one for each product that reads it.
+  logic signed [8:0] weight_i [2][4];           // [byte][copy]
+  logic signed [8:0] weight_q [2][4];
+  logic signed [8:0] phase_i [2][4];
+  logic signed [8:0] phase_q [2][4];
 
   always_ff @(posedge clk) begin
-    weight_i[1] <= {in_weight[31], in_weight[31:24]};
-    weight_i[0] <= {1'b0, in_weight[23:16]};
-    weight_q[1] <= {in_weight[15], in_weight[15:8]};
-    weight_q[0] <= {1'b0, in_weight[7:0]};
-    phase_i[1] <= {phase[31], phase[31:24]};
-    phase_i[0] <= {1'b0, phase[23:16]};
-    phase_q[1] <= {phase[15], phase[15:8]};
-    phase_q[0] <= {1'b0, phase[7:0]};
+    for (int c = 0; c < 4; c++) begin
+      weight_i[1][c] <= {in_weight[31], in_weight[31:24]};
+      weight_i[0][c] <= {1'b0, in_weight[23:16]};
+      weight_q[1][c] <= {in_weight[15], in_weight[15:8]};
+      weight_q[0][c] <= {1'b0, in_weight[7:0]};
+      phase_i[1][c] <= {phase[31], phase[31:24]};
+      phase_i[0][c] <= {1'b0, phase[23:16]};
+      phase_q[1][c] <= {phase[15], phase[15:8]};
+      phase_q[0][c] <= {1'b0, phase[7:0]};
+    end
     tag1 <= in_tag;
   end
 
@@ -51,10 +54,10 @@ module precoder_phase_multiplier (
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 2; b++) begin
-        ii[a][b] <= 17'(weight_i[a] * phase_i[b]);
-        qq[a][b] <= 17'(weight_q[a] * phase_q[b]);
-        iq[a][b] <= 17'(weight_i[a] * phase_q[b]);
-        qi[a][b] <= 17'(weight_q[a] * phase_i[b]);
+        ii[a][b] <= 17'(weight_i[a][b] * phase_i[b][a]);
+        qq[a][b] <= 17'(weight_q[a][b] * phase_q[b][a]);
+        iq[a][b] <= 17'(weight_i[a][2 + b] * phase_q[b][2 + a]);
+        qi[a][b] <= 17'(weight_q[a][2 + b] * phase_i[b][2 + a]);
       end
     end
     tag2 <= tag1;

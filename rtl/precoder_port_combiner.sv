@@ -15,8 +15,8 @@ module precoder_port_combiner (
   // Weights as {high byte, low byte}, in the order w0 I, w0 Q, w1 I, w1 Q.
   logic signed [7:0] weight_high [4];
   logic signed [8:0] weight_low [4];
-  logic signed [7:0] code_i [2][2];             // [layer][copy]
-  logic signed [7:0] code_q [2][2];
+  logic signed [7:0] code_i [2][4];             // [layer][copy], one copy per product
+  logic signed [7:0] code_q [2][4];
 
   always_ff @(posedge clk) begin
     weight_high[0] <= weight0[31:24];
@@ -27,7 +27,7 @@ module precoder_port_combiner (
     weight_low[1] <= {1'b0, weight0[7:0]};
     weight_low[2] <= {1'b0, weight1[23:16]};
     weight_low[3] <= {1'b0, weight1[7:0]};
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 4; i++) begin
       code_i[0][i] <= code0[15:8];
       code_q[0][i] <= code0[7:0];
       code_i[1][i] <= code1[15:8];
@@ -49,13 +49,13 @@ module precoder_port_combiner (
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       ii_high[l] <= weight_high[2 * l] * code_i[l][0];
-      ii_low[l] <= 16'(weight_low[2 * l] * code_i[l][0]);
+      ii_low[l] <= 16'(weight_low[2 * l] * code_i[l][1]);
       qq_high[l] <= weight_high[2 * l + 1] * code_q[l][0];
-      qq_low[l] <= 16'(weight_low[2 * l + 1] * code_q[l][0]);
-      iq_high[l] <= weight_high[2 * l] * code_q[l][1];
-      iq_low[l] <= 16'(weight_low[2 * l] * code_q[l][1]);
-      qi_high[l] <= weight_high[2 * l + 1] * code_i[l][1];
-      qi_low[l] <= 16'(weight_low[2 * l + 1] * code_i[l][1]);
+      qq_low[l] <= 16'(weight_low[2 * l + 1] * code_q[l][1]);
+      iq_high[l] <= weight_high[2 * l] * code_q[l][2];
+      iq_low[l] <= 16'(weight_low[2 * l] * code_q[l][3]);
+      qi_high[l] <= weight_high[2 * l + 1] * code_i[l][2];
+      qi_low[l] <= 16'(weight_low[2 * l + 1] * code_i[l][3]);
     end
   end
 

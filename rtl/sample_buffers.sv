@@ -48,31 +48,42 @@ module sample_buffers
   localparam logic [1:0] SIDE_PLAYING = 2'd3;
 
   // SIDE STATE
+  logic [1:0][1:0] side_state_next;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      side_state_next[s] = side_state[s];
+      case (side_state[s])
+        SIDE_EMPTY:
+          if (buf_fill_done && buf_fill_side == 1'(s)) begin
+            side_state_next[s] = SIDE_FILLED;
+          end
+        SIDE_FILLED:
+          if (ifft_done && ifft_done_side == 1'(s)) begin
+            side_state_next[s] = SIDE_DONE;
+          end
+        SIDE_DONE:
+          if (cp_start && cp_start_side == 1'(s)) begin
+            side_state_next[s] = SIDE_PLAYING;
+          end
+        default:
+          if (cp_release && cp_release_side == 1'(s)) begin
+            side_state_next[s] = SIDE_EMPTY;
+          end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       side_state <= {SIDE_EMPTY, SIDE_EMPTY};
       last_fill_side <= 1'b1;
     end else begin
+      side_state <= side_state_next;
       for (int s = 0; s < 2; s++) begin
-        case (side_state[s])
-          SIDE_EMPTY:
-            if (buf_fill_done && buf_fill_side == 1'(s)) begin
-              side_state[s] <= SIDE_FILLED;
-              last_fill_side <= 1'(s);
-            end
-          SIDE_FILLED:
-            if (ifft_done && ifft_done_side == 1'(s)) begin
-              side_state[s] <= SIDE_DONE;
-            end
-          SIDE_DONE:
-            if (cp_start && cp_start_side == 1'(s)) begin
-              side_state[s] <= SIDE_PLAYING;
-            end
-          default:
-            if (cp_release && cp_release_side == 1'(s)) begin
-              side_state[s] <= SIDE_EMPTY;
-            end
-        endcase
+        if (side_state[s] == SIDE_EMPTY && buf_fill_done && buf_fill_side == 1'(s)) begin
+          last_fill_side <= 1'(s);
+        end
       end
     end
   end
@@ -98,12 +109,17 @@ module sample_buffers
 
   // BANKS
   // Each bank serves the unit that owns its side: the precoder while empty, the engine while
-  // filled, the CP inserter while done or playing.
+  // filled, the CP inserter while done or playing. Every bank keeps its own copies of the side
+  // state, one for the controls and addresses and one per 64 data bits for the write data
+  // select, because a single state register would drive some 2,000 macro pins. The copies
+  // follow side_state in every cycle.
   logic [1:0][1:0][1:0][255:0] bank_rdata;     // [port][side][bank]
 
   for (genvar p = 0; p < 2; p++) begin : gen_port
     for (genvar s = 0; s < 2; s++) begin : gen_side
       for (genvar b = 0; b < 2; b++) begin : gen_bank
+        logic [1:0]   bank_state;
+        logic [3:0]   bank_from_precoder;       // side empty, per 64 data bits
         logic         precoder_hit;
         logic         engine_hit;
         logic         reader_hit;
@@ -112,29 +128,34 @@ module sample_buffers
         logic [7:0]   addr;
         logic [255:0] wdata;
 
-        assign precoder_hit = (side_state[s] == SIDE_EMPTY) && buf_we && (buf_side == 1'(s))
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            bank_state <= SIDE_EMPTY;
+            bank_from_precoder <= '1;
+          end else begin
+            bank_state <= side_state_next[s];
+            bank_from_precoder <= {4{side_state_next[s] == SIDE_EMPTY}};
+          end
+        end
+
+        assign precoder_hit = (bank_state == SIDE_EMPTY) && buf_we && (buf_side == 1'(s))
                               && (word_bank(buf_word) == 1'(b));
-        assign engine_hit = (side_state[s] == SIDE_FILLED) && ifft_ce[p][b] && (ifft_side == 1'(s));
-        assign reader_hit = side_state[s][1] && rd_en && (rd_side == 1'(s)) && (word_bank(rd_word) == 1'(b));
+        assign engine_hit = (bank_state == SIDE_FILLED) && ifft_ce[p][b] && (ifft_side == 1'(s));
+        assign reader_hit = bank_state[1] && rd_en && (rd_side == 1'(s)) && (word_bank(rd_word) == 1'(b));
 
         assign ce = precoder_hit || engine_hit || reader_hit;
         assign we = precoder_hit || (engine_hit && ifft_we[p][b]);
 
         always_comb begin
-          case (side_state[s])
-            SIDE_EMPTY: begin
-              addr = word_addr(buf_word);
-              wdata = p ? buf_data1 : buf_data0;
-            end
-            SIDE_FILLED: begin
-              addr = ifft_addr[p][b];
-              wdata = ifft_wdata[p][b];
-            end
-            default: begin
-              addr = word_addr(rd_word);
-              wdata = ifft_wdata[p][b];
-            end
+          case (bank_state)
+            SIDE_EMPTY: addr = word_addr(buf_word);
+            SIDE_FILLED: addr = ifft_addr[p][b];
+            default: addr = word_addr(rd_word);
           endcase
+          for (int g = 0; g < 4; g++) begin
+            wdata[64 * g +: 64] = bank_from_precoder[g] ? (p ? buf_data1[64 * g +: 64] : buf_data0[64 * g +: 64])
+                                                        : ifft_wdata[p][b][64 * g +: 64];
+          end
         end
 
         sram_256x256 u_sram (

@@ -15,6 +15,7 @@ module sync_sequence (
 
   localparam int SEQ_LENGTH = 127;
   localparam int REG_LENGTH = SEQ_LENGTH + 15;
+  localparam int SLICES = (REG_LENGTH + 15) / 16;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -46,6 +47,9 @@ module sync_sequence (
   logic [6:0]             lfsr0_step8;
   logic [6:0]             lfsr1_step8;
   logic                   sign_bit;
+  logic                   fill_bit;
+  logic [SLICES-1:0]      fill_moving;          // FILL with bits left, one copy per 16 bits
+  logic [SLICES-1:0]      idle_copy;            // IDLE, one copy per 16 bits
 
   assign ready = (state == IDLE);
   assign window = sequence_bits[15:0];
@@ -96,6 +100,7 @@ module sync_sequence (
   assign lfsr1_step8 = step1(lfsr1, 8);
 
   assign sign_bit = lfsr0[0] ^ (is_sss & lfsr1[0]);
+  assign fill_bit = (zeros == 4'd0) && (data_left != '0) && sign_bit;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -133,6 +138,31 @@ module sync_sequence (
     end
   end
 
+  // Registered copies of the two states that move the sequence, so that the state register does
+  // not drive the whole shift register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_moving <= '0;
+      idle_copy <= '1;
+    end else begin
+      fill_moving <= {SLICES{(state == ADVANCE && advance0 == '0 && advance1 == '0)
+                             || (state == FILL && fill_count > 8'd1)}};
+      idle_copy <= {SLICES{(state == IDLE && !start) || (state == FILL && fill_count == 8'd0)
+                           || state > FILL}};
+    end
+  end
+
+  // Shifted in from the top in FILL, so the bit entered at shift t ends at position t.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REG_LENGTH; i++) begin
+      if (fill_moving[i / 16]) begin
+        sequence_bits[i] <= (i == REG_LENGTH - 1) ? fill_bit : sequence_bits[(i + 1) % REG_LENGTH];
+      end else if (idle_copy[i / 16] && !start && shift) begin
+        sequence_bits[i] <= (i < REG_LENGTH - 16) ? sequence_bits[(i + 16) % REG_LENGTH] : 1'b0;
+      end
+    end
+  end
+
   // DATAPATH
   always_ff @(posedge clk) begin
     case (state)
@@ -144,8 +174,6 @@ module sync_sequence (
           quotient <= '0;
           bit_count <= '0;
           zeros <= align;
-        end else if (shift) begin
-          sequence_bits <= {16'd0, sequence_bits[REG_LENGTH-1:16]};
         end
       end
 
@@ -196,20 +224,15 @@ module sync_sequence (
         end
       end
 
-      // Shifted in from the top, so the bit entered at shift t ends at position t.
       FILL: begin
         if (fill_count != 8'd0) begin
           fill_count <= fill_count - 8'd1;
           if (zeros != 4'd0) begin
             zeros <= zeros - 4'd1;
-            sequence_bits <= {1'b0, sequence_bits[REG_LENGTH-1:1]};
           end else if (data_left != '0) begin
             data_left <= data_left - 7'd1;
             lfsr0 <= lfsr0_step1;
             lfsr1 <= lfsr1_step1;
-            sequence_bits <= {sign_bit, sequence_bits[REG_LENGTH-1:1]};
-          end else begin
-            sequence_bits <= {1'b0, sequence_bits[REG_LENGTH-1:1]};
           end
         end
       end
