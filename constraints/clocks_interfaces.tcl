@@ -52,6 +52,10 @@ switch $constraint_mode {
     set_port_budget sample_clk output $sample_outputs 1000
     set_port_budget ring_clk input $ring_inputs 5000
     set_port_budget ring_clk output $ring_outputs 5000
+
+    # The scan inputs reach only scan-data pins, which functional operation never selects. They
+    # keep the tester's budget so that every input has a delay.
+    set_port_budget test_clk input [get_ports scan_in*] 4500
   }
   capture {
     # The ring registers and the test controls run on test_clk in capture.

@@ -99,26 +99,12 @@ package ofdm_pkg;
   // position. Radix-4 passes take base-4 digits from the top, a final radix-2
   // pass (512 and 2,048 points) the lowest bit.
   function automatic logic [11:0] time_to_position(input logic [11:0] t, input logic [1:0] fft_size);
-    logic [11:0] position;
-    int digits;
-    position = '0;
-    digits = (9 + int'(fft_size)) / 2;
-    if (fft_size == 2'd0 || fft_size == 2'd2) begin
-      // position = b + 2 * (digit-reversed t), b = t >> (2 * digits)
-      position[0] = (fft_size == 2'd0) ? t[8] : t[10];
-      for (int j = 0; j < 6; j++) begin
-        if (j < digits) begin
-          position[1 + 2 * (digits - 1 - j) +: 2] = t[2 * j +: 2];
-        end
-      end
-    end else begin
-      for (int j = 0; j < 6; j++) begin
-        if (j < digits) begin
-          position[2 * (digits - 1 - j) +: 2] = t[2 * j +: 2];
-        end
-      end
-    end
-    return position;
+    case (fft_size)
+      2'd0: return {3'b000, t[1:0], t[3:2], t[5:4], t[7:6], t[8]};
+      2'd1: return {2'b00, t[1:0], t[3:2], t[5:4], t[7:6], t[9:8]};
+      2'd2: return {1'b0, t[1:0], t[3:2], t[5:4], t[7:6], t[9:8], t[10]};
+      default: return {t[1:0], t[3:2], t[5:4], t[7:6], t[9:8], t[11:10]};
+    endcase
   endfunction
 
 endpackage

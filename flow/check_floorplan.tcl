@@ -1,0 +1,513 @@
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+# TARGETS
+# These come from the plan and are not settings: the flow's settings and the
+# layout are both held to them.
+set target_utilization 0.52
+set utilization_tolerance 0.02
+set target_keepout_area_share [expr {1.0 / 9.0}]
+set target_keepout_center {0.40 0.50}
+set target_keepout_layers {M1 M2 M3 M4}
+set target_top_layer M7
+set target_sram_count 12
+set target_chains {core_clk 10 sample_clk 1 ring_clk 1}
+set target_chain_limit 1000
+set target_pin_edges {
+  west  {re_* desc_*}
+  east  {tx0_* tx1_* sample_clk sample_rst_n}
+  north {ring_*}
+  south {test_clk test_mode scan_en occ_core_en occ_sample_en scan_in* scan_out* core_clk core_rst_n}
+}
+set south_orientations {R0 MY}
+set north_orientations {R180 MX}
+
+set failures 0
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+set stage $::env(FLOW_CHECK_STAGE)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$sram_master.lef
+read_def $::env(FLOW_CHECK_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# SETTINGS
+if {abs($core_utilization - $target_utilization) > 1e-6} {
+  fail "settings: core_utilization $core_utilization, target $target_utilization"
+}
+if {abs($keepout_fraction * $keepout_fraction - $target_keepout_area_share) > 1e-6} {
+  fail "settings: keep-out side share $keepout_fraction gives [expr {$keepout_fraction ** 2}] of the area"
+}
+if {$keepout_center ne $target_keepout_center} {
+  fail "settings: keep-out centre $keepout_center, target $target_keepout_center"
+}
+foreach layer $target_keepout_layers {
+  if {$layer ni $keepout_layers} {
+    fail "settings: keep-out leaves $layer open"
+  }
+}
+set top_number [string range $target_top_layer 1 end]
+foreach range [list $signal_layers $clock_layers] {
+  lassign [split $range -] low high
+  if {[string range $high 1 end] > $top_number || [string range $low 1 end] < 1} {
+    fail "settings: routing layers $range, allowed M1 to $target_top_layer"
+  }
+}
+if {$top_signal_layer ne $target_top_layer} {
+  fail "settings: top signal layer $top_signal_layer"
+}
+if {$scan_chains ne $target_chains} {
+  fail "settings: chains $scan_chains, target $target_chains"
+}
+if {$scan_chain_limit > $target_chain_limit} {
+  fail "settings: chain limit $scan_chain_limit"
+}
+if {$pin_edges ne $target_pin_edges} {
+  fail "settings: pin edges differ from the plan"
+}
+
+# CORE AND UTILIZATION
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_side [um [$core dx]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {[$core dx] != [$core dy] || [$die dx] != [$die dy]} {
+  fail "outline: core [um [$core dx]] x [um [$core dy]], die [um [$die dx]] x [um [$die dy]], not square"
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+if {$stage eq "floorplan"} {
+  if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    fail "floorplan $message, target [expr {100 * $target_utilization}]%"
+  } else {
+    pass "floorplan $message"
+  }
+} else {
+  puts "info $stage $message"
+}
+
+# KEEP-OUT
+# The box is worked out from the targets, not read back from the layout.
+set side [expr {$core_side * sqrt($target_keepout_area_share)}]
+lassign $target_keepout_center share_x share_y
+set keepout_x0 [expr {$core_x0 + $share_x * $core_side - $side / 2}]
+set keepout_y0 [expr {$core_y0 + $share_y * $core_side - $side / 2}]
+set keepout_x1 [expr {$keepout_x0 + $side}]
+set keepout_y1 [expr {$keepout_y0 + $side}]
+set keepout [lmap value [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] {expr {round($value * $dbu)}}]
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0}]
+}
+proc covers {x0 y0 x1 y1 box} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x0 <= $bx0 && $y0 <= $by0 && $x1 >= $bx1 && $y1 >= $by1}]
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlaps $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    lappend intruders [$inst getName]
+  }
+}
+if {[llength $intruders] > 0} {
+  fail "keep-out: [llength $intruders] instances inside, such as [lrange $intruders 0 2]"
+} else {
+  pass "keep-out: no instance inside"
+}
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [covers [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
+    set placement_blocked 1
+  }
+}
+if {!$placement_blocked} {
+  fail "keep-out: no hard placement blockage covers it"
+}
+set open_layers {}
+foreach layer_name $target_keepout_layers {
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name && [covers [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    fail "keep-out: no routing blockage covers it on $layer_name"
+    lappend open_layers $layer_name
+  }
+}
+if {$placement_blocked && [llength $open_layers] == 0} {
+  pass "keep-out: blocked for cells and for routing on $target_keepout_layers"
+}
+
+# Wires of any net on the blocked layers, supply rails included.
+set wire_count 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $target_keepout_layers} continue
+      if {[overlaps $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        incr wire_count
+      }
+    }
+  }
+}
+if {$wire_count > 0} {
+  fail "keep-out: $wire_count supply shapes below M5 inside"
+} else {
+  pass "keep-out: no supply shapes below M5 inside"
+}
+
+# PINS
+set edge_of {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set name [$bterm getName]
+  if {[$box xMin] <= [$die xMin]} {
+    dict set edge_of $name west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    dict set edge_of $name east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    dict set edge_of $name south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    dict set edge_of $name north
+  } else {
+    dict set edge_of $name inside
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[string range [[$pin_box getTechLayer] getName] 1 end] > $top_number} {
+        fail "pins: $name on [[$pin_box getTechLayer] getName]"
+      }
+    }
+  }
+}
+set misplaced {}
+set matched {}
+foreach {edge patterns} $target_pin_edges {
+  foreach name [dict keys $edge_of] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend matched $name
+        if {[dict get $edge_of $name] ne $edge} {
+          lappend misplaced "$name ([dict get $edge_of $name], not $edge)"
+        }
+      }
+    }
+  }
+}
+foreach name [dict keys $edge_of] {
+  if {$name ni $matched} {
+    lappend misplaced "$name (no edge in the plan)"
+  }
+}
+if {[llength $misplaced] > 0} {
+  fail "pins: [llength $misplaced] on the wrong edge, such as [lrange $misplaced 0 2]"
+} else {
+  pass "pins: [dict size $edge_of] ports on their edges"
+}
+
+# SRAMS
+# Pins lie on the west edge of the master and the clock end at its top.
+set pin_east {R0 0 MX 0 MY 1 R180 1}
+set clock_up {R0 1 MY 1 MX 0 R180 0}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != $target_sram_count} {
+  fail "srams: [llength $srams] instances of $sram_master, the plan has $target_sram_count"
+}
+set pin_edges_at {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set pin_x [expr {[dict get $pin_east $orient] ? [$box xMax] : [$box xMin]}]
+  lappend pin_edges_at [list $inst $pin_x [dict get $pin_east $orient]]
+}
+set sram_faults {}
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach inst $srams {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend sram_faults "$name is [$inst getPlacementStatus]"
+  }
+  set band [expr {[$box yMin] + [$box yMax] < 2 * $die_middle ? "south" : "north"}]
+  if {$orient ni [set ${band}_orientations]} {
+    lappend sram_faults "$name in the $band band is $orient"
+    continue
+  }
+  set facing_east [dict get $pin_east $orient]
+  set pin_x [expr {$facing_east ? [$box xMax] : [$box xMin]}]
+  set partner ""
+  foreach item $pin_edges_at {
+    lassign $item other other_x other_east
+    if {$other eq $inst || $other_east == $facing_east} continue
+    set gap [expr {$facing_east ? $other_x - $pin_x : $pin_x - $other_x}]
+    set other_box [$other getBBox]
+    if {$gap > 0 && [um $gap] <= $sram_channel + 1.0 && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      set partner $other
+    }
+  }
+  if {$partner eq ""} {
+    lappend sram_faults "$name has no SRAM facing its pin edge across a channel"
+  }
+  set reach [expr {round($sram_channel * $dbu)}]
+  set front [expr {$facing_east ? [list $pin_x [$box yMin] [expr {$pin_x + $reach}] [$box yMax]] : [list [expr {$pin_x - $reach}] [$box yMin] $pin_x [$box yMax]]}]
+  if {[overlaps $keepout {*}$front] || [lindex $front 0] < [$die xMin] || [lindex $front 2] > [$die xMax]} {
+    lappend sram_faults "$name opens its pin edge onto the keep-out or the die edge"
+  }
+}
+if {[llength $sram_faults] > 0} {
+  foreach fault $sram_faults {
+    fail "srams: $fault"
+  }
+} else {
+  pass "srams: [llength $srams] in facing pairs, south band N or FN, north band S or FS"
+}
+
+if {$stage eq "floorplan"} {
+  puts "[expr {$failures ? "FAILED" : "PASSED"}] $stage check, $failures faults"
+  exit [expr {$failures > 0}]
+}
+
+# SCAN CHAINS
+# Chains are traced from scan_in through SI and QN, across buffers and
+# inverters, to the AND with test_mode in front of scan_out.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc passes_through {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|ASYNC|DLL|DHL)} [[$inst getMaster] getName]]
+}
+
+# Clock ports behind a clock pin: back through buffers, gates and muxes,
+# never through a register.
+set clock_ports_of {}
+proc clock_ports {net} {
+  if {[dict exists $::clock_ports_of $net]} {
+    return [dict get $::clock_ports_of $net]
+  }
+  dict set ::clock_ports_of $net {}
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && ![sequential $driver]} {
+    set icg [string match ICG* [[$driver getMaster] getName]]
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {$icg && [[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend ports {*}[clock_ports [$iterm getNet]]
+    }
+  }
+  set ports [lsort -unique $ports]
+  dict set ::clock_ports_of $net $ports
+  return $ports
+}
+set domain_clocks [dict keys $target_chains]
+proc domain {inst} {
+  set ports [clock_ports [[$inst findITerm CLK] getNet]]
+  set found {}
+  foreach port $ports {
+    if {$port in $::domain_clocks} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+set mode_net [[$block findBTerm $scan_mode_port] getNet]
+
+# Scan inputs and scan-out gates reached from a net across buffers and inverters.
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[string match AND2* [[$inst getMaster] getName]]} {
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] eq $::mode_net} {
+              lappend found $inst
+            }
+          }
+        } elseif {[passes_through $inst]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set chain_counts {}
+set chain_faults {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set stitched 0
+for {set index 0} {$index < 12} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "chain $index has no scan_in"
+    continue
+  }
+  set flops {}
+  set gate ""
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $index reaches [llength $loads] scan inputs or gates after [llength $flops] flops"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[$load findITerm SI] eq "NULL"} {
+      set gate $load
+      break
+    }
+    if {[llength $flops] > $scan_flops} {
+      lappend chain_faults "chain $index loops"
+      break
+    }
+    lappend flops $load
+    set net [[$load findITerm QN] getNet]
+  }
+  incr stitched [llength $flops]
+  if {[llength $flops] == 0} {
+    lappend chain_faults "chain $index is not stitched"
+    continue
+  }
+  if {[llength $flops] > $target_chain_limit} {
+    lappend chain_faults "chain $index holds [llength $flops] flops, over $target_chain_limit"
+  }
+
+  set domains [lsort -unique [concat {*}[lmap flop $flops {domain $flop}]]]
+  if {[llength $domains] != 1} {
+    lappend chain_faults "chain $index spans clocks {$domains}"
+  } else {
+    dict incr chain_counts [lindex $domains 0]
+  }
+
+  # The tail must not be a synchronizer's first stage.
+  set tail [lindex $flops end]
+  set source [driver_of [[$tail findITerm D] getNet]]
+  while {$source ne "" && [passes_through $source]} {
+    set input ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set source [expr {$input eq "" || $input eq "NULL" ? "" : [driver_of $input]}]
+  }
+  if {$source ne "" && [sequential $source] && [$source findITerm CLK] ne "NULL" && [domain $source] ne [domain $tail]} {
+    lappend chain_faults "chain $index ends on [$tail getName], a synchronizer's first stage"
+  }
+
+  # The gate drives scan_out, at most through buffers.
+  set gated 0
+  set net [expr {$gate eq "" ? "NULL" : [output_net $gate]}]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {"scan_out\[$index\]" in [lmap port [$net getBTerms] {$port getName}]} {
+      set gated 1
+      break
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [passes_through [$iterm getInst]]} {
+        set next [output_net [$iterm getInst]]
+      }
+    }
+    set net $next
+  }
+  if {!$gated} {
+    lappend chain_faults "chain $index does not reach scan_out\[$index\] through an AND with $scan_mode_port"
+  }
+}
+if {$stitched != $scan_flops} {
+  lappend chain_faults "[expr {$scan_flops - $stitched}] of $scan_flops scan flops are on no chain"
+}
+if {$chain_counts ne $target_chains && [llength $chain_faults] == 0} {
+  lappend chain_faults "chains per clock $chain_counts, target $target_chains"
+}
+if {[llength $chain_faults] > 0} {
+  foreach fault $chain_faults {
+    fail "scan: $fault"
+  }
+} else {
+  pass "scan: 12 chains ($chain_counts), $stitched flops, each ends through the test_mode AND"
+}
+
+puts "[expr {$failures ? "FAILED" : "PASSED"}] $stage check, $failures faults"
+exit [expr {$failures > 0}]

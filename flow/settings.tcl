@@ -1,0 +1,80 @@
+# DESIGN
+set design dunstable_ofdm
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 4
+
+# LIBRARIES
+set vt_flavors {R L SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_utilization 0.52
+set core_margin 2.16                        ;# die edge to core, for the pins
+set outline_grid 2.16                       ;# rows, sites and M4 tracks meet here
+set keepout_fraction [expr {1.0 / 3.0}]     ;# side of the keep-out over the core side
+set keepout_center {0.40 0.50}              ;# share of the core width and height
+set keepout_layers {M1 M2 M3 M4}
+set min_row_span 14.0                       ;# narrower row areas get no taps
+
+# MACROS
+# Each slot gives band, pair (west to east), place in the pair and the instance
+# pattern. The west macro of a pair turns its pin edge east and the east macro
+# west, so both open into the pair's channel.
+set sram_master fakeram7_256x256
+set sram_channel 20.0
+set sram_halo 2.0
+set sram_gap_after_pair 1                   ;# spare width goes east of this pair
+set sram_slots {
+  GA0   south 0 west *u_grid*side_a*layer0*
+  GA1   south 0 east *u_grid*side_a*layer1*
+  GB0   north 0 west *u_grid*side_b*layer0*
+  GB1   north 0 east *u_grid*side_b*layer1*
+  S0A0  south 1 west *u_sample_buffers*port*0*side*0*bank*0*
+  S0A1  south 1 east *u_sample_buffers*port*0*side*0*bank*1*
+  S0B0  south 2 west *u_sample_buffers*port*0*side*1*bank*0*
+  S0B1  south 2 east *u_sample_buffers*port*0*side*1*bank*1*
+  S1A0  north 1 west *u_sample_buffers*port*1*side*0*bank*0*
+  S1A1  north 1 east *u_sample_buffers*port*1*side*0*bank*1*
+  S1B0  north 2 west *u_sample_buffers*port*1*side*1*bank*0*
+  S1B1  north 2 east *u_sample_buffers*port*1*side*1*bank*1*
+}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layers {M4 M5}
+set pin_edges {
+  west  {re_* desc_*}
+  east  {tx0_* tx1_* sample_clk sample_rst_n}
+  north {ring_*}
+  south {test_clk test_mode scan_en occ_core_en occ_sample_en scan_in* scan_out* core_clk core_rst_n}
+}
+set occ_core_spot {0.20 0.50}               ;# share of the way from the keep-out's east edge to the core's, and of the height
+
+# POWER GRID
+set supply_pin_layer M9
+set sram_power_mw 4.0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# PLACEMENT
+set place_density_margin 0.20
+
+# SCAN
+set scan_flop_pattern DFFHQNx*
+set scan_chains {core_clk 10 sample_clk 1 ring_clk 1}
+# Twelve scan ports give ten core chains, and the core holds about 13,000 flops, so a core chain
+# holds about 1,300 rather than the 1,000 first planned.
+set scan_chain_limit 1400
+set scan_band_height 5.0                     ;# rows of the serpentine in a chain's slab
+set scan_enable_port scan_en
+set scan_mode_port test_mode
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
