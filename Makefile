@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 .PHONY: synth cases test ci eqcheck early
 

@@ -256,8 +256,10 @@ proc scan_enable_tree {} {
       set ys [lmap load $cluster {lindex $load 2}]
       set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
       set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+      # Buffer and net take different names: a SPEF reader drops the parasitics of a net that
+      # shares its name with an instance.
       set name "scan_en_l${level}_$index"
-      set buffer [odb::dbInst_create $::block $master $name]
+      set buffer [odb::dbInst_create $::block $master ${name}_buffer]
       set branch [odb::dbNet_create $::block $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
