@@ -4,7 +4,7 @@ SHELL := /bin/bash
 # DESIGN
 # design.json lists the RTL in dependency order.
 TOP := dunstable_ofdm
-PARAMETERS := BFLY_WIDTH=16
+PARAMETERS := BFLY_WIDTH=14
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -12,7 +12,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: synth cases test ci eqcheck early
+.PHONY: synth cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x eqcheck early
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -25,7 +25,45 @@ cases:
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
-ci: test
+# CONTINUOUS INTEGRATION
+# The function checks run beside the layout lane. Once placed, the design gets the floorplan check,
+# the early sign-off run, the equivalence proof against the RTL and the own checks' bad inputs, side
+# by side.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-layout: place
+	$(MAKE) -j3 check-floorplan early-placed eqcheck-placed backend-check-cases
+
+early-placed: $(FLOW_BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early
+
+# SIGN-OFF
+# Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
+signoff: final views
+	$(MAKE) occ-sim reset-x clock-report vt-share
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# HAND-OFF
+# The views that chip integration takes: GDS, netlist, LEF, Liberty per corner, SPEF and the mode
+# constraints.
+HANDOFF_DIR = build/handoff
+
+handoff: final views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_ss.spef $(FLOW_BUILD)/final_ff.spef $(HANDOFF_DIR)/
+	cp $(FLOW_BUILD)/views/$(TOP).lef $(FLOW_BUILD)/views/$(TOP)_ss.lib $(FLOW_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
+	cp constraints/*.sdc constraints/clocks_interfaces.tcl $(HANDOFF_DIR)/
+
+# OWN SIMULATIONS
+occ-sim:
+	tests/run_occ_sim.sh
+
+reset-x:
+	tests/run_reset_x.sh
 
 eqcheck: eqcheck-run
 

@@ -8,6 +8,9 @@ import types
 
 import numpy as np
 
+# The block's butterfly and twiddle width, chosen after trial synthesis.
+BFLY_WIDTH = 14
+
 # REGISTERS
 REGISTER_DEFAULTS = {
     0x04: 0x0013,
@@ -482,7 +485,7 @@ def ifft_pass(values_i, values_q, stride, radix, shift, n_points, bfly_width):
     return result_i.reshape(-1), result_q.reshape(-1), saturations
 
 
-def ifft(carrier, bins_i, bins_q, bfly_width=16, keep_passes=False):
+def ifft(carrier, bins_i, bins_q, bfly_width=BFLY_WIDTH, keep_passes=False):
     """In-place integer IFFT of one port. Returns position-order I, Q, saturations, passes."""
     n_points = carrier.n_points
     values_i = np.array(bins_i, dtype=np.int64)
@@ -544,7 +547,7 @@ def re_stream_is_ahead(re_tag, re_symbol, desc_tag, desc_symbol):
     return 1 <= distance <= 127 or (distance == 0 and re_symbol > desc_symbol)
 
 
-def run_symbol(carrier, index, desc, phase, prg_weights, re_packet, bfly_width=16, keep_passes=False):
+def run_symbol(carrier, index, desc, phase, prg_weights, re_packet, bfly_width=BFLY_WIDTH, keep_passes=False):
     result = types.SimpleNamespace()
     result.index = index
     result.side = index % 2
@@ -623,7 +626,7 @@ class StreamResult:
         return words
 
 
-def run_streams(carrier, desc_beats, re_beats, bfly_width=16, keep_passes=False):
+def run_streams(carrier, desc_beats, re_beats, bfly_width=BFLY_WIDTH, keep_passes=False):
     """Model of the block from the two input streams to the output samples."""
     result = StreamResult()
     desc_packets = split_packets(desc_beats)

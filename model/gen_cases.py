@@ -291,7 +291,7 @@ def main(argv=None):
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     parser.add_argument("--folder", default=str(CASE_FOLDER), help="output folder (default tests/cases)")
     parser.add_argument(
-        "--bfly-width", type=int, default=16, help="butterfly width of the expected output (default 16)"
+        "--bfly-width", type=int, default=model.BFLY_WIDTH, help="butterfly width of the expected output (default: the block's)"
     )
     arguments = parser.parse_args(argv)
     folder = pathlib.Path(arguments.folder)

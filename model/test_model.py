@@ -174,7 +174,8 @@ def error_bounds(carrier, bfly_width=16):
         for later in range(p + 1, len(radices)):
             power_gain *= radices[later] / 4 ** shifts[later]
             amplitude_gain *= radices[later] / 2 ** shifts[later]
-        power += PASS_ERROR_POWER * power_gain
+        # Twiddle rounding adds at most a full-scale sample times the coefficient error.
+        power += (PASS_ERROR_POWER + (32768 * coefficient_error) ** 2) * power_gain
         worst += (1.0 + 32768 * np.sqrt(2) * coefficient_error) * amplitude_gain
     return np.sqrt(2 * power), np.sqrt(2) * worst
 
@@ -184,8 +185,8 @@ def float_reference(carrier, bins_i, bins_q):
     return np.fft.ifft(bins_i + 1j * bins_q) * carrier.n_points / 2**total_shift
 
 
-def matches_float(carrier, time_i, time_q, bins_i, bins_q):
-    rms_bound, max_bound = error_bounds(carrier)
+def matches_float(carrier, time_i, time_q, bins_i, bins_q, bfly_width=16):
+    rms_bound, max_bound = error_bounds(carrier, bfly_width)
     error = np.abs(time_i + 1j * time_q - float_reference(carrier, bins_i, bins_q))
     return np.sqrt(np.mean(error**2)) <= rms_bound and error.max() <= max_bound
 
@@ -220,7 +221,7 @@ def test_whole_chain_against_float():
             body_q = symbol.samples_q[port, cp_length:]
             assert np.array_equal(symbol.samples_i[port, :cp_length], body_i[-cp_length:])
             assert np.array_equal(symbol.samples_q[port, :cp_length], body_q[-cp_length:])
-            assert matches_float(carrier, body_i, body_q, symbol.bins_i[port], symbol.bins_q[port])
+            assert matches_float(carrier, body_i, body_q, symbol.bins_i[port], symbol.bins_q[port], model.BFLY_WIDTH)
 
 
 # OUTPUT ORDER

@@ -2,7 +2,7 @@
 module dunstable_ofdm
   import ofdm_pkg::*;
 #(
-  parameter int BFLY_WIDTH = 16
+  parameter int BFLY_WIDTH = 14
 ) (
   // CORE DOMAIN
   input  logic         core_clk,
