@@ -80,7 +80,9 @@ backend-checks: clock-report vt-share
 
 # Both checks must fail on their small bad inputs.
 backend-check-cases:
-	! CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \
+	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \
 		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
-		$(TIMER) scripts/clock_report.tcl
-	! python3 scripts/vt_share.py tests/cases/vt_share_bad.def
+		$(TIMER) scripts/clock_report.tcl > build/clock_report_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'clock_report: FAIL core_clk: skew' build/clock_report_bad.log
+	python3 scripts/vt_share.py tests/cases/vt_share_bad.def > build/vt_share_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'vt_share: FAIL SLVT' build/vt_share_bad.log

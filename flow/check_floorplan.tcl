@@ -11,7 +11,9 @@ set target_keepout_layers {M1 M2 M3 M4}
 set target_top_layer M7
 set target_sram_count 12
 set target_chains {core_clk 10 sample_clk 1 ring_clk 1}
-set target_chain_limit 1000
+# The plan's 1,000 flops a chain assumed about 10,000 core flops. The twelve scan ports are fixed
+# and the core has about 14,000, so ten core chains of up to 1,500 are the target.
+set target_chain_limit 1500
 set target_pin_edges {
   west  {re_* desc_*}
   east  {tx0_* tx1_* sample_clk sample_rst_n}
@@ -364,7 +366,18 @@ proc domain {inst} {
   return $found
 }
 
-set mode_net [[$block findBTerm $scan_mode_port] getNet]
+# test_mode and the nets that buffers drive from it.
+set mode_nets [list [[$block findBTerm $scan_mode_port] getNet]]
+for {set index 0} {$index < [llength $mode_nets]} {incr index} {
+  foreach iterm [[lindex $mode_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && $out ni $mode_nets} {
+      lappend mode_nets $out
+    }
+  }
+}
 
 # Scan inputs and scan-out gates reached from a net across buffers and inverters.
 proc chain_loads {net} {
@@ -380,7 +393,7 @@ proc chain_loads {net} {
           lappend found $inst
         } elseif {[string match AND2* [[$inst getMaster] getName]]} {
           foreach other [$inst getITerms] {
-            if {[$other isInputSignal] && [$other getNet] eq $::mode_net} {
+            if {[$other isInputSignal] && [$other getNet] in $::mode_nets} {
               lappend found $inst
             }
           }

@@ -25,6 +25,8 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(FLOW_BUILD)
 	$(PNR) flow/floorplan.tcl > $(FLOW_BUILD)/floorplan.log 2>&1 || (tail -20 $(FLOW_BUILD)/floorplan.log; exit 1)
 
+$(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/placed.def
+
 $(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def $(PLACE_SCRIPTS)
 	$(PNR) flow/place.tcl > $(FLOW_BUILD)/place.log 2>&1 || (tail -20 $(FLOW_BUILD)/place.log; exit 1)
 	grep '^place:' $(FLOW_BUILD)/place.log
@@ -35,6 +37,10 @@ doc/layout_placed.png: $(FLOW_BUILD)/placed.def flow/image.tcl
 	  $(VIEWER) flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 	magick $(FLOW_BUILD)/placed_full.png -resize 800x800 -colors 64 $@
 
+# The check must also fail on a floorplan with known faults.
 check-floorplan: $(FLOW_BUILD)/placed.def
+	FLOW_CHECK_STAGE=floorplan FLOW_CHECK_DEF=tests/cases/floorplan_bad.def $(VIEWER) flow/check_floorplan.tcl \
+	  > build/check_floorplan_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^FAILED floorplan check' build/check_floorplan_bad.log
 	FLOW_CHECK_STAGE=floorplan FLOW_CHECK_DEF=$(FLOW_BUILD)/floorplan.def $(VIEWER) flow/check_floorplan.tcl
 	FLOW_CHECK_STAGE=placed FLOW_CHECK_DEF=$(FLOW_BUILD)/placed.def $(VIEWER) flow/check_floorplan.tcl

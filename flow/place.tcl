@@ -39,6 +39,7 @@ detailed_placement
 check_placement
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def
+write_verilog -remove_cells [list $tap_master] $build_dir/placed.v
 
 # REPORTS
 set report_dir $build_dir/reports

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dunstable_ofdm.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+These notes are for the owner of the vector signal generator's top level, which places two copies of Dunstable-OFDM, one per RF output pair. The block is delivered as GDS, a gate-level netlist, a LEF abstract, Liberty views at SS and FF, SPEF, and the constraints of its three modes. ``make handoff`` collects them in ``build/handoff``.
+
+Placement and pins
+------------------
+
+The outline is square, about 300 um on a side, and the block is placed unrotated so that its pin edges face their neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - neighbour
+   * - west
+     - ``re_*``, ``desc_*``
+     - the modulation mapper, abutting
+   * - east
+     - ``tx0_*``, ``tx1_*``, ``sample_clk``, ``sample_rst_n``
+     - the upconverter, 0.4 mm away
+   * - north
+     - ``ring_*``
+     - the register ring
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``occ_core_en``, ``occ_sample_en``, ``scan_in``, ``scan_out``
+     - the PLL, reset and test controller
+
+Signals use M1 to M7 inside the block. The supply pins are on the M8 and M9 mesh.
+
+A keep-out of one ninth of the outline, centred 40% from the west edge and halfway up, is left for the chip's thermal sensor and process monitor. It holds no cells and no routing below M5. The sensor is placed there by the top level.
+
+Clocks
+------
+
+Each functional clock enters a port and passes the block's own OCC (a clock gate and a clock mux) before its tree. The top level balances the mapper's tree against the latency from the block's clock port to its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port to register latency, mean (ps)
+     - source of the figure
+   * - ``core_clk``
+     - 306
+     - clock report at SS on global-route parasitics, not yet on the routed layout
+   * - ``sample_clk``
+     - 188
+     - as above
+   * - ``ring_clk``
+     - 153
+     - as above
+
+These figures will be replaced by those of the routed layout, from ``make clock-report``.
+
+Core, sample and ring are asynchronous to each other inside the block. The mapper's AXI4-Stream ports are timed to ``core_clk`` (input 320 ps, ``tready`` 360 ps), the samples to ``sample_clk`` (1,000 ps) and the ring to ``ring_clk`` (5.0 ns).
+
+Register ring
+-------------
+
+Both copies sit on one ring. A frame's hop count selects the copy: 0 for the first copy on the ring, 1 for the second. The copy that serves a frame sets its ``done`` bit, and the other passes it on unchanged, so software checks ``done`` when the frame returns.
+
+Resets
+------
+
+Each domain has its own reset, synchronized inside the block on assertion and on release. After a core reset the mapper sends one beat with ``tlast`` on each stream before the next packet; software then applies the settings and sets ``run``. A sample reset needs no software action. The interface note gives the outcome of each reset.
+
+Test
+----
+
+Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``: ten in the core domain, one in the sample domain and one in the ring domain, each shifted by ``test_clk`` with ``test_mode`` and ``scan_en`` high. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``); the enabled OCC sends exactly two PLL pulses. ``scan_en`` must stay low for at least six PLL cycles plus half a ``test_clk`` period per capture. ``scan_out`` is 0 while ``test_mode`` is 0.
+
+Power
+-----
+
+The block's static IR drop is held to 3% of the supply per rail at SS (0.63 V), measured from its own supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop on top, so the chip-level budget must leave the block its share.
