@@ -41,18 +41,15 @@ $(SYNTH_NETLIST): $(RTL) $(wildcard constraints/*) tools/synth.tcl tools/tools.m
 	$(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR).log
 
 # EQUIVALENCE
-# The checker refuses paths through links and inputs in its working folder, so it runs in the real
-# build folder with its inputs one level down. scan_en is held low, as in functional operation.
-EQCHECK_DIR = $(realpath build)/eqcheck
+# The checker refuses paths through links and inputs in its working folder, so each rule runs in the
+# real build folder with its inputs one level down. The synthesis stages serve as hints for the
+# placed netlist too, whose registers keep their names. The placed netlist is compared in functional
+# mode (scan_en and test_mode held low), with scan_out taken off both sides: the RTL ties it low and
+# the chains drive it in the netlist.
 EQCHECK_CLOCKS = core_clk, sample_clk, ring_clk, test_clk
 
-eqcheck-run: $(SYNTH_NETLIST)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/inputs
-	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/inputs/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/inputs/stages
-	$(GATESYN) ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-		--findings $(EQCHECK_DIR)/inputs/findings.txt -o $(EQCHECK_DIR)/inputs/reference.v $(RTL)
+# eqcheck_job(folder, constants)
+define eqcheck_job
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -64,12 +61,37 @@ eqcheck-run: $(SYNTH_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(EQCHECK_CLOCKS)]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {$(2)}"; \
 	  echo "hints: ['inputs/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
+	  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
+	grep -m1 'Verdict' $(1)/run.log
+endef
 
-.PHONY: eqcheck-run
+EQCHECK_DIR = $(realpath build)/eqcheck
+
+eqcheck-run: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/inputs
+	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/inputs/stages
+	$(GATESYN) ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+		--findings $(EQCHECK_DIR)/inputs/findings.txt -o $(EQCHECK_DIR)/inputs/reference.v $(RTL)
+	$(call eqcheck_job,$(EQCHECK_DIR),scan_en: 0)
+
+EQCHECK_PLACED_DIR = $(realpath build)/eqcheck_placed
+
+eqcheck-placed: $(FLOW_BUILD)/placed.v $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_PLACED_DIR)
+	mkdir -p $(EQCHECK_PLACED_DIR)/inputs
+	python3 scripts/drop_output.py $(FLOW_BUILD)/placed.v scan_out $(EQCHECK_PLACED_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_PLACED_DIR)/inputs/stages
+	$(GATESYN) ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+		--remove-port scan_out \
+		--findings $(EQCHECK_PLACED_DIR)/inputs/findings.txt -o $(EQCHECK_PLACED_DIR)/inputs/reference.v $(RTL)
+	$(call eqcheck_job,$(EQCHECK_PLACED_DIR),scan_en: 0$(comma) test_mode: 0)
+
+.PHONY: eqcheck-run eqcheck-placed
