@@ -12,7 +12,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: synth cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x eqcheck early
+.PHONY: synth cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x equivalence early
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -36,7 +36,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
 
 ci-layout: place
-	$(MAKE) -j3 check-floorplan early-placed eqcheck-placed backend-check-cases
+	$(MAKE) -j3 check-floorplan early-placed equivalence-placed backend-check-cases
 
 early-placed: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early
@@ -65,7 +65,7 @@ occ-sim:
 reset-x:
 	tests/run_reset_x.sh
 
-eqcheck: eqcheck-run
+equivalence: equivalence-synth
 
 # Constraints on the synthesized netlist. The layout flow can point EARLY_INPUT at a placed DEF,
 # which adds the tap rule.

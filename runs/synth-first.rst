@@ -93,6 +93,6 @@ Checks on this netlist
   passing in all three modes (48 exceptions, each with its reason). The first attempt failed
   twice: the reset inputs had no bound in capture, and ``ring_rst_n`` falls under the ring's 5 ns
   budget in shift, not the 4.5 ns of the other ports. Both were fixed in the constraints.
-- ``make eqcheck``: the netlist is equivalent to the RTL with ``scan_en`` held at 0 (43 s).
+- ``make equivalence``: the netlist is equivalent to the RTL with ``scan_en`` held at 0 (43 s).
 - Not run: placement, clock tree and anything after them, hold, the crossing structure check
   (it needs the final netlist) and the bench on the netlist.
