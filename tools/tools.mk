@@ -73,7 +73,7 @@ endef
 
 EQCHECK_DIR = $(realpath build)/eqcheck
 
-eqcheck-run: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/inputs
 	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/inputs/netlist.v
@@ -84,7 +84,7 @@ eqcheck-run: $(SYNTH_NETLIST)
 
 EQCHECK_PLACED_DIR = $(realpath build)/eqcheck_placed
 
-eqcheck-placed: $(FLOW_BUILD)/placed.v $(SYNTH_NETLIST)
+equivalence-placed: $(FLOW_BUILD)/placed.v $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_PLACED_DIR)
 	mkdir -p $(EQCHECK_PLACED_DIR)/inputs
 	python3 scripts/drop_output.py $(FLOW_BUILD)/placed.v scan_out $(EQCHECK_PLACED_DIR)/inputs/netlist.v
@@ -94,4 +94,4 @@ eqcheck-placed: $(FLOW_BUILD)/placed.v $(SYNTH_NETLIST)
 		--findings $(EQCHECK_PLACED_DIR)/inputs/findings.txt -o $(EQCHECK_PLACED_DIR)/inputs/reference.v $(RTL)
 	$(call eqcheck_job,$(EQCHECK_PLACED_DIR),scan_en: 0$(comma) test_mode: 0)
 
-.PHONY: eqcheck-run eqcheck-placed
+.PHONY: equivalence-synth equivalence-placed
