@@ -595,10 +595,15 @@ module precoder
   assign h_lane = tail_bin[2][2:0];
   assign h_word = tail_bin[2][11:3];
 
+  // Each lane is written through a constant slice. A variable part-select here becomes a shift
+  // with a negative offset in the generic netlist that the mutant runs simulate, and Verilator
+  // 5.046 reads that offset as zero.
   always_ff @(posedge clk) begin
-    if (h_valid) begin
-      buf_data0[32 * h_lane +: 32] <= sample0;
-      buf_data1[32 * h_lane +: 32] <= sample1;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (h_valid && h_lane == 3'(lane)) begin
+        buf_data0[32 * lane +: 32] <= sample0;
+        buf_data1[32 * lane +: 32] <= sample1;
+      end
     end
     if (h_valid && h_lane == 3'd7) begin
       buf_word <= h_word;
