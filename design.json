@@ -94,7 +94,8 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=underflow",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_modes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -101,6 +101,15 @@ scheme = "qualified"
 from = ["u_config_core.rate_log2", "u_config_core.rate_applied"]
 reason = "rate and its applied flag, held while the rate request is up and loaded on its synchronized rising edge"
 
+# In capture the last flop of each chain runs on its PLL clock, while scan_out is timed to test_clk.
+# The tester reads scan_out only in shift, when every chain runs on test_clk.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "scan_out is read by the tester only in shift; in capture its chain's last flop runs on the PLL clock"
+
 # POWER
 [power]
 workload = "test=workload"

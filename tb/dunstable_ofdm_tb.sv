@@ -456,6 +456,7 @@ module dunstable_ofdm_tb;
   bit segment_start = 1'b1;                     // next sample opens a new segment
   bit output_quiet = 1'b0;                      // no sample is allowed
   bit valid_low_required = 1'b0;
+  bit edge_sampling = 1'b0;                     // samples taken at the rise of valid, in test mode
   longint sample_cycle = 0;
   longint last_valid_cycle = 0;
   int mismatches = 0;
@@ -511,7 +512,7 @@ module dunstable_ofdm_tb;
   always @(negedge sample_clk) begin
     longint gap;
     sample_cycle++;
-    if (checks_on) begin
+    if (checks_on && !edge_sampling) begin
       if ($isunknown({tx0_valid, tx1_valid}))
         note_error($sformatf("tx valid unknown: %b %b", tx0_valid, tx1_valid));
       if (tx0_valid === 1'b1 && tx1_valid === 1'b1) begin
@@ -539,15 +540,92 @@ module dunstable_ofdm_tb;
   assert property (@(negedge sample_clk) disable iff (!checks_on) tx0_valid == tx1_valid)
     else note_error($sformatf("tx0_valid %b and tx1_valid %b differ", tx0_valid, tx1_valid));
 
-  assert property (@(negedge sample_clk) disable iff (!checks_on) tx0_valid |=> !tx0_valid)
+  assert property (@(negedge sample_clk) disable iff (!checks_on || edge_sampling) tx0_valid |=> !tx0_valid)
     else note_error("tx valid high in two consecutive sample cycles");
 
   assert property (@(negedge sample_clk) disable iff (!checks_on)
                    valid_low_required |-> !tx0_valid && !tx1_valid)
     else note_error("tx valid high during sample reset");
 
-  assert property (@(negedge test_clk) disable iff (!checks_on) scan_out == '0)
+  assert property (@(negedge test_clk) disable iff (!checks_on || test_mode) scan_out == '0)
     else note_error($sformatf("scan_out %03h while test_mode is 0", scan_out));
+
+  // TEST-MODE MONITOR
+  // Each output group is stamped with the clock edge that changed it. Every output comes from a flop,
+  // so a change away from the expected clock's rising edge means the domain runs on another clock.
+  localparam int FREE = 0;                      // not checked
+  localparam int ON_TEST = 1;                   // test_clk edges only
+  localparam int ON_PLL = 2;                    // the domain's own clock edges only
+  localparam int STOPPED = 3;                   // no change at all
+
+  localparam int CORE_GROUP = 0;                // re_tready, desc_tready
+  localparam int SAMPLE_GROUP = 1;              // tx ports
+  localparam int RING_GROUP = 2;                // ring_out ports
+
+  realtime test_rise = -1.0;
+  realtime pll_rise [3] = '{-1.0, -1.0, -1.0};
+  int domain_clock [3] = '{FREE, FREE, FREE};
+  int changes [3] = '{0, 0, 0};                 // distinct edges at which the group changed
+  realtime change_time [3] = '{-1.0, -1.0, -1.0};
+  string group_name [3] = '{"core", "sample", "ring"};
+  int valid_rises = 0;
+  bit shift_valid_seen = 1'b0;
+
+  always @(posedge test_clk) test_rise = $realtime;
+  always @(posedge core_clk) pll_rise[CORE_GROUP] = $realtime;
+  always @(posedge sample_clk) pll_rise[SAMPLE_GROUP] = $realtime;
+  always @(posedge ring_clk) pll_rise[RING_GROUP] = $realtime;
+
+  function automatic void stamp_change(int group);
+    if (!checks_on || domain_clock[group] == FREE || $realtime == change_time[group])
+      return;
+    change_time[group] = $realtime;
+    changes[group]++;
+    case (domain_clock[group])
+      ON_TEST:
+        if ($realtime - test_rise > 0.0005)
+          note_error($sformatf("%s outputs changed %0.3f ns after the last test_clk edge", group_name[group],
+                               $realtime - test_rise));
+      ON_PLL:
+        if ($realtime - pll_rise[group] > 0.0005)
+          note_error($sformatf("%s outputs changed %0.3f ns after the last edge of their own clock",
+                               group_name[group], $realtime - pll_rise[group]));
+      default:
+        note_error($sformatf("%s outputs changed with their clock stopped", group_name[group]));
+    endcase
+  endfunction
+
+  always @(re_tready or desc_tready)
+    stamp_change(CORE_GROUP);
+  always @(tx0_valid or tx1_valid or tx0_data or tx1_data)
+    stamp_change(SAMPLE_GROUP);
+  always @(ring_out_valid or ring_out_data)
+    stamp_change(RING_GROUP);
+
+  // The data settle by the same edge as valid, and the next edge is at least a sample period away.
+  always @(posedge tx0_valid)
+    if (checks_on && edge_sampling) begin
+      #0.2;
+      valid_rises++;
+      if (tx1_valid !== 1'b1)
+        note_error("tx1_valid low at a rise of tx0_valid in test mode");
+      if (output_quiet)
+        note_error($sformatf("%s: sample given while the streams are stalled", test_name));
+      case (monitor_mode)
+        COMPARE: compare_sample();
+        SEARCH: search_boundary();
+        default: samples_ignored++;
+      endcase
+    end
+
+  // in shift the sample domain runs on test_clk
+  always @(negedge test_clk)
+    if (checks_on && edge_sampling && domain_clock[SAMPLE_GROUP] == ON_TEST) begin
+      if (shift_valid_seen && tx0_valid === 1'b1)
+        note_error("tx valid high in two consecutive test_clk cycles in scan shift");
+      shift_valid_seen = tx0_valid === 1'b1;
+    end else
+      shift_valid_seen = 1'b0;
 
   task automatic begin_output(int symbol, bit strict);
     @(posedge sample_clk);
@@ -805,6 +883,18 @@ module dunstable_ofdm_tb;
              samples_compared, mismatches);
   endtask
 
+  task automatic set_rate(int rate_log2);
+    logic [15:0] fft;
+    fft = 16'h0013;
+    for (int i = 0; i < cfg_count; i++)
+      if (cfg_mem[i][31:16] == REG_FFT)
+        fft = cfg_mem[i][15:0];
+    fft[6:4] = 3'(rate_log2);
+    ring_write(REG_FFT, fft);
+    case_rate = 1 << rate_log2;
+    extend_deadline(3.0 * out_count * case_rate * SAMPLE_PERIOD * 1ns + 150us);
+  endtask
+
   task automatic start_case(string name, bit strict);
     load_case(name);
     configure_case();
@@ -970,11 +1060,19 @@ module dunstable_ofdm_tb;
       note_error("core reset test searched for a boundary");
   endtask
 
+  // Played at R = 4, away from the reset value R = 2, so that a sample domain that starts before it has
+  // reloaded its copy from the core gives samples too close together.
   task automatic test_sample_reset();
     real offsets [2];
     offsets[0] = 0.31;
     offsets[1] = SAMPLE_PERIOD - 0.05;
-    start_case("short", 0);
+    load_case("short");
+    configure_case();
+    set_rate(2);
+    apply_settings();
+    begin_output(0, 0);
+    start_streams(0);
+    set_run(1);
     for (int pulse = 0; pulse < 2; pulse++) begin
       if (symbol_of(out_position) >= symbol_count - 1)
         break;
@@ -1039,9 +1137,12 @@ module dunstable_ofdm_tb;
     ring_reset_and_resume(RING_PERIOD - 1.1);
   endtask
 
-  // Back-pressure with random gaps, then packets that the block must drop: a descriptor packet and an
-  // RE packet of a symbol already sent, and one surplus RE beat. None of them changes the output.
+  // Back-pressure with random gaps, then packets that the block must drop: an RE packet and a descriptor
+  // packet of a symbol already sent, and one surplus RE beat. None of them changes the output. The
+  // descriptor copy is held back until REALIGNED has been read for the RE copy and cleared, so that each
+  // drop is seen on its own.
   task automatic test_backpressure(string name);
+    int re_shift;
     desc_gap_percent = 40;
     re_gap_percent = 30;
     load_case(name);
@@ -1049,22 +1150,40 @@ module dunstable_ofdm_tb;
       note_error($sformatf("case %s has %0d symbols, the test needs six", name, symbol_count));
       return;
     end
-    repeat_desc_packet(1);
-    repeat_re_packet(3);
-    add_surplus_beat(4, re_start[4] - re_start[3]);
+    repeat_re_packet(1);
+    repeat_desc_packet(3);
+    re_shift = re_start[2] - re_start[1];
+    add_surplus_beat(4, re_shift);
     configure_case();
     apply_settings();
     begin_output(0, 1);
     start_streams(0);
-    desc_limit = desc_count;
+    desc_limit = desc_start[4];
     re_limit = re_count;
     set_run(1);
+
+    // RE copy dropped once the header of RE packet 2 has been taken
+    while (re_next <= re_start[2] + re_shift)
+      @(posedge core_clk);
+    ring_wait(6);
+    read_status();
+    if (status[REALIGNED] !== 1'b1)
+      note_error($sformatf("backpressure: a repeated RE packet did not set REALIGNED: STATUS %04h", status));
+    if (status[UNDERFLOW] !== 1'b0 || status[SATURATED] !== 1'b0)
+      note_error($sformatf("backpressure: UNDERFLOW or SATURATED set before clear: STATUS %04h", status));
+    ring_write(REG_CONTROL, control_value | CONTROL_CLEAR);
+    ring_wait(8);
+    expect_status(REALIGNED, 0, "backpressure, while clear is held");
+    ring_write(REG_CONTROL, control_value);
+    ring_wait(2);
+    desc_limit = desc_count;
+
     stop_after_case();
     read_status();
     if (status[UNDERFLOW] !== 1'b0 || status[SATURATED] !== 1'b0)
       note_error($sformatf("backpressure: UNDERFLOW or SATURATED set: STATUS %04h", status));
     if (status[REALIGNED] !== 1'b1)
-      note_error($sformatf("backpressure: repeated packets did not set REALIGNED: STATUS %04h", status));
+      note_error($sformatf("backpressure: a repeated descriptor packet did not set REALIGNED: STATUS %04h", status));
     if (status[STREAM_ERROR] !== 1'b1)
       note_error($sformatf("backpressure: a surplus RE beat did not set STREAM_ERROR: STATUS %04h", status));
     if (desc_next != desc_count || re_next != re_count)
@@ -1279,6 +1398,210 @@ module dunstable_ofdm_tb;
     apply_settings();
   endtask
 
+  // TEST MODES
+  // Modes change while test_clk is low, or high after its last edge, so that no clock mux switches onto a
+  // rising input.
+  task automatic set_clocking(int core, int sample, int ring);
+    domain_clock[CORE_GROUP] = core;
+    domain_clock[SAMPLE_GROUP] = sample;
+    domain_clock[RING_GROUP] = ring;
+    changes = '{0, 0, 0};
+    valid_rises = 0;
+  endtask
+
+  // Entered just after a sample clock fall, so the sample monitor has taken any sample on the ports.
+  task automatic enter_shift();
+    scan_en = 1'b1;
+    @(negedge test_clk);
+    @(negedge sample_clk);
+    #0.1;
+    ring_mirror_hold = 1'b1;
+    edge_sampling = 1'b1;
+    test_mode = 1'b1;
+    set_clocking(ON_TEST, ON_TEST, ON_TEST);
+  endtask
+
+  // Left while valid is low, so the sample monitor does not take the last test-mode sample again.
+  task automatic leave_test_mode();
+    do begin
+      @(posedge test_clk);
+      #1;
+    end while (tx0_valid !== 1'b0);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    edge_sampling = 1'b0;
+    segment_start = 1'b1;
+    set_clocking(ON_PLL, ON_PLL, ON_PLL);
+    ring_wait(6);
+    ring_mirror_hold = 1'b0;
+  endtask
+
+  task automatic begin_capture(int core, int sample);
+    @(posedge test_clk);
+    #1;
+    scan_en = 1'b0;
+    set_clocking(core, sample, ON_TEST);
+  endtask
+
+  task automatic end_capture();
+    @(posedge test_clk);
+    #1;
+    scan_en = 1'b1;
+    set_clocking(ON_TEST, ON_TEST, ON_TEST);
+  endtask
+
+  // In test mode the ring runs on test_clk and its latency to the monitor differs, so it is not checked.
+  task automatic test_ring_read(logic [15:0] address, output logic [15:0] data, input string what);
+    logic [47:0] reply;
+    bit ok;
+    ring_frames.delete();
+    ring_frame_cycles.delete();
+    ring_send(ring_header(0, 0, 0, '0), address, 16'h0000);
+    ring_receive(reply, ok);
+    if (!ok || reply[47:16] !== {ring_header(1, 0, 0, '0), address})
+      note_error($sformatf("%s: read of %04h came back as %012h", what, address, reply));
+    data = reply[15:0];
+  endtask
+
+  task automatic test_ring_write(logic [15:0] address, logic [15:0] data, string what);
+    logic [47:0] reply;
+    bit ok;
+    ring_frames.delete();
+    ring_frame_cycles.delete();
+    ring_send(ring_header(0, 1, 0, '0), address, data);
+    ring_receive(reply, ok);
+    if (!ok || reply !== {ring_header(1, 1, 0, '0), address, data})
+      note_error($sformatf("%s: write of %04h to %04h came back as %012h", what, data, address, reply));
+  endtask
+
+  task automatic expect_tready(logic value, string what);
+    if (re_tready !== value || desc_tready !== value)
+      note_error($sformatf("%s: re_tready %b desc_tready %b, expected %b", what, re_tready, desc_tready, value));
+  endtask
+
+  task automatic test_test_modes(string name);
+    logic [15:0] data;
+    int position;
+    load_case(name);
+    configure_case();
+    apply_settings();
+    begin_output(0, 1);
+    start_streams(0);
+    set_run(1);
+
+    // functional: the test controls change nothing while test_mode is 0
+    wait_output(out_start[0] + 64);
+    set_clocking(ON_PLL, ON_PLL, ON_PLL);
+    for (int i = 0; i < 24; i++) begin
+      @(posedge test_clk);
+      #(1.0 + 0.4 * (i % 8));
+      scan_en = i[0];
+      occ_core_en = i[1];
+      occ_sample_en = i[2];
+      scan_in = 12'($urandom);
+    end
+    ring_read(REG_ID, data);
+    if (data !== ID_VALUE)
+      note_error($sformatf("ID reads %04h with test controls toggling", data));
+    occ_core_en = 1'b0;
+    occ_sample_en = 1'b0;
+    scan_in = '0;
+    if (changes[SAMPLE_GROUP] == 0)
+      note_error("no sample while the test controls toggle in functional mode");
+
+    // scan shift: every domain on test_clk
+    strict_spacing = 1'b0;
+    enter_shift();
+    position = out_position;
+    test_ring_read(REG_ID, data, "scan shift");
+    if (data !== ID_VALUE)
+      note_error($sformatf("scan shift: ID reads %04h", data));
+    repeat (4) @(posedge test_clk);
+    $display("%t %0d samples in scan shift", $realtime, out_position - position);
+    if (out_position - position < 2)
+      note_error($sformatf("scan shift: %0d samples, the sample domain does not run on test_clk",
+                           out_position - position));
+
+    // capture with both OCC enables low: only the ring tree is clocked
+    begin_capture(STOPPED, STOPPED);
+    test_ring_read(REG_ID, data, "capture");
+    if (data !== ID_VALUE)
+      note_error($sformatf("capture: ID reads %04h", data));
+    end_capture();
+    repeat (3) @(posedge test_clk);
+
+    // capture with the sample OCC: two pulses move a running carrier by one sample at R = 2
+    occ_sample_en = 1'b1;
+    @(posedge test_clk);
+    begin_capture(STOPPED, ON_PLL);
+    repeat (6) @(posedge test_clk);
+    if (valid_rises != 1 || changes[SAMPLE_GROUP] > 2)
+      note_error($sformatf("capture with occ_sample_en: %0d samples at %0d sample clock edges, expected 1 at 2",
+                           valid_rises, changes[SAMPLE_GROUP]));
+    end_capture();
+    occ_sample_en = 1'b0;
+    repeat (3) @(posedge test_clk);
+
+    // capture with the core OCC: at most two core edges
+    occ_core_en = 1'b1;
+    @(posedge test_clk);
+    begin_capture(ON_PLL, STOPPED);
+    repeat (6) @(posedge test_clk);
+    if (changes[CORE_GROUP] > 2)
+      note_error($sformatf("capture with occ_core_en: core outputs changed at %0d edges", changes[CORE_GROUP]));
+    end_capture();
+    occ_core_en = 1'b0;
+    repeat (4) @(posedge test_clk);
+
+    // functional again: the case plays on to its end
+    leave_test_mode();
+    finish_case(0);
+
+    // resets act directly in scan shift, without their synchronizers
+    enter_shift();
+    @(posedge test_clk);
+    #1;
+    expect_tready(1'b1, "scan shift, idle");
+    @(negedge test_clk);
+    core_rst_n = 1'b0;
+    @(posedge test_clk);
+    #1;
+    expect_tready(1'b0, "scan shift, first test_clk edge after core_rst_n falls");
+    repeat (3) @(posedge test_clk);
+    #1;
+    expect_tready(1'b0, "scan shift, core reset held");
+    @(negedge test_clk);
+    core_rst_n = 1'b1;
+    @(posedge test_clk);
+    #1;
+    expect_tready(1'b1, "scan shift, first test_clk edge after core_rst_n rises");
+    test_ring_read(REG_STATUS, data, "scan shift, after core reset");
+    if (data[CORE_APPLY_NEEDED] !== 1'b1)
+      note_error($sformatf("scan shift: STATUS %04h after a core reset, core_apply_needed low", data));
+
+    @(negedge test_clk);
+    sample_rst_n = 1'b0;
+    ring_wait(6);
+    test_ring_read(REG_STATUS, data, "scan shift, sample reset");
+    if (data[SAMPLE_APPLY_NEEDED] !== 1'b1)
+      note_error($sformatf("scan shift: STATUS %04h during a sample reset, sample_apply_needed low", data));
+    @(negedge test_clk);
+    sample_rst_n = 1'b1;
+
+    test_ring_write(REG_CP_LEN, 16'h0123, "scan shift");
+    @(negedge test_clk);
+    ring_rst_n = 1'b0;
+    @(negedge test_clk);
+    ring_rst_n = 1'b1;
+    ring_wait(2);
+    test_ring_read(REG_CP_LEN, data, "scan shift, after ring reset");
+    if (data !== 16'd288)
+      note_error($sformatf("scan shift: CP_LEN %04h after a one-edge ring reset, expected %04h", data, 16'd288));
+    leave_test_mode();
+    if (scan_out !== '0)
+      note_error($sformatf("scan_out %03h back in functional mode", scan_out));
+  endtask
+
   // MAIN
   initial begin
     $timeformat(-9, 3, " ns", 14);
@@ -1299,6 +1622,7 @@ module dunstable_ofdm_tb;
       "backpressure": test_backpressure("short");
       "underflow": test_underflow("short");
       "ring": test_ring();
+      "test_modes": test_test_modes("short");
       default: note_error($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet_tail();
