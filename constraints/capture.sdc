@@ -49,6 +49,17 @@ set_false_path -hold -from [get_clocks test_clk] -to [get_clocks sample_clk]
 set_max_delay -ignore_clock_latency -from [get_ports {occ_core_en occ_sample_en}] 10000
 set_false_path -hold -from [get_ports {occ_core_en occ_sample_en}]
 
+# SCAN PORTS
+# The scan-data pins are not selected in capture, so scan_in's setup into the PLL-clocked flops is
+# bounded by one test_clk period, the 4.5 ns outside budget included; its hold check stays, because
+# the same wires carry the shift data.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 10000
+
+# The chains' last flops run on the PLL clocks in capture, and the tester reads scan_out only in
+# shift, so the path to scan_out is bounded by one test_clk period and has no hold check.
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 10000
+set_false_path -hold -to [get_ports scan_out*]
+
 # RESETS
 # test_mode routes each reset input past its synchronizer to every register of its domain. The
 # tester holds the resets steady through a capture, so each is bounded by one period of its

@@ -39,6 +39,12 @@ set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks sample_clk] 2034.51
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks sample_clk]
 
+# SCAN INPUTS
+# scan_in reaches only the scan-data pins, which functional operation never selects. Its setup into
+# the PLL-clocked flops is bounded by one test_clk period, the 4.5 ns outside budget included. Its
+# hold check stays, because the same wires carry the shift data into the chains.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 10000
+
 # RESETS
 # Each reset input is asynchronous and reaches only the first stage of its domain's reset
 # synchronizer, so it is bounded by one period of that domain and has no hold check.

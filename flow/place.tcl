@@ -31,7 +31,13 @@ scan_stitch
 unset_dont_touch [get_nets $scan_enable_port]
 scan_enable_tree
 
+# test_mode is held by case analysis, so repair leaves its net alone. Its loads are spread over the
+# whole block (OCCs, reset bypasses, scan-out gates), so its tree has small clusters.
+scan_enable_tree $scan_mode_port $test_mode_fanout
+
 # REPAIR AND LEGALIZE
+# Every switching port meets a buffer of its own before any logic.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

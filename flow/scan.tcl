@@ -238,27 +238,33 @@ proc scan_stitch {} {
 # SCAN ENABLE TREE
 # Levels of buffers, each driving at most scan_enable_fanout loads of its own
 # cluster, until the port drives no more than that.
-proc scan_enable_tree {} {
+proc scan_enable_tree {{port ""} {fanout ""}} {
+  if {$port eq ""} {
+    set port $::scan_enable_port
+  }
+  if {$fanout eq ""} {
+    set fanout $::scan_enable_fanout
+  }
   set db [ord::get_db]
   set master [$db findMaster $::scan_enable_buffer]
-  set net [[$::block findBTerm $::scan_enable_port] getNet]
+  set net [[$::block findBTerm $port] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
     }
   }
-  for {set level 1} {[llength $loads] > $::scan_enable_fanout} {incr level} {
+  for {set level 1} {[llength $loads] > $fanout} {incr level} {
     set inputs {}
     set index 0
-    foreach cluster [scan_clusters $loads $::scan_enable_fanout] {
+    foreach cluster [scan_clusters $loads $fanout] {
       set xs [lmap load $cluster {lindex $load 1}]
       set ys [lmap load $cluster {lindex $load 2}]
       set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
       set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
       # Buffer and net take different names: a SPEF reader drops the parasitics of a net that
       # shares its name with an instance.
-      set name "scan_en_l${level}_$index"
+      set name "${port}_l${level}_$index"
       set buffer [odb::dbInst_create $::block $master ${name}_buffer]
       set branch [odb::dbNet_create $::block $name]
       $buffer setLocation $x $y
@@ -273,7 +279,7 @@ proc scan_enable_tree {} {
       lappend inputs [list [$buffer findITerm A] $x $y]
       incr index
     }
-    puts "scan: scan_en level $level of $index buffers"
+    puts "scan: $port level $level of $index buffers"
     set loads $inputs
   }
 }

@@ -69,12 +69,13 @@ set place_density_margin 0.20
 # SCAN
 set scan_flop_pattern DFFHQNx*
 set scan_chains {core_clk 10 sample_clk 1 ring_clk 1}
-# Twelve scan ports give ten core chains, and the core holds about 13,000 flops, so a core chain
-# holds about 1,300 rather than the 1,000 first planned.
-set scan_chain_limit 1400
+# Twelve scan ports give ten core chains, and the core holds about 14,000 flops, so a core chain
+# holds up to 1,500 rather than the 1,000 first planned.
+set scan_chain_limit 1500
 set scan_band_height 5.0                     ;# rows of the serpentine in a chain's slab
 set scan_enable_port scan_en
 set scan_mode_port test_mode
 set scan_enable_fanout 24
+set test_mode_fanout 6
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R

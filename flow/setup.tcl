@@ -36,12 +36,6 @@ if {[info exists input_db]} {
 }
 read_sdc $::env(FLOW_SDC)
 
-# The layout tool keeps the setup checks of the scan-data pins that the case analysis on scan_en
-# removes in sign-off's timer, and would then repair test_clk paths into core flops that functional
-# operation never selects. Layout runs only: the mode files stay as sign-off reads them.
-if {[file tail $::env(FLOW_SDC)] eq "func.sdc"} {
-  set_false_path -from [get_ports scan_in*]
-}
 set_dont_use $dont_use_cells
 
 # WIRES
