@@ -40,19 +40,19 @@ Each functional clock enters a port and passes the block's own OCC (a clock gate
    :header-rows: 1
 
    * - clock
-     - port to register latency, mean (ps)
-     - source of the figure
+     - port to register latency, min / mean / max (ps)
+     - insertion from the OCC's gate input (ps)
    * - ``core_clk``
-     - 306
-     - clock report at SS on global-route parasitics, not yet on the routed layout
+     - 286.8 / 299.4 / 312.5
+     - 250.5
    * - ``sample_clk``
-     - 188
-     - as above
+     - 156.1 / 157.7 / 159.1
+     - 109.4
    * - ``ring_clk``
-     - 153
-     - as above
+     - 161.8 / 164.5 / 167.4
+     - 122.2
 
-These figures will be replaced by those of the routed layout, from ``make clock-report``.
+The figures are from the clock report (``make clock-report``) at SS on the extracted routed layout of run ``route-2``. The SRAMs' clock pins sit on the core register tree, at 286 to 307 ps. In scan shift ``test_clk`` reaches the core registers 289 ps after its port on average.
 
 Core, sample and ring are asynchronous to each other inside the block. The mapper's AXI4-Stream ports are timed to ``core_clk`` (input 320 ps, ``tready`` 360 ps), the samples to ``sample_clk`` (1,000 ps) and the ring to ``ring_clk`` (5.0 ns).
 

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold figures are for the core clock, at SS and FF, from the flow's own timer unless the row names sign-off. Each run's record is the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 8f7a6cf
+     - synthesis
+     - 0 (estimate)
+     - -112,444 (timer)
+     -
+     -
+     -
+     - 43,251
+     - ``synth-first.rst``
+   * - place-1
+     - 55abca3
+     - placement
+     - -419.0
+     - -493,740
+     - +7.1
+     - 0
+     -
+     - 45,493
+     - ``floorplan-first.rst``
+   * - place-2
+     - b40b70e
+     - placement
+     - +17.8
+     - 0
+     -
+     - 0
+     -
+     -
+     - ``place-2.rst``
+   * - place-3
+     - b9ee7a8
+     - placement
+     - -5.9
+     - -5.9
+     - +5.5
+     - 20 tracks
+     -
+     -
+     - ``place-2.rst``
+   * - route-1
+     - bd66c46
+     - GDS, whole sign-off run
+     - +14.7
+     - 0
+     - +10.2
+     - 11 tracks at global route
+     - 0
+     - 47,221
+     - ``route-1.rst``
