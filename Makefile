@@ -12,7 +12,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: synth cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x scan-shift equivalence early
+.PHONY: synth cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x ring-two-copies scan-shift equivalence early
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -44,7 +44,7 @@ early-placed: $(FLOW_BUILD)/placed.def
 # SIGN-OFF
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
 signoff: final views
-	$(MAKE) occ-sim reset-x scan-shift clock-report vt-share
+	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # HAND-OFF
@@ -67,6 +67,9 @@ reset-x:
 
 scan-shift: $(FLOW_BUILD)/final.v
 	tests/run_scan_shift.sh $<
+
+ring-two-copies:
+	tests/run_ring_two_copies.sh
 
 equivalence: equivalence-synth
 
