@@ -148,6 +148,47 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 report_cts
 
+# CLOCK PINS AHEAD OF THE TREES
+# The OCC select latches (on test_clk) and the OCC counters (on the ungated PLL clocks) sit on
+# the long nets from the clock ports, outside every tree, and their clock pins reached 127 ps of
+# slew at TT against the 60 ps allowed. Each group of such pins gets a buffer of its own beside it.
+set local_clock_buffer BUFx4_ASAP7_75t_SL
+set local_index 0
+foreach port {core_clk sample_clk ring_clk test_clk} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master_name]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(DFF|SDF|DLL|DHL)} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        regexp {^[^.]+} [$inst getName] group
+        dict lappend groups $group $inst
+      }
+    }
+    dict for {group insts} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $insts {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+      }
+      set count [llength $insts]
+      set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+      insert_buffer -buffer_cell $local_clock_buffer -load_pins [lmap inst $insts {string cat [$inst getName] /CLK}] \
+        -location $location -buffer_name clkbuf_local_$local_index -net_name clknet_local_$local_index
+      puts "cts: $count clock pins of $group on $port behind clkbuf_local_$local_index"
+      incr local_index
+    }
+  }
+}
+detailed_placement
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # that feeds the nearest leaf buffer, so that it sits one level below the same

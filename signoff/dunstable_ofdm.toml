@@ -19,6 +19,13 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# PORTS
+# In functional mode scan_in keeps the tester's 4.5 ns, so that its hold check pads the shift paths.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
