@@ -13,13 +13,15 @@ FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl
 
-.PHONY: floorplan place picture-placed check-floorplan
+.PHONY: floorplan place picture-placed picture-routed check-floorplan
 
 floorplan: $(FLOW_BUILD)/floorplan.def
 
 place: $(FLOW_BUILD)/placed.def
 
 picture-placed: doc/layout_placed.png
+
+picture-routed: doc/layout.png
 
 $(FLOW_BUILD)/floorplan.def: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(FLOW_BUILD)
@@ -36,6 +38,11 @@ doc/layout_placed.png: $(FLOW_BUILD)/placed.def flow/image.tcl
 	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(FLOW_BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 	magick $(FLOW_BUILD)/placed_full.png -resize 800x800 -colors 64 $@
+
+doc/layout.png: $(FLOW_BUILD)/final.def flow/image.tcl
+	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(FLOW_BUILD)/final_full.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/image.tcl > $(FLOW_BUILD)/image_final.log 2>&1
+	magick $(FLOW_BUILD)/final_full.png -resize 640x640 -colors 64 $@
 
 # The check must also fail on a floorplan with known faults.
 check-floorplan: $(FLOW_BUILD)/placed.def

@@ -108,12 +108,6 @@ scheme = "qualified"
 from = ["u_config_core.rate_log2", "u_config_core.rate_applied"]
 reason = "rate and its applied flag, held while the rate request is up and loaded on its synchronized rising edge"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func", "capture"]
-reason = "scan_in feeds only scan-data pins, which functional operation and capture never select; the tester moves it only in shift"
-
 # In capture the last flop of each chain runs on its PLL clock, while scan_out is timed to test_clk.
 # The tester reads scan_out only in shift, when every chain runs on test_clk.
 [[crossing]]
