@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column says whether that test has passed on the current design.
+The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``route-3``).
 
 First review
 ------------
@@ -21,67 +21,67 @@ First review
      - high
      - The precoder walks subcarriers in ascending order (bins N - K/2 up, then 0 up) and pops PRG weights in stream order; guard bins come last.
      - bench run ``workload`` (every PRG has its own weights, every sample compared)
-     - open
+     - passed
    * - R2
      - Ports interleaved by pass finish 1,024 cycles apart; separate output paths would keep a 224-sample offset between the antenna ports.
      - high
      - One CP inserter starts both ports together, one FIFO carries both, one sample output drives both.
      - every bench run checks ``tx0_valid`` = ``tx1_valid`` each cycle and compares both ports sample by sample
-     - open
+     - passed
    * - R3
      - With whole words in natural order, a word of a stride-8-or-more pass holds inputs of eight butterflies and cannot be written back within nine cycles of its read.
      - high
      - Not fixed. The regrouped layout of the plan is not built; the engine keeps natural order and its latency bound is asserted. Port interleaving keeps passes hazard-free.
-     - assertions in ``ifft_engine`` in every bench run
-     - listed miss
+     - assertions in ``ifft_engine`` in every bench run, which hold the schedule to 19 cycles
+     - listed miss (19 cycles)
    * - R4
      - A ring reset after an odd number of toggle applies loads defaults into the running core and sample domains.
      - high
      - An apply is a level request acknowledged by the core; copies load only on its synchronized rising edge, so a ring reset loads nothing.
      - bench run ``ring_reset`` (after one and after two applies)
-     - open
+     - passed
    * - R5
      - ``scan_en`` rising while ``test_clk`` is high switches the mux from a low gate output to a high ``test_clk`` and puts an extra edge on both trees.
      - high
      - The select is retimed by a latch open while ``test_clk`` is low and changes only with the gate closed.
      - OCC simulation (``scan_en`` edges swept across the ``test_clk`` period)
-     - open
+     - passed
    * - R6
      - ``tready`` stays high for the rest of the cycle after an asynchronous reset asserts, so the mapper retires a beat that the reset drops.
      - high
      - Superseded by S2: assertion is synchronized, ``tready`` and ``valid`` are cleared one cycle before the logic behind them enters reset.
      - bench runs ``core_reset`` and ``sample_reset``
-     - open
+     - passed
    * - R7
      - Insertion counted from the OCC output leaves 370 to 470 ps with the gate and mux; an upright north band puts clock pins at the die edge.
      - high
      - Insertion is measured from the ICG's clock pin; the north band is flipped; the OCC sits at the sink centroid with LVT or SLVT roots; the core clock enters on the south edge.
-     - the project's skew and insertion script on the routed tree at SS
-     - not run yet
+     - ``make clock-report`` on the routed tree at SS
+     - passed (250 ps from the core ICG, 25 ps skew)
    * - R8
      - A scaling, size or rate change applied while three symbols are in flight corrupts them.
      - medium
      - Carrier settings change only while stopped; an apply while running is refused and flagged; per-symbol settings travel with the sides.
      - bench runs ``ring`` (refused apply) and ``scs15``, ``scs30``, ``scs120`` (stop, apply, run)
-     - open
+     - passed
    * - R9
      - 512 points at 15 kHz is 7.68 Msps and needs R = 64.
      - medium
      - R is a power of two from 2 to 64.
      - bench run ``scs15``
-     - open
+     - passed
    * - R10
      - CSI-RS and SSB REs precoded with PDSCH weights corrupt the CSI report and the beam.
      - medium
      - The precoder chooses per RE among the PRG's weights, the identity and the SSB weights, from the RE's position and the symbol's descriptor.
      - bench run ``mixed``
-     - open
+     - passed
    * - R11
      - A grid sized at TT drops 3.7% at SS.
      - medium
      - Power and IR drop are computed at SS with 4 mW per SRAM, from the block's own supply pins.
      - sign-off IR check at SS
-     - not run yet
+     - passed (1.3% VDD, 2.6% VSS)
 
 Second review
 -------------
@@ -101,34 +101,34 @@ Second review
      - high
      - ``test_mode`` = 0 forces the mux to the PLL input and opens the gate, overriding the latch.
      - OCC simulation, power-up with ``test_clk`` high
-     - open
+     - passed
    * - S2
      - An asynchronously asserted reset ANDed into ``tready`` or ``valid`` can fall inside the neighbour's setup window.
      - high
      - Reset assertion is synchronized; the port flip-flops clear one cycle before the logic resets.
      - bench runs ``core_reset`` and ``sample_reset`` (edges counted from the reset fall)
-     - open
+     - passed
    * - S3
      - After a core reset the RE and descriptor streams can restart in different slots, so data is mapped into the wrong symbol.
      - high
      - RE packets start with a header holding the slot tag and symbol; after a reset both streams are discarded to their first ``tlast`` and realigned by tag.
      - bench run ``core_reset``
-     - open
+     - passed
    * - S4
      - A sample reset alone needs an apply that the running core refuses, so output never returns.
      - high
      - The sample domain reloads its copy from the core's by handshake, with no apply.
-     - bench run ``sample_reset``
-     - open
+     - bench run ``sample_reset``; the ports cannot show whether the reload comes before the restart, so a mutant that lets the sample side start early survives
+     - passed
    * - S5
      - The two capture pulses can come before the mux has switched, when ``scan_en`` falls early in the ``test_clk`` high phase.
      - high
      - The pulse counter starts from the retimed select, synchronized into the PLL domain.
      - OCC simulation, ``scan_en`` fall swept over the whole ``test_clk`` period
-     - open
+     - passed
    * - S6
      - Two identical copies on one ring cannot be addressed separately.
      - high
      - Frames carry a hop count that each node decrements; a node serves a frame at hop 0 and marks it done.
-     - bench run ``ring`` (hop 1 passes with the count decremented)
-     - open
+     - bench run ``ring`` (hop 1 passes with the count decremented) and ``make ring-two-copies`` (two copies chained)
+     - passed

@@ -187,6 +187,14 @@ foreach port {core_clk sample_clk ring_clk test_clk} {
     }
   }
 }
+
+# CONSTANT CONTROLS
+# test_mode and scan_en are constants under every mode's case analysis, so repair leaves the nets
+# behind them alone, and the OCC moves above stretched some of them (the gates' SE pins reached
+# 480 ps of slew at SS). Their slew is repaired with the case analysis lifted for the moment.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
 # SRAMS ON THE REGISTER TREE

@@ -254,10 +254,13 @@ proc scan_enable_tree {{port ""} {fanout ""}} {
       lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
     }
   }
-  for {set level 1} {[llength $loads] > $fanout} {incr level} {
+  # Leaves take the full fanout. The levels above drive buffers spread over the die, whose
+  # wires need smaller clusters to keep the slew under the limit.
+  set level_fanout $fanout
+  for {set level 1} {[llength $loads] > $level_fanout} {incr level} {
     set inputs {}
     set index 0
-    foreach cluster [scan_clusters $loads $fanout] {
+    foreach cluster [scan_clusters $loads $level_fanout] {
       set xs [lmap load $cluster {lindex $load 1}]
       set ys [lmap load $cluster {lindex $load 2}]
       set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
@@ -281,5 +284,6 @@ proc scan_enable_tree {{port ""} {fanout ""}} {
     }
     puts "scan: $port level $level of $index buffers"
     set loads $inputs
+    set level_fanout [expr {min($fanout, $::scan_tree_upper_fanout)}]
   }
 }

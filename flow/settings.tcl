@@ -77,5 +77,6 @@ set scan_enable_port scan_en
 set scan_mode_port test_mode
 set scan_enable_fanout 24
 set test_mode_fanout 6
+set scan_tree_upper_fanout 6
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R

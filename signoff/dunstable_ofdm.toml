@@ -38,6 +38,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# RTL COMPARISON
+# The RTL reader flattens the multi-dimensional registers of these modules one index shallower than
+# synthesis names them (s1_index[5][28] against s1_index[0][0][0]), so the register-by-register
+# comparison cannot pair them by name. The equivalence checker proves the placed netlist equal to the
+# RTL (make equivalence-placed), and sign-off's equiv proves the final netlist equal to the synthesized.
+[[retimed]]
+registers = ["u_ifft_engine.u_butterfly.*", "u_precoder.*"]
+reason = "multi-dimensional registers named apart by the RTL reader and by synthesis; proved equal by the equivalence checker"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
