@@ -43,8 +43,8 @@ early-placed: $(FLOW_BUILD)/placed.def
 
 # SIGN-OFF
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
-signoff: final views
-	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share
+signoff: eco
+	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share FLOW_BUILD=$(ECO_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # HAND-OFF
@@ -52,10 +52,10 @@ signoff: final views
 # constraints.
 HANDOFF_DIR = build/handoff
 
-handoff: final views
+handoff: eco
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_ss.spef $(FLOW_BUILD)/final_ff.spef $(HANDOFF_DIR)/
-	cp $(FLOW_BUILD)/views/$(TOP).lef $(FLOW_BUILD)/views/$(TOP)_ss.lib $(FLOW_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
+	cp $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef $(HANDOFF_DIR)/
+	cp $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
 	cp constraints/*.sdc constraints/clocks_interfaces.tcl $(HANDOFF_DIR)/
 
 # OWN SIMULATIONS

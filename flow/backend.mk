@@ -38,9 +38,14 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.def flow/cts.tcl $(FLOW_SCRIPTS) $(w
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,flow/route.tcl,$(FLOW_BUILD)/route.log)
 
-$(ECO_BUILD)/route.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.def flow/eco.tcl $(FLOW_SCRIPTS)
+# The flow repairs hold in functional mode only. In scan shift every flop runs on test_clk, so
+# paths between the functional domains (the synchronizers' first stages among them) get hold
+# checks of their own, which this stage repairs with the shift constraints.
+ECO_SDC ?= constraints/shift.sdc
+
+$(ECO_BUILD)/route.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.def flow/eco.tcl $(FLOW_SCRIPTS) $(ECO_SDC)
 	mkdir -p $(ECO_BUILD)
-	ECO_BUILD=$(ECO_BUILD) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call run_stage,flow/eco.tcl,$(ECO_BUILD)/eco.log)
+	ECO_BUILD=$(ECO_BUILD) ECO_SPEF_DIR=$(ECO_SPEF_DIR) FLOW_SDC=$(ECO_SDC) $(call run_stage,flow/eco.tcl,$(ECO_BUILD)/eco.log)
 
 # FINAL FILES
 # The same rules finish the main build and the ECO's copy.

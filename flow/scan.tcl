@@ -248,6 +248,28 @@ proc scan_enable_tree {{port ""} {fanout ""}} {
   set db [ord::get_db]
   set master [$db findMaster $::scan_enable_buffer]
   set net [[$::block findBTerm $port] getNet]
+
+  # The scan flops shift only in test mode: their enable is scan_en AND test_mode, so that scan_en
+  # is free in functional operation, as the interface allows.
+  if {$port eq $::scan_enable_port} {
+    set gate [odb::dbInst_create $::block [$db findMaster $::scan_out_gate] scan_enable_gate]
+    set gated [odb::dbNet_create $::block scan_enable_gated]
+    set port_box [[$::block findBTerm $port] getBBox]
+    $gate setLocation [$port_box xMin] [expr {[$port_box yMin] + round(5.0 * [$::block getDbUnitsPerMicron])}]
+    $gate setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"
+          && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+    }
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$::block findBTerm $::scan_mode_port] getNet]
+    [$gate findITerm Y] connect $gated
+    set net $gated
+  }
+
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

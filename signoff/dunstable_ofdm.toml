@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dunstable_ofdm.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/eco/final.def"
+gds = "build/pnr/eco/final.gds"
 
 # MODES
 [[mode]]

@@ -77,9 +77,16 @@ module dunstable_ofdm_tb;
     forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
+  // A held test_clk stops low and resumes in phase.
+  bit test_clk_hold = 1'b0;
+
   initial begin
     #6.1;
-    forever #(TEST_PERIOD / 2.0) test_clk = ~test_clk;
+    forever begin
+      #(TEST_PERIOD / 2.0);
+      if (test_clk || !test_clk_hold)
+        test_clk = ~test_clk;
+    end
   end
 
   // DUT
@@ -537,7 +544,7 @@ module dunstable_ofdm_tb;
     end
   end
 
-  assert property (@(negedge sample_clk) disable iff (!checks_on) tx0_valid == tx1_valid)
+  assert property (@(negedge sample_clk) disable iff (!checks_on || test_mode) tx0_valid == tx1_valid)
     else note_error($sformatf("tx0_valid %b and tx1_valid %b differ", tx0_valid, tx1_valid));
 
   assert property (@(negedge sample_clk) disable iff (!checks_on || edge_sampling) tx0_valid |=> !tx0_valid)
@@ -569,7 +576,7 @@ module dunstable_ofdm_tb;
   realtime change_time [3] = '{-1.0, -1.0, -1.0};
   string group_name [3] = '{"core", "sample", "ring"};
   int valid_rises = 0;
-  bit shift_valid_seen = 1'b0;
+  bit chain_state = 1'b0;                       // ports may show scan chain data
 
   always @(posedge test_clk) test_rise = $realtime;
   always @(posedge core_clk) pll_rise[CORE_GROUP] = $realtime;
@@ -604,7 +611,7 @@ module dunstable_ofdm_tb;
 
   // The data settle by the same edge as valid, and the next edge is at least a sample period away.
   always @(posedge tx0_valid)
-    if (checks_on && edge_sampling) begin
+    if (checks_on && edge_sampling && !chain_state) begin
       #0.2;
       valid_rises++;
       if (tx1_valid !== 1'b1)
@@ -617,15 +624,6 @@ module dunstable_ofdm_tb;
         default: samples_ignored++;
       endcase
     end
-
-  // in shift the sample domain runs on test_clk
-  always @(negedge test_clk)
-    if (checks_on && edge_sampling && domain_clock[SAMPLE_GROUP] == ON_TEST) begin
-      if (shift_valid_seen && tx0_valid === 1'b1)
-        note_error("tx valid high in two consecutive test_clk cycles in scan shift");
-      shift_valid_seen = tx0_valid === 1'b1;
-    end else
-      shift_valid_seen = 1'b0;
 
   task automatic begin_output(int symbol, bit strict);
     @(posedge sample_clk);
@@ -1400,7 +1398,9 @@ module dunstable_ofdm_tb;
 
   // TEST MODES
   // Modes change while test_clk is low, or high after its last edge, so that no clock mux switches onto a
-  // rising input.
+  // rising input. In scan shift the netlist's flops take their scan inputs, so the block's state and its
+  // ports hold chain data: only the clock of each port change is checked there, and every reset is applied
+  // again before the next functional check.
   task automatic set_clocking(int core, int sample, int ring);
     domain_clock[CORE_GROUP] = core;
     domain_clock[SAMPLE_GROUP] = sample;
@@ -1409,20 +1409,33 @@ module dunstable_ofdm_tb;
     valid_rises = 0;
   endtask
 
+  task automatic hold_test_clock();
+    test_clk_hold = 1'b1;
+    if (test_clk)
+      @(negedge test_clk);
+  endtask
+
   // Entered just after a sample clock fall, so the sample monitor has taken any sample on the ports.
-  task automatic enter_shift();
-    scan_en = 1'b1;
-    @(negedge test_clk);
+  // With test_clk held low no domain gets an edge until capture.
+  task automatic enter_test_mode(bit shift);
+    if (!test_clk_hold)
+      @(negedge test_clk);
     @(negedge sample_clk);
     #0.1;
     ring_mirror_hold = 1'b1;
     edge_sampling = 1'b1;
+    scan_en = shift;
     test_mode = 1'b1;
-    set_clocking(ON_TEST, ON_TEST, ON_TEST);
+    if (test_clk_hold)
+      set_clocking(STOPPED, STOPPED, STOPPED);
+    else
+      set_clocking(ON_TEST, ON_TEST, ON_TEST);
   endtask
 
   // Left while valid is low, so the sample monitor does not take the last test-mode sample again.
   task automatic leave_test_mode();
+    domain_clock[RING_GROUP] = ON_TEST;
+    test_clk_hold = 1'b0;
     do begin
       @(posedge test_clk);
       #1;
@@ -1436,18 +1449,20 @@ module dunstable_ofdm_tb;
     ring_mirror_hold = 1'b0;
   endtask
 
-  task automatic begin_capture(int core, int sample);
-    @(posedge test_clk);
-    #1;
-    scan_en = 1'b0;
-    set_clocking(core, sample, ON_TEST);
-  endtask
-
-  task automatic end_capture();
-    @(posedge test_clk);
-    #1;
+  // One capture burst with test_clk held low, so no shift edge reaches the chains. scan_en is high long
+  // enough for the select synchronizers and low for the burst and its margin.
+  task automatic held_capture(bit core, bit sample, int core_clock, int sample_clock);
     scan_en = 1'b1;
-    set_clocking(ON_TEST, ON_TEST, ON_TEST);
+    repeat (8) @(posedge sample_clk);
+    #0.1;
+    occ_core_en = core;
+    occ_sample_en = sample;
+    set_clocking(core_clock, sample_clock, STOPPED);
+    scan_en = 1'b0;
+    repeat (16) @(posedge sample_clk);
+    #0.1;
+    occ_core_en = 1'b0;
+    occ_sample_en = 1'b0;
   endtask
 
   // In test mode the ring runs on test_clk and its latency to the monitor differs, so it is not checked.
@@ -1509,97 +1524,110 @@ module dunstable_ofdm_tb;
     if (changes[SAMPLE_GROUP] == 0)
       note_error("no sample while the test controls toggle in functional mode");
 
-    // scan shift: every domain on test_clk
-    strict_spacing = 1'b0;
-    enter_shift();
-    position = out_position;
-    test_ring_read(REG_ID, data, "scan shift");
-    if (data !== ID_VALUE)
-      note_error($sformatf("scan shift: ID reads %04h", data));
-    repeat (4) @(posedge test_clk);
-    $display("%t %0d samples in scan shift", $realtime, out_position - position);
-    if (out_position - position < 2)
-      note_error($sformatf("scan shift: %0d samples, the sample domain does not run on test_clk",
-                           out_position - position));
+    // The captures start from the functional state, so the streams must be idle: the source counts a
+    // beat at every core clock edge, and in test mode the core sees only its capture pulses.
+    while (desc_next < desc_count || re_next < re_count || desc_tvalid || re_tvalid)
+      @(negedge core_clk);
+    wait_output(out_position + 16);
 
     // capture with both OCC enables low: only the ring tree is clocked
-    begin_capture(STOPPED, STOPPED);
+    strict_spacing = 1'b0;
+    enter_test_mode(0);
+    set_clocking(STOPPED, STOPPED, ON_TEST);
     test_ring_read(REG_ID, data, "capture");
     if (data !== ID_VALUE)
       note_error($sformatf("capture: ID reads %04h", data));
-    end_capture();
-    repeat (3) @(posedge test_clk);
 
     // capture with the sample OCC: two pulses move a running carrier by one sample at R = 2
-    occ_sample_en = 1'b1;
-    @(posedge test_clk);
-    begin_capture(STOPPED, ON_PLL);
-    repeat (6) @(posedge test_clk);
+    hold_test_clock();
+    held_capture(0, 1, STOPPED, ON_PLL);
     if (valid_rises != 1 || changes[SAMPLE_GROUP] > 2)
       note_error($sformatf("capture with occ_sample_en: %0d samples at %0d sample clock edges, expected 1 at 2",
                            valid_rises, changes[SAMPLE_GROUP]));
-    end_capture();
-    occ_sample_en = 1'b0;
-    repeat (3) @(posedge test_clk);
 
     // capture with the core OCC: at most two core edges
-    occ_core_en = 1'b1;
-    @(posedge test_clk);
-    begin_capture(ON_PLL, STOPPED);
-    repeat (6) @(posedge test_clk);
+    held_capture(1, 0, ON_PLL, STOPPED);
     if (changes[CORE_GROUP] > 2)
       note_error($sformatf("capture with occ_core_en: core outputs changed at %0d edges", changes[CORE_GROUP]));
-    end_capture();
-    occ_core_en = 1'b0;
-    repeat (4) @(posedge test_clk);
+    held_capture(0, 0, STOPPED, STOPPED);
 
     // functional again: the case plays on to its end
     leave_test_mode();
     finish_case(0);
 
-    // resets act directly in scan shift, without their synchronizers
-    enter_shift();
-    @(posedge test_clk);
-    #1;
-    expect_tready(1'b1, "scan shift, idle");
+    // scan shift: outputs change at test_clk edges only
+    desc_freeze = 1'b1;
+    re_freeze = 1'b1;
+    monitor_mode = IGNORE;
+    enter_test_mode(1);
+    chain_state = 1'b1;
+    repeat (12) @(posedge test_clk);
+
+    // Resets in shift act on the RTL alone, so the capture that follows must clear the port flops through
+    // the reset bypass. The beats on the bus are dropped with the core state.
     @(negedge test_clk);
     core_rst_n = 1'b0;
-    @(posedge test_clk);
-    #1;
-    expect_tready(1'b0, "scan shift, first test_clk edge after core_rst_n falls");
-    repeat (3) @(posedge test_clk);
-    #1;
-    expect_tready(1'b0, "scan shift, core reset held");
-    @(negedge test_clk);
-    core_rst_n = 1'b1;
-    @(posedge test_clk);
-    #1;
-    expect_tready(1'b1, "scan shift, first test_clk edge after core_rst_n rises");
-    test_ring_read(REG_STATUS, data, "scan shift, after core reset");
-    if (data[CORE_APPLY_NEEDED] !== 1'b1)
-      note_error($sformatf("scan shift: STATUS %04h after a core reset, core_apply_needed low", data));
-
-    @(negedge test_clk);
     sample_rst_n = 1'b0;
-    ring_wait(6);
-    test_ring_read(REG_STATUS, data, "scan shift, sample reset");
-    if (data[SAMPLE_APPLY_NEEDED] !== 1'b1)
-      note_error($sformatf("scan shift: STATUS %04h during a sample reset, sample_apply_needed low", data));
-    @(negedge test_clk);
-    sample_rst_n = 1'b1;
+    ring_rst_n = 1'b0;
+    desc_tvalid = 1'b0;
+    re_tvalid = 1'b0;
+    repeat (2) @(posedge test_clk);
+    #1;
+    occ_core_en = 1'b1;
+    occ_sample_en = 1'b1;
+    scan_en = 1'b0;
+    set_clocking(ON_PLL, ON_PLL, ON_TEST);
+    repeat (6) @(posedge test_clk);
+    #1;
+    occ_core_en = 1'b0;
+    occ_sample_en = 1'b0;
+    if (changes[CORE_GROUP] > 2 || changes[SAMPLE_GROUP] > 2)
+      note_error($sformatf("capture in reset: core outputs changed at %0d edges, sample outputs at %0d",
+                           changes[CORE_GROUP], changes[SAMPLE_GROUP]));
+    expect_tready(1'b0, "capture, core_rst_n low");
+    if (tx0_valid !== 1'b0 || tx1_valid !== 1'b0)
+      note_error($sformatf("capture, sample_rst_n low: tx valid %b %b", tx0_valid, tx1_valid));
+    if (ring_out_valid !== 1'b0)
+      note_error("capture, ring_rst_n low: ring_out_valid high");
+    chain_state = 1'b0;
 
-    test_ring_write(REG_CP_LEN, 16'h0123, "scan shift");
+    // capture: the ring serves frames on test_clk, and reports the other resets
+    set_clocking(STOPPED, STOPPED, ON_TEST);
+    ring_rst_n = 1'b1;
+    ring_wait(2);
+    test_ring_read(REG_STATUS, data, "capture, after resets");
+    if (data[CORE_APPLY_NEEDED] !== 1'b1 || data[SAMPLE_APPLY_NEEDED] !== 1'b1)
+      note_error($sformatf("capture: STATUS %04h after core and sample resets, apply needed low", data));
+    test_ring_write(REG_CP_LEN, 16'h0123, "capture");
     @(negedge test_clk);
     ring_rst_n = 1'b0;
     @(negedge test_clk);
     ring_rst_n = 1'b1;
     ring_wait(2);
-    test_ring_read(REG_CP_LEN, data, "scan shift, after ring reset");
+    test_ring_read(REG_CP_LEN, data, "capture, after ring reset");
     if (data !== 16'd288)
-      note_error($sformatf("scan shift: CP_LEN %04h after a one-edge ring reset, expected %04h", data, 16'd288));
+      note_error($sformatf("capture: CP_LEN %04h after a one-edge ring reset, expected %04h", data, 16'd288));
+
+    // capture after the core release: the bypass lets the port flops take functional data at once
+    core_rst_n = 1'b1;
+    hold_test_clock();
+    held_capture(1, 0, ON_PLL, STOPPED);
+    expect_tready(1'b1, "capture after core_rst_n rises");
+    if (changes[CORE_GROUP] > 2)
+      note_error($sformatf("capture after core reset: core outputs changed at %0d edges", changes[CORE_GROUP]));
+
+    // functional again, through a full reset: the case plays from its start
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     leave_test_mode();
     if (scan_out !== '0)
       note_error($sformatf("scan_out %03h back in functional mode", scan_out));
+    power_on_reset();
+    control_value = '0;
+    open_streams();
+    desc_freeze = 1'b0;
+    re_freeze = 1'b0;
+    play_case(name, 1);
   endtask
 
   // MAIN
