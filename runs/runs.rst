@@ -66,3 +66,33 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 47,221
      - ``route-1.rst``
+   * - route-2
+     - f36c312
+     - GDS, whole sign-off run
+     - +11.4
+     - 0
+     - +11.3
+     -
+     - 0
+     -
+     - ``route-2.rst``
+   * - route-3
+     - b3ad994
+     - GDS, whole sign-off run
+     - +15.0
+     - 0
+     - +12.2
+     -
+     - 0
+     - 47,230
+     - ``route-2.rst``
+   * - route-4
+     - 5a6348e
+     - GDS and the shift-mode ECO, sign-off timing checks only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route-2.rst``

@@ -1,0 +1,45 @@
+Routed runs 2 to 4
+==================
+
+Route-2 and route-3 took the fixes of route-1 through the flow and a whole sign-off run each. Both reach GDS in about 5 minutes on four threads; a whole sign-off run takes about 70 minutes.
+
+What changed and what it gave
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result in sign-off
+   * - route-2
+     - scan_in bounded by one test_clk period outside shift, scan_out in capture likewise; ``test_mode`` tree; a buffer at every port
+     - setup misses at the scan ports gone; port buffers pass; slew still 42 pins over (466 to 480 ps at SS); new hold misses in shift on the sample FIFO synchronizer (-20 ps at FF); the scan_in crossing entry matched nothing; ``rtl`` failed on 930 unpaired registers; ``test_modes`` failed at gate level
+   * - route-3
+     - a buffer beside each group of clock pins ahead of the trees; a port entry for scan_in's functional budget
+     - clock-pin slew at TT passes; the other misses of route-2 remain
+   * - route-4
+     - upper scan_en levels at six loads; repair with the case analysis on ``test_mode`` and ``scan_en`` lifted after the OCC moves; an ECO stage that repairs hold with the shift constraints (128 hold buffers for a worst of -17 ps)
+     - sign-off timing checks only (structure and crossings pass; slack, electrical and clocks had not finished when this record was written)
+
+The routed design of route-3 at SS, from ``make clock-report`` and ``make vt-share``:
+
+::
+
+  clock        flops   skew insertion from port min/mean/max          SRAMs min/max
+  core_clk     13820   25.3     250.3      283.2/295.1/308.6            282.3/303.7
+  sample_clk     113    3.0     109.1      151.7/153.3/154.7                      -
+  vt_share: PASS SLVT 4.7 % of 91573 cells
+
+Causes
+------
+
+- The constant test controls are invisible to repair: ``test_mode`` and ``scan_en`` are held by case analysis in every mode, so repair never buffers the nets behind them. The clock-tree stage then moves the OCCs to their sinks' centroid, which stretches the nets to the gates' SE pins.
+- The flow repairs hold in functional mode only. In scan shift every flop runs on test_clk, so a synchronizer's first stage sees a same-clock hold check from the other domain's flop.
+- The RTL reader flattens multi-dimensional registers one index shallower than synthesis names them, so the register-by-register comparison cannot pair them; the equivalence checker proves the placed netlist equal to the RTL.
+- The final netlist's scan flops took ``scan_en`` directly, so a toggling ``scan_en`` with ``test_mode`` at 0 shifted the chains. The testbench's ``test_modes`` run found this at gate level; the scan enable is now ``scan_en`` AND ``test_mode`` (route-5).
+
+Not checked
+-----------
+
+No whole sign-off run has been made on route-4 or route-5.
