@@ -33,7 +33,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-layout: place
 	$(MAKE) -j3 check-floorplan early-placed equivalence-placed backend-check-cases

@@ -213,3 +213,8 @@ Verification
 ------------
 
 The bit-exact Python model writes the test cases, and the self-checking testbench compares every output sample with them. The testbench drives only the block's ports and reads the ``IFFT_CYCLES`` register for the throughput figure. The transform's hazard rule and latency are assertions in the engine. The OCC pulse count and the scan shift are simulated by the project's own scripts.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit d10623d, after the first whole sign-off runs. From then on an RTL change needs a reason from a report, a review finding or a failing test. The frozen outline is a square die of 302.40 um (91,446 um2) around a core of 298.08 um, which gives 51.7% utilization at the floorplan.

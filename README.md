@@ -34,6 +34,9 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 
 ## Closed and open
 
+The RTL is frozen at commit d10623d (see the specification's section on the freeze); the outline is a 302.40 um square die.
+
+
 Closed:
 
 - the specification, interface note, integration notes and review table;
@@ -53,7 +56,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, synthesis, floorplan and placement, the floorplan check, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
+| `make ci` | the test command: bench, coverage and mutants, synthesis, floorplan and placement, the floorplan check, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
 | `make test` | the sign-off command's bench checks alone |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
