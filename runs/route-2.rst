@@ -39,6 +39,18 @@ Causes
 - The RTL reader flattens multi-dimensional registers one index shallower than synthesis names them, so the register-by-register comparison cannot pair them; the equivalence checker proves the placed netlist equal to the RTL.
 - The final netlist's scan flops took ``scan_en`` directly, so a toggling ``scan_en`` with ``test_mode`` at 0 shifted the chains. The testbench's ``test_modes`` run found this at gate level; the scan enable is now ``scan_en`` AND ``test_mode`` (route-5).
 
+Route-3 verdict
+---------------
+
+::
+
+  SIGNOFF FAIL dunstable_ofdm (not signed off): 21 passed; failed: gatesim, rtl, crossings, ir, slack, electrical
+  fail drop/VSS: 10.91 % (at most 3), 68.7 mV at clkbuf_4_7__f_u_core_occ_u_mux_clk_out (145.26, 101.52)
+
+The VSS drop is new in route-3: the tree builder put a BUFx16f clock buffer in the 15 um row strip between the south SRAM band and the keep-out, whose M1 and M2 rails reach the straps only weakly. In route-1 the same buffer stood east of the keep-out and the worst VSS drop was 2.63%. Blocking the strips, as the plan allows, or adding straps over them is the next change.
+
+Route-5 (commit d10623d) adds the gated scan enable to route-4; its own checks pass (scan shift, clock report with 26.8 ps core skew and 231.4 ps insertion, SLVT 5.8%).
+
 Not checked
 -----------
 

@@ -96,3 +96,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``route-2.rst``
+   * - route-5
+     - d10623d
+     - GDS and the shift-mode ECO; own checks
+     -
+     -
+     - -15.6 before the ECO (shift)
+     -
+     - 0
+     -
+     - ``route-2.rst``
