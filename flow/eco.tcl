@@ -45,7 +45,11 @@ set setup_margin 0
 set hold_margin 5
 remove_fillers
 global_route -start_incremental
+# The nets behind the constant test controls are repaired with the case analysis lifted, as in the
+# clock-tree and routing stages; the constraints are read again afterwards for the mode's values.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

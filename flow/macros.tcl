@@ -78,11 +78,14 @@ foreach {slot band pair place pattern} $sram_slots {
 # NARROW ROW AREAS
 # Row areas under the tap span between the bands and the keep-out or the
 # core edge are blocked, since they would get no taps.
+# The strips between the bands and the keep-out are blocked as well when
+# block_keepout_strips is set: their rails reach the straps weakly, and a
+# clock buffer placed there dropped 10.9% on VSS (route-3).
 set narrow_boxes {}
-if {$keepout_y0 - $south_top < $min_row_span} {
+if {$block_keepout_strips || $keepout_y0 - $south_top < $min_row_span} {
   lappend narrow_boxes [list $keepout_x0 $south_top $keepout_x1 $keepout_y0]
 }
-if {$north_bottom - $keepout_y1 < $min_row_span} {
+if {$block_keepout_strips || $north_bottom - $keepout_y1 < $min_row_span} {
   lappend narrow_boxes [list $keepout_x0 $keepout_y1 $keepout_x1 $north_bottom]
 }
 set band_end [expr {$core_x0 + $pair_count * $pair_width + ($sram_gap ne {} ? $spare : 0)}]

@@ -22,7 +22,11 @@ report_tns
 set setup_margin 5
 set hold_margin 8
 global_route -start_incremental
+# As in the clock-tree stage, the nets behind the constant test controls are repaired with the
+# case analysis lifted: on routed wires ~test_mode still reached 513 ps at the OCC gates (route-5).
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -16,6 +16,7 @@ set keepout_fraction [expr {1.0 / 3.0}]     ;# side of the keep-out over the cor
 set keepout_center {0.40 0.50}              ;# share of the core width and height
 set keepout_layers {M1 M2 M3 M4}
 set min_row_span 14.0                       ;# narrower row areas get no taps
+set block_keepout_strips 1                  ;# no cells between the SRAM bands and the keep-out
 
 # MACROS
 # Each slot gives band, pair (west to east), place in the pair and the instance
