@@ -51,6 +51,24 @@ The VSS drop is new in route-3: the tree builder put a BUFx16f clock buffer in t
 
 Route-5 (commit d10623d) adds the gated scan enable to route-4; its own checks pass (scan shift, clock report with 26.8 ps core skew and 231.4 ps insertion, SLVT 5.8%).
 
+Route-5 partial sign-off
+------------------------
+
+Sign-off's slack, electrical and clocks checks on route-5's ECO database (``--only slack,electrical,clocks``):
+
+::
+
+  FAIL  electrical   13 of 19 items passed
+        fail slew/func/SS: 11 pins over; worst _110441_/A 0.513 ns (at most 0.32), u_sample_occ.u_gate.u_icg/SE 0.5127 ns (at most 0.32)
+  PASS  slack        54 of 54 items passed
+
+Setup and hold now pass in every mode and corner. The remaining slew misses are on ~test_mode, which reaches both OCC gates' SE pins across the die and was repaired only in the clock-tree stage, before routing lengthened it.
+
+Routes 6 and 7
+--------------
+
+Route-6 blocked the row strips between the SRAM bands and the keep-out. Its placement read -182 ps with ideal clocks (the precoder's cells spread when the strips went), and after the tree and routing setup was met by 16.4 ps and hold by 6.7 ps in the flow's timer. Route-7 added the repair of the constant test nets at the routing and ECO stages; at global route it found and fixed 5 slew violations, and the routed design met setup by 11.6 ps and hold by 7.0 ps in the flow's timer. Neither has had a whole sign-off run.
+
 Not checked
 -----------
 

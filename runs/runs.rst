@@ -106,3 +106,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      -
      - ``route-2.rst``
+   * - route-7
+     - 58cb53a
+     - GDS and the shift-mode ECO
+     - +11.6
+     - 0
+     - +7.0
+     -
+     - 0
+     -
+     - ``route-2.rst``

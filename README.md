@@ -6,7 +6,7 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 The routed block of run `route-3`: the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, crossed only above M4.
 
-**The block is not signed off.** Three whole sign-off runs were made on routed layouts (`route-1` to `route-3`). Every functional path meets setup and hold in all three modes at SS, TT and FF, and DRC, LVS, power, equivalence with the RTL, coverage and mutants pass. The last runs failed on test-port paths, slew on the constant test controls and one testbench run on the scan netlist; the fixes are in the current commit and its layout (`route-5`) has not yet had a whole sign-off run. `signoff/pending` lists what is open.
+**The block is not signed off.** Three whole sign-off runs were made on routed layouts (`route-1` to `route-3`), and a partial one (slack, electrical, clocks) on `route-5`. In `route-5` setup and hold pass in every mode (functional, scan shift, capture) at SS, TT and FF; DRC, LVS, power, equivalence with the RTL, coverage and mutants passed in the whole runs. What failed there (a VSS drop beside the keep-out, slew on the constant test nets, one testbench run on the scan netlist, register pairing in the RTL comparison) is repaired in the current commit, whose layout (`route-7`) has not had a sign-off run yet. `signoff/pending` lists each open item.
 
 ## Targets and results
 
@@ -19,8 +19,9 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3) | engine assertion |
 | cells | about 50,000 | 79,382 after synthesis, 14,261 flip-flops | `route-3` |
 | utilization at the floorplan | 52% | 51.7% (core 298.1 um square) | `route-3` |
-| setup, all modes, SS/TT/FF | not negative | functional paths met; scan ports -4.7 ns | `route-2`, fixed since |
-| hold, all modes, SS/TT/FF | not negative | -18 ps at FF in shift on the sample FIFO synchronizer | `route-3`, ECO since |
+| setup, all modes, SS/TT/FF | not negative | met | `route-5` sign-off slack |
+| hold, all modes, SS/TT/FF | not negative | met (after the shift-mode ECO) | `route-5` sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | 11 pins over on ~test_mode, worst 513 ps against 320 ps | `route-5` sign-off electrical |
 | skew, core and sample | at most 80 ps | 25.3 ps, 3.0 ps | `route-3`, `make clock-report` |
 | insertion from each OCC | at most 350 ps | 250.3 ps core, 109.1 ps sample | `route-3`, `make clock-report` |
 | SLVT share | at most 35% of cells | 4.7% | `route-3`, `make vt-share` |
