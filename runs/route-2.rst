@@ -67,7 +67,7 @@ Setup and hold now pass in every mode and corner. The remaining slew misses are 
 Routes 6 and 7
 --------------
 
-Route-6 blocked the row strips between the SRAM bands and the keep-out. Its placement read -182 ps with ideal clocks (the precoder's cells spread when the strips went), and after the tree and routing setup was met by 16.4 ps and hold by 6.7 ps in the flow's timer. Route-7 added the repair of the constant test nets at the routing and ECO stages; at global route it found and fixed 5 slew violations, and the routed design met setup by 11.6 ps and hold by 7.0 ps in the flow's timer. Neither has had a whole sign-off run.
+Route-6 blocked the row strips between the SRAM bands and the keep-out. Its placement read -182 ps with ideal clocks (the precoder's cells spread when the strips went), and after the tree and routing setup was met by 16.4 ps and hold by 6.7 ps in the flow's timer. Route-7 added the repair of the constant test nets at the routing and ECO stages; at global route it found and fixed 5 slew violations, and the routed design met setup by 11.6 ps and hold by 7.0 ps in the flow's timer. Neither has had a whole sign-off run. Route-6 had sign-off's power and IR checks: 115.44 mW, and a static drop of 1.18% on VDD and 1.09% on VSS, against 10.91% on VSS in route-3.
 
 Not checked
 -----------

@@ -25,8 +25,8 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | skew, core and sample | at most 80 ps | 25.3 ps, 3.0 ps | `route-3`, `make clock-report` |
 | insertion from each OCC | at most 350 ps | 250.3 ps core, 109.1 ps sample | `route-3`, `make clock-report` |
 | SLVT share | at most 35% of cells | 4.7% | `route-3`, `make vt-share` |
-| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.26% VDD, 2.63% VSS in `route-1`; 0.95% VDD, 10.91% VSS in `route-3` (a clock buffer in the strip between the south SRAMs and the keep-out) | `route-1`, `route-3` sign-off |
-| power at SS, workload | | 115.4 mW | `route-1` sign-off |
+| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.18% VDD, 1.09% VSS (`route-3` had 10.91% on VSS at a clock buffer in the strip beside the keep-out, blocked since) | `route-6` sign-off power and ir |
+| power at SS, workload | | 115.4 mW | `route-6` sign-off |
 | DRC, LVS, routing | clean | clean | `route-1` sign-off |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `make ci` |
 | coverage | 90% lines and branches | passed | `route-3` sign-off |
@@ -49,7 +49,6 @@ Closed:
 Open:
 
 - a whole sign-off run on the current layout, and SIGNOFF PASS;
-- the VSS drop of 10.9% in `route-3`, at a clock buffer in the row strip between the south SRAM band and the keep-out, whose rails reach the straps weakly;
 - the IFFT's read-to-write latency of 19 cycles against 9 (review R3), which needs the regrouped buffer layout of the plan;
 - the cell count, 79,382 against about 50,000 planned, from the precoder (17,000) and the IFFT engine (32,000);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops.
