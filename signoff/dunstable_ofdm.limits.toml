@@ -85,3 +85,17 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_max_ifft_cycles"
 max = 12400
+
+# FROZEN OUTLINE
+# The square die that 52% starting utilization gave at RTL freeze, 302.40 um on a side.
+[[goal]]
+figure = "die_area_um2"
+max = 91446
+
+[[goal]]
+figure = "die_width_um"
+max = 302.40
+
+[[goal]]
+figure = "die_height_um"
+max = 302.40
