@@ -45,7 +45,7 @@ early-placed: $(FLOW_BUILD)/placed.def
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
 signoff: eco
 	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share FLOW_BUILD=$(ECO_BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # HAND-OFF
 # The views that chip integration takes: GDS, netlist, LEF, Liberty per corner, SPEF and the mode
