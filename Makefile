@@ -44,7 +44,7 @@ early-placed: $(FLOW_BUILD)/placed.def
 # SIGN-OFF
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
 signoff: eco
-	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share FLOW_BUILD=$(ECO_BUILD)
+	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share CHECK_BUILD=$(ECO_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # HAND-OFF
@@ -65,7 +65,7 @@ occ-sim:
 reset-x:
 	tests/run_reset_x.sh
 
-scan-shift: $(FLOW_BUILD)/final.v
+scan-shift: $(CHECK_BUILD)/final.v
 	tests/run_scan_shift.sh $<
 
 ring-two-copies:

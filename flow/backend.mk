@@ -73,13 +73,17 @@ $(ECO_BUILD)/route.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.def flow/eco
 	FLOW_BUILD=$* FLOW_VIEW=ff $(call run_stage,flow/views.tcl,$*/views/ff.log)
 
 # OWN CHECKS
-# Clock skew and insertion at SS on the routed layout, and the SLVT share.
-clock-report: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final_ss.spef
-	CLOCK_REPORT_DEF=$(FLOW_BUILD)/final.def CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final_ss.spef \
-	CLOCK_REPORT_SDC=$(FLOW_SDC) $(TIMER) scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.log
+# Clock skew and insertion at SS on the routed layout, and the SLVT share. CHECK_BUILD names the
+# layout that they read, so that pointing them at the ECO's copy never matches the flow's stage
+# rules there.
+CHECK_BUILD ?= $(FLOW_BUILD)
 
-vt-share: $(FLOW_BUILD)/final.def
-	python3 scripts/vt_share.py $< | tee $(FLOW_BUILD)/vt_share.log
+clock-report: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef
+	CLOCK_REPORT_DEF=$(CHECK_BUILD)/final.def CLOCK_REPORT_SPEF=$(CHECK_BUILD)/final_ss.spef \
+	CLOCK_REPORT_SDC=$(FLOW_SDC) $(TIMER) scripts/clock_report.tcl | tee $(CHECK_BUILD)/clock_report.log
+
+vt-share: $(CHECK_BUILD)/final.def
+	python3 scripts/vt_share.py $< | tee $(CHECK_BUILD)/vt_share.log
 
 backend-checks: clock-report vt-share
 
