@@ -116,3 +116,23 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      -
      - ``route-2.rst``
+   * - route-8
+     - ab920bf
+     - GDS and the shift-mode ECO, whole sign-off run (DEF rebuilt without the ECO)
+     - +20.3 (sign-off)
+     - 0
+     - -10.2 (sign-off, shift FF)
+     -
+     - 0
+     - 47,002
+     - ``route-8.rst``
+   * - route-9
+     - 9b5a3c8
+     - GDS and the shift-mode ECO, whole sign-off run
+     - +20.3 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     -
+     - 0
+     - 47,020
+     - ``route-8.rst``
