@@ -7,7 +7,7 @@ set -euo pipefail
 SIMULATOR=${1:-verilator}
 shift || true
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BUILD=${BUILD:-/var/cache/dunstable/tb/build}
+BUILD=${BUILD:-$ROOT/build/sim-bench}
 PERIOD_NS=${PERIOD_NS:-0.88889}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$BUILD"
