@@ -118,7 +118,7 @@ Second review
      - A sample reset alone needs an apply that the running core refuses, so output never returns.
      - high
      - The sample domain reloads its copy from the core's by handshake, with no apply.
-     - bench run ``sample_reset``; the ports cannot show whether the reload comes before the restart, so a mutant that lets the sample side start early survives
+     - bench runs ``sample_reset`` and ``test_modes`` (an apply that meets a sample reset in one capture, whose release is played in captures before the core can send the applied ``RATE``)
      - passed
    * - S5
      - The two capture pulses can come before the mux has switched, when ``scan_en`` falls early in the ``test_clk`` high phase.

@@ -427,7 +427,7 @@ Apply and run
 
 An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply.
 
-``run`` reaches the core and sample domains through synchronizers. When ``run`` falls, the allocator starts no new symbol, and symbols already accepted are sent out; ``core_idle`` rises once the last has left the FIFO.
+``run`` reaches the core and sample domains through synchronizers. When ``run`` falls, the allocator starts no new symbol, and symbols already accepted are sent out; ``core_idle`` rises once the last has left the FIFO. Note that ``core_idle`` also reads 0 while the sample domain is in reset, because the FIFO's write side holds its flush until the sample side has left reset. An apply is therefore refused for as long as ``sample_rst_n`` is low, for example while the sample clock is not yet running at bring-up.
 
 Resets
 ------

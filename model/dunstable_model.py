@@ -780,7 +780,7 @@ def main(argv=None):
         formatter_class=argparse.RawDescriptionHelpFormatter,
     )
     parser.add_argument("--cases", default=str(default_cases), help="case folder (default tests/cases)")
-    parser.add_argument("--bfly-width", type=int, default=16, help="butterfly and twiddle width B (default 16)")
+    parser.add_argument("--bfly-width", type=int, default=BFLY_WIDTH, help="butterfly and twiddle width B (default 14)")
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("check", help="run a case and compare with its NAME_out.hex")
     check.add_argument("name")

@@ -128,6 +128,14 @@ CASES = {
         amplitude=0x7F5B, ssb_weights="identity",
         symbols=[full(264, cp_long=1, dmrs_symbol=1, prg_size=0)] + [full(264, prg_size=0) for _ in range(5)],
     ),
+    # Every descriptor packet carries one weight beat more than the carrier has
+    # PRGs. The model reads only the PRGs of the carrier, so the extra beat
+    # changes no output.
+    "surplus": dict(
+        seed=1010, spacing=120, fft_size=0, rbs=32, rate=3, cell_id=41, ssb_start=0,
+        amplitude=0x7F5B, ssb_weights="identity", surplus_weights=1,
+        symbols=[full(32, cp_long=1, dmrs_symbol=1, prg_size=0)] + [full(32, prg_size=0) for _ in range(4)],
+    ),
 }
 
 
@@ -213,7 +221,7 @@ def build_streams(spec):
         phase = random_phase(rng)
         weights = [
             tuple(random_weight(rng) for _ in range(4))
-            for _ in range(model.prg_count(spec["rbs"], desc["prg_size"]))
+            for _ in range(model.prg_count(spec["rbs"], desc["prg_size"]) + spec.get("surplus_weights", 0))
         ]
         desc_beats += descriptor_packet(desc, phase, weights)
         re_beats += re_packet(carrier, desc, rng)

@@ -48,6 +48,11 @@ module dunstable_ofdm_tb;
 
   localparam int IFFT_CYCLES_LIMIT = 12400;
 
+  // SURPLUS WEIGHT BEATS, CORE CYCLES
+  localparam int SURPLUS_HOLD = 400;            // last PRG beat held
+  localparam int SURPLUS_DELAY = 149;           // surplus beat after the last PRG beat, first packet
+  localparam int SURPLUS_STEP = 3;              // added for each later packet
+
   // MONITOR MODES
   localparam int COMPARE = 0;                   // every sample against the next expected one
   localparam int IGNORE = 1;                    // samples counted, not compared
@@ -964,6 +969,10 @@ module dunstable_ofdm_tb;
 
     // restart
     expect_status(CORE_APPLY_NEEDED, 1, "after core reset");
+
+    // A core reset alone leaves the sample copy applied. The wait covers the status lag.
+    ring_wait(6);
+    expect_status(SAMPLE_APPLY_NEEDED, 0, "after core reset, sample copy");
     set_run(0);
     wait_core_idle();
     apply_settings();
@@ -1187,6 +1196,39 @@ module dunstable_ofdm_tb;
     if (desc_next != desc_count || re_next != re_count)
       note_error($sformatf("backpressure: %0d of %0d descriptor and %0d of %0d RE beats taken",
                            desc_next, desc_count, re_next, re_count));
+  endtask
+
+  // Each descriptor packet of the case ends with one weight beat beyond the carrier's PRGs, which the
+  // block must drop. The last PRG beat is held until the precoder stalls on it, and the surplus beat
+  // follows after a delay that grows by packet. The middle packets' delays put the surplus beat into the
+  // last cycles of the precoder's walk, where a beat wrongly taken as a PRG would still be in the phase
+  // multiplier when the next symbol starts.
+  task automatic test_surplus_weights(string name);
+    int last_weight;
+    desc_gap_percent = 0;
+    re_gap_percent = 0;
+    ring_write(REG_CONTROL, CONTROL_CLEAR);
+    ring_wait(8);
+    ring_write(REG_CONTROL, 16'h0000);
+    load_case(name);
+    configure_case();
+    apply_settings();
+    begin_output(0, 1);
+    start_streams(0);
+    desc_limit = desc_start[1] - 2;
+    set_run(1);
+    for (int s = 0; s < symbol_count; s++) begin
+      last_weight = desc_start[s + 1] - 2;
+      while (desc_next < last_weight)
+        @(posedge core_clk);
+      repeat (SURPLUS_HOLD) @(posedge core_clk);
+      desc_limit = last_weight + 1;
+      while (desc_next <= last_weight)
+        @(posedge core_clk);
+      repeat (SURPLUS_DELAY + SURPLUS_STEP * s) @(posedge core_clk);
+      desc_limit = s + 1 < symbol_count ? desc_start[s + 2] - 2 : desc_count;
+    end
+    finish_case(1);
   endtask
 
   task automatic test_underflow(string name);
@@ -1494,6 +1536,140 @@ module dunstable_ofdm_tb;
       note_error($sformatf("%s: re_tready %b desc_tready %b, expected %b", what, re_tready, desc_tready, value));
   endtask
 
+  // An apply and a sample reset reach the core in one capture, so the core takes its copy in the cycle
+  // in which it starts the sample domain's reload, and that reload still carries R = 2 and no applied
+  // flag. run is set while the sample domain is held. Its release is played in captures, so that the
+  // sample domain runs on a refilled FIFO before the core can send the applied RATE: a sample in those
+  // clocks would come at the spacing of R = 2.
+  task automatic test_apply_meets_sample_reset(string name);
+    logic [15:0] data;
+    int rises;
+
+    // core copy back to its reset values
+    core_rst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    open_streams();
+    wait_core_idle();
+    expect_status(CORE_APPLY_NEEDED, 1, "after core reset");
+
+    // apply and sample reset in one capture
+    load_case(name);
+    configure_case();
+    enter_test_mode(0);
+    set_clocking(STOPPED, STOPPED, ON_TEST);
+    test_ring_write(REG_CONTROL, CONTROL_APPLY, "apply in capture");
+
+    // The node loads CONTROL an edge after the reply has left it, so test_clk runs on before it is held.
+    ring_wait(2);
+    hold_test_clock();
+    sample_rst_n = 1'b0;
+    valid_low_required = 1'b1;
+    held_capture(0, 1, STOPPED, ON_PLL);
+    held_capture(0, 1, STOPPED, ON_PLL);
+    held_capture(1, 0, ON_PLL, STOPPED);
+    held_capture(1, 0, ON_PLL, STOPPED);
+
+    // core copy loaded, sample acknowledge outstanding
+    test_clk_hold = 1'b0;
+    set_clocking(STOPPED, STOPPED, ON_TEST);
+    ring_wait(6);
+    test_ring_read(REG_STATUS, data, "apply in capture");
+    if (data[APPLY_BUSY] !== 1'b1 || data[APPLY_REFUSED] !== 1'b0 || data[CORE_APPLY_NEEDED] !== 1'b0
+        || data[SAMPLE_APPLY_NEEDED] !== 1'b1)
+      note_error($sformatf("apply with the sample domain in reset: STATUS %04h", data));
+    leave_test_mode();
+
+    // both symbols into the block
+    search_from = 0;
+    resumed_symbol = -1;
+    monitor_mode = SEARCH;
+    monitor_rate = case_rate;
+    strict_spacing = 1'b1;
+    start_streams(0);
+    set_run(1);
+    repeat (8000) @(posedge core_clk);
+    while (desc_next < desc_count || re_next < re_count || desc_tvalid || re_tvalid)
+      @(negedge core_clk);
+    read_status();
+    if (status[APPLY_BUSY] !== 1'b1 || status[SAMPLE_APPLY_NEEDED] !== 1'b1)
+      note_error($sformatf("sample domain held in reset: STATUS %04h", status));
+
+    // release in capture
+    enter_test_mode(0);
+    hold_test_clock();
+    sample_rst_n = 1'b1;
+    valid_low_required = 1'b0;
+    held_capture(0, 1, STOPPED, ON_PLL);
+    held_capture(0, 1, STOPPED, ON_PLL);
+    rises = 0;
+    repeat (6) begin
+      held_capture(1, 0, ON_PLL, STOPPED);
+      rises += valid_rises;
+    end
+    repeat (4) begin
+      held_capture(0, 1, STOPPED, ON_PLL);
+      rises += valid_rises;
+    end
+    if (rises > 1)
+      note_error($sformatf("%0d samples in 8 sample clocks after a sample reset, R is %0d", rises, case_rate));
+
+    // functional again
+    leave_test_mode();
+    finish_case(1);
+    if (resumed_symbol < 0)
+      note_error("no output after the sample domain left reset");
+    read_status();
+    if (status[APPLY_BUSY] !== 1'b0 || status[APPLY_REFUSED] !== 1'b0 || status[CORE_APPLY_NEEDED] !== 1'b0
+        || status[SAMPLE_APPLY_NEEDED] !== 1'b0)
+      note_error($sformatf("after the sample domain left reset: STATUS %04h", status));
+  endtask
+
+  // A sample reset in captures that clock the sample domain alone, so the core learns of it only from
+  // the flush request that the sample domain holds. It comes three samples before symbol 2, whose start
+  // then sits 8 entries past a multiple of 16 in the FIFO, the first entry that a restarted read pointer
+  // would reach.
+  task automatic test_capture_sample_reset(string name);
+    int rises;
+
+    // both FIFO pointers back to 0
+    sample_rst_n = 1'b0;
+    repeat (4) @(posedge sample_clk);
+    sample_rst_n = 1'b1;
+    wait_core_idle();
+
+    load_case(name);
+    configure_case();
+    apply_settings();
+    begin_output(0, 1);
+    start_streams(0);
+    set_run(1);
+    wait_output(out_start[2] - 3);
+    strict_spacing = 1'b0;
+    enter_test_mode(0);
+    set_clocking(STOPPED, STOPPED, ON_TEST);
+    hold_test_clock();
+    sample_rst_n = 1'b0;
+    held_capture(0, 1, STOPPED, ON_PLL);
+    rises = valid_rises;
+    sample_rst_n = 1'b1;
+    held_capture(0, 1, STOPPED, ON_PLL);
+    rises += valid_rises;
+    held_capture(0, 1, STOPPED, ON_PLL);
+    rises += valid_rises;
+    if (rises != 0)
+      note_error($sformatf("%0d samples in the captures around a sample reset", rises));
+
+    // restart after the dropped symbol
+    search_from = symbol_of(out_position - 1) + 1;
+    resumed_symbol = -1;
+    monitor_mode = SEARCH;
+    leave_test_mode();
+    finish_case(0);
+    if (resumed_symbol < 0)
+      note_error("no output after a sample reset in capture");
+  endtask
+
   task automatic test_test_modes(string name);
     logic [15:0] data;
     int position;
@@ -1628,6 +1804,8 @@ module dunstable_ofdm_tb;
     desc_freeze = 1'b0;
     re_freeze = 1'b0;
     play_case(name, 1);
+    test_apply_meets_sample_reset("scs120_512");
+    test_capture_sample_reset("surplus");
   endtask
 
   // MAIN
@@ -1647,7 +1825,10 @@ module dunstable_ofdm_tb;
       "core_reset": test_core_reset();
       "sample_reset": test_sample_reset();
       "ring_reset": test_ring_reset("short");
-      "backpressure": test_backpressure("short");
+      "backpressure": begin
+        test_backpressure("short");
+        test_surplus_weights("surplus");
+      end
       "underflow": test_underflow("short");
       "ring": test_ring();
       "test_modes": test_test_modes("short");
