@@ -120,7 +120,80 @@ Output leaves the transform in digit-reversed position. Time sample t lies at po
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. With whole words in natural order a word of a stride-8-or-more pass carries one input of each of eight butterflies, so it can be written back only after all eight, at least ten cycles after its read, and more with a pipelined datapath. The plan's answer is a regrouped layout filled by read-modify-write. We have not built that layout. The engine holds the natural order, its latency is the figure that its assertion states, and the item is a listed miss in the review table (R3). The port interleaving keeps every pass safe, because a word is read again at least ``N / 4 - latency`` cycles after its last write.
+The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. With whole words in natural order a word of a stride-8-or-more pass carries one input of each of eight butterflies, so it can be written back only after all eight. The RTL still works in natural order, its latency is the 19 cycles that the engine's assertion states, and the item stays a listed miss in the review table (R3). The port interleaving keeps every pass safe, because a word is read again at least ``N / 4 - latency`` cycles after its last write.
+
+The bit-exact model holds a layout and schedule that meet nine cycles at every size, and a checker that proves them. The RTL has none of it yet.
+
+We first checked the regrouping in which a written word holds the whole outputs of two butterflies. From the second pass on each butterfly then needs four words. With blocks of four butterflies back to back and one read of each word per block, the four reads fill both banks in the two cycles before the block, the block's last write has to come exactly nine cycles after the first of them, and that cycle is one in which the next block but one reads both banks. That order therefore misses nine cycles, and we turned the regrouping around so that every written word holds two whole butterflies of the next pass instead.
+
+Pipeline
+  We count the read in cycle r, the word on the bank output in r + 1 and in an operand register, captured whole behind the side multiplexer, from r + 2. The lane selection sits in front of the add stage, so a butterfly can issue in r + 2. The add and the two twiddle multiply stages leave the results in the last stage register at issue + 3, and the write takes them from there or from a hold register. The latency is the write cycle less the read cycle. The figures below need the three-stage datapath. With the present seven-stage butterfly the same radix-4 schedule gives 13 cycles.
+
+Layout
+  Digit p is the pair of position bits that radix-4 pass p consumes, counted from the top. Before pass p a word holds two whole butterflies of that pass, so its lanes are both bits of digit p and one more bit, the low bit of digit p - 1 or bit 0 before the first pass. Each pass therefore writes words that hold two whole butterflies of the next one. Bank and address are XOR functions of the other position bits and change from pass to pass. The model prints them for every size and pass.
+
+Radix-4 schedule
+  A pass runs in blocks of eight butterflies (a, c), a being the lane bit beside the digit and c the value of the next digit. The block reads the four words X(c), each holding butterflies (0, c) and (1, c), two in each bank, and writes four words back to the same addresses. Word (a, h) takes the two outputs with upper digit bit h from each of the four butterflies of side a. In ascending c the two words of bank 0 take the roles c0 and c1 and those of bank 1 the roles c2 and c3. Offsets count from the block's first issue.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - offset
+       - bank 0
+       - bank 1
+       - butterfly
+     * - -3
+       - read c1
+       - read c2
+       -
+     * - -1
+       -
+       - read c3
+       -
+     * - 0 to 3
+       -
+       -
+       - (0, c1), (0, c2), (0, c3), (0, c0)
+     * - 1
+       - read c0
+       - read c2
+       -
+     * - 3
+       - read c1
+       - read c3
+       -
+     * - 4 to 7
+       -
+       -
+       - (1, c0), (1, c1), (1, c2), (1, c3)
+     * - 6
+       - write a side-0 word
+       - write a side-0 word
+       -
+     * - 10
+       - write a side-1 word
+       - write a side-1 word
+       -
+
+  Blocks follow each other every eight cycles, so per eight cycles bank 0 is busy at offsets 1, 2, 3, 5 and 6 and bank 1 at 1, 2, 3, 5, 6 and 7. That is seven reads and four writes in 16 bank cycles, and reads and writes never meet. Only c0 is read once for both of its butterflies. The others are read once for each, because a single read would have to be held past nine cycles. The reads at -3 end with the side-0 writes at 6 and the reads at 1 with the side-1 writes at 10, which is nine cycles, and the reads at -1 and 3 take seven. All four input addresses are free from offset 4.
+
+Radix-2 pass
+  The last radix-4 pass at 512 and 2,048 points takes the top bit and bit 0 as its next digit, so each word then holds four radix-2 butterflies. Word j of the pass is read at offset 2j - 3, its two pairs of butterflies issue at 2j and 2j + 1, and it goes back to its own address at 2j + 4, which is seven cycles.
+
+Throughput
+  Each port's pass is still one butterfly a cycle for ``N / 4`` cycles, interleaved by pass as above. The first read is three cycles before the first issue and the last write three cycles after the last issue, so both 4,096-point transforms take 12,294 cycles.
+
+Precoder fill
+  The fill layout has both bits of digit 0 and bit 0 in the lanes, the low bit of digit 1 as the bank and the remaining bits, in ascending order, as the address. Bins 2k and 2k + 1 share a word. The precoder takes them as a pair, reads the word in an odd cycle and writes it back three cycles later with the two lanes replaced, so its reads and writes never meet in a bank. Each word is visited four times, ``N / 4`` bins apart, and the fill takes N cycles plus three.
+
+CP inserter
+  After the last pass the lanes are the low bit of the last digit and two more bits. At 1,024 and 4,096 points these are digit 0, so a word holds four consecutive time samples twice. At 512 and 2,048 points they are the top bit and bit 0. The CP inserter finds time sample t at position ``time_to_position(t)`` through the final bank, address and lane map instead of ``position / 8``.
+
+Proof
+  The checker runs both ports' transforms through the banks cycle by cycle on random bins and on a case's bins. It shows that no bank takes two accesses in a cycle, that the datapath takes one butterfly a cycle, that no word is overwritten before its last read in the pass, that every read finds the word it expects and every butterfly its four inputs in order, and that the result is bit-exact with the model's transform at the place the final map gives. It then reports the largest latency, which is nine at every size. The model's tests run it for every size and show it refusing schedules broken in each of these ways.
+
+What the RTL needs
+  The precoder needs the pair read-modify-write and a read path into an empty buffer side. The engine needs the block sequencer with the offsets above, the bank and address forms per size and pass, three word-wide operand registers, hold registers for twelve results and a three-stage butterfly. The CP inserter needs the final address map. The engine's assertions then move to the new bounds.
 
 Symbol timing
 -------------

@@ -445,18 +445,18 @@ def twiddle(e4, bfly_width):
     return w_i, w_q
 
 
-def ifft_pass(values_i, values_q, stride, radix, shift, n_points, bfly_width):
-    """One in-place DIF pass over the whole buffer. Returns I, Q and the saturation count."""
-    group_i = values_i.reshape(-1, radix, stride)
-    group_q = values_q.reshape(-1, radix, stride)
+def butterfly(inputs_i, inputs_q, position, stride, radix, shift, n_points, bfly_width):
+    """Outputs of DIF butterflies at offsets position within the stride, and the saturation count.
+
+    inputs_i and inputs_q hold one array per butterfly input, in input order.
+    """
     saturations = 0
     if radix == 2:
-        a_i, b_i = group_i[:, 0], group_i[:, 1]
-        a_q, b_q = group_q[:, 0], group_q[:, 1]
+        (a_i, b_i), (a_q, b_q) = inputs_i, inputs_q
         sums = [(a_i + b_i, a_q + b_q), (a_i - b_i, a_q - b_q)]
     else:
-        a_i, b_i, c_i, d_i = (group_i[:, q] for q in range(4))
-        a_q, b_q, c_q, d_q = (group_q[:, q] for q in range(4))
+        a_i, b_i, c_i, d_i = inputs_i
+        a_q, b_q, c_q, d_q = inputs_q
         ac_i, ac_q = a_i - c_i, a_q - c_q
         bd_i, bd_q = b_i - d_i, b_q - d_q
         sums = [
@@ -465,15 +465,15 @@ def ifft_pass(values_i, values_q, stride, radix, shift, n_points, bfly_width):
             ((a_i + c_i) - (b_i + d_i), (a_q + c_q) - (b_q + d_q)),
             (ac_i + bd_q, ac_q - bd_i),
         ]
-    result_i = np.empty_like(group_i)
-    result_q = np.empty_like(group_q)
-    position = np.arange(stride)
+    outputs_i = []
+    outputs_q = []
     for q, (u_i, u_q) in enumerate(sums):
         t_i, count_i = saturate16(round_shift(u_i, shift))
         t_q, count_q = saturate16(round_shift(u_q, shift))
         saturations += count_i + count_q
         if q == 0 or radix == 2:
-            result_i[:, q], result_q[:, q] = t_i, t_q
+            outputs_i.append(t_i)
+            outputs_q.append(t_q)
             continue
         exponent = q * position * n_points // (4 * stride)
         w_i, w_q = twiddle(exponent * (4096 // n_points), bfly_width)
@@ -481,7 +481,27 @@ def ifft_pass(values_i, values_q, stride, radix, shift, n_points, bfly_width):
         y_i, count_i = saturate16((t_i * w_i - t_q * w_q + bias) >> (bfly_width - 1))
         y_q, count_q = saturate16((t_i * w_q + t_q * w_i + bias) >> (bfly_width - 1))
         saturations += count_i + count_q
-        result_i[:, q], result_q[:, q] = y_i, y_q
+        outputs_i.append(y_i)
+        outputs_q.append(y_q)
+    return outputs_i, outputs_q, saturations
+
+
+def ifft_pass(values_i, values_q, stride, radix, shift, n_points, bfly_width):
+    """One in-place DIF pass over the whole buffer. Returns I, Q and the saturation count."""
+    group_i = values_i.reshape(-1, radix, stride)
+    group_q = values_q.reshape(-1, radix, stride)
+    outputs_i, outputs_q, saturations = butterfly(
+        [group_i[:, q] for q in range(radix)],
+        [group_q[:, q] for q in range(radix)],
+        np.arange(stride),
+        stride,
+        radix,
+        shift,
+        n_points,
+        bfly_width,
+    )
+    result_i = np.stack(outputs_i, axis=1)
+    result_q = np.stack(outputs_q, axis=1)
     return result_i.reshape(-1), result_q.reshape(-1), saturations
 
 

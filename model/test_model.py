@@ -8,6 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import dunstable_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import ifft_schedule  # noqa: E402
 
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -350,6 +351,121 @@ def test_case_files(name):
     counts = model.read_hex_lines(CASE_FOLDER / f"{name}_len.hex")
     assert counts[3] == len(expected) == sum(counts[5:])
     assert counts[4] == len(result.symbols) == len(counts) - 5
+
+
+# IFFT SCHEDULE
+@pytest.mark.parametrize("fft_size", [0, 1, 2, 3])
+def test_ifft_schedule(fft_size):
+    n_points = 512 << fft_size
+    schedule = ifft_schedule.build_schedule(fft_size)
+    report = ifft_schedule.check(schedule)
+    assert report.latency <= ifft_schedule.LATENCY_TARGET
+    passes = len(schedule.passes)
+    assert report.total_cycles <= 2 * passes * n_points // 4 + ifft_schedule.CYCLE_MARGIN
+    assert report.fill_cycles <= n_points + 8
+    assert report.writes == 2 * passes * n_points // 8
+    if fft_size == 3:
+        assert report.total_cycles <= 12400
+
+
+def test_ifft_schedule_on_a_case():
+    carrier, desc_beats, re_beats = model.read_case(CASE_FOLDER, "scs120_2048")
+    symbol = model.run_streams(carrier, desc_beats, re_beats).symbols[0]
+    schedule = ifft_schedule.build_schedule(carrier.fft_size)
+    report = ifft_schedule.check(schedule, carrier, symbol.bins_i, symbol.bins_q)
+    assert report.latency <= ifft_schedule.LATENCY_TARGET
+
+
+@pytest.mark.parametrize("fft_size", [0, 1, 2, 3])
+def test_placement_forms(fft_size):
+    schedule = ifft_schedule.build_schedule(fft_size)
+    table = ifft_schedule.final_position_map(schedule)
+    n_points = 512 << fft_size
+    assert len({tuple(row) for row in table}) == n_points
+    assert table[:, 1].max() < n_points // 16
+    bits = ifft_schedule.log2_points(fft_size)
+    for stage in schedule.stages:
+        assert ifft_schedule.xor_form(stage, bits, 0) is not None
+        assert ifft_schedule.xor_form(stage, bits, 1) is not None
+
+
+# Each broken schedule must be refused by the check named beside it.
+def break_bank(schedule):
+    read = schedule.reads[40]
+    other = next(r for r in schedule.reads if r.port == read.port and r.bank == read.bank and r.cycle != read.cycle)
+    read.cycle = other.cycle
+
+
+def break_overwrite(schedule):
+    write = next(w for w in schedule.writes[8:] if w.cycle % 8 == 9 % 8 and w.port == 0)
+    later = next(r for r in schedule.reads if r.cycle > write.cycle + 8 and r.bank == write.bank and r.port == 0)
+    write.address = later.address
+
+
+def break_operands(schedule):
+    operands = schedule.issues[20].butterflies[0].operands
+    operands[1], operands[2] = operands[2], operands[1]
+
+
+def break_latency(schedule):
+    write = next(w for w in schedule.writes[8:] if w.cycle % 8 == (ifft_schedule.FIRST_ISSUE + 10) % 8)
+    write.cycle += 2
+
+
+def break_timing(schedule):
+    write = next(w for w in schedule.writes[8:] if w.cycle % 8 == (ifft_schedule.FIRST_ISSUE + 6) % 8)
+    write.cycle -= 2
+
+
+def break_final_map(schedule):
+    placement = schedule.stages[-1].placement
+    first, second = sorted(placement)[:2]
+    placement[first], placement[second] = placement[second], placement[first]
+
+
+def break_fill(schedule):
+    schedule.fill_start = 1
+
+
+@pytest.mark.parametrize(
+    "mutation, message",
+    [
+        (break_bank, "bank conflict"),
+        (break_overwrite, "before its last read"),
+        (break_operands, "wrong inputs"),
+        (break_latency, "latency 11 exceeds 9"),
+        (break_timing, "takes a result issued"),
+        (break_final_map, "not where the final map puts it"),
+        (break_fill, "is not whole"),
+    ],
+)
+def test_broken_schedule_is_caught(mutation, message):
+    schedule = ifft_schedule.build_schedule(0)
+    mutation(schedule)
+    with pytest.raises(ifft_schedule.ScheduleError, match=message):
+        ifft_schedule.check(schedule)
+
+
+def test_broken_form_is_caught():
+    schedule = ifft_schedule.build_schedule(0)
+    stage = schedule.stages[2]
+    first, second = sorted(stage.placement)[1:3]
+    stage.placement[first], stage.placement[second] = stage.placement[second], stage.placement[first]
+    assert ifft_schedule.xor_form(stage, ifft_schedule.log2_points(0), 1) is None
+
+
+def test_wrong_transform_is_caught():
+    carrier = model.Carrier({0x04: 0x10})
+    rng = np.random.default_rng(9)
+    bins_i = rng.integers(-12000, 12000, (2, carrier.n_points))
+    bins_q = rng.integers(-12000, 12000, (2, carrier.n_points))
+    values = np.zeros((2, carrier.n_points, 2), dtype=np.int64)
+    for port in (0, 1):
+        values[port, :, 0], values[port, :, 1], _, _ = model.ifft(carrier, bins_i[port], bins_q[port])
+    ifft_schedule.compare_with_model(values, carrier, bins_i, bins_q)
+    values[1, 77, 1] += 1
+    with pytest.raises(ifft_schedule.ScheduleError, match="port 1: transform differs"):
+        ifft_schedule.compare_with_model(values, carrier, bins_i, bins_q)
 
 
 # A DELIBERATELY WRONG INPUT
