@@ -12,10 +12,15 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: synth cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x ring-two-copies scan-shift equivalence early
+.PHONY: synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x ring-two-copies scan-shift equivalence early
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
+
+# MODEL
+# The model's own tests, the IFFT schedule proof among them.
+model-test:
+	python3 -m pytest model -q
 
 # TEST CASES
 cases:
@@ -32,7 +37,7 @@ test:
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function:
+ci-function: model-test
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-layout: place
