@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``route-3``).
+The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``route-10``).
 
 First review
 ------------
@@ -57,7 +57,7 @@ First review
      - high
      - Insertion is measured from the ICG's clock pin; the north band is flipped; the OCC sits at the sink centroid with LVT or SLVT roots; the core clock enters on the south edge.
      - ``make clock-report`` on the routed tree at SS
-     - passed (250 ps from the core ICG, 25 ps skew)
+     - passed (246 ps from the core ICG, 20 ps skew, ``route-10``)
    * - R8
      - A scaling, size or rate change applied while three symbols are in flight corrupts them.
      - medium
@@ -81,7 +81,7 @@ First review
      - medium
      - Power and IR drop are computed at SS with 4 mW per SRAM, from the block's own supply pins.
      - sign-off IR check at SS
-     - passed (1.3% VDD, 2.6% VSS)
+     - passed (1.18% VDD, 1.09% VSS, ``route-10``)
 
 Second review
 -------------

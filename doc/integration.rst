@@ -43,16 +43,16 @@ Each functional clock enters a port and passes the block's own OCC (a clock gate
      - port to register latency, min / mean / max (ps)
      - insertion from the OCC's gate input (ps)
    * - ``core_clk``
-     - 286.8 / 299.4 / 312.5
-     - 250.5
+     - 316.5 / 327.1 / 336.7
+     - 246.4
    * - ``sample_clk``
-     - 156.1 / 157.7 / 159.1
-     - 109.4
+     - 149.6 / 150.8 / 152.7
+     - 110.0
    * - ``ring_clk``
-     - 161.8 / 164.5 / 167.4
-     - 122.2
+     - 142.3 / 144.0 / 146.8
+     - 104.6
 
-The figures are from the clock report (``make clock-report``) at SS on the extracted routed layout of run ``route-2``. The SRAMs' clock pins sit on the core register tree, at 286 to 307 ps. In scan shift ``test_clk`` reaches the core registers 289 ps after its port on average.
+The figures are from the clock report (``make clock-report``) at SS on the extracted routed layout of run ``route-10``, the signed-off layout. The SRAMs' clock pins sit on the core register tree, at 318 to 329 ps. In scan shift ``test_clk`` reaches the core registers 285 ps after its port on average, the sample registers 249 ps and the ring registers 263 ps.
 
 Core, sample and ring are asynchronous to each other inside the block. The mapper's AXI4-Stream ports are timed to ``core_clk`` (input 320 ps, ``tready`` 360 ps), the samples to ``sample_clk`` (1,000 ps) and the ring to ``ring_clk`` (5.0 ns).
 

@@ -136,3 +136,23 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 47,020
      - ``route-8.rst``
+   * - route-10
+     - 72b4046
+     - GDS and the shift-mode ECO, whole sign-off run, SIGNOFF PASS
+     - +20.3 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     -
+     - 0
+     - 47,020
+     - ``route-10.rst``
+   * - bench-2
+     - 0638d4a
+     - bench, coverage, gatesim and mutants on route-10's netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route-10.rst``

@@ -4,61 +4,62 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 ![Routed layout](doc/layout.png)
 
-The routed block of run `route-3`: the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, crossed only above M4.
+The routed block after the ECO stage (run `route-10`): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, crossed only above M4.
 
-**The block is not signed off.** Three whole sign-off runs were made on routed layouts (`route-1` to `route-3`), and a partial one (slack, electrical, clocks) on `route-5`. In `route-5` setup and hold pass in every mode (functional, scan shift, capture) at SS, TT and FF; DRC, LVS, power, equivalence with the RTL, coverage and mutants passed in the whole runs. What failed there (a VSS drop beside the keep-out, slew on the constant test nets, one testbench run on the scan netlist, register pairing in the RTL comparison) is repaired in the current commit, whose layout (`route-7`) has not had a sign-off run yet. `signoff/pending` lists each open item.
+**Sign-off passed.** Run `route-10`, a whole `make signoff` in an empty build folder at commit 72b4046, gave SIGNOFF PASS in the frozen outline: setup and hold in functional, scan-shift and capture modes at SS, TT and FF, electrical limits, crossings, equivalence, DRC, LVS, IR drop, coverage and mutants, with the project's own checks passing beside it. Two items of the specification are missed and stay in `signoff/pending` as the project's own rows: the IFFT's read-to-write latency and the cell count. `runs/route-10.rst` holds the report lines.
 
 ## Targets and results
 
-Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times the extracted routed layout with 5% OCV. The SRAMs have only a typical timing view, so paths through them are estimates.
+Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times the extracted routed layout with 5% OCV. The SRAMs have only a typical timing view, so paths through them, and their power and IR drop, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| output samples | equal to the bit-exact model | every sample of 12 bench runs equal | `route-3` sign-off bench |
-| both 4,096-point transforms | at most 12,400 core cycles | 12,300 | bench `workload` |
-| IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3) | engine assertion |
-| cells | about 50,000 | 79,382 after synthesis, 14,261 flip-flops | `route-3` |
+| output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `route-10` sign-off bench, gatesim |
+| both 4,096-point transforms | at most 12,400 core cycles | 12,300 | `route-10` bench `workload` |
+| IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3) | engine assertion, every bench run |
+| cells | about 50,000 | 79,370 after synthesis, 14,261 flip-flops; 91,503 placed cells with the clock tree, repair buffers and taps | `route-10` |
+| die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `route-10` sign-off goals |
 | utilization at the floorplan | 52% | 51.7% (core 298.1 um square) | `route-3` |
-| setup, all modes, SS/TT/FF | not negative | met | `route-5` sign-off slack |
-| hold, all modes, SS/TT/FF | not negative | met (after the shift-mode ECO) | `route-5` sign-off slack |
-| slew, capacitance, fanout | Liberty and SDC limits | 11 pins over on ~test_mode, worst 513 ps against 320 ps | `route-5` sign-off electrical |
-| skew, core and sample | at most 80 ps | 25.3 ps, 3.0 ps | `route-3`, `make clock-report` |
-| insertion from each OCC | at most 350 ps | 250.3 ps core, 109.1 ps sample | `route-3`, `make clock-report` |
-| SLVT share | at most 35% of cells | 4.7% | `route-3`, `make vt-share` |
-| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.18% VDD, 1.09% VSS (`route-3` had 10.91% on VSS at a clock buffer in the strip beside the keep-out, blocked since) | `route-6` sign-off power and ir |
-| power at SS, workload | | 115.4 mW | `route-6` sign-off |
-| DRC, LVS, routing | clean | clean | `route-1` sign-off |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `make ci` |
-| coverage | 90% lines and branches | passed | `route-3` sign-off |
-| scan shift through every chain | | 12 chains, 14,249 flops, passed | `route-3`, `make scan-shift` |
-| OCC capture pulses | exactly two | two per capture for each OCC | `make occ-sim` |
+| setup, all modes, SS/TT/FF | not negative | +20.3 ps (func and capture at SS) | `route-10` sign-off slack |
+| hold, all modes, SS/TT/FF | not negative | +10.7 ps (every mode at FF, after the shift-mode ECO) | `route-10` sign-off slack |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 243 ps against 320 ps | `route-10` sign-off electrical |
+| skew, core and sample | at most 80 ps | 20.2 ps, 3.0 ps | `route-10`, `make clock-report` |
+| insertion from each OCC | at most 350 ps | 246.4 ps core, 110.0 ps sample | `route-10`, `make clock-report` |
+| SLVT share | at most 35% of cells | 3.8% | `route-10`, `make vt-share` |
+| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.18% VDD, 1.09% VSS | `route-10` sign-off ir |
+| power at SS, workload | | 115.4 mW | `route-10` sign-off power |
+| DRC, LVS, routing | clean | clean | `route-10` sign-off |
+| mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 (29 of 30 and 17 of 20 before the bench's four new tests in `route-10`) | `bench-2` sign-off mutants |
+| coverage | 90% lines and branches | 98.6% lines, 98.3% branches | `route-10` sign-off coverage |
+| scan shift through every chain | | 12 chains, 14,249 flops, passed | `route-10`, `make scan-shift` |
+| OCC capture pulses | exactly two | two per capture for each OCC | `route-10`, `make occ-sim` |
 
 ## Closed and open
 
-The RTL is frozen at commit d10623d (see the specification's section on the freeze); the outline is a 302.40 um square die.
-
+The RTL is frozen at commit d10623d (see the specification's section on the freeze); the outline is a 302.40 um square die, held by the limits.
 
 Closed:
 
 - the specification, interface note, integration notes and review table;
 - the bit-exact model, its tests and the nine test cases;
 - the full RTL at `BFLY_WIDTH` = 14, the self-checking testbench with twelve runs, coverage and mutants;
-- the three-mode constraints, the flow from synthesis to GDS and hand-off views, and the equivalence of the placed netlist with the RTL;
+- the three-mode constraints, the flow from synthesis to GDS with the shift-mode ECO stage and hand-off views, and the equivalence of the placed netlist with the RTL;
+- SIGNOFF PASS for the routed block in the frozen outline (`route-10`);
 - the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, OCC pulses, scan shift, four-state reset, two copies on one ring.
 
 Open:
 
-- a whole sign-off run on the current layout, and SIGNOFF PASS;
-- the IFFT's read-to-write latency of 19 cycles against 9 (review R3), which needs the regrouped buffer layout of the plan;
-- the cell count, 79,382 against about 50,000 planned, from the precoder (17,000) and the IFFT engine (32,000);
+- the IFFT's read-to-write latency of 19 cycles against 9 (review R3). The model now holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency); the RTL keeps natural order, and taking the schedule needs a three-stage butterfly, a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
+- the cell count, 79,370 against about 50,000 planned, from the precoder (17,000) and the IFFT engine (32,000);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, synthesis, floorplan and placement, the floorplan check, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
+| `make ci` | the test command: the model's tests, bench, coverage and mutants, synthesis, floorplan and placement, the floorplan check, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
 | `make test` | the sign-off command's bench checks alone |
+| `make model-test` | the model's tests, with the proof of the IFFT buffer schedule |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
 | `make signoff` | the layout to GDS, the project's own checks and the whole sign-off run |
