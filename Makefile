@@ -54,13 +54,16 @@ signoff: eco
 
 # HAND-OFF
 # The views that chip integration takes: GDS, netlist, LEF, Liberty per corner, SPEF and the mode
-# constraints.
+# constraints. The abstract covers the whole block on every layer, so the keep-out is cut out of
+# its obstructions below M5, where the chip places its thermal sensor and process monitor.
 HANDOFF_DIR = build/handoff
 
 handoff: eco
 	mkdir -p $(HANDOFF_DIR)
 	cp $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef $(HANDOFF_DIR)/
-	cp $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
+	cp $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
+	python3 scripts/lef_keepout.py open $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/final.def $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/lef_keepout.py check $(HANDOFF_DIR)/$(TOP).lef $(ECO_BUILD)/final.def
 	cp constraints/*.sdc constraints/clocks_interfaces.tcl $(HANDOFF_DIR)/
 
 # OWN SIMULATIONS

@@ -87,7 +87,7 @@ vt-share: $(CHECK_BUILD)/final.def
 
 backend-checks: clock-report vt-share
 
-# Both checks must fail on their small bad inputs.
+# The own checks must fail on their small bad inputs.
 backend-check-cases:
 	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \
 		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
@@ -95,3 +95,6 @@ backend-check-cases:
 	grep -q 'clock_report: FAIL core_clk: skew' build/clock_report_bad.log
 	python3 scripts/vt_share.py tests/cases/vt_share_bad.def > build/vt_share_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep -q 'vt_share: FAIL SLVT' build/vt_share_bad.log
+	python3 scripts/lef_keepout.py check tests/cases/lef_keepout_bad.lef tests/cases/lef_keepout_bad.def \
+		> build/lef_keepout_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'lef_keepout: FAIL 1 obstructions below M5' build/lef_keepout_bad.log
