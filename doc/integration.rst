@@ -29,7 +29,7 @@ The outline is square, about 300 um on a side, and the block is placed unrotated
 
 Signals use M1 to M7 inside the block. The supply pins are on the M8 and M9 mesh.
 
-A keep-out of one ninth of the outline, centred 40% from the west edge and halfway up, is left for the chip's thermal sensor and process monitor. It holds no cells and no routing below M5. The sensor is placed there by the top level. In the routed block the keep-out spans x = 71.712 to 171.126 um and y = 101.52 to 200.88 um from the block's origin. The LEF abstract in ``build/handoff`` leaves that box open on M1 to M4 and on the Vt layers, while M5 and above stay obstructed over the whole block, so the sensor's own wiring must reach it on M4 or below.
+A keep-out of one ninth of the outline, centred 40% from the west edge and halfway up, is left for the chip's thermal sensor and process monitor. It holds no cells and no routing below M5. The sensor is placed there by the top level. In the routed block the keep-out spans x = 71.712 to 171.126 um and y = 101.52 to 200.88 um from the block's origin. The LEF abstract in ``build/handoff`` leaves that box open on M1 to M4 and on the Vt layers, while M5 and above stay obstructed over the whole block. The block surrounds the keep-out on M1 to M4 as well, so this abstract gives the sensor no path out of it yet. Which tracks above M4 the sensor's wiring may take is still open.
 
 Clocks
 ------
