@@ -63,6 +63,17 @@ Route-10's mutation check passed its bars with four survivors (config_sample.sv:
   mutants all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
   mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
+Route-11
+--------
+
+Route-11 repeated the whole ``make signoff`` in an empty build folder at commit 8d05c98, which holds the new bench and the model's schedule proof. The layout, netlists and figures equal route-10's (``runs/signoff.csv`` unchanged), and the mutation check caught every mutant:
+
+::
+
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Left open
 ---------
 

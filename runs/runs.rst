@@ -156,3 +156,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``route-10.rst``
+   * - route-11
+     - 8d05c98
+     - GDS and the shift-mode ECO, whole sign-off run with the new bench, SIGNOFF PASS
+     - +20.3 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     -
+     - 0
+     - 47,020
+     - ``route-10.rst``

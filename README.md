@@ -6,7 +6,7 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 The routed block after the ECO stage (run `route-10`): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, crossed only above M4.
 
-**Sign-off passed.** Run `route-10`, a whole `make signoff` in an empty build folder at commit 72b4046, gave SIGNOFF PASS in the frozen outline: setup and hold in functional, scan-shift and capture modes at SS, TT and FF, electrical limits, crossings, equivalence, DRC, LVS, IR drop, coverage and mutants, with the project's own checks passing beside it. Two items of the specification are missed and stay in `signoff/pending` as the project's own rows: the IFFT's read-to-write latency and the cell count. `runs/route-10.rst` holds the report lines.
+**Sign-off passed.** Run `route-10`, a whole `make signoff` in an empty build folder at commit 72b4046, gave SIGNOFF PASS in the frozen outline: setup and hold in functional, scan-shift and capture modes at SS, TT and FF, electrical limits, crossings, equivalence, DRC, LVS, IR drop, coverage and mutants, with the project's own checks passing beside it. Two items of the specification are missed and stay in `signoff/pending` as the project's own rows: the IFFT's read-to-write latency and the cell count. Run `route-11` repeated it at commit 8d05c98 with the testbench's four new tests and again gave SIGNOFF PASS, with every mutant caught. `runs/route-10.rst` holds the report lines.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.18% VDD, 1.09% VSS | `route-10` sign-off ir |
 | power at SS, workload | | 115.4 mW | `route-10` sign-off power |
 | DRC, LVS, routing | clean | clean | `route-10` sign-off |
-| mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 (29 of 30 and 17 of 20 before the bench's four new tests in `route-10`) | `bench-2` sign-off mutants |
+| mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 (29 of 30 and 17 of 20 in `route-10`, before the bench's four new tests) | `route-11` sign-off mutants |
 | coverage | 90% lines and branches | 98.6% lines, 98.3% branches | `route-10` sign-off coverage |
 | scan shift through every chain | | 12 chains, 14,249 flops, passed | `route-10`, `make scan-shift` |
 | OCC capture pulses | exactly two | two per capture for each OCC | `route-10`, `make occ-sim` |
@@ -52,6 +52,7 @@ Open:
 - the IFFT's read-to-write latency of 19 cycles against 9 (review R3). The model now holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency); the RTL keeps natural order, and taking the schedule needs a three-stage butterfly, a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
 - the cell count, 79,370 against about 50,000 planned, from the precoder (17,000) and the IFFT engine (32,000);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops.
+- the release: hand-off constraints that stand without the sign-off command's SDC helper, a timer report of each OCC gate's gating check in capture, the OCC simulation on the final netlist with pulse widths checked, routing tracks for the sensor above the keep-out, and a run with `signoff run --release`.
 
 ## Using the repository
 
@@ -63,7 +64,7 @@ Open:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
 | `make signoff` | the layout to GDS, the project's own checks and the whole sign-off run |
-| `make handoff` | GDS, netlist, LEF, Liberty, SPEF and constraints in `build/handoff` |
+| `make handoff` | GDS, netlist, LEF (keep-out open below M5, and checked), Liberty, SPEF and constraints in `build/handoff` |
 | `make occ-sim`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share` | the project's own checks |
 
 The flow needs the installed sign-off command, `signoff`, which judges every result; the machine's open tools (OpenROAD, Verilator, Yosys, KLayout); the ASAP7 platform under `$FLOW_HOME`; and Python 3 with NumPy and pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are in `tools/README.rst`.
