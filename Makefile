@@ -49,7 +49,7 @@ early-placed: $(FLOW_BUILD)/placed.def
 # SIGN-OFF
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
 signoff: eco
-	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share CHECK_BUILD=$(ECO_BUILD)
+	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share layout-openings CHECK_BUILD=$(ECO_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # HAND-OFF
@@ -61,7 +61,7 @@ HANDOFF_DIR = build/handoff
 handoff: eco
 	mkdir -p $(HANDOFF_DIR)
 	cp $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef $(HANDOFF_DIR)/
-	cp $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
+	cp $(addprefix $(ECO_BUILD)/views/,$(LIBERTY_VIEWS)) $(HANDOFF_DIR)/
 	python3 scripts/lef_keepout.py open $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/final.def $(HANDOFF_DIR)/$(TOP).lef
 	python3 scripts/lef_keepout.py check $(HANDOFF_DIR)/$(TOP).lef $(ECO_BUILD)/final.def
 	cp constraints/*.sdc constraints/clocks_interfaces.tcl $(HANDOFF_DIR)/

@@ -22,14 +22,17 @@ define run_stage
 $(PNR) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
-.PHONY: cts route final views eco clock-report vt-share backend-checks backend-check-cases
+.PHONY: cts route final views eco clock-report vt-share layout-openings backend-checks backend-check-cases
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
-views: $(FLOW_BUILD)/views/$(TOP).lef $(FLOW_BUILD)/views/$(TOP)_ss.lib $(FLOW_BUILD)/views/$(TOP)_ff.lib
+VIEW_MODES = func shift capture
+VIEW_CORNERS = ss ff
+LIBERTY_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))
+views: $(FLOW_BUILD)/views/$(TOP).lef $(addprefix $(FLOW_BUILD)/views/,$(LIBERTY_VIEWS))
 eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds \
-	$(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib
+	$(ECO_BUILD)/views/$(TOP).lef $(addprefix $(ECO_BUILD)/views/,$(LIBERTY_VIEWS))
 
 # STAGES
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.def flow/cts.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*)
@@ -64,13 +67,13 @@ $(ECO_BUILD)/route.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.def flow/eco
 	mkdir -p $*/views
 	FLOW_BUILD=$* FLOW_VIEW=lef $(call run_stage,flow/views.tcl,$*/views/lef.log)
 
-%/views/$(TOP)_ss.lib: %/final_ss.spef flow/views.tcl
-	mkdir -p $*/views
-	FLOW_BUILD=$* FLOW_VIEW=ss $(call run_stage,flow/views.tcl,$*/views/ss.log)
-
-%/views/$(TOP)_ff.lib: %/final_ff.spef flow/views.tcl
-	mkdir -p $*/views
-	FLOW_BUILD=$* FLOW_VIEW=ff $(call run_stage,flow/views.tcl,$*/views/ff.log)
+# view_rule(mode, corner)
+define view_rule
+%/views/$(TOP)_$(1)_$(2).lib: %/final_$(2).spef flow/views.tcl $(wildcard constraints/*)
+	mkdir -p $$*/views
+	FLOW_BUILD=$$* FLOW_VIEW=$(2) FLOW_VIEW_MODE=$(1) $$(call run_stage,flow/views.tcl,$$*/views/$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
 
 # OWN CHECKS
 # Clock skew and insertion at SS on the routed layout, and the SLVT share. CHECK_BUILD names the
@@ -85,7 +88,12 @@ clock-report: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef
 vt-share: $(CHECK_BUILD)/final.def
 	python3 scripts/vt_share.py $< | tee $(CHECK_BUILD)/vt_share.log
 
-backend-checks: clock-report vt-share
+# Nothing drawn in the keep-out below M5, nor on M5 to M7 in the sensor's window and corridor.
+layout-openings: $(CHECK_BUILD)/final.gds $(CHECK_BUILD)/final.def
+	$(KLAYOUT) -zz -r scripts/layout_openings.py -rd gds=$(CHECK_BUILD)/final.gds \
+		-rd def_file=$(CHECK_BUILD)/final.def -rd top=$(TOP) | tee $(CHECK_BUILD)/layout_openings.log
+
+backend-checks: clock-report vt-share layout-openings
 
 # The own checks must fail on their small bad inputs.
 backend-check-cases:
@@ -97,4 +105,9 @@ backend-check-cases:
 	grep -q 'vt_share: FAIL SLVT' build/vt_share_bad.log
 	python3 scripts/lef_keepout.py check tests/cases/lef_keepout_bad.lef tests/cases/lef_keepout_bad.def \
 		> build/lef_keepout_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
-	grep -q 'lef_keepout: FAIL 1 obstructions below M5' build/lef_keepout_bad.log
+	grep -q 'lef_keepout: FAIL 3 obstructions over the keep-out or the sensor access' build/lef_keepout_bad.log
+	$(KLAYOUT) -zz -r tests/cases/layout_openings_bad.py -rd output=build/layout_openings_bad.gds
+	$(KLAYOUT) -zz -r scripts/layout_openings.py -rd gds=build/layout_openings_bad.gds \
+		-rd def_file=tests/cases/lef_keepout_bad.def -rd top=lef_keepout_bad \
+		> build/layout_openings_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'layout_openings: FAIL 2 blockages hold drawn shapes' build/layout_openings_bad.log

@@ -8,6 +8,8 @@ set utilization_tolerance 0.02
 set target_keepout_area_share [expr {1.0 / 9.0}]
 set target_keepout_center {0.40 0.50}
 set target_keepout_layers {M1 M2 M3 M4}
+set target_sensor_layers {M5 M6 M7}         ;# open over the sensor's window
+set target_sensor_corridor_layer M7         ;# open from the window to the north edge
 set target_top_layer M7
 set target_sram_count 12
 set target_chains {core_clk 10 sample_clk 1 ring_clk 1}
@@ -191,6 +193,76 @@ if {$wire_count > 0} {
   fail "keep-out: $wire_count supply shapes below M5 inside"
 } else {
   pass "keep-out: no supply shapes below M5 inside"
+}
+
+# SENSOR ACCESS
+# A window inside the keep-out that the blocked layers above M4 leave empty, and a corridor on M7
+# from it to the die's north edge.
+set die_top [[$block getDieArea] yMax]
+set window {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getName] ne [lindex $target_sensor_layers 0]} continue
+  set candidate [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[covers {*}$keepout $candidate]} {
+    set window $candidate
+  }
+}
+if {$window eq ""} {
+  fail "sensor access: no window on [lindex $target_sensor_layers 0] inside the keep-out"
+} else {
+  lassign $window window_x0 window_y0 window_x1 window_y1
+  foreach layer_name $target_sensor_layers {
+    set want $window
+    if {$layer_name eq $target_sensor_corridor_layer} {
+      set want [list $window_x0 $window_y0 $window_x1 $die_top]
+    }
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+      if {[covers [$box xMin] [$box yMin] [$box xMax] [$box yMax] $want]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      fail "sensor access: $layer_name not blocked over [lmap value $want {um $value}]"
+    }
+  }
+  set strap_count 0
+  set column [list $window_x0 $window_y0 $window_x1 $die_top]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![overlaps $column {*}$bounds]} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set names [list [[$box getTechLayer] getName]]
+        }
+        set in_window [overlaps $window {*}$bounds]
+        foreach name $names {
+          if {$name eq $target_sensor_corridor_layer || ($in_window && $name in $target_sensor_layers)} {
+            incr strap_count
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$strap_count > 0} {
+    fail "sensor access: $strap_count supply shapes in the window or the corridor"
+  } else {
+    pass [format "sensor access: window %.3f %.3f %.3f %.3f open on %s, corridor on %s to the north edge" \
+      {*}[lmap value $window {um $value}] $target_sensor_layers $target_sensor_corridor_layer]
+  }
 }
 
 # PINS

@@ -105,6 +105,7 @@ scan_swap
 # PINS AND POWER
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl
+source $flow_dir/sensor.tcl
 
 report_design_area
 write_db $build_dir/floorplan.odb

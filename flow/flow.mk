@@ -10,7 +10,7 @@ FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sensor.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl
 
 .PHONY: floorplan place picture-placed picture-routed check-floorplan

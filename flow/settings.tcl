@@ -18,6 +18,17 @@ set keepout_layers {M1 M2 M3 M4}
 set min_row_span 14.0                       ;# narrower row areas get no taps
 set block_keepout_strips 1                  ;# no cells between the SRAM bands and the keep-out
 
+# SENSOR ACCESS
+# The chip reaches its sensor and monitor in the keep-out on M7 from the north edge, and drops
+# to M4 through a window inside the keep-out that M5 to M7 leave empty. Both sit between the
+# supply straps, found after the grid is built.
+set sensor_corridor_layer M7
+set sensor_corridor_width 4.32              ;# 67 M7 tracks
+set sensor_window_layers {M5 M6 M7}
+set sensor_window_height 4.0
+set sensor_window_inset 2.0                 ;# from the keep-out's north edge
+set sensor_strap_clearance 0.2
+
 # MACROS
 # Each slot gives band, pair (west to east), place in the pair and the instance
 # pattern. The west macro of a pair turns its pin edge east and the east macro

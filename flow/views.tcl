@@ -16,7 +16,9 @@ if {$view eq "lef"} {
 
 # LIBERTY
 # One corner a session: with both loaded, the fast view took the slow
-# clock-to-output and would hide hold misses at the top.
+# clock-to-output and would hide hold misses at the top. Each mode gets
+# its own view, from that mode's constraints.
+set mode $::env(FLOW_VIEW_MODE)
 set tag [dict get {ss SS ff FF} $view]
 set lib_dir $platform_dir/lib/NLDM
 foreach vt $vt_flavors {
@@ -35,7 +37,7 @@ read_spef $build_dir/final_$view.spef
 # The timing model would otherwise count the input driver into every arc,
 # which the top's own driver then counts again.
 set sdc_dir [file dirname [file normalize $::env(FLOW_SDC)]]
-set copy_dir $view_dir/constraints
+set copy_dir $view_dir/constraints_${mode}_$view
 file mkdir $copy_dir
 foreach path [glob -directory $sdc_dir *] {
   set source [open $path]
@@ -49,7 +51,7 @@ foreach path [glob -directory $sdc_dir *] {
   close $target
 }
 set ::clock_tree_built 1
-read_sdc $copy_dir/[file tail $::env(FLOW_SDC)]
+read_sdc $copy_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$view $view_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_${mode}_$view $view_dir/${design}_${mode}_$view.lib

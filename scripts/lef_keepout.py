@@ -4,13 +4,14 @@ import sys
 
 USAGE = "usage: lef_keepout.py open LEF DEF OUT | lef_keepout.py check LEF DEF"
 
-UPPER_LAYERS = {"M5", "M6", "M7", "M8", "M9", "Pad"}
+KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
 
 
-# KEEP-OUT FROM THE DEF
-def keepout_box(def_path):
+# ROUTING BLOCKAGES OF THE DEF
+# {layer: [box in um]}: the keep-out below M5 and the sensor's window and corridor above it.
+def routing_blockages(def_path):
     units = None
-    boxes = []
+    found = {}
     in_blockages = False
     with open(def_path) as source:
         for line in source:
@@ -26,20 +27,18 @@ def keepout_box(def_path):
             if not in_blockages:
                 continue
             match = re.match(r"\s*- LAYER (\S+).*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-            if match and match.group(1) not in UPPER_LAYERS:
-                boxes.append(tuple(int(value) for value in match.groups()[1:]))
-    if units is None or not boxes:
-        raise SystemExit(f"lef_keepout: FAIL no units or no routing blockage below M5 in {def_path}")
-    if len(set(boxes)) != 1:
-        raise SystemExit(f"lef_keepout: FAIL the routing blockages below M5 differ: {sorted(set(boxes))}")
-    return tuple(value / units for value in boxes[0])
+            if match:
+                box = tuple(int(value) / units for value in match.groups()[1:])
+                found.setdefault(match.group(1), []).append(box)
+    if units is None:
+        raise SystemExit(f"lef_keepout: FAIL no units in {def_path}")
+    keepout = {box for layer in KEEPOUT_LAYERS for box in found.get(layer, [])}
+    if any(layer not in found for layer in KEEPOUT_LAYERS) or len(keepout) != 1:
+        raise SystemExit(f"lef_keepout: FAIL the keep-out is not one box on each of {' '.join(KEEPOUT_LAYERS)} in {def_path}")
+    return found
 
 
 # OBSTRUCTIONS OF THE LEF
-def is_lower(layer):
-    return layer not in UPPER_LAYERS
-
-
 def overlaps(rect, box):
     return rect[0] < box[2] and box[0] < rect[2] and rect[1] < box[3] and box[1] < rect[3]
 
@@ -71,54 +70,66 @@ def rect_of(line):
     return tuple(float(value) for value in match.groups())
 
 
-def open_keepout(lef_path, def_path, out_path):
-    box = keepout_box(def_path)
-    lines = open(lef_path).read().split("\n")
-    start, end = obstruction_lines(lines)
+def obstructions(lines, start, end):
     layer = None
-    opened = 0
-    result = lines[: start + 1]
     for line in lines[start + 1 : end]:
         match = re.match(r"\s*LAYER (\S+) ;", line)
         if match:
             layer = match.group(1)
-            result.append(line)
+            yield layer, None, line
             continue
         rect = rect_of(line)
         if rect is None:
             raise SystemExit(f"lef_keepout: FAIL unread line in OBS: {line.strip()}")
-        if layer is not None and is_lower(layer) and overlaps(rect, box):
-            opened += 1
-            for piece in split_around(rect, box):
-                result.append("     RECT  " + " ".join(f"{value:g}" for value in piece) + " ;")
-        else:
+        yield layer, rect, line
+
+
+def open_keepout(lef_path, def_path, out_path):
+    blockages = routing_blockages(def_path)
+    lines = open(lef_path).read().split("\n")
+    start, end = obstruction_lines(lines)
+    opened = 0
+    result = lines[: start + 1]
+    for layer, rect, line in obstructions(lines, start, end):
+        if rect is None:
             result.append(line)
+            continue
+        pieces = [rect]
+        for box in blockages.get(layer, []):
+            cut = []
+            for piece in pieces:
+                if overlaps(piece, box):
+                    opened += 1
+                    cut += split_around(piece, box)
+                else:
+                    cut.append(piece)
+            pieces = cut
+        if pieces == [rect]:
+            result.append(line)
+        else:
+            result += ["     RECT  " + " ".join(f"{value:g}" for value in piece) + " ;" for piece in pieces]
     result += lines[end:]
     with open(out_path, "w") as target:
         target.write("\n".join(result))
-    print(f"lef_keepout: opened {opened} obstructions over the keep-out {box}")
+    print(f"lef_keepout: cut {opened} obstructions at the routing blockages of {' '.join(sorted(blockages))}")
 
 
 def check_keepout(lef_path, def_path):
-    box = keepout_box(def_path)
+    blockages = routing_blockages(def_path)
     lines = open(lef_path).read().split("\n")
     start, end = obstruction_lines(lines)
-    layer = None
     faults = []
-    for line in lines[start + 1 : end]:
-        match = re.match(r"\s*LAYER (\S+) ;", line)
-        if match:
-            layer = match.group(1)
-            continue
-        rect = rect_of(line)
+    for layer, rect, _ in obstructions(lines, start, end):
         if rect is None:
-            raise SystemExit(f"lef_keepout: FAIL unread line in OBS: {line.strip()}")
-        if is_lower(layer) and overlaps(rect, box):
-            faults.append(f"{layer} {rect}")
+            continue
+        for box in blockages.get(layer, []):
+            if overlaps(rect, box):
+                faults.append(f"{layer} {rect} over {box}")
+    openings = sum(len(boxes) for boxes in blockages.values())
     if faults:
-        print(f"lef_keepout: FAIL {len(faults)} obstructions below M5 over the keep-out {box}: " + "; ".join(faults[:5]))
+        print(f"lef_keepout: FAIL {len(faults)} obstructions over the keep-out or the sensor access: " + "; ".join(faults[:5]))
         return 1
-    print(f"lef_keepout: PASS no obstruction below M5 over the keep-out {box}")
+    print(f"lef_keepout: PASS no obstruction over the {openings} routing blockages on {' '.join(sorted(blockages))}")
     return 0
 
 

@@ -16,6 +16,8 @@ MACRO lef_keepout_bad
      RECT  12 12 14 14 ;
     LAYER M5 ;
      RECT  0 0 30 30 ;
+    LAYER M7 ;
+     RECT  0 0 30 30 ;
   END
 END lef_keepout_bad
 
