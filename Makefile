@@ -49,7 +49,7 @@ early-placed: $(FLOW_BUILD)/placed.def
 # SIGN-OFF
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
 signoff: eco
-	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share CHECK_BUILD=$(ECO_BUILD)
+	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share occ-gating CHECK_BUILD=$(ECO_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # HAND-OFF

@@ -282,6 +282,8 @@ Test
 
 Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops after the floorplan, and twelve chains are stitched by location after the first global placement: ten for the core, one for the sample domain and one for the ring. A chain stays within a clock domain and never ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and ``scan_out`` is gated by ``test_mode``.
 
+The sign-off's capture reports list only the worst paths of each clock, so the project's own check ``make occ-gating`` (``scripts/occ_gating.tcl``) lists every timing check at each OCC's clock gate, select latch and AO22 mux and at the ring mux. It reads the routed layout with the corner's parasitics and ``constraints/capture.sdc`` as after the clock tree, with clocks propagated and the timer's clock-gating checks enabled, in one session at SS and one at FF. It finds the cells by query, gives each timed check its clock and slack, and names the constant behind each check that capture switches off: ``test_mode`` holds the gate's test enable, ``scan_en`` the latch input and the latch output each mux select, so the timer infers no clock-gating check at any AO22 and each mux passes one clock. The gate enables' setup and hold against the PLL clock must be timed. The check fails on a negative slack, a gate or mux that the query does not find, a gate enable without a timed setup or hold, a check that is neither timed nor held by a constant, or a report that it cannot read. ``tests/cases/occ_gating_bad.v`` holds a late gate enable and a tied one, on which it must fail.
+
 Verification
 ------------
 

@@ -22,7 +22,8 @@ define run_stage
 $(PNR) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
-.PHONY: cts route final views eco clock-report vt-share backend-checks backend-check-cases
+.PHONY: cts route final views eco clock-report vt-share occ-gating occ-gating-ss occ-gating-ff backend-checks \
+	backend-check-cases
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -73,9 +74,9 @@ $(ECO_BUILD)/route.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.def flow/eco
 	FLOW_BUILD=$* FLOW_VIEW=ff $(call run_stage,flow/views.tcl,$*/views/ff.log)
 
 # OWN CHECKS
-# Clock skew and insertion at SS on the routed layout, and the SLVT share. CHECK_BUILD names the
-# layout that they read, so that pointing them at the ECO's copy never matches the flow's stage
-# rules there.
+# Clock skew and insertion at SS on the routed layout, the SLVT share and the checks at the OCC gates
+# in capture. CHECK_BUILD names the layout that they read, so that pointing them at the ECO's copy
+# never matches the flow's stage rules there.
 CHECK_BUILD ?= $(FLOW_BUILD)
 
 clock-report: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef
@@ -85,7 +86,21 @@ clock-report: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef
 vt-share: $(CHECK_BUILD)/final.def
 	python3 scripts/vt_share.py $< | tee $(CHECK_BUILD)/vt_share.log
 
-backend-checks: clock-report vt-share
+# Every timing check at each OCC's clock gate, select latch and mux and at the ring mux, in capture at
+# SS and FF, each corner in a session of its own: the timed ones with their slack, the others with
+# the constant that disables them. The timer's paths to the gates' enables go to occ_gating_CORNER.rpt.
+# It reads the DEF, as the clock report does: the layout tool writes its database in a newer schema
+# than the timer reads.
+OCC_GATING_SDC ?= constraints/capture.sdc
+
+occ-gating: occ-gating-ss occ-gating-ff
+
+occ-gating-ss occ-gating-ff: occ-gating-%: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_%.spef
+	OCC_GATING_DEF=$(CHECK_BUILD)/final.def OCC_GATING_SPEF=$(CHECK_BUILD)/final_$*.spef OCC_GATING_CORNER=$* \
+	OCC_GATING_SDC=$(OCC_GATING_SDC) OCC_GATING_REPORT=$(CHECK_BUILD)/occ_gating_$*.rpt \
+	$(TIMER) scripts/occ_gating.tcl | tee $(CHECK_BUILD)/occ_gating_$*.log
+
+backend-checks: clock-report vt-share occ-gating
 
 # The own checks must fail on their small bad inputs.
 backend-check-cases:
@@ -93,6 +108,15 @@ backend-check-cases:
 		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
 		$(TIMER) scripts/clock_report.tcl > build/clock_report_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep -q 'clock_report: FAIL core_clk: skew' build/clock_report_bad.log
+	OCC_GATING_NETLIST=tests/cases/occ_gating_bad.v OCC_GATING_TOP=occ_gating_bad OCC_GATING_CORNER=SS \
+		OCC_GATING_SDC=tests/cases/occ_gating_bad.sdc OCC_GATING_OCCS=u_core_occ \
+		$(TIMER) scripts/occ_gating.tcl > build/occ_gating_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'occ_gating: FAIL u_core_occ u_core_occ.u_gate.u_icg/ENA setup core_clk: slack -' build/occ_gating_bad.log
+	OCC_GATING_NETLIST=tests/cases/occ_gating_bad.v OCC_GATING_TOP=occ_gating_bad OCC_GATING_CORNER=SS \
+		OCC_GATING_SDC=tests/cases/occ_gating_bad.sdc OCC_GATING_OCCS="u_sample_occ u_spare_occ" \
+		$(TIMER) scripts/occ_gating.tcl > build/occ_gating_missing.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'occ_gating: FAIL u_sample_occ u_sample_occ.u_gate.u_icg/ENA setup: no timed check' build/occ_gating_missing.log
+	grep -q 'occ_gating: FAIL u_spare_occ.u_gate: found 0 clock gate cells' build/occ_gating_missing.log
 	python3 scripts/vt_share.py tests/cases/vt_share_bad.def > build/vt_share_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep -q 'vt_share: FAIL SLVT' build/vt_share_bad.log
 	python3 scripts/lef_keepout.py check tests/cases/lef_keepout_bad.lef tests/cases/lef_keepout_bad.def \

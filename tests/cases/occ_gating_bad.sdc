@@ -1,0 +1,10 @@
+# Capture mode as in constraints/capture.sdc, with the core OCC's enable 900 ps after the clock edge, past its 888.89 ps period.
+create_clock -name core_clk -period 888.89 [get_ports core_clk]
+create_clock -name sample_clk -period 2034.51 [get_ports sample_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins -of_objects [get_cells *u_select_latch] -filter "direction == output"]
+set_input_delay -clock core_clk 900 [get_ports enable]
+set_input_delay -clock core_clk 0 [get_ports d]
