@@ -1,12 +1,39 @@
 Integration notes
 =================
 
-These notes are for the owner of the vector signal generator's top level, which places two copies of Dunstable-OFDM, one per RF output pair. The block is delivered as GDS, a gate-level netlist, a LEF abstract, Liberty views at SS and FF, SPEF, and the constraints of its three modes. ``make handoff`` collects them in ``build/handoff``.
+These notes are for the owner of the vector signal generator's top level, which places two copies of Dunstable-OFDM, one per RF output pair. ``make handoff`` builds the views in ``build/handoff`` and lists them, with the corner and mode of each, in ``build/handoff/MANIFEST``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - corner and mode
+   * - layout
+     - ``dunstable_ofdm.gds``
+     - all
+   * - netlist
+     - ``dunstable_ofdm.v``, after the ECO stage
+     - all
+   * - abstract
+     - ``dunstable_ofdm.lef``
+     - all
+   * - timing model
+     - ``dunstable_ofdm_MODE_CORNER.lib``
+     - each of ``func``, ``shift``, ``capture`` at SS and FF
+   * - parasitics
+     - ``dunstable_ofdm_ss.spef``, ``dunstable_ofdm_ff.spef``
+     - SS (max RC), FF (min RC)
+   * - constraints
+     - ``dunstable_ofdm_MODE_CORNER.sdc``
+     - each mode at SS and FF
+
+Unless stated otherwise, the figures below come from the release run ``release-1.0`` (see ``runs/release-1.0.rst``), at SS (0.63 V, 100 C) on the extracted routed layout.
 
 Placement and pins
 ------------------
 
-The outline is square, about 300 um on a side, and the block is placed unrotated so that its pin edges face their neighbours.
+The outline is 302.40 um square. The block is placed unrotated so that its pin edges face their neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -27,51 +54,184 @@ The outline is square, about 300 um on a side, and the block is placed unrotated
      - ``core_clk``, ``core_rst_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``occ_core_en``, ``occ_sample_en``, ``scan_in``, ``scan_out``
      - the PLL, reset and test controller
 
-Signals use M1 to M7 inside the block. The supply pins are on the M8 and M9 mesh.
+Signal pins are on M4 (west and east) and M5 (north and south). Signals use M1 to M7 inside the block, and M8 and M9 carry only the supply mesh.
 
-A keep-out of one ninth of the outline, centred 40% from the west edge and halfway up, is left for the chip's thermal sensor and process monitor. It holds no cells and no routing below M5. The sensor is placed there by the top level. In the routed block the keep-out spans x = 71.712 to 171.126 um and y = 101.52 to 200.88 um from the block's origin. The LEF abstract in ``build/handoff`` leaves that box open on M1 to M4 and on the Vt layers, while M5 and above stay obstructed over the whole block. The block surrounds the keep-out on M1 to M4 as well, so this abstract gives the sensor no path out of it yet. Which tracks above M4 the sensor's wiring may take is still open.
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the block's mesh: 14 straps of each net, 1.6 um wide at a pitch of 21.6 um, running the full height of the block. The chip's grid lands on them from its own bumps or upper straps. The M8 straps below run at the same pitch across the block.
+
+Keep-out and the sensor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out for the chip's thermal sensor and process monitor spans x = 71.712 to 171.126 um and y = 101.52 to 200.88 um from the block's origin, one ninth of the outline, centred 40% from the west edge and halfway up beside the IFFT. It holds no cells, no rails and no wires on M1 to M4. The block's M5 and M6 straps, its M7 to M9 mesh and its own signal wires on M5 to M7 cross it.
+
+The sensor is placed by the top level anywhere inside the keep-out, on the standard-cell rows of the top's own grid. Its wires reach it this way:
+
+- Inside the keep-out, on M1 to M4, which the block leaves empty.
+- Up through a window at x = 121.716 to 126.036 um and y = 192.72 to 196.72 um, near the keep-out's north edge, where M5, M6 and M7 are empty too. The top's via stacks (V4 to V6) stand there.
+- North on M7 through a corridor over the same x range from the window to the block's north edge at y = 302.40 um. M7 is vertical with a pitch of 0.064 um, so the corridor holds 67 tracks. Nothing of the block is drawn there on M7, and the block's M6 and M8 straps pass below and above it.
+
+The sensor's supply comes the same way. The block's straps over the keep-out are not pins and must not be tapped. The LEF abstract obstructs every layer over the whole block except the keep-out on M1 to M4, the window on M5 to M7 and the corridor on M7. ``make handoff`` checks the abstract for that, and ``make layout-openings`` checks that the final GDS has nothing drawn in any of those boxes.
 
 Clocks
 ------
 
-Each functional clock enters a port and passes the block's own OCC (a clock gate and a clock mux) before its tree. The top level balances the mapper's tree against the latency from the block's clock port to its registers:
+Each functional clock enters a port and passes the block's own clock controller before its tree. The core and sample clocks each have an OCC: a clock gate and a clock mux, the mux choosing between the gated PLL clock and ``test_clk``. The ring clock has only a mux. The tree is built below the mux.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - source, port edge
+     - root of the tree
      - port to register latency, min / mean / max (ps)
      - insertion from the OCC's gate input (ps)
    * - ``core_clk``
+     - core PLL, south
+     - core OCC, east of the keep-out at mid-height
      - 316.5 / 327.1 / 336.7
      - 246.4
    * - ``sample_clk``
+     - DAC clock synthesizer, east
+     - sample OCC, at the east edge
      - 149.6 / 150.8 / 152.7
      - 110.0
    * - ``ring_clk``
+     - ring, north
+     - ring mux
      - 142.3 / 144.0 / 146.8
      - 104.6
 
-The figures are from the clock report (``make clock-report``) at SS on the extracted routed layout of run ``route-10``, the signed-off layout. The SRAMs' clock pins sit on the core register tree, at 318 to 329 ps. In scan shift ``test_clk`` reaches the core registers 285 ps after its port on average, the sample registers 249 ps and the ring registers 263 ps.
+The SRAMs' clock pins sit on the core register tree, at 318 to 329 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. In scan shift ``test_clk`` reaches the core registers 285 ps after its port on average, the sample registers 249 ps and the ring registers 263 ps. The figures are from the clock report (``make clock-report``).
 
-Core, sample and ring are asynchronous to each other inside the block. The mapper's AXI4-Stream ports are timed to ``core_clk`` (input 320 ps, ``tready`` 360 ps), the samples to ``sample_clk`` (1,000 ps) and the ring to ``ring_clk`` (5.0 ns).
+Core, sample and ring are asynchronous to each other inside the block, and the top needs no relation between them.
 
-Register ring
--------------
+Port budgets
+------------
 
-Both copies sit on one ring. A frame's hop count selects the copy: 0 for the first copy on the ring, 1 for the second. The copy that serves a frame sets its ``done`` bit, and the other passes it on unchanged, so software checks ``done`` when the frame returns.
+Each budget is the outside delay that the block allows, counted from the mean arrival of the clock at the block's registers. The hand-off constraints give each one as a plain number with that arrival folded in, separately for SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``capture``
+     - ``shift``
+   * - ``re_*``, ``desc_*`` inputs
+     - 320 ps, ``core_clk``
+     - 320 ps, ``core_clk``
+     - 4.5 ns, ``test_clk``
+   * - ``re_tready``, ``desc_tready``
+     - 360 ps, ``core_clk``
+     - 360 ps, ``core_clk``
+     - 4.5 ns, ``test_clk``
+   * - ``tx0_*``, ``tx1_*``
+     - 1,000 ps, ``sample_clk``
+     - 1,000 ps, ``sample_clk``
+     - 4.5 ns, ``test_clk``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 5.0 ns, ``ring_clk``
+     - 5.0 ns, ``test_clk``
+     - 5.0 ns, ``test_clk``
+   * - ``scan_in``
+     - 4.5 ns, ``test_clk``
+     - 4.5 ns, ``test_clk``
+     - 4.5 ns, ``test_clk``
+   * - ``scan_out``
+     - constant 0
+     - 4.5 ns, ``test_clk``
+     - 4.5 ns, ``test_clk``
+   * - ``scan_en``, ``test_mode``, ``occ_*_en``
+     - held by case analysis
+     - 4.5 ns, ``test_clk``
+     - 4.5 ns, ``test_clk``
+   * - ``core_rst_n``, ``sample_rst_n``
+     - asynchronous
+     - asynchronous
+     - 4.5 ns, ``test_clk``
+   * - ``ring_rst_n``
+     - asynchronous
+     - asynchronous
+     - 5.0 ns, ``test_clk``
+
+The minimum delay of every budget is 0 ps after the mean arrival.
+
+Timing views and how the top times each mode
+--------------------------------------------
+
+The Liberty views are written one corner a session from the mode's constraints without driving cells, so that the top's own driver is not counted twice. ``func`` is functional operation (``test_mode`` and ``scan_en`` at 0). ``shift`` times every port against ``test_clk`` with ``test_mode`` and ``scan_en`` at 1. ``capture`` has ``test_mode`` at 1 and ``scan_en`` at 0: the AXI4-Stream ports and the samples are timed to the PLL clocks at their functional periods, because each OCC passes two PLL pulses, and the ring and test ports to ``test_clk``.
+
+The top times shift with the shift views, its own ``test_clk`` and its scan ports held as in the block's shift constraints, and capture with the capture views at the functional periods. For flat timing, the top reads the netlist, the SPEF of the corner and the mode's SDC of the same corner.
+
+Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
+
+Hold margin for flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst hold slack of the block, alone, is +10.7 ps at FF in every mode. Flat timing of a top with its blocks has read hold 4 to 6 ps worse inside a block than the block alone, so the margin left covers that.
 
 Resets
 ------
 
-Each domain has its own reset, synchronized inside the block on assertion and on release. After a core reset the mapper sends one beat with ``tlast`` on each stream before the next packet; software then applies the settings and sets ``run``. A sample reset needs no software action. The interface note gives the outcome of each reset.
+Each domain has its own reset, synchronized inside the block on assertion and on release. A reset of one domain alone does this at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - at the ports
+   * - ``core_rst_n``
+     - ``re_tready`` and ``desc_tready`` fall at the third ``core_clk`` edge after the assertion, and no beat is taken while the core is in reset. The grid and sample buffers are emptied and the FIFO is flushed from both sides, so the samples in flight are lost. After the release each stream is discarded up to and including its first ``tlast``, and output starts again with the first symbol after an apply and ``run``.
+   * - ``sample_rst_n``
+     - ``tx0_valid`` and ``tx1_valid`` fall at the third ``sample_clk`` edge after the assertion. The symbol being sent is dropped. After the release the sample domain takes its settings from the core with no software action, and output restarts at the next symbol boundary.
+   * - ``ring_rst_n``
+     - The ring node and the staged registers return to their reset values, and nothing is loaded into the running carrier. Because ``run`` resets to 0, the block stops at the next symbol boundary.
+
+A transfer offered in the first cycle after a reset is released is not taken. After a core reset the mapper sends one beat with ``tlast`` on each stream before the next packet. The interface note gives every case in full.
+
+Register ring
+-------------
+
+Both copies sit on one ring, and each passes every ring word on one ``ring_clk`` cycle after it arrives. A frame's ``hops`` field selects the copy: 0 for the first copy on the ring, 1 for the second. A copy passes a frame with ``hops`` above 0 with ``hops`` decremented, serves a frame with ``hops`` 0 and sets its ``done`` bit, and passes a frame with ``done`` set unchanged. Software checks ``done`` when the frame comes back. The copies need no strap or address pin, so both are the same layout. ``make ring-two-copies`` simulates two copies on one ring, a write and a read to each.
 
 Test
 ----
 
-Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``: ten in the core domain, one in the sample domain and one in the ring domain, each shifted by ``test_clk`` with ``test_mode`` and ``scan_en`` high. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``); the enabled OCC sends exactly two PLL pulses. ``scan_en`` must stay low for at least six PLL cycles plus half a ``test_clk`` period per capture. ``scan_out`` is 0 while ``test_mode`` is 0.
+Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``test_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high:
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's static IR drop is held to 3% of the supply per rail at SS (0.63 V), measured from its own supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop on top, so the chip-level budget must leave the block its share.
+   * - chains
+     - domain
+     - flip-flops each
+   * - 0 to 9
+     - core
+     - 1,382
+   * - 10
+     - sample
+     - 113
+   * - 11
+     - ring
+     - 316
+
+Every chain inverts, because the kit's scan flip-flop has only an inverted output. A pattern takes 1,382 shift cycles, the longest chain, which is 13.82 us at 100 MHz; unloading the last pattern overlaps loading the next. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``), and the enabled OCC sends exactly two full-width PLL pulses. ``scan_en`` must stay low for at least six PLL cycles plus half a ``test_clk`` period, so one ``test_clk`` period serves every capture. ``scan_out`` is 0 while ``test_mode`` is 0.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at the sustained workload (60 kHz, 4,096 points), SS
+     - 115.4 mW, of which the SRAMs 86.4 mW
+   * - static IR drop on ``VDD``
+     - 7.44 mV, 1.18% of 0.63 V, 39% of the 3% budget
+   * - static IR drop on ``VSS``
+     - 1.09%, 36% of the 3% budget
+
+The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.82% on ``VDD``, 1.91% on ``VSS``) to its own grid.

@@ -272,6 +272,7 @@ Floorplan
 The outline is square and set by 52% utilization, standard cells and macros over the core. With about 8,000 um2 of cells and 33,500 um2 of SRAM (12 x 33.25 x 84 um) the core is about 285 um on a side.
 
 - The keep-out for the thermal sensor and process monitor is a square one third of the side, centred 40% from the west and halfway up. It holds no cells and no routing below M5.
+- The chip reaches the sensor through a window of 4.32 by 4.0 um inside the keep-out's north edge, where M5 to M7 are empty as well, and from there on M7 through a corridor of the same width to the north edge of the block (67 tracks). Both are routing blockages placed after the supply grid, in the first gaps between its M5, M6 and M7 straps nearest the keep-out's centre line, so that no strap is cut. The hand-off abstract is open there.
 - The SRAMs stand upright in a south band (N and FN) and a north band (S and FS), in facing pairs whose pin edges open into a shared channel of about 20 um. The clock and address end of each pin edge faces the middle band.
 - The grid pairs are at the west end, side A in the south band and side B in the north, so that the precoder reads both layers of a side from one channel. Port 0's sample buffers are in the south band and port 1's in the north, east of the grid.
 - The butterfly, twiddle ROM and IFFT control sit east of the keep-out between the bands. The CP inserter, FIFO and sample output are at the east edge, the ring node at the north edge and the scan and OCC controls at the south edge.

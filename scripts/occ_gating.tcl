@@ -1,17 +1,3 @@
-# Every timing check at each OCC's clock gate, select latch and clock mux, and at the ring mux, as
-# the timer sees them in one mode and corner: one line per check with its slack, or the constant
-# that disables it. Fails on a negative slack, on a gate or mux that the query does not find, on an
-# enable setup or hold that is not timed, and on any report that it cannot read.
-#
-# OCC_GATING_CORNER   SS or FF: the kit's Liberty of that corner, one corner a session
-# OCC_GATING_DB       routed database, or
-# OCC_GATING_DEF      DEF, or
-# OCC_GATING_NETLIST  gate-level Verilog with OCC_GATING_TOP
-# OCC_GATING_SPEF     parasitics of the corner (optional)
-# OCC_GATING_SDC      mode constraints, read as the tree is built (constraints/capture.sdc)
-# OCC_GATING_OCCS     OCC instances (default: u_core_occ u_sample_occ)
-# OCC_GATING_MUXES    plain clock mux instances (default: u_ring_mux)
-# OCC_GATING_REPORT   file for the timer's own reports of the checks (optional)
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/settings.tcl
 
