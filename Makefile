@@ -12,7 +12,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim reset-x ring-two-copies scan-shift equivalence early
+.PHONY: synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim occ-sim-netlist \
+	occ-sim-cases reset-x ring-two-copies scan-shift equivalence early
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -31,13 +32,13 @@ test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
 # CONTINUOUS INTEGRATION
-# The function checks run beside the layout lane. Once placed, the design gets the floorplan check,
-# the early sign-off run, the equivalence proof against the RTL and the own checks' bad inputs, side
-# by side.
+# The function checks run beside the layout lane, after the model's tests and the OCC simulation's
+# bad inputs. Once placed, the design gets the floorplan check, the early sign-off run, the
+# equivalence proof against the RTL and the own checks' bad inputs, side by side.
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-test
+ci-function: model-test occ-sim-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-layout: place
@@ -49,7 +50,7 @@ early-placed: $(FLOW_BUILD)/placed.def
 # SIGN-OFF
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
 signoff: eco
-	$(MAKE) occ-sim reset-x ring-two-copies scan-shift clock-report vt-share CHECK_BUILD=$(ECO_BUILD)
+	$(MAKE) occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share CHECK_BUILD=$(ECO_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 # HAND-OFF
@@ -67,8 +68,26 @@ handoff: eco
 	cp constraints/*.sdc constraints/clocks_interfaces.tcl $(HANDOFF_DIR)/
 
 # OWN SIMULATIONS
+# The OCC simulation runs on the RTL, and on the OCC cells cut from a routed netlist, without
+# delays and with the layout's SS delays.
 occ-sim:
 	tests/run_occ_sim.sh
+
+occ-sim-netlist: $(CHECK_BUILD)/final.v $(CHECK_BUILD)/final_ss.sdf
+	tests/run_occ_sim.sh $^
+
+# It must fail on its bad inputs: a core OCC whose burst lasts three cycles, and a sample OCC whose
+# select is not retimed.
+occ-sim-cases:
+	mkdir -p build/occ_sim_cases
+	OCC_SIM_DIR=build/occ_sim_cases/burst3 tests/run_occ_sim.sh tests/cases/occ_bad_burst3.v \
+		> build/occ_sim_cases/burst3.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^OCC SIM FAIL' build/occ_sim_cases/burst3.log
+	grep -q ' core: PLL pulse 3, expected 2' build/occ_sim_cases/burst3.log
+	OCC_SIM_DIR=build/occ_sim_cases/select tests/run_occ_sim.sh tests/cases/occ_bad_select.v \
+		> build/occ_sim_cases/select.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^OCC SIM FAIL' build/occ_sim_cases/select.log
+	grep -q ' sample: .*glitch or runt' build/occ_sim_cases/select.log
 
 reset-x:
 	tests/run_reset_x.sh

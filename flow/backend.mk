@@ -87,6 +87,12 @@ vt-share: $(CHECK_BUILD)/final.def
 
 backend-checks: clock-report vt-share
 
+# SDF at SS of the routed layout, for the OCC simulation of its OCC cells. The timer cannot open the
+# layout tool's route.odb, so it reads final.def, which flow/final.tcl writes from it.
+$(CHECK_BUILD)/final_ss.sdf: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef scripts/occ_sdf.tcl
+	OCC_SDF_DEF=$(CHECK_BUILD)/final.def OCC_SDF_SPEF=$(CHECK_BUILD)/final_ss.spef OCC_SDF_OUT=$@ \
+		$(TIMER) scripts/occ_sdf.tcl > $(CHECK_BUILD)/final_ss_sdf.log 2>&1 || (tail -20 $(CHECK_BUILD)/final_ss_sdf.log; exit 1)
+
 # The own checks must fail on their small bad inputs.
 backend-check-cases:
 	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \

@@ -1,221 +1,657 @@
 `timescale 1ns/1ps
 
-module occ_tb;
+// OCC SIMULATION
+// Drives the two OCCs (module occ_pair: the RTL, or the cells cut from the routed netlist) as a
+// tester would and checks every edge of their outputs against the edges of the clocks that the
+// testbench makes. An output edge must come within DMAX of an edge of the same direction of the
+// PLL clock or of test_clk (0 in a zero-delay run), and every phase of the output must be a whole
+// phase of that clock: a high phase runs from a rise of the clock to its next fall, a low phase
+// from a fall to its next rise, and a phase that begins on one clock and ends on the other lasts
+// at least half a PLL period. Glitches, runts and unknown values are errors anywhere. On top:
+//   functional  test_mode 0: every PLL edge reaches the output, and nothing else.
+//   shift       test_mode and scan_en 1: every test_clk edge reaches the output, and nothing else.
+//   capture     scan_en 0: each OCC whose occ_*_en is 1 gives exactly two PLL pulses, the second
+//               right after the first, not before two PLL cycles after its select turns, and over
+//               within six PLL cycles plus half a test_clk period of the scan_en fall; an OCC whose
+//               enable is 0 gives no edge. Before them, only the end of a test_clk pulse that
+//               was high when scan_en fell, or a whole test_clk pulse that rose within DMAX after.
+//   return      scan_en 1 again: test_clk pulses only, whole, and every edge from the first rise
+//               after the scan_en rise on.
+// Two benches run side by side from a power-up with test_clk parked high, the PLL clocks running
+// and every flop and latch unknown. Both start in functional mode. Then the tester of bench
+// u_clock_first raises scan_en, starts test_clk and raises test_mode while test_clk is low; the
+// tester of bench u_pins_first raises scan_en and test_mode with test_clk still parked high and
+// starts test_clk after; its select latches still hold their power-up value until test_clk first
+// falls, so its outputs may be unknown until then, but may not move. From then on both run the
+// same captures: the first with both enables, then scan_en falls at 44 offsets over the test_clk
+// period (every 0.25 ns, and 1 ps from each edge), each with only occ_core_en, only occ_sample_en
+// and both, and rises at offsets drawn from the same set; then functional mode again. In a run
+// with delays, each kind of output edge (PLL or test_clk, rising or falling) must keep its delay
+// within SPREAD, so that every pulse keeps its width.
+// Plusargs: +dmax=NS edge tolerance, +spread=NS allowed spread of each kind of output delay,
+// +sdf=FILE annotates the DUT, +occ_run=TEXT names the run, +fine_step=NS adds scan_en offsets at
+// that step within 0.3 ns of each test_clk edge.
+
+module occ_bench #(
+  parameter bit PINS_FIRST = 1'b0
+) ();
+
+  localparam realtime TEST_PERIOD = 10.0;
+  localparam realtime PLL_PERIOD [2] = '{0.88889, 2.03451};
+  localparam realtime PLL_START [2] = '{0.1, 0.4};
+  localparam string OCC_NAME [2] = '{"core", "sample"};
+  localparam realtime EPS = 1.0e-6;
+  localparam realtime NEVER = 1.0e9;
+
+  localparam int M_OFF = 0;                     // mode switch under way, nothing checked
+  localparam int M_FOLLOW_PLL = 1;
+  localparam int M_FOLLOW_TEST = 2;
+  localparam int M_CAPTURE = 3;
+  localparam int M_UNKNOWN = 4;                 // select latch not yet opened: X allowed, no edge
+  localparam int S_NONE = 0;
+  localparam int S_PLL = 1;
+  localparam int S_TEST = 2;
+  localparam string SOURCE_NAME [3] = '{"none", "PLL", "test_clk"};
+
+  string bench_name;
+  realtime dmax;
+  realtime spread;
+  int errors;
+  int shown;
+  bit done;
 
   // CLOCKS
-  localparam realtime TEST_PERIOD = 10.0;
-  localparam realtime PLL_PERIOD [2] = '{0.888, 2.034};
-  localparam int TRIALS = 40;
-
+  // Each generator notes the time of an edge before it makes it, so that a check woken by the
+  // output in the same time step always sees it.
   logic       test_clk;
   logic       test_clk_run;
-  logic       test_mode;
-  logic       scan_en;
+  logic       test_clk_park;                    // level while test_clk is stopped
+  realtime    test_t [2];                       // last fall, last rise
+  realtime    test_next;                        // next tick of the generator
   logic [1:0] pll_clk;
-  logic [1:0] capture_enable;
-  logic [1:0] clk_out;
+  realtime    pll_t [2][2];
 
   initial begin
-    test_clk = 1'b1;
+    test_t = '{-NEVER, -NEVER};
     test_clk_run = 1'b0;
+    test_clk_park = 1'b1;
+    test_clk = 1'b1;
     forever begin
+      logic next;
+      test_next = $realtime + TEST_PERIOD / 2;
       #(TEST_PERIOD / 2);
-      if (test_clk_run) begin
-        test_clk = ~test_clk;
-      end else begin
-        test_clk = 1'b0;
+      next = test_clk_run ? ~test_clk : test_clk_park;
+      if (next !== test_clk) begin
+        test_t[next] = $realtime;
+        test_clk = next;
       end
     end
   end
 
-  int errors;
-  bit checking;                                 // off while test_mode changes
-
-  for (genvar i = 0; i < 2; i++) begin : g_occ
+  for (genvar i = 0; i < 2; i++) begin : g_pll
     initial begin
+      longint n;
+      pll_t[i] = '{-NEVER, -NEVER};
       pll_clk[i] = 1'b0;
-      #(0.1 + 0.3 * i);
-      forever #(PLL_PERIOD[i] / 2) pll_clk[i] = ~pll_clk[i];
-    end
-
-    occ u_occ (
-      .pll_clk       (pll_clk[i]),
-      .test_clk      (test_clk),
-      .test_mode     (test_mode),
-      .scan_en       (scan_en),
-      .capture_enable(capture_enable[i]),
-      .clk_out       (clk_out[i])
-    );
-
-    // PULSE CLASSIFICATION
-    // Every high phase must be a whole PLL or test_clk phase, and every low phase
-    // at least 40% of the PLL period.
-    realtime last_rise;
-    realtime last_fall;
-    logic previous;
-    int pll_pulses;
-    int test_pulses;
-
-    initial begin
-      last_rise = 0.0;
-      last_fall = 0.0;
-      previous = 1'bx;
-      pll_pulses = 0;
-      test_pulses = 0;
-    end
-
-    always @(clk_out[i]) begin
-      realtime high;
-      realtime low;
-      if (checking && clk_out[i] !== 1'b0 && clk_out[i] !== 1'b1) begin
-        $display("occ %0d: clock unknown at %0t", i, $realtime);
-        errors++;
+      n = 0;
+      forever begin
+        #(PLL_START[i] + n * PLL_PERIOD[i] / 2 - $realtime);
+        pll_t[i][!pll_clk[i]] = $realtime;
+        pll_clk[i] = !pll_clk[i];
+        n++;
       end
-      if (clk_out[i] === 1'b1 && previous === 1'b0) begin
-        low = $realtime - last_fall;
-        if (checking && low < 0.4 * PLL_PERIOD[i]) begin
-          $display("occ %0d: low phase of %0.3f ns at %0t", i, low, $realtime);
-          errors++;
-        end
-      end
-      if (clk_out[i] === 1'b0 && previous === 1'b1) begin
-        high = $realtime - last_rise;
-        last_fall = $realtime;
-        if (high >= 0.4 * PLL_PERIOD[i] && high <= 0.6 * PLL_PERIOD[i]) begin
-          pll_pulses++;
-        end else if (high >= 0.4 * TEST_PERIOD && high <= 0.6 * TEST_PERIOD) begin
-          test_pulses++;
-        end else if (checking) begin
-          $display("occ %0d: high phase of %0.3f ns at %0t", i, high, $realtime);
-          errors++;
-        end
-      end
-      if (clk_out[i] === 1'b1) begin
-        last_rise = $realtime;
-      end
-      previous = clk_out[i];
     end
   end
 
-  // HELPERS
-  task automatic clear_counts();
-    g_occ[0].pll_pulses = 0;
-    g_occ[1].pll_pulses = 0;
-    g_occ[0].test_pulses = 0;
-    g_occ[1].test_pulses = 0;
+  // DUT
+  logic       test_mode;
+  logic       scan_en;
+  logic [1:0] occ_en;
+  wire  [1:0] clk_out;
+
+  occ_pair u_dut (
+    .core_clk      (pll_clk[0]),
+    .sample_clk    (pll_clk[1]),
+    .test_clk      (test_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .occ_core_en   (occ_en[0]),
+    .occ_sample_en (occ_en[1]),
+    .core_clk_out  (clk_out[0]),
+    .sample_clk_out(clk_out[1])
+  );
+
+  // CHECK STATE, ONE PER OCC
+  int      mode [2];
+  realtime strict_after [2];                    // every edge of the followed clock from the first
+  realtime strict_from [2];                     // rise at or after strict_after must reach the output
+  realtime test_until [2];                      // capture: test_clk edges up to here may still pass
+  string   phase_name [2];
+  int      expected [2];
+  int      pulses [2];
+  realtime earliest [2];
+  realtime deadline [2];
+  logic    out_prev [2];
+  realtime last_edge [2];
+  int      last_src [2];
+  realtime last_src_t [2];
+  realtime followed [2][3][2];                  // source time of the last edge passed, per clock and direction
+  realtime lag_min [2][3][2];
+  realtime lag_max [2][3][2];
+  int      edges [2][3];
+  realtime width_dev [2];                       // capture pulses: largest |output high - PLL high|
+  realtime x_since [2];
+  realtime x_time [2];
+  int      captures;
+  int      fall_offsets;
+  int      capture_pulses [2];
+
+  task automatic error(input int i, input string message);
+    errors++;
+    if (shown < 25) begin
+      $display("%s %s: %s (%s) at %0.3f ns", bench_name, OCC_NAME[i], message, phase_name[i], $realtime);
+      shown++;
+    end
   endtask
 
-  task automatic expect_counts(input string what, input int pll0, input int pll1, input int test_min);
-    if (g_occ[0].pll_pulses != pll0 || g_occ[1].pll_pulses != pll1) begin
-      $display("%s: PLL pulses %0d and %0d, expected %0d and %0d", what,
-               g_occ[0].pll_pulses, g_occ[1].pll_pulses, pll0, pll1);
-      errors++;
+  // Every edge of the output.
+  task automatic out_edge(input int i, input logic v);
+    realtime now;
+    realtime lag_p;
+    realtime lag_t;
+    realtime lag;
+    realtime src_time;
+    realtime other_time;
+    bit match_p;
+    bit match_t;
+    int src;
+    int dir;
+    now = $realtime;
+    if (mode[i] == M_OFF) begin
+      out_prev[i] = v;
+      last_src[i] = S_NONE;
+      last_edge[i] = now;
+      return;
     end
-    if (g_occ[0].test_pulses < test_min || g_occ[1].test_pulses < test_min) begin
-      $display("%s: test_clk pulses %0d and %0d, expected at least %0d", what,
-               g_occ[0].test_pulses, g_occ[1].test_pulses, test_min);
-      errors++;
+    if (v !== 1'b0 && v !== 1'b1) begin
+      if (mode[i] != M_UNKNOWN) begin
+        error(i, "output unknown");
+      end else if (x_since[i] < 0.0) begin
+        x_since[i] = now;
+      end
+      out_prev[i] = v;
+      last_src[i] = S_NONE;
+      return;
+    end
+    if (out_prev[i] !== 1'b0 && out_prev[i] !== 1'b1) begin
+      if (x_since[i] >= 0.0) begin
+        x_time[i] += now - x_since[i];
+        x_since[i] = -1.0;
+      end
+      out_prev[i] = v;
+      last_src[i] = S_NONE;
+      last_edge[i] = now;
+      return;
+    end
+    if (v === out_prev[i]) begin
+      error(i, "zero-width glitch on the output");
+      return;
+    end
+    if (mode[i] == M_UNKNOWN) begin
+      error(i, "output edge before the select latch has opened");
+      out_prev[i] = v;
+      last_src[i] = S_NONE;
+      last_edge[i] = now;
+      return;
+    end
+
+    // SOURCE OF THE EDGE
+    dir = v;
+    lag_p = now - pll_t[i][dir];
+    lag_t = now - test_t[dir];
+    match_p = lag_p > -EPS && lag_p < dmax + EPS;
+    match_t = lag_t > -EPS && lag_t < dmax + EPS;
+    case (mode[i])
+      M_FOLLOW_PLL:  src = match_p ? S_PLL : (match_t ? S_TEST : S_NONE);
+      M_FOLLOW_TEST: src = match_t ? S_TEST : (match_p ? S_PLL : S_NONE);
+      default:       src = (match_t && test_t[dir] <= test_until[i] + EPS) ? S_TEST :
+                           (match_p ? S_PLL : (match_t ? S_TEST : S_NONE));
+    endcase
+    if (src == S_NONE) begin
+      error(i, $sformatf("%s output edge %0.3f ns after the PLL's and %0.3f ns after test_clk's last %s edge, ending a %s phase of %0.3f ns: glitch or runt",
+                         dir ? "rising" : "falling", lag_p, lag_t, dir ? "rising" : "falling",
+                         dir ? "low" : "high", now - last_edge[i]));
+      out_prev[i] = v;
+      last_src[i] = S_NONE;
+      last_edge[i] = now;
+      return;
+    end
+    src_time = src == S_PLL ? pll_t[i][dir] : test_t[dir];
+    lag = now - src_time;
+    case (mode[i])
+      M_FOLLOW_PLL:  if (src != S_PLL) error(i, "test_clk edge at the output");
+      M_FOLLOW_TEST: if (src != S_TEST) error(i, "PLL edge at the output");
+      M_CAPTURE: begin
+        if (src == S_TEST && src_time > test_until[i] + EPS) error(i, "test_clk edge at the output");
+        // The PLL pulses start two PLL cycles or more after the last test_clk pulse ends.
+        if (src == S_TEST && !dir && src_time + 2 * PLL_PERIOD[i] > earliest[i]) begin
+          earliest[i] = src_time + 2 * PLL_PERIOD[i];
+        end
+      end
+      default: ;
+    endcase
+
+    // WHOLE PHASES
+    // A phase is whole if its clock made no edge of the other direction since the one that began
+    // it. A low phase that is not whole (across a mode change, or a capture of the other OCC)
+    // must still last half a PLL period, and the second capture pulse must follow the first.
+    other_time = src == S_PLL ? pll_t[i][!dir] : test_t[!dir];
+    if (last_src[i] == src && other_time == last_src_t[i] && src_time >= last_src_t[i]) begin
+      if (!dir && mode[i] == M_CAPTURE && src == S_PLL) begin
+        realtime dev;
+        dev = (now - last_edge[i]) - (src_time - last_src_t[i]);
+        if (dev < 0.0) dev = -dev;
+        if (dev > width_dev[i]) width_dev[i] = dev;
+      end
+    end else if (last_src[i] != S_NONE) begin
+      if (!dir && last_src[i] == src) begin
+        error(i, $sformatf("high phase of %0.3f ns is not a whole high phase of %s", now - last_edge[i],
+                           SOURCE_NAME[src]));
+      end else if (!dir) begin
+        error(i, $sformatf("high phase begins on %s and ends on %s", SOURCE_NAME[last_src[i]], SOURCE_NAME[src]));
+      end else if (mode[i] == M_CAPTURE && src == S_PLL && pulses[i] > 0) begin
+        error(i, $sformatf("low phase of %0.3f ns between capture pulses is not a whole low phase of the PLL",
+                           now - last_edge[i]));
+      end else if (now - last_edge[i] < PLL_PERIOD[i] / 2 - dmax - EPS) begin
+        error(i, $sformatf("low phase of %0.3f ns between %s and %s", now - last_edge[i],
+                           SOURCE_NAME[last_src[i]], SOURCE_NAME[src]));
+      end
+    end
+
+    // CAPTURE PULSES
+    if (mode[i] == M_CAPTURE && src == S_PLL) begin
+      if (dir) begin
+        pulses[i]++;
+        if (pulses[i] > expected[i]) begin
+          error(i, $sformatf("PLL pulse %0d, expected %0d", pulses[i], expected[i]));
+        end
+        if (pulses[i] == 1 && src_time < earliest[i] - EPS) begin
+          error(i, $sformatf("first pulse %0.3f ns after the select turned, less than two PLL cycles",
+                             src_time - (earliest[i] - 2 * PLL_PERIOD[i])));
+        end
+      end else if (now > deadline[i] + EPS) begin
+        error(i, $sformatf("pulse %0d ends %0.3f ns after the six PLL cycles and half test_clk period",
+                           pulses[i], now - deadline[i]));
+      end
+    end
+
+    if (lag < lag_min[i][src][dir]) lag_min[i][src][dir] = lag;
+    if (lag > lag_max[i][src][dir]) lag_max[i][src][dir] = lag;
+    edges[i][src]++;
+    followed[i][src][dir] = src_time;
+    out_prev[i] = v;
+    last_edge[i] = now;
+    last_src[i] = src;
+    last_src_t[i] = src_time;
+  endtask
+
+  // Every edge of a clock: while the output follows that clock, its previous edge must have passed.
+  task automatic source_edge(input int i, input int src, input logic v);
+    realtime previous;
+    if (!((src == S_PLL && mode[i] == M_FOLLOW_PLL) || (src == S_TEST && mode[i] == M_FOLLOW_TEST))) return;
+    if (v && strict_from[i] >= NEVER && $realtime >= strict_after[i] - EPS) begin
+      strict_from[i] = $realtime;
+    end
+    previous = src == S_PLL ? pll_t[i][!v] : test_t[!v];
+    if (previous >= strict_from[i] - EPS && followed[i][src][!v] < previous - EPS) begin
+      error(i, $sformatf("%s %s edge at %0.3f ns did not reach the output", SOURCE_NAME[src],
+                         v ? "falling" : "rising", previous));
     end
   endtask
 
-  // One shift and capture sequence. The scan_en edges fall at the given offsets
-  // into the test_clk period, so a sweep covers both phases of test_clk.
+  for (genvar i = 0; i < 2; i++) begin : g_check
+    always @(clk_out[i]) out_edge(i, clk_out[i]);
+    always @(pll_clk[i]) source_edge(i, S_PLL, pll_clk[i]);
+    always @(test_clk) source_edge(i, S_TEST, test_clk);
+  end
+
+  // MODE CHANGES
+  // Follow a clock: its edges only, whole phases, and every edge from its first rise at or after
+  // `after`.
+  task automatic follow(input int i, input int src, input realtime after, input string what);
+    mode[i] = src == S_PLL ? M_FOLLOW_PLL : M_FOLLOW_TEST;
+    strict_after[i] = after;
+    strict_from[i] = NEVER;
+    phase_name[i] = what;
+  endtask
+
+  // The last edges of the followed clock must still pass, within DMAX, unless they came less than
+  // DMAX before now, when the mode change may catch them.
+  task automatic close_follow(input int i, input int src);
+    realtime last [2];
+    realtime from;
+    realtime limit;
+    from = strict_from[i];
+    limit = $realtime - dmax - EPS;
+    last = src == S_PLL ? pll_t[i] : test_t;
+    fork
+      begin
+        #(dmax + 0.001);
+        for (int d = 0; d < 2; d++) begin
+          if (last[d] >= from - EPS && last[d] < limit && followed[i][src][d] < last[d] - EPS) begin
+            error(i, $sformatf("%s %s edge at %0.3f ns did not reach the output", SOURCE_NAME[src],
+                               d ? "rising" : "falling", last[d]));
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // Mode switches go unchecked. Their windows are printed, so that the run script can tell the
+  // timing-check violations in them (test_mode switches asynchronously to the PLL clocks) from
+  // the others.
+  realtime off_since;
+
+  task automatic set_off();
+    off_since = $realtime;
+    for (int i = 0; i < 2; i++) begin
+      if (mode[i] == M_FOLLOW_PLL) close_follow(i, S_PLL);
+      if (mode[i] == M_FOLLOW_TEST) close_follow(i, S_TEST);
+      mode[i] = M_OFF;
+      phase_name[i] = "mode switch";
+    end
+  endtask
+
+  task automatic checks_resumed();
+    $display("OCC SIM unchecked %0.3f %0.3f", off_since, $realtime);
+  endtask
+
+  // One shift, capture and shift sequence. scan_en falls fall_offset after a test_clk rise and
+  // rises rise_offset after one; stop_clk parks test_clk low during the capture.
   task automatic capture(input string what, input realtime fall_offset, input realtime rise_offset,
-                         input bit stop_test_clk, input logic [1:0] enables);
-    capture_enable = enables;
-    clear_counts();
-    repeat (3) @(posedge test_clk);
+                         input bit stop_clk, input logic [1:0] enables);
+    realtime t_fall;
+    realtime t_switch;
+    realtime t_until;
+    realtime t_rise;
+    occ_en = enables;                           // a test_clk period or more before scan_en falls
+    repeat (2) @(posedge test_clk);
     @(posedge test_clk);
     #(fall_offset);
+    t_fall = $realtime;
     scan_en = 1'b0;
-    if (stop_test_clk) begin
-      @(negedge test_clk);
+    if (test_clk === 1'b1) @(negedge test_clk);
+    t_switch = $realtime;                       // the select latch is open from here
+    // A test_clk pulse whose rise comes within DMAX of the scan_en fall may still pass, if the
+    // latch closes before scan_en reaches it, but only whole.
+    t_until = t_switch;
+    if (test_clk === 1'b0 && test_clk_run && test_next - t_fall < dmax + EPS) begin
+      t_until = test_next + TEST_PERIOD / 2;
+    end    for (int i = 0; i < 2; i++) begin
+      close_follow(i, S_TEST);
+      mode[i] = M_CAPTURE;
+      phase_name[i] = $sformatf("%s, scan_en falls %0.3f ns after test_clk rises, occ_en %b", what,
+                                fall_offset, enables);
+      test_until[i] = t_until;
+      pulses[i] = 0;
+      expected[i] = enables[i] ? 2 : 0;
+      earliest[i] = t_switch + 2 * PLL_PERIOD[i];
+      deadline[i] = t_fall + 6 * PLL_PERIOD[i] + TEST_PERIOD / 2 + dmax;
+    end
+    fork
+      begin
+        #(t_until - t_switch + dmax + 0.001);
+        for (int i = 0; i < 2; i++) begin
+          if (clk_out[i] !== 1'b0) error(i, "output not low when the capture starts");
+        end
+      end
+    join_none
+    if (stop_clk) begin
+      test_clk_park = 1'b0;
       test_clk_run = 1'b0;
     end
     #(2 * TEST_PERIOD);
     test_clk_run = 1'b1;
     @(posedge test_clk);
     #(rise_offset);
+    t_rise = $realtime;
     scan_en = 1'b1;
-    repeat (3) @(posedge test_clk);
-    expect_counts(what, enables[0] ? 2 : 0, enables[1] ? 2 : 0, 2);
+    for (int i = 0; i < 2; i++) begin
+      if (pulses[i] != expected[i]) begin
+        error(i, $sformatf("%0d PLL pulses in the capture, expected %0d", pulses[i], expected[i]));
+      end
+      if (clk_out[i] !== 1'b0) error(i, "output not low when scan_en rises");
+      capture_pulses[i] += pulses[i];
+      follow(i, S_TEST, t_rise + dmax + EPS,
+             $sformatf("return to shift after %s, scan_en rises %0.3f ns after test_clk rises", what, rise_offset));
+    end
+    captures++;
   endtask
 
   // SEQUENCE
   initial begin
+    realtime offsets [$];
+    realtime fine_step;
+    int n;
+    bench_name = PINS_FIRST ? "u_pins_first" : "u_clock_first";
+    if (!$value$plusargs("dmax=%f", dmax)) dmax = 0.0;
+    if (!$value$plusargs("spread=%f", spread)) spread = 0.0;
+    begin
+      string sdf;
+      if ($value$plusargs("sdf=%s", sdf)) $sdf_annotate(sdf, u_dut);
+    end
     errors = 0;
-    checking = 1'b1;
+    shown = 0;
+    done = 1'b0;
+    captures = 0;
+    for (int i = 0; i < 2; i++) begin
+      mode[i] = M_OFF;
+      phase_name[i] = "power-up";
+      out_prev[i] = 1'bx;
+      last_src[i] = S_NONE;
+      x_since[i] = -1.0;
+      x_time[i] = 0.0;
+      width_dev[i] = 0.0;
+      capture_pulses[i] = 0;
+      for (int s = 0; s < 3; s++) begin
+        edges[i][s] = 0;
+        for (int d = 0; d < 2; d++) begin
+          followed[i][s][d] = -NEVER;
+          lag_min[i][s][d] = NEVER;
+          lag_max[i][s][d] = -NEVER;
+        end
+      end
+    end
+
+    // POWER-UP
+    // test_clk parked high, so the select latches have never been open; the PLL clocks run and
+    // every flop and latch is unknown. test_mode at 0 holds the gates open and the muxes on the
+    // PLL side, and clears the OCC flops on the PLL clocks.
     test_mode = 1'b0;
     scan_en = 1'bx;
-    capture_enable = 2'bxx;
-
-    // Power-up in functional mode with test_clk parked high
-    #20;
-    clear_counts();
+    occ_en = 2'bxx;
+    off_since = 0.0;
+    #5;
+    checks_resumed();
+    for (int i = 0; i < 2; i++) follow(i, S_PLL, $realtime, "functional after power-up, test_clk parked high");
     #200;
-    if (g_occ[0].pll_pulses < 220 || g_occ[1].pll_pulses < 96) begin
-      $display("functional power-up: PLL pulses %0d and %0d in 200 ns",
-               g_occ[0].pll_pulses, g_occ[1].pll_pulses);
-      errors++;
-    end
-
-    // Functional mode ignores scan_en and test_clk
     scan_en = 1'b1;
-    capture_enable = 2'b11;
-    test_clk_run = 1'b1;
-    clear_counts();
-    for (int k = 0; k < 20; k++) begin
+    occ_en = 2'b00;
+
+    // ENTRY INTO TEST MODE
+    if (!PINS_FIRST) begin
+      // test_clk runs first, so the select latches take scan_en; test_mode rises while it is low.
+      #7.3;
+      test_clk_run = 1'b1;
+      for (int i = 0; i < 2; i++) phase_name[i] = "functional, test_clk running, scan_en high";
+      #60;
+      @(negedge test_clk);
+      #2.5;
+      set_off();
+      test_mode = 1'b1;
+      #1;
+      checks_resumed();
+      for (int i = 0; i < 2; i++) follow(i, S_TEST, $realtime, "shift after test_mode rose");
+    end else begin
+      // test_mode rises with test_clk still parked high: the select latches still hold their
+      // power-up value until test_clk first falls. Unknown is allowed there, edges are not.
+      #7.3;
+      set_off();
+      test_mode = 1'b1;
+      #1;
+      checks_resumed();
+      for (int i = 0; i < 2; i++) begin
+        mode[i] = M_UNKNOWN;
+        phase_name[i] = "test_mode high, test_clk still parked high";
+        if (clk_out[i] !== 1'b0 && clk_out[i] !== 1'b1) x_since[i] = $realtime - 1.0;
+      end
+      #20;
+      test_clk_run = 1'b1;
+      @(negedge test_clk);
+      #(dmax + 0.001);
+      for (int i = 0; i < 2; i++) begin
+        if (x_since[i] >= 0.0) begin
+          x_time[i] += $realtime - x_since[i];
+          x_since[i] = -1.0;
+        end
+        last_src[i] = S_NONE;
+        out_prev[i] = clk_out[i];
+        follow(i, S_TEST, $realtime, "shift after test_clk's first fall");
+        if (clk_out[i] !== 1'b0) error(i, "output not low after test_clk's first fall");
+      end
+    end
+    repeat (3) @(posedge test_clk);
+
+    // CAPTURES
+    capture("first capture", 2.2, 3.1, 1'b0, 2'b11);
+    for (int k = 0; k < 40; k++) offsets.push_back(0.25 * k);
+    offsets.push_back(0.001);
+    offsets.push_back(4.999);
+    offsets.push_back(5.001);
+    offsets.push_back(9.999);
+    // +fine_step=NS adds offsets at that step over 0.3 ns on either side of each test_clk edge.
+    if ($value$plusargs("fine_step=%f", fine_step)) begin
+      for (realtime t = 0.0; t < 0.3; t += fine_step) begin
+        offsets.push_back(t);
+        offsets.push_back(TEST_PERIOD / 2 - 0.3 + t);
+        offsets.push_back(TEST_PERIOD / 2 + t);
+        offsets.push_back(TEST_PERIOD - 0.3 + t);
+      end
+    end
+    n = offsets.size();
+    fall_offsets = n;
+    for (int k = 0; k < n; k++) begin
+      for (int e = 0; e < 3; e++) begin
+        logic [1:0] enables;
+        enables = e == 0 ? 2'b01 : (e == 1 ? 2'b10 : 2'b11);
+        capture($sformatf("capture %0d", 3 * k + e), offsets[k], offsets[(17 * k + 5 * e + 3) % n],
+                (k + e) % 4 == 3, enables);
+      end
+    end
+    capture("capture with both OCCs disabled", 7.7, 1.3, 1'b0, 2'b00);
+    repeat (3) @(posedge test_clk);
+
+    // FUNCTIONAL AGAIN
+    // Every PLL edge, with scan_en, the enables and test_clk moving.
+    @(negedge test_clk);
+    #2.5;
+    set_off();
+    test_mode = 1'b0;
+    #1;
+    checks_resumed();
+    for (int i = 0; i < 2; i++) follow(i, S_PLL, $realtime, "functional after test mode");
+    for (int k = 0; k < 24; k++) begin
       #(3.7 + 0.61 * k);
       scan_en = ~scan_en;
+      if (k % 3 == 0) occ_en = occ_en + 2'd1;
+      if (k == 12) begin
+        test_clk_park = 1'b1;
+        test_clk_run = 1'b0;
+      end
     end
-    if (g_occ[0].test_pulses != 0 || g_occ[1].test_pulses != 0) begin
-      $display("functional: test_clk reached the output");
-      errors++;
+    #50;
+    set_off();
+    #1;
+    checks_resumed();
+    done = 1'b1;
+  end
+
+endmodule
+
+module occ_tb;
+
+  occ_bench #(.PINS_FIRST(1'b0)) u_clock_first ();
+  occ_bench #(.PINS_FIRST(1'b1)) u_pins_first ();
+
+  task automatic summary(input string name, input int captures, input int offsets, input int pulses [2],
+                         input realtime lag_min [2][3][2], input realtime lag_max [2][3][2],
+                         input int edges [2][3], input realtime width_dev [2], input realtime x_time [2]);
+    localparam string OCC_NAME [2] = '{"core", "sample"};
+    localparam string SOURCE_NAME [3] = '{"none", "PLL", "test_clk"};
+    $display("%s: %0d captures, scan_en falling at %0d offsets into the test_clk period", name, captures, offsets);
+    for (int i = 0; i < 2; i++) begin
+      string line;
+      line = $sformatf("%s   %s: %0d capture pulses", name, OCC_NAME[i], pulses[i]);
+      for (int s = 1; s < 3; s++) begin
+        line = {line, $sformatf(", %0d %s edges", edges[i][s], SOURCE_NAME[s])};
+        if (edges[i][s] > 0) begin
+          line = {line, $sformatf(" (output delay rise %0.3f-%0.3f, fall %0.3f-%0.3f ns)",
+                                  lag_min[i][s][1], lag_max[i][s][1], lag_min[i][s][0], lag_max[i][s][0])};
+        end
+      end
+      line = {line, $sformatf(", capture pulse width off by at most %0.3f ns", width_dev[i])};
+      if (x_time[i] > 0.0) line = {line, $sformatf(", unknown for %0.3f ns before test_clk's first fall", x_time[i])};
+      $display("%s", line);
     end
+  endtask
 
-    // Enter test mode in shift
-    checking = 1'b0;
-    scan_en = 1'b1;
-    @(negedge test_clk);
-    test_mode = 1'b1;
-    repeat (3) @(posedge test_clk);
-    checking = 1'b1;
-
-    // Captures with scan_en edges swept over the test_clk period
-    for (int k = 0; k < TRIALS; k++) begin
-      realtime fall_offset;
-      realtime rise_offset;
-      fall_offset = 0.13 + (TEST_PERIOD / TRIALS) * k;
-      rise_offset = 9.87 - (TEST_PERIOD / TRIALS) * k;
-      capture($sformatf("capture %0d", k), fall_offset, rise_offset, k % 4 == 3, k % 3 == 2 ? 2'b11 : (k % 2 ? 2'b10 : 2'b01));
+  // The delay of each kind of edge must stay within the spread, so that no pulse is short.
+  function automatic int spread_errors(input string name, input realtime spread,
+                                       input realtime lag_min [2][3][2], input realtime lag_max [2][3][2]);
+    localparam string OCC_NAME [2] = '{"core", "sample"};
+    localparam string SOURCE_NAME [3] = '{"none", "PLL", "test_clk"};
+    int count;
+    count = 0;
+    for (int i = 0; i < 2; i++) begin
+      for (int s = 1; s < 3; s++) begin
+        for (int d = 0; d < 2; d++) begin
+          if (lag_max[i][s][d] - lag_min[i][s][d] > spread + 1.0e-6) begin
+            $display("%s %s: %s %s edges reach the output after %0.3f to %0.3f ns, more spread than %0.3f ns",
+                     name, OCC_NAME[i], SOURCE_NAME[s], d ? "rising" : "falling",
+                     lag_min[i][s][d], lag_max[i][s][d], spread);
+            count++;
+          end
+        end
+      end
     end
-    capture("core disabled", 2.2, 7.3, 1'b0, 2'b10);
-    capture("both disabled", 6.4, 1.9, 1'b0, 2'b00);
+    return count;
+  endfunction
 
-    // Back to functional
-    checking = 1'b0;
-    @(negedge test_clk);
-    test_mode = 1'b0;
-    #20;
-    checking = 1'b1;
-    clear_counts();
-    #100;
-    if (g_occ[0].pll_pulses < 110 || g_occ[1].pll_pulses < 48 || g_occ[0].test_pulses != 0) begin
-      $display("functional after test: PLL pulses %0d and %0d", g_occ[0].pll_pulses, g_occ[1].pll_pulses);
-      errors++;
-    end
-
-    if (errors == 0) begin
+  initial begin
+    string run;
+    int total;
+    if (!$value$plusargs("occ_run=%s", run)) run = "rtl";
+    wait (u_clock_first.done && u_pins_first.done);
+    $display("OCC SIM run %s: edge tolerance %0.3f ns, delay spread %0.3f ns", run,
+             u_clock_first.dmax, u_clock_first.spread);
+    summary("u_clock_first", u_clock_first.captures, u_clock_first.fall_offsets, u_clock_first.capture_pulses, u_clock_first.lag_min,
+            u_clock_first.lag_max, u_clock_first.edges, u_clock_first.width_dev, u_clock_first.x_time);
+    summary("u_pins_first", u_pins_first.captures, u_pins_first.fall_offsets, u_pins_first.capture_pulses, u_pins_first.lag_min,
+            u_pins_first.lag_max, u_pins_first.edges, u_pins_first.width_dev, u_pins_first.x_time);
+    total = u_clock_first.errors + u_pins_first.errors;
+    total += spread_errors("u_clock_first", u_clock_first.spread, u_clock_first.lag_min, u_clock_first.lag_max);
+    total += spread_errors("u_pins_first", u_pins_first.spread, u_pins_first.lag_min, u_pins_first.lag_max);
+    if (total == 0) begin
       $display("OCC SIM PASS");
     end else begin
-      $error("OCC SIM FAIL (%0d errors)", errors);
+      $display("OCC SIM FAIL (%0d errors)", total);
     end
     $finish;
   end
 
   initial begin
-    #50000;
-    $error("OCC SIM FAIL (watchdog)");
+    #1000000;
+    $display("OCC SIM FAIL (watchdog)");
     $finish;
   end
 
