@@ -282,10 +282,12 @@ Test
 
 Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops after the floorplan, and twelve chains are stitched by location after the first global placement: ten for the core, one for the sample domain and one for the ring. A chain stays within a clock domain and never ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and ``scan_out`` is gated by ``test_mode``.
 
+The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge). ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. With SS delays, a ``scan_en`` fall from about 150 ps to 40 ps before a ``test_clk`` rise gives a runt, which a 1 ps sweep (``OCC_SIM_PLUSARGS=+fine_step=0.001``) finds; the constraints hold ``scan_en`` to within 4.5 ns after the rise. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
+
 Verification
 ------------
 
-The bit-exact Python model writes the test cases, and the self-checking testbench compares every output sample with them. The testbench drives only the block's ports and reads the ``IFFT_CYCLES`` register for the throughput figure. The transform's hazard rule and latency are assertions in the engine. The OCC pulse count and the scan shift are simulated by the project's own scripts.
+The bit-exact Python model writes the test cases, and the self-checking testbench compares every output sample with them. The testbench drives only the block's ports and reads the ``IFFT_CYCLES`` register for the throughput figure. The transform's hazard rule and latency are assertions in the engine. The OCC outputs and the scan shift are simulated by the project's own scripts.
 
 RTL freeze
 ----------
