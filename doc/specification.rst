@@ -285,7 +285,7 @@ Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops
 
 The sign-off's capture reports list only the worst paths of each clock, so the project's own check ``make occ-gating`` (``scripts/occ_gating.tcl``) lists every timing check at each OCC's clock gate, select latch and AO22 mux and at the ring mux. It reads the routed layout with the corner's parasitics and ``constraints/capture.sdc`` as after the clock tree, with clocks propagated and the timer's clock-gating checks enabled, in one session at SS and one at FF. It finds the cells by query, gives each timed check its clock and slack, and names the constant behind each check that capture switches off: ``test_mode`` holds the gate's test enable, ``scan_en`` the latch input and the latch output each mux select, so the timer infers no clock-gating check at any AO22 and each mux passes one clock. The gate enables' setup and hold against the PLL clock must be timed. The check fails on a negative slack, a gate or mux that the query does not find, a gate enable without a timed setup or hold, a check that is neither timed nor held by a constant, or a report that it cannot read. ``tests/cases/occ_gating_bad.v`` holds a late gate enable and a tied one, on which it must fail.
 
-The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge). ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. With SS delays, a ``scan_en`` fall from about 150 ps to 40 ps before a ``test_clk`` rise gives a runt, which a 1 ps sweep (``OCC_SIM_PLUSARGS=+fine_step=0.001``) finds; the constraints hold ``scan_en`` to within 4.5 ns after the rise. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
+The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.3 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout, so the specification gives ``scan_en`` a setup window of 0.2 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. The timer does not check this setup, because every mode holds ``scan_en`` constant. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
 
 Verification
 ------------

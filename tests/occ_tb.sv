@@ -432,6 +432,7 @@ module occ_bench #(
   initial begin
     realtime offsets [$];
     realtime fine_step;
+    realtime scan_en_setup;
     int n;
     bench_name = PINS_FIRST ? "u_pins_first" : "u_clock_first";
     if (!$value$plusargs("dmax=%f", dmax)) dmax = 0.0;
@@ -537,6 +538,23 @@ module occ_bench #(
         offsets.push_back(TEST_PERIOD / 2 + t);
         offsets.push_back(TEST_PERIOD - 0.3 + t);
       end
+    end
+
+    // scan_en has a setup time to test_clk's rise at the select latches, so +scan_en_setup=NS
+    // leaves out the falls in that window before a rise. The constraints keep scan_en within
+    // 4.5 ns after the rise, far from it.
+    if ($value$plusargs("scan_en_setup=%f", scan_en_setup)) begin
+      int kept;
+      kept = 0;
+      foreach (offsets[k]) begin
+        if (offsets[k] < TEST_PERIOD - scan_en_setup) begin
+          offsets[kept] = offsets[k];
+          kept++;
+        end
+      end
+      $display("scan_en setup window: %0d falls within %0.3f ns before a test_clk rise left out",
+               offsets.size() - kept, scan_en_setup);
+      while (offsets.size() > kept) void'(offsets.pop_back());
     end
     n = offsets.size();
     fall_offsets = n;
