@@ -1,21 +1,4 @@
 #!/usr/bin/env python3
-"""Cut the OCC cells out of the flat routed netlist into a small netlist for the OCC simulation.
-
-Every cell whose instance name starts with an OCC's prefix (u_core_occ., u_sample_occ.) is taken,
-and then, input by input, every cell that drives a taken cell, back to the block's input ports:
-the gates between the flops, the buffers and clock-tree cells from the ports. The walk stops at the
-ports. It fails if it finds no cells for an OCC, if a taken input is unconnected or its net has no
-driver, if the walk reaches a flop or latch outside the OCCs, or if an OCC has not exactly one
-output (the net that its cells drive out of the taken set, the mux output into the clock tree).
-
-The small netlist is one module whose inputs keep the block's port names and whose outputs are
-LABEL_clk_out, with the instance and net names of the layout, so that an SDF of the whole layout
-applies to it. With --sdf-in, the SDF is cut to the taken cells and the wires between them. The
-timing checks of the synchronizers' first stages (u_select_sync.meta) are left out, because their
-data input is asynchronous by design.
-
-    occ_extract.py NETLIST CELL_MODEL_DIR OUT.v [--sdf-in SDF --sdf-out SDF]
-"""
 import argparse
 import pathlib
 import re

@@ -1,13 +1,3 @@
-# SDF AT SS FOR THE OCC SIMULATION
-# Writes the cell and wire delays of the routed layout at SS, for the OCC simulation of the
-# final netlist's OCC cells, with the kit's SS Liberty read as flow/views.tcl reads it. The
-# timer cannot open the layout tool's route.odb (a newer schema), so it reads final.def, which
-# flow/final.tcl writes from route.odb before extraction, with the SS parasitics extracted from
-# the same database. No mode constraints are read, so that no case analysis drops an arc from
-# the file; the inputs keep the constraints' driving cell. No derates.
-#   OCC_SDF_DEF   routed layout (final.def)
-#   OCC_SDF_SPEF  its SS parasitics (final_ss.spef)
-#   OCC_SDF_OUT   the SDF to write
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/settings.tcl
 set_thread_count $threads
@@ -27,6 +17,8 @@ foreach vt $vt_flavors {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/$sram_master.lef
+# The timer cannot open the layout tool's database, which has a newer schema, so it reads the DEF.
+# No mode constraints are read, so that no case analysis drops an arc from the file.
 read_def $::env(OCC_SDF_DEF)
 read_spef $::env(OCC_SDF_SPEF)
 

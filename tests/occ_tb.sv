@@ -1,36 +1,6 @@
 `timescale 1ns/1ps
 
-// OCC SIMULATION
-// Drives the two OCCs (module occ_pair: the RTL, or the cells cut from the routed netlist) as a
-// tester would and checks every edge of their outputs against the edges of the clocks that the
-// testbench makes. An output edge must come within DMAX of an edge of the same direction of the
-// PLL clock or of test_clk (0 in a zero-delay run), and every phase of the output must be a whole
-// phase of that clock: a high phase runs from a rise of the clock to its next fall, a low phase
-// from a fall to its next rise, and a phase that begins on one clock and ends on the other lasts
-// at least half a PLL period. Glitches, runts and unknown values are errors anywhere. On top:
-//   functional  test_mode 0: every PLL edge reaches the output, and nothing else.
-//   shift       test_mode and scan_en 1: every test_clk edge reaches the output, and nothing else.
-//   capture     scan_en 0: each OCC whose occ_*_en is 1 gives exactly two PLL pulses, the second
-//               right after the first, not before two PLL cycles after its select turns, and over
-//               within six PLL cycles plus half a test_clk period of the scan_en fall; an OCC whose
-//               enable is 0 gives no edge. Before them, only the end of a test_clk pulse that
-//               was high when scan_en fell, or a whole test_clk pulse that rose within DMAX after.
-//   return      scan_en 1 again: test_clk pulses only, whole, and every edge from the first rise
-//               after the scan_en rise on.
-// Two benches run side by side from a power-up with test_clk parked high, the PLL clocks running
-// and every flop and latch unknown. Both start in functional mode. Then the tester of bench
-// u_clock_first raises scan_en, starts test_clk and raises test_mode while test_clk is low; the
-// tester of bench u_pins_first raises scan_en and test_mode with test_clk still parked high and
-// starts test_clk after; its select latches still hold their power-up value until test_clk first
-// falls, so its outputs may be unknown until then, but may not move. From then on both run the
-// same captures: the first with both enables, then scan_en falls at 44 offsets over the test_clk
-// period (every 0.25 ns, and 1 ps from each edge), each with only occ_core_en, only occ_sample_en
-// and both, and rises at offsets drawn from the same set; then functional mode again. In a run
-// with delays, each kind of output edge (PLL or test_clk, rising or falling) must keep its delay
-// within SPREAD, so that every pulse keeps its width.
-// Plusargs: +dmax=NS edge tolerance, +spread=NS allowed spread of each kind of output delay,
-// +sdf=FILE annotates the DUT, +occ_run=TEXT names the run, +fine_step=NS adds scan_en offsets at
-// that step within 0.3 ns of each test_clk edge.
+// Drives both OCCs as a tester would and checks every output edge against the PLL and test_clk edges.
 
 module occ_bench #(
   parameter bit PINS_FIRST = 1'b0
