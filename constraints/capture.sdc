@@ -62,15 +62,8 @@ set_false_path -hold -to [get_ports scan_out*]
 
 # RESETS
 # test_mode routes each reset input past its synchronizer to every register of its domain. The
-# tester holds the resets steady through a capture, so each is bounded by one period of its
-# domain and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 888.89
-set_false_path -hold -from [get_ports core_rst_n]
-
-# Sample reset, as the core reset above.
-set_max_delay -ignore_clock_latency -from [get_ports sample_rst_n] 2034.51
-set_false_path -hold -from [get_ports sample_rst_n]
-
-# Ring reset, as the core reset above; the ring registers run on test_clk.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
-set_false_path -hold -from [get_ports ring_rst_n]
+# tester sets the resets in shift and holds them through each capture, as it does the OCC enables,
+# so each is bounded by one test_clk period, the 4.5 ns outside budget included, and has no hold
+# check.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n ring_rst_n}] 10000
+set_false_path -hold -from [get_ports {core_rst_n sample_rst_n ring_rst_n}]

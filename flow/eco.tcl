@@ -53,6 +53,11 @@ read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# A hold buffer placed at an output port drives the board's load, and repair_timing does not hold it
+# to the slew limit, so the slew is repaired after it, and hold again after that.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move.
