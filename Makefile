@@ -56,15 +56,95 @@ signoff: eco
 # The views that chip integration takes: GDS, netlist, LEF, Liberty per corner, SPEF and the mode
 # constraints. The abstract covers the whole block on every layer, so the keep-out is cut out of
 # its obstructions below M5, where the chip places its thermal sensor and process monitor.
+# The constraints are one self-contained SDC for each mode and corner, read back and checked
+# (handoff-constraints below). The committed ones in constraints/ source the sign-off command's SDC
+# helper, which the chip's owner doesn't have, so they are not handed off; copies that an earlier
+# hand-off left are removed. MANIFEST lists each file with its corner and mode.
 HANDOFF_DIR = build/handoff
+HANDOFF_MODES = func capture shift
+HANDOFF_CORNERS = ss ff
 
 handoff: eco
 	mkdir -p $(HANDOFF_DIR)
-	cp $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef $(HANDOFF_DIR)/
-	cp $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
+	rm -f $(addprefix $(HANDOFF_DIR)/,func.sdc capture.sdc shift.sdc clocks_interfaces.tcl)
+	cp -p $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef $(HANDOFF_DIR)/
+	cp -p $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib $(HANDOFF_DIR)/
 	python3 scripts/lef_keepout.py open $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/final.def $(HANDOFF_DIR)/$(TOP).lef
 	python3 scripts/lef_keepout.py check $(HANDOFF_DIR)/$(TOP).lef $(ECO_BUILD)/final.def
-	cp constraints/*.sdc constraints/clocks_interfaces.tcl $(HANDOFF_DIR)/
+	$(MAKE) handoff-constraints HANDOFF_LAYOUT=$(ECO_BUILD)
+	$(MAKE) handoff-manifest
+
+# HAND-OFF CONSTRAINTS
+# For each mode and corner, in HANDOFF_WORK/MODE_CORNER:
+# - arrivals.tcl: the clock arrivals that the committed port budgets count from, measured in a timer
+#   session that reads the committed SDC as sign-off does, on the routed layout (HANDOFF_LAYOUT's
+#   final.def) with the corner's hand-off SPEF (scripts/handoff_arrivals.tcl);
+# - HANDOFF_DIR/TOP_MODE_CORNER.sdc: the mode's SDC with clocks_interfaces.tcl inlined and those
+#   arrivals folded into plain port budgets (scripts/handoff_sdc.tcl, in tclsh);
+# - committed.figures and read_check.txt: the read check (scripts/handoff_read_check.tcl). Fresh
+#   sessions on the hand-off netlist and SPEF read the committed SDC, then the hand-off one; the latter
+#   fails on an object that matches nothing, on an error, and on a port whose worst setup or hold slack
+#   differs from the committed SDC's by more than 1 ps. Each prints one PASS or FAIL line.
+# The rules read the hand-off folder's copies and name the DEF only in the recipe, so that pointing
+# HANDOFF_LAYOUT at another build's layout never wakes the layout stages' rules.
+HANDOFF_LAYOUT ?= $(ECO_BUILD)
+HANDOFF_WORK = build/handoff-work
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS = $(HANDOFF_CASES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
+HANDOFF_CHECKS = $(HANDOFF_CASES:%=$(HANDOFF_WORK)/%/read_check.txt)
+# Named here, the measured arrivals and the committed SDC's figures stay as the record of each check.
+HANDOFF_RECORDS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/$(case)/arrivals.tcl $(HANDOFF_WORK)/$(case)/committed.figures)
+HANDOFF_INPUTS = $(HANDOFF_DIR)/final.v $(HANDOFF_DIR)/final_ss.spef $(HANDOFF_DIR)/final_ff.spef \
+	$(wildcard constraints/*) scripts/handoff_session.tcl flow/settings.tcl
+# handoff_env(MODE_CORNER): the settings that every session of one mode and corner shares.
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_env = HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_DIR)/final_$(call handoff_corner,$(1)).spef \
+	HANDOFF_SESSION=$(HANDOFF_WORK)/$(1)
+
+.PHONY: handoff-constraints handoff-manifest
+
+handoff-constraints: $(HANDOFF_SDCS) $(HANDOFF_RECORDS) $(HANDOFF_CHECKS)
+	cat $(HANDOFF_CHECKS) | tee $(HANDOFF_DIR)/read_check.txt
+
+$(HANDOFF_WORK)/%/arrivals.tcl: $(HANDOFF_INPUTS) scripts/handoff_arrivals.tcl
+	mkdir -p $(@D)
+	$(call handoff_env,$*) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def \
+		HANDOFF_OUT=$@ $(TIMER) scripts/handoff_arrivals.tcl > $(@D)/arrivals.log 2>&1 || (tail -20 $(@D)/arrivals.log; exit 1)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/%/arrivals.tcl scripts/handoff_sdc.tcl $(wildcard constraints/*)
+	tclsh scripts/handoff_sdc.tcl $(call handoff_mode,$*) $(call handoff_corner,$*) $< $@
+
+$(HANDOFF_WORK)/%/committed.figures: $(HANDOFF_INPUTS) scripts/handoff_read_check.tcl
+	mkdir -p $(@D)
+	$(call handoff_env,$*) HANDOFF_NETLIST=$(HANDOFF_DIR)/final.v HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc \
+		HANDOFF_FIGURES_OUT=$@ $(TIMER) scripts/handoff_read_check.tcl > $(@D)/committed.log 2>&1 \
+		|| (tail -20 $(@D)/committed.log; exit 1)
+
+$(HANDOFF_WORK)/%/read_check.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_WORK)/%/committed.figures $(HANDOFF_INPUTS) \
+		scripts/handoff_read_check.tcl
+	$(call handoff_env,$*) HANDOFF_NETLIST=$(HANDOFF_DIR)/final.v HANDOFF_SDC=$< HANDOFF_REFERENCE=$(@D)/committed.figures \
+		$(TIMER) scripts/handoff_read_check.tcl > $(@D)/read_check.log 2>&1 || status=$$?; \
+		grep '^handoff_read_check: \(PASS\|FAIL\) ' $(@D)/read_check.log > $@.tmp || tail -20 $(@D)/read_check.log; \
+		cat $@.tmp; test "$${status:-0}" -eq 0 && grep -q '^handoff_read_check: PASS ' $@.tmp
+	mv $@.tmp $@
+
+# Each file of the hand-off with its corner and mode ("all" where it serves every one), and what it is.
+# The Liberty views are written under FLOW_SDC's mode.
+HANDOFF_LIBERTY_MODE = $(basename $(notdir $(FLOW_SDC)))
+
+handoff-manifest:
+	{ echo "# $(TOP) hand-off, written by make handoff: file, corner, mode, content"; \
+	  echo "final.gds all all layout"; \
+	  echo "final.v all all netlist"; \
+	  echo "$(TOP).lef all all abstract, keep-out open below M5"; \
+	  $(foreach corner,$(HANDOFF_CORNERS),echo "final_$(corner).spef $(corner) all parasitics"; \
+	    echo "$(TOP)_$(corner).lib $(corner) $(HANDOFF_LIBERTY_MODE) timing model";) \
+	  $(foreach case,$(HANDOFF_CASES),echo "$(TOP)_$(case).sdc $(call handoff_corner,$(case)) $(call handoff_mode,$(case)) constraints, with the corner's clock arrival";) \
+	  echo "read_check.txt all all the constraints' read check"; } > $(HANDOFF_DIR)/MANIFEST
+	grep -v '^#' $(HANDOFF_DIR)/MANIFEST | while read file rest; do \
+		test -f $(HANDOFF_DIR)/$$file || { echo "handoff-manifest: $$file is missing"; exit 1; }; done
+	cat $(HANDOFF_DIR)/MANIFEST
 
 # OWN SIMULATIONS
 occ-sim:

@@ -56,6 +56,15 @@ The figures are from the clock report (``make clock-report``) at SS on the extra
 
 Core, sample and ring are asynchronous to each other inside the block. The mapper's AXI4-Stream ports are timed to ``core_clk`` (input 320 ps, ``tready`` 360 ps), the samples to ``sample_clk`` (1,000 ps) and the ring to ``ring_clk`` (5.0 ns).
 
+Constraints
+-----------
+
+``build/handoff`` holds one SDC for each mode (``func``, ``capture``, ``shift``) and corner (``ss``, ``ff``), named ``dunstable_ofdm_MODE_CORNER.sdc``; its ``MANIFEST`` lists every file with its corner and mode. Each SDC stands alone: it sources nothing and holds no Tcl procedure or variable, only the block's clocks, case analysis, derates, drivers and loads, port delays and exceptions, each exception with the reason written above it. They are written by ``make handoff`` from the committed constraints in ``constraints/``, which sign-off reads.
+
+The block's port budgets count from the mean arrival of each clock at its registers, which the committed constraints take from the routed tree through the sign-off command's helper (``-reference_pin`` on a register near the mean). The hand-off SDCs carry that arrival in the figures instead, so every delay counts from the clock's edge at the block's port, with the clocks propagated: an input's ``-max`` is its budget plus the late arrival at the reference register and its ``-min`` the early arrival; an output's ``-max`` is its budget less the late arrival and its ``-min`` less the early one. Late and early are what OpenSTA takes from a reference pin on the two sides. The arrival differs between the corners, so each corner has its own file; time each corner with its own. Each file's header lists the arrivals that it carries.
+
+``read_check.txt`` records the read check of every file: OpenSTA reads it on the hand-off netlist, SPEF and the kit's Liberty with no object that matches nothing and no error, and each port's worst setup and hold slack is within 1 ps of that under the committed constraints.
+
 Register ring
 -------------
 

@@ -98,3 +98,14 @@ backend-check-cases:
 	python3 scripts/lef_keepout.py check tests/cases/lef_keepout_bad.lef tests/cases/lef_keepout_bad.def \
 		> build/lef_keepout_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep -q 'lef_keepout: FAIL 1 obstructions below M5' build/lef_keepout_bad.log
+	mkdir -p build/handoff_read_bad
+	HANDOFF_CORNER=ss HANDOFF_NETLIST=tests/cases/clock_report_bad.v HANDOFF_TOP=clock_report_bad \
+		HANDOFF_SDC=tests/cases/handoff_read_bad_committed.sdc HANDOFF_SESSION=build/handoff_read_bad \
+		HANDOFF_FIGURES_OUT=build/handoff_read_bad/committed.figures $(TIMER) scripts/handoff_read_check.tcl \
+		> build/handoff_read_bad/committed.log 2>&1 || (tail -20 build/handoff_read_bad/committed.log; exit 1)
+	HANDOFF_CORNER=ss HANDOFF_NETLIST=tests/cases/clock_report_bad.v HANDOFF_TOP=clock_report_bad \
+		HANDOFF_SDC=tests/cases/handoff_read_bad.sdc HANDOFF_SESSION=build/handoff_read_bad \
+		HANDOFF_REFERENCE=build/handoff_read_bad/committed.figures $(TIMER) scripts/handoff_read_check.tcl \
+		> build/handoff_read_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep 'handoff_read_check: FAIL handoff_read_bad.sdc: 2 unmatched, 0 errors; 6 port figures, 8 off by more than 1 ps' \
+		build/handoff_read_bad.log

@@ -52,7 +52,7 @@ Open:
 - the IFFT's read-to-write latency of 19 cycles against 9 (review R3). The model now holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency); the RTL keeps natural order, and taking the schedule needs a three-stage butterfly, a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
 - the cell count, 79,370 against about 50,000 planned, from the precoder (17,000) and the IFFT engine (32,000);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops.
-- the release: hand-off constraints that stand without the sign-off command's SDC helper, a timer report of each OCC gate's gating check in capture, the OCC simulation on the final netlist with pulse widths checked, routing tracks for the sensor above the keep-out, and a run with `signoff run --release`.
+- the release: a whole `make handoff` run, whose constraints now stand without the sign-off command's SDC helper (one SDC per mode and corner, read back and checked against the committed ones; so far checked on the routed layout of a snapshot build, not yet in a recorded run), a timer report of each OCC gate's gating check in capture, the OCC simulation on the final netlist with pulse widths checked, routing tracks for the sensor above the keep-out, and a run with `signoff run --release`.
 
 ## Using the repository
 
@@ -64,7 +64,7 @@ Open:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
 | `make signoff` | the layout to GDS, the project's own checks and the whole sign-off run |
-| `make handoff` | GDS, netlist, LEF (keep-out open below M5, and checked), Liberty, SPEF and constraints in `build/handoff` |
+| `make handoff` | GDS, netlist, LEF (keep-out open below M5, and checked), Liberty, SPEF and a self-contained SDC for each mode and corner, read back and checked against the committed constraints, in `build/handoff`, listed in its `MANIFEST` |
 | `make occ-sim`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share` | the project's own checks |
 
 The flow needs the installed sign-off command, `signoff`, which judges every result; the machine's open tools (OpenROAD, Verilator, Yosys, KLayout); the ASAP7 platform under `$FLOW_HOME`; and Python 3 with NumPy and pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are in `tools/README.rst`.
