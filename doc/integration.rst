@@ -10,10 +10,10 @@ These notes are for the owner of the vector signal generator's top level, which 
      - files
      - corner and mode
    * - layout
-     - ``dunstable_ofdm.gds``
+     - ``final.gds``
      - all
    * - netlist
-     - ``dunstable_ofdm.v``, after the ECO stage
+     - ``final.v``, after the ECO stage
      - all
    * - abstract
      - ``dunstable_ofdm.lef``
@@ -22,8 +22,8 @@ These notes are for the owner of the vector signal generator's top level, which 
      - ``dunstable_ofdm_MODE_CORNER.lib``
      - each of ``func``, ``shift``, ``capture`` at SS and FF
    * - parasitics
-     - ``dunstable_ofdm_ss.spef``, ``dunstable_ofdm_ff.spef``
-     - SS (max RC), FF (min RC)
+     - ``final_ss.spef``, ``final_ff.spef``
+     - SS and FF; ASAP7 has one set of extraction rules, so the two files are the same
    * - constraints
      - ``dunstable_ofdm_MODE_CORNER.sdc``
      - each mode at SS and FF
@@ -116,8 +116,8 @@ The block's port budgets count from the mean arrival of each clock at its regist
 
 ``read_check.txt`` records the read check of every file: OpenSTA reads it on the hand-off netlist, SPEF and the kit's Liberty with no object that matches nothing and no error, and each port's worst setup and hold slack is within 1 ps of that under the committed constraints.
 
-Register ring
--------------
+Note that OpenSTA passes no clock edge through an ASAP7 clock gate whose test enable is held at 1, as each OCC's gate is in functional mode, because the kit's Liberty puts a ``when`` condition on the gate's clock arc. With the kit's Liberty as shipped, every register behind an OCC is then unclocked. The read check and the sign-off command read a copy of the kit's sequential library without that condition, and a top that times the block flat in OpenSTA must do the same.
+
 Port budgets
 ------------
 

@@ -1,16 +1,3 @@
-# Measures, on the routed layout with one corner's parasitics, the clock arrival that each port budget of
-# the committed SDC counts from, for scripts/handoff_sdc.tcl to fold into the hand-off SDC.
-#
-# The committed SDC is read as sign-off reads it. Its port budgets come from at_mean_arrival
-# (/opt/signoff/sdc.tcl), which names the register nearest the clock's mean arrival as the
-# -reference_pin of set_input_delay and set_output_delay. OpenSTA then counts each delay from that
-# pin's clock arrival on the path's own side: the late arrival for -max and the early one for -min,
-# for inputs and outputs alike (checked in the paths' reports). This session records each call and
-# both arrivals at each reference pin; the midway between them, which at_mean_arrival ranks by, and the
-# mean over the clock's registers are recorded for the reader.
-#
-# Environment: HANDOFF_MODE, HANDOFF_CORNER (ss, ff), HANDOFF_DEF or HANDOFF_NETLIST, HANDOFF_SPEF,
-# HANDOFF_SESSION (a folder for this session's files) and HANDOFF_OUT (the arrivals file).
 source [file join [file dirname [file normalize [info script]]] handoff_session.tcl]
 
 set mode [handoff_env HANDOFF_MODE]

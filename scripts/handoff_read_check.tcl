@@ -1,19 +1,3 @@
-# The hand-off SDCs' read check, one fresh timer session per file, in two roles.
-#
-# Reference (HANDOFF_FIGURES_OUT set): reads the committed SDC HANDOFF_SDC as sign-off does, reference
-# pins and all, and writes the worst setup and hold slack of each port's paths to HANDOFF_FIGURES_OUT.
-#
-# Check (HANDOFF_REFERENCE set): reads the hand-off SDC HANDOFF_SDC with read_sdc, as the chip's
-# owner would, counting each warning about an object that matches nothing ("[WARNING STA-0366] port
-# 'x' not found." and its kin for pins, cells, nets, clocks and library cells) and each error; then takes
-# the same figures and compares them with the reference's. It prints one line,
-#   handoff_read_check: PASS|FAIL NAME: ...
-# and exits 1 on FAIL: an unmatched object, an error, or a port whose worst slack differs from the
-# committed SDC's by more than 1 ps (or is timed in one and not the other), which would show a budget
-# folded wrongly.
-#
-# Both: HANDOFF_CORNER (ss, ff), HANDOFF_NETLIST with HANDOFF_TOP (default dunstable_ofdm) or
-# HANDOFF_DEF, HANDOFF_SPEF (none for a netlist without parasitics), HANDOFF_SESSION (a folder).
 source [file join [file dirname [file normalize [info script]]] handoff_session.tcl]
 
 set corner [handoff_env HANDOFF_CORNER]

@@ -1,14 +1,3 @@
-# Writes the self-contained hand-off SDC of one mode and corner (run with tclsh):
-#
-#   tclsh scripts/handoff_sdc.tcl MODE CORNER ARRIVALS OUTPUT
-#
-# The mode's SDC in constraints/ is copied line by line, comments included, with the line that sources
-# clocks_interfaces.tcl replaced by that file. Its PORT BUDGETS section, which sources
-# /opt/signoff/sdc.tcl and counts each budget from the routed clock arrival through at_mean_arrival, is
-# evaluated here with stubs for the few commands it uses; each set_input_delay and set_output_delay that
-# it makes becomes a plain one, the budget with the arrival from ARRIVALS (scripts/handoff_arrivals.tcl)
-# folded in, under the comments that stood above its call. Anything else that the plain copy could not
-# carry (a source, a proc, a variable, a reference pin outside that section) stops the script.
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 set script_name scripts/[file tail [info script]]
 set design dunstable_ofdm

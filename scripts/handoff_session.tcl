@@ -1,5 +1,3 @@
-# Shared by the hand-off constraint scripts that run in the timer: one corner's libraries, the layout or
-# netlist, its parasitics, and the timer settings that sign-off reads an SDC with.
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/settings.tcl
 

@@ -1,5 +1,3 @@
-# A bad hand-off SDC for clock_report_bad.v: it names a port, enable_n, that the netlist lacks, and its
-# budgets leave out the clock arrival at u_far that handoff_read_bad_committed.sdc counts them from.
 create_clock -name core_clk -period 888.89 [get_ports core_clk]
 create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_case_analysis 0 [get_ports test_mode]
