@@ -51,12 +51,15 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin $setup_margin
+# A hold buffer placed on an output port's net drives the board's load, which repair_timing does not
+# hold to the slew limit, so those nets are left alone and the buffers go ahead of the output buffers.
+# The slew is repaired after the hold repair all the same, and hold once more after that.
+set output_nets [get_nets [lmap port [all_outputs] {get_full_name $port}]]
+set_dont_touch $output_nets
 repair_timing -hold -hold_margin $hold_margin
-
-# A hold buffer placed at an output port drives the board's load, and repair_timing does not hold it
-# to the slew limit, so the slew is repaired after it, and hold again after that.
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $output_nets
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized
