@@ -166,3 +166,33 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 47,020
      - ``route-10.rst``
+   * - sensor-1
+     - 11fde29
+     - GDS and the ECO with the sensor access; sign-off --only timing,layout,decks: slew on 65 outputs, capture setup from core_rst_n
+     - -25.6 (sign-off, capture)
+     - -632.8 (sign-off, capture)
+     - +12.7
+     -
+     - 0
+     - 47,293
+     - ``sensor.rst``
+   * - sensor-2
+     - e2c7675
+     - GDS and the ECO; sign-off --only timing,decks: slack passed, slew on 7 outputs
+     - +14.0
+     - 0
+     - +12.7
+     -
+     - 0
+     - 47,293
+     - ``sensor.rst``
+   * - sensor-3
+     - fecafd7
+     - GDS and the ECO; sign-off --only timing: slack and electrical passed
+     - +14.0
+     - 0
+     - +12.7
+     -
+     - 0
+     - 47,405
+     - ``sensor.rst``
