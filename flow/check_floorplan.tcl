@@ -16,6 +16,8 @@ set target_chains {core_clk 10 sample_clk 1 ring_clk 1}
 # The plan's 1,000 flops a chain assumed about 10,000 core flops. The twelve scan ports are fixed
 # and the core has about 14,000, so ten core chains of up to 1,500 are the target.
 set target_chain_limit 1500
+# The first register of each synchronizer wrapper; its reset gate hides the crossing from a trace.
+set target_sync_first_stage {*_sync.meta*}
 set target_pin_edges {
   west  {re_* desc_*}
   east  {tx0_* tx1_* sample_clk sample_rst_n}
@@ -556,7 +558,8 @@ for {set index 0} {$index < 12} {incr index} {
     }
     set source [expr {$input eq "" || $input eq "NULL" ? "" : [driver_of $input]}]
   }
-  if {$source ne "" && [sequential $source] && [$source findITerm CLK] ne "NULL" && [domain $source] ne [domain $tail]} {
+  set from_other_domain [expr {$source ne "" && [sequential $source] && [$source findITerm CLK] ne "NULL" && [domain $source] ne [domain $tail]}]
+  if {$from_other_domain || [string match $target_sync_first_stage [$tail getName]]} {
     lappend chain_faults "chain $index ends on [$tail getName], a synchronizer's first stage"
   }
 

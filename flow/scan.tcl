@@ -138,16 +138,23 @@ proc scan_stitch {} {
   }
 
   # Flops whose data comes from a flop of another domain are synchronizer
-  # first stages, and no chain may end on one.
+  # first stages, and no chain may end on one. The synchronizer wrapper's
+  # reset puts a gate before its first stage, so those are found by name too.
+  # They are kept under the database's names, which escape a bus bit's
+  # brackets where the timer's names do not.
   set first_stage {}
   foreach name [dict keys $domain_of] {
     set inst [$::block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+    if {[string match $::sync_first_stage_pattern $name]} {
+      dict set first_stage [$inst getName] 1
+      continue
+    }
     set source [scan_net_source [[$inst findITerm D] getNet]]
     if {[lindex $source 0] ne "inst"} continue
-    set source_name [[lindex $source 1] getName]
+    set source_name [string map {\\ {}} [[lindex $source 1] getName]]
     if {[dict exists $domain_of $source_name] && [dict get $domain_of $source_name] ne [dict get $domain_of $name]} {
-      dict set first_stage $name 1
+      dict set first_stage [$inst getName] 1
     }
   }
 

@@ -92,3 +92,4 @@ set test_mode_fanout 6
 set scan_tree_upper_fanout 6
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
+set sync_first_stage_pattern {*_sync.meta*}     ;# first stage of each synchronizer wrapper
