@@ -44,8 +44,8 @@ First review
      - ``scan_en`` rising while ``test_clk`` is high switches the mux from a low gate output to a high ``test_clk`` and puts an extra edge on both trees.
      - high
      - The select is retimed by a latch open while ``test_clk`` is low and changes only with the gate closed.
-     - OCC simulation (``scan_en`` edges swept across the ``test_clk`` period)
-     - passed
+     - OCC simulation on the RTL and on the routed netlist's OCC cells with SS delays, ``scan_en`` edges swept across the ``test_clk`` period and every 1 ps within 0.3 ns of its edges
+     - passed; with delays a ``scan_en`` fall 40 to 150 ps before a ``test_clk`` rise cut a pulse short, so ``scan_en`` has a 0.2 ns setup window before each rise, which the sweep leaves out
    * - R6
      - ``tready`` stays high for the rest of the cycle after an asynchronous reset asserts, so the mapper retires a beat that the reset drops.
      - high
@@ -57,7 +57,7 @@ First review
      - high
      - Insertion is measured from the ICG's clock pin; the north band is flipped; the OCC sits at the sink centroid with LVT or SLVT roots; the core clock enters on the south edge.
      - ``make clock-report`` on the routed tree at SS
-     - passed (246 ps from the core ICG, 20 ps skew, ``route-10``)
+     - passed (251 ps from the core ICG, 22 ps skew, ``release-2``)
    * - R8
      - A scaling, size or rate change applied while three symbols are in flight corrupts them.
      - medium
@@ -81,7 +81,7 @@ First review
      - medium
      - Power and IR drop are computed at SS with 4 mW per SRAM, from the block's own supply pins.
      - sign-off IR check at SS
-     - passed (1.18% VDD, 1.09% VSS, ``route-10``)
+     - passed (1.32% VDD, 1.14% VSS, ``release-2``)
 
 Second review
 -------------

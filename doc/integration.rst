@@ -90,20 +90,20 @@ Each functional clock enters a port and passes the block's own clock controller 
    * - ``core_clk``
      - core PLL, south
      - core OCC, east of the keep-out at mid-height
-     - 316.5 / 327.1 / 336.7
-     - 246.4
+     - 327.8 / 337.7 / 349.6
+     - 251.3
    * - ``sample_clk``
      - DAC clock synthesizer, east
      - sample OCC, at the east edge
-     - 149.6 / 150.8 / 152.7
-     - 110.0
+     - 161.0 / 162.3 / 163.6
+     - 122.3
    * - ``ring_clk``
      - ring, north
      - ring mux
-     - 142.3 / 144.0 / 146.8
-     - 104.6
+     - 142.8 / 145.5 / 148.3
+     - 108.0
 
-The SRAMs' clock pins sit on the core register tree, at 318 to 329 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. In scan shift ``test_clk`` reaches the core registers 285 ps after its port on average, the sample registers 249 ps and the ring registers 263 ps. The figures are from the clock report (``make clock-report``).
+The SRAMs' clock pins sit on the core register tree, at 327 to 345 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. In scan shift ``test_clk`` reaches the core registers 361 ps after its port on average, the sample registers 250 ps and the ring registers 255 ps. The figures are from the clock report (``make clock-report``). Skew is 21.8 ps over the core registers and SRAMs, 2.6 ps in the sample domain and 5.5 ps in the ring domain.
 
 Core, sample and ring are asynchronous to each other inside the block, and the top needs no relation between them.
 
@@ -176,12 +176,12 @@ The Liberty views are written one corner a session from the mode's constraints w
 
 The top times shift with the shift views, its own ``test_clk`` and its scan ports held as in the block's shift constraints, and capture with the capture views at the functional periods. For flat timing, the top reads the netlist, the SPEF of the corner and the mode's SDC of the same corner.
 
-Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
+Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. A timer session on the release netlist with each mode's constraints, outside ``make``, found no path from an input through an SRAM pin and none from an SRAM pin to an output. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst hold slack of the block, alone, is +10.7 ps at FF in every mode. Flat timing of a top with its blocks has read hold 4 to 6 ps worse inside a block than the block alone, so the margin left covers that.
+The worst hold slack of the block alone is +10.8 ps, between two butterfly registers in functional and capture mode at FF. The worst at a port is +16.5 ps, from ``ring_in_data[8]`` in capture at FF, against a minimum input delay of 0 ps after ``test_clk``'s mean arrival. Flat timing of a top with its blocks commonly reads hold a few picoseconds worse inside a block than the block alone, so the top should check hold flat at FF rather than take the margin for granted.
 
 Resets
 ------
@@ -239,10 +239,10 @@ Power and IR drop
    * - figure
      - value
    * - power at the sustained workload (60 kHz, 4,096 points), SS
-     - 115.4 mW, of which the SRAMs 86.4 mW
+     - 115.9 mW, of which the SRAMs 86.3 mW
    * - static IR drop on ``VDD``
-     - 7.44 mV, 1.18% of 0.63 V, 39% of the 3% budget
+     - 8.3 mV, 1.32% of 0.63 V, 44% of the 3% budget
    * - static IR drop on ``VSS``
-     - 1.09%, 36% of the 3% budget
+     - 7.2 mV, 1.14%, 38% of the 3% budget
 
-The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.82% on ``VDD``, 1.91% on ``VSS``) to its own grid.
+The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.68% on ``VDD``, 1.86% on ``VSS``) to its own grid. The figures are from sign-off's IR and power checks in run ``release-2``, the SRAMs' share an estimate, since they have only a typical view.

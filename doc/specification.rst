@@ -287,6 +287,58 @@ The sign-off's capture reports list only the worst paths of each clock, so the p
 
 The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.3 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout, so the specification gives ``scan_en`` a setup window of 0.2 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. The timer does not check this setup, because every mode holds ``scan_en`` constant. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
 
+Capture-mode timing of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In capture the core and sample registers are timed at their functional periods (888.89 ps and 2,034.51 ps), because each OCC passes two PLL pulses. The worst path of each group in the sign-off reports of run ``release-2`` (the ``--release`` run at commit 46d01d1, ``timing/capture/SS`` and ``FF``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, check
+     - ``core_clk``
+     - ``sample_clk``
+     - ``test_clk``
+     - bounded crossings and tester inputs
+   * - SS setup
+     - +27.4 ps (``u_precoder.u_port0.weight_high[2][1]`` to ``ii_high[1][15]``)
+     - +626.1 ps (``tx1_data[22]`` to its port)
+     - +4,002.5 ps (``ring_in_valid``)
+     - +445.4 ps (FIFO word to ``tx0_data[25]``)
+   * - SS hold
+     - +30.2 ps
+     - +57.4 ps
+     - +54.1 ps
+     -
+   * - FF setup
+     - +288.5 ps (``desc_tvalid``)
+     - +811.3 ps
+     - +4,370.7 ps
+     - +659.9 ps
+   * - FF hold
+     - +10.8 ps (``u_ifft_engine.u_butterfly.out_y1[6]`` to ``s5_saturated``)
+     - +18.7 ps
+     - +16.5 ps (``ring_in_data[8]``)
+     -
+
+``make occ-gating`` on the same layout (``make signoff`` of ``release-2``) timed both gate enables and found every other check at the OCCs held by a constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - core gate ``u_core_occ.u_gate.u_icg/ENA`` setup, hold
+     - +573.6 ps, +197.5 ps
+     - +716.0 ps, +93.3 ps
+   * - sample gate ``u_sample_occ.u_gate.u_icg/ENA`` setup, hold
+     - +1,639.5 ps, +252.2 ps
+     - +1,793.3 ps, +131.2 ps
+   * - select latches, mux selects, gate test enables
+     - 20 checks disabled by ``test_mode``, ``scan_en`` and the latch outputs
+     - the same
+
 Verification
 ------------
 

@@ -196,3 +196,23 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 47,405
      - ``sensor.rst``
+   * - release-1
+     - a42063f
+     - release from a clean checkout: layout, own checks passed; ``--release`` stopped after crossings failed (a scan chain ends on a synchronizer's first stage)
+     - +14.0
+     - 0
+     - +12.7
+     -
+     - 0
+     - 47,405
+     - ``release-1.0.rst``
+   * - release-2
+     - 46d01d1
+     - release 1.0 from a clean checkout: ``make signoff``, ``signoff run --release``, ``make handoff``
+     - +27.4 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     -
+     - 0
+     - 47,380
+     - ``release-1.0.rst``
