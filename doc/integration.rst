@@ -28,7 +28,7 @@ These notes are for the owner of the vector signal generator's top level, which 
      - ``dunstable_ofdm_MODE_CORNER.sdc``
      - each mode at SS and FF
 
-Unless stated otherwise, the figures below come from the release run ``release-1.0`` (see ``runs/release-1.0.rst``), at SS (0.63 V, 100 C) on the extracted routed layout.
+Unless stated otherwise, the figures below come from run ``release-2`` of release 1.0, at commit 46d01d1, at SS (0.63 V, 100 C) on the extracted routed layout.
 
 Placement and pins
 ------------------
