@@ -40,6 +40,30 @@ $(SYNTH_NETLIST): $(RTL) $(wildcard constraints/*) tools/synth.tcl tools/tools.m
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR)/reports \
 	$(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR).log
 
+# CELLS BY UNIT
+# The same synthesis with the units below the top kept as modules, counted unit by unit into
+# doc/unit_cells.rst beside the flat netlist's cells that carry a unit prefix.
+SYNTH_UNITS_DIR = build/synth_units
+
+synth-units: $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_UNITS_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_PERIOD= SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_VT="$(SYNTH_VT)" ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$(SYNTH_UNITS_DIR)/$(TOP).v SYNTH_STAGES= SYNTH_REPORTS=$(SYNTH_UNITS_DIR)/reports \
+	$(GATESYN) tools/synth_units.tcl > $(SYNTH_UNITS_DIR).log 2>&1
+	python3 tools/unit_cells.py $(SYNTH_UNITS_DIR)/reports/units.txt $(SYNTH_UNITS_DIR)/$(TOP).v \
+		$(SYNTH_NETLIST) doc/unit_cells.rst
+
+# A module that belongs to no unit must stop the table.
+synth-units-cases:
+	mkdir -p build
+	! python3 tools/unit_cells.py tools/unit_cells_bad.txt $(SYNTH_NETLIST) $(SYNTH_NETLIST) \
+		build/unit_cells_bad.rst 2> build/unit_cells_bad.log
+	grep 'belongs to no unit' build/unit_cells_bad.log
+
+.PHONY: synth-units synth-units-cases
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so each rule runs in the
 # real build folder with its inputs one level down. The synthesis stages serve as hints for the
