@@ -72,6 +72,57 @@ Data flow
 
 Every SRAM stands behind ``sram_256x256``, which wraps ``fakeram7_256x256``. Every SRAM output passes at most a side multiplexer before a flip-flop, so the read path is clock-to-output, wire, one mux and setup.
 
+Planned size
+~~~~~~~~~~~~
+
+The architecture plan (section "Data flow and units") first estimated about 54,000 cells at ``BFLY_WIDTH`` = 16 and about 48,000 at 14, since the butterfly and the twiddle tables grow with the square of the width. Its rows add up to 54,800, and to about 49,400 with the butterfly and twiddle rows scaled to 14 bits. Synthesis at ``BFLY_WIDTH`` = 14 gives 79,370 cells, 14,261 of them flip-flops, and sign-off's size check counts 79,273 with the 97 buffers and ties aside. The corrected plan is about 80,000 cells, with the unit sizes below, and the synthesized block meets it. The design is neither padded nor cut to approach either figure.
+
+The flat netlist keeps unit names only on its flip-flops and OCC cells, so we count the units with ``make synth-units``. It runs the same synthesis script with every unit below the top kept as a module, the unit's submodules flattened into it, and writes ``doc/unit_cells.rst``. No logic is optimised across the kept borders, so the units add up to 81,658 cells, 2.9% more than the flat netlist. Their flip-flops agree unit by unit with the 14,269 cells of the flat netlist that carry a unit prefix. We keep no module below the units, because the six copies of the twiddle table then keep the outputs that the flat netlist drops and the count grows to 96,437. The twelve SRAMs are not counted. Synchronizers are counted in the unit that instantiates them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - cells at ``BFLY_WIDTH`` 14
+     - reason for the difference
+   * - allocator and reference signals, with the AXI skid buffers and the descriptor demux
+     - 7,500
+     - 10,196
+     - The allocator classifies all 16 REs of a line in a three-stage plan and holds two 256-bit grid lines, the descriptor copy, a 128-bit PBCH window and three 32-bit Gold generators, 2,486 flip-flops with the skid buffers.
+   * - grid
+     - 1,500
+     - 837
+     - Under the estimate, because the grid holds little more than the side state and the selects in front of its four SRAMs.
+   * - precoder
+     - 9,500
+     - 23,201
+     - Each port's complex multiply-accumulate takes its eight 16 x 8 products as sixteen byte products over four stages and the weight folding takes its four 16 x 16 products as sixteen 8 x 8 products over five, both with operand copies for each product, and the weight FIFO, the three weight sets, the two grid lines and the two buffer words bring the flip-flops to 4,165.
+   * - IFFT engine, butterfly and twiddles
+     - 29,500 (about 24,100 at 14 bits)
+     - 37,349
+     - Each of the butterfly's three twiddle multiplies is four 16 x 15 products taken in two halves, over seven register stages (2,285 flip-flops), the twiddles come from six copies of the octant table that split the index fan-out, and the engine keeps about 2,800 flip-flops of captured, held and collected words behind 256-bit lane multiplexers.
+   * - sample buffers
+     - 2,000
+     - 4,378
+     - Every one of the eight banks selects its address, enables and 256-bit write data between the precoder and the engine, with its own copies of the side state for the write-data select, and its read data is multiplexed by side to the engine and by side and bank to the CP inserter.
+   * - CP insertion and FIFO
+     - 2,500
+     - 3,470
+     - The FIFO's eight entries of 65 bits are 520 flip-flops behind an eight-way read multiplexer, and the CP inserter picks one lane of a 256-bit word for each port.
+   * - ring and configuration
+     - 2,000
+     - 2,135
+     - Close to the estimate, with 601 flip-flops in the staged, core and sample copies of the settings.
+   * - test structures: OCCs, clock and reset wrappers
+     - 300
+     - 92
+     - Under the estimate, including the tie and twelve buffers that hold ``scan_out`` low until the chains are stitched. The scan flip-flops are not counted, because they replace the plain flip-flops of every unit one for one after the floorplan and change no count.
+   * - total
+     - 54,800 (about 49,400 at 14 bits)
+     - 81,658 (79,370 flat)
+     - The precoder and the IFFT engine give 27,000 of the 32,000 cells above the estimate at 14 bits.
+
 Memories
 --------
 
