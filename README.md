@@ -17,7 +17,7 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `release-2` sign-off bench, gatesim |
 | both 4,096-point transforms | at most 12,400 core cycles | 12,300 | `release-2` bench `workload` |
 | IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3) | engine assertion, every bench run |
-| cells | about 50,000 | 79,370 after synthesis, 14,261 flip-flops; 92,944 placed cells with the clock tree, repair and hold buffers and taps | `release-2` |
+| cells | about 80,000 in the corrected plan (first estimate about 50,000) | 79,370 after synthesis, 14,261 flip-flops; 92,944 placed cells with the clock tree, repair and hold buffers and taps | `release-2` |
 | die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `release-2` sign-off goals |
 | utilization at the floorplan | 52% | 51.7% (core 298.1 um square) | `route-3` |
 | setup, all modes, SS/TT/FF | not negative | +27.4 ps (func and capture at SS) | `release-2` sign-off slack |
