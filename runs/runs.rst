@@ -216,3 +216,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 47,380
      - ``release-1.0.rst``
+   * - rtl-1
+     - 0830c6e
+     - sign-off --only rtl on release-2's layout, with the retimed entry narrowed to 18 arrays: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl-comparison.rst``
