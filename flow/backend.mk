@@ -23,7 +23,7 @@ $(PNR) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
 .PHONY: cts route final views eco clock-report vt-share layout-openings occ-gating occ-gating-ss occ-gating-ff \
-	backend-checks backend-check-cases
+	backend-checks backend-check-cases worst-paths
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -109,6 +109,27 @@ occ-gating-ss occ-gating-ff: occ-gating-%: $(CHECK_BUILD)/final.def $(CHECK_BUIL
 	$(TIMER) scripts/occ_gating.tcl | tee $(CHECK_BUILD)/occ_gating_$*.log
 
 backend-checks: clock-report vt-share layout-openings occ-gating
+
+# WORST PATHS
+# Each mode's worst setup path at SS and worst hold path at FF from a finished sign-off run, with a
+# breakdown of the worst of each from a timer session of our own on the run's layout, as an RST
+# excerpt for the run record. Neither folder is a prerequisite, so that pointing them at another
+# build's run never wakes the layout stages' rules there.
+WORST_PATHS_RUN ?= build/signoff/$(TOP)
+WORST_PATHS_LAYOUT ?= $(ECO_BUILD)
+WORST_PATHS_WORK ?= build/worst_paths
+WORST_PATHS_RST ?= build/worst_paths.rst
+
+worst_paths_session = WORST_PATHS_CHOICE=$(WORST_PATHS_WORK)/$(1).path WORST_PATHS_OUT=$(WORST_PATHS_WORK)/$(1).rpt \
+	WORST_PATHS_LAYOUT=$(WORST_PATHS_LAYOUT) HANDOFF_SESSION=$(WORST_PATHS_WORK)/$(1) $(TIMER) scripts/worst_paths.tcl \
+	> $(WORST_PATHS_WORK)/$(1).log 2>&1 || (tail -20 $(WORST_PATHS_WORK)/$(1).log; exit 1)
+
+worst-paths:
+	rm -f $(WORST_PATHS_WORK)/setup.rpt $(WORST_PATHS_WORK)/hold.rpt
+	python3 scripts/worst_paths.py select $(WORST_PATHS_RUN) $(WORST_PATHS_WORK)
+	$(call worst_paths_session,setup)
+	$(call worst_paths_session,hold)
+	python3 scripts/worst_paths.py write $(WORST_PATHS_RUN) $(WORST_PATHS_WORK) $(WORST_PATHS_RST)
 
 # SDF at SS of the routed layout, for the OCC simulation of its OCC cells. The timer cannot open the
 # layout tool's route.odb, so it reads final.def, which flow/final.tcl writes from it.
