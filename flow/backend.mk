@@ -23,7 +23,7 @@ $(PNR) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
 .PHONY: cts route final views eco clock-report vt-share layout-openings occ-gating occ-gating-ss occ-gating-ff \
-	backend-checks backend-check-cases worst-paths
+	backend-checks backend-check-cases worst-paths worst-paths-cases
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -131,6 +131,20 @@ worst-paths:
 	$(call worst_paths_session,hold)
 	python3 scripts/worst_paths.py write $(WORST_PATHS_RUN) $(WORST_PATHS_WORK) $(WORST_PATHS_RST)
 
+# The generator must stop on a run folder without report.json, on a report.json that lacks a mode's
+# slack item, and on a setup report cut off inside the worst path. It reads no layout.
+worst-paths-cases:
+	mkdir -p build/worst_paths_cases
+	python3 scripts/worst_paths.py select tests/cases build/worst_paths_cases \
+		> build/worst_paths_cases/missing.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^worst_paths: FAIL tests/cases/report.json is missing' build/worst_paths_cases/missing.log
+	python3 scripts/worst_paths.py select tests/cases/worst_paths_bad build/worst_paths_cases \
+		> build/worst_paths_cases/item.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^worst_paths: FAIL .*report.json has no slack item hold/func/FF' build/worst_paths_cases/item.log
+	python3 scripts/worst_paths.py select tests/cases/worst_paths_cut build/worst_paths_cases \
+		> build/worst_paths_cases/cut.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^worst_paths: FAIL .*setup.rpt holds no path from u_precoder' build/worst_paths_cases/cut.log
+
 # SDF at SS of the routed layout, for the OCC simulation of its OCC cells. The timer cannot open the
 # layout tool's route.odb, so it reads final.def, which flow/final.tcl writes from it.
 $(CHECK_BUILD)/final_ss.sdf: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef scripts/occ_sdf.tcl
@@ -138,7 +152,7 @@ $(CHECK_BUILD)/final_ss.sdf: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.sp
 		$(TIMER) scripts/occ_sdf.tcl > $(CHECK_BUILD)/final_ss_sdf.log 2>&1 || (tail -20 $(CHECK_BUILD)/final_ss_sdf.log; exit 1)
 
 # The own checks must fail on their small bad inputs.
-backend-check-cases:
+backend-check-cases: worst-paths-cases
 	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \
 		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
 		$(TIMER) scripts/clock_report.tcl > build/clock_report_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
