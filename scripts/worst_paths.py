@@ -171,18 +171,15 @@ def read_session(report, path):
     text = report.read_text()
     parts = re.split(r"^worst_paths: (derated|no derates)$", text, flags=re.M)
     if len(parts) != 5:
-        raise Failure(f"{report} lacks the derated or the underated report")
+        raise Failure(f"{report} lacks the report with or without derates")
     results = {}
     for name, body in zip(parts[1::2], parts[2::2]):
         blocks = split_paths(body)
         if len(blocks) != 1:
             raise Failure(f"{report}: {len(blocks)} paths in the {name} report, expected 1")
-        own = dict(path)
-        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \(", blocks[0], re.M)
-        if not slack:
-            raise Failure(f"{report}: no slack in the {name} report")
-        own["slack"] = float(slack[1])
-        results[name] = (blocks[0], parse_block(blocks[0], own, report))
+        block = find_block(blocks[0], path, f"{report} ({name})", tolerance=float("inf"))
+        own = dict(path, slack=float(re.search(r"^\s*(-?[0-9.]+)\s+slack \(", block, re.M)[1]))
+        results[name] = (block, parse_block(block, own, report))
     return results
 
 
@@ -289,6 +286,8 @@ def write_rst(run, paths, work):
             f"parasitics and the {path['mode']} constraints (``make worst-paths``), not from sign-off, whose reports "
             f"do not split cell from wire delay. The session gives {figures['slack'] * 1000:+.1f} ps against "
             f"sign-off's {path['slack'] * 1000:+.1f} ps ({(figures['slack'] - path['slack']) * 1000:+.1f} ps). "
+            f"It reads the layout's own SPEF (``final_{corner.lower()}.spef``), while sign-off extracts the "
+            f"parasitics afresh. "
             f"Derates are those of the constraints (5% on cells and nets, 10% on the SRAMs), and their effect "
             f"is the slack of the same session with every derate set to 1.", ""]
         lines += breakdown(path, figures, plain, path["slack"])
