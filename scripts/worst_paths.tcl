@@ -14,7 +14,7 @@ if {[llength $choice] != 5} { error "worst_paths: $choice_path holds no path: $c
 lassign $choice check mode corner start end
 set side [dict get {setup max hold min} $check]
 
-# The flat layout keeps brackets in its instance names, which the timer's patterns read as escaped.
+# The DEF escapes the brackets in its instance names and sign-off prints them bare, so both forms are tried.
 proc find_one {kind name} {
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
     set found [get_$kind -quiet $candidate]
