@@ -295,7 +295,7 @@ def write_rst(run, paths, work):
                   "naming its largest share.)", ""]
         lines += [f"Sign-off's report (``timing/{path['mode']}/{corner}/{check}.rpt``):", ""]
         lines += literal(read_block(run, path))
-        lines += ["The own session's report, with wire delays on the input pins:", ""]
+        lines += ["Our own session's report, with the wire delays on the input pins:", ""]
         lines += literal(block)
     return "\n".join(lines)
 
@@ -321,6 +321,8 @@ def main():
     parser.add_argument("work", type=Path)
     parser.add_argument("output", type=Path, nargs="?")
     arguments = parser.parse_args()
+    if arguments.command == "write" and arguments.output is None:
+        parser.error("write needs the output file")
     try:
         if arguments.command == "select":
             select(arguments.run, arguments.work)
