@@ -307,6 +307,15 @@ The constraints define no generated clocks. Each clock propagates from its port 
 
 Insertion is counted from each OCC's clock gate input, so the gate and mux (100 to 170 ps at SS) count against the 350 ps. The tree below them has about 180 to 250 ps. The OCCs sit at the centroid of their sinks, the core OCC east of the keep-out at mid-height and the sample OCC at the east edge, with LVT or SLVT root cells.
 
+In scan shift all three trees run on ``test_clk``, so they must meet within a few tens of picoseconds, or every shift path between the domains needs hold buffers for the difference. The clock-tree script builds this part of the clock itself and keeps it out of repair:
+
+- a strong buffer at the ``test_clk`` pin, and a branch driver of its own for each mux, three quarters of the way from the pin to the muxes;
+- a local buffer beside each OCC's select latch on the pin buffer's net, so that the latch and its mux see ``test_clk`` as the OCC simulation checks them;
+- delay buffers that bring the shallower trees to at least 15 ps after the core tree's mean arrival in shift, so that the many shift paths from the small domains into the core need no hold buffers. Behind the sample OCC they stand at the root of its tree, after the mux, because ahead of the mux they would delay its ``test_clk`` against its select latch. The sample tree is then about 100 ps deeper in functional mode as well, still within the 350 ps. The ring mux has no latch, so its delay stands ahead of its branch driver and ``ring_clk`` keeps its own insertion;
+- delay buffers between the ``scan_en`` pin and the two select latches. Without them ``scan_en`` reaches the latches before ``test_clk`` does, so a change just after a ``test_clk`` rise at the pins could pass a latch that is still closing. The script adds them until the earliest ``scan_en`` arrival at each latch is 40 ps after the rise at its clock pin at FF (about 65 ps at SS), which keeps the window below before the rise.
+
+The clock report (``make clock-report``) gives the mean arrival of ``test_clk`` at each tree's registers and their spread.
+
 Resets
 ------
 
@@ -336,7 +345,7 @@ Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops
 
 The sign-off's capture reports list only the worst paths of each clock, so the project's own check ``make occ-gating`` (``scripts/occ_gating.tcl``) lists every timing check at each OCC's clock gate, select latch and AO22 mux and at the ring mux. It reads the routed layout with the corner's parasitics and ``constraints/capture.sdc`` as after the clock tree, with clocks propagated and the timer's clock-gating checks enabled, in one session at SS and one at FF. It finds the cells by query, gives each timed check its clock and slack, and names the constant behind each check that capture switches off: ``test_mode`` holds the gate's test enable, ``scan_en`` the latch input and the latch output each mux select, so the timer infers no clock-gating check at any AO22 and each mux passes one clock. The gate enables' setup and hold against the PLL clock must be timed. The check fails on a negative slack, a gate or mux that the query does not find, a gate enable without a timed setup or hold, a check that is neither timed nor held by a constant, or a report that it cannot read. ``tests/cases/occ_gating_bad.v`` holds a late gate enable and a tied one, on which it must fail.
 
-The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.3 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout, so the specification gives ``scan_en`` a setup window of 0.2 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. The timer does not check this setup, because every mode holds ``scan_en`` constant. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
+The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.5 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout. Since the clock-tree script delays ``scan_en`` ahead of the select latches (section Clocks), the window lies earlier: on the layout of that change a fall 227 to 239 ps before a rise gave a runt at the sample OCC, and a fall at the rise no longer reaches a closing latch. The specification therefore gives ``scan_en`` a setup window of 0.3 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
 
 Capture-mode timing of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,8 +67,10 @@ proc sink_centroid {net} {
 # where the plan puts the core OCC. The OCC's own flops on the port's net go
 # along with the gate.
 set root_nets {}
+set clock_mux {}
 foreach port {core_clk sample_clk ring_clk} {
   lassign [clock_root $port] gate mux net
+  dict set clock_mux $port $mux
   lassign [sink_centroid $net] x y
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -99,6 +101,73 @@ foreach port {core_clk sample_clk ring_clk test_clk} {
   insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $port] getNet] getName] \
     -location $location -buffer_name clkbuf_port_$port -net_name clknet_port_$port
 }
+detailed_placement
+
+# TEST CLOCK BRANCHES
+# Each clock mux takes test_clk from a branch driver of its own. The drivers stand three quarters
+# of the way from the port to the centroid of the muxes, where repair had put one buffer for all
+# three. The OCC select latches stay on the port buffer's net, each behind a local buffer, so that
+# their timing against the muxes and against scan_en is as the OCC simulation checks it. These nets
+# are dont_touch from here on, and the branches are balanced once the trees exist.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: no driver on [$net getName]"
+}
+set test_buffer BUFx12_ASAP7_75t_SL
+set test_latch_buffer BUFx4_ASAP7_75t_SL
+set test_split_fraction 0.75
+set test_port_buffer [[lindex [[[$block findBTerm test_clk] getNet] getITerms] 0] getInst]
+set test_port_net [[$test_port_buffer findITerm Y] getNet]
+set test_nets [list $test_port_net]
+set test_pin {}
+set test_latches {}
+foreach iterm [$test_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match DLL* [[$inst getMaster] getName]]} {
+    lappend test_latches $inst
+  }
+}
+foreach latch $test_latches {
+  regexp {^[^.]+} [$latch getName] unit
+  set location [lmap value [$latch getLocation] {expr {$value / double($dbu)}}]
+  insert_buffer -buffer_cell $test_latch_buffer -load_pins [list [$latch getName]/CLK] -location $location \
+    -buffer_name clkbuf_test_latch_$unit -net_name clknet_test_latch_$unit
+  lappend test_nets [[$latch findITerm CLK] getNet]
+}
+set centroid_x 0.0
+set centroid_y 0.0
+foreach {clock mux} $clock_mux {
+  lassign [$mux getLocation] x y
+  set centroid_x [expr {$centroid_x + $x / 3.0}]
+  set centroid_y [expr {$centroid_y + $y / 3.0}]
+}
+lassign [$test_port_buffer getLocation] port_x port_y
+set split_x [expr {($port_x + $test_split_fraction * ($centroid_x - $port_x)) / $dbu}]
+set split_y [expr {($port_y + $test_split_fraction * ($centroid_y - $port_y)) / $dbu}]
+foreach {clock mux} $clock_mux {
+  foreach iterm [$test_port_net getITerms] {
+    if {[$iterm getInst] eq $mux} {
+      dict set test_pin $clock [[$iterm getMTerm] getName]
+    }
+  }
+  if {![dict exists $test_pin $clock]} {
+    error "cts: test_clk does not reach [$mux getName]"
+  }
+  unset_dont_touch [get_cells [$mux getName]]
+  insert_buffer -buffer_cell $test_buffer -load_pins [list [$mux getName]/[dict get $test_pin $clock]] \
+    -location [list $split_x $split_y] -buffer_name clkbuf_test_$clock -net_name clknet_test_$clock
+  set_dont_touch [get_cells [$mux getName]]
+  set branch [[$mux findITerm [dict get $test_pin $clock]] getNet]
+  dict set test_branch $clock [driver_of $branch]
+  lappend test_nets $branch
+}
+set_dont_touch [get_nets [lmap net $test_nets {$net getName}]]
+puts [format "cts: test_clk branch drivers at %.1f %.1f, %d latches on the port buffer, %d nets dont_touch" \
+  $split_x $split_y [llength $test_latches] [llength $test_nets]]
 detailed_placement
 
 # SRAM CLOCKS
@@ -154,7 +223,7 @@ report_cts
 # slew at TT against the 60 ps allowed. Each group of such pins gets a buffer of its own beside it.
 set local_clock_buffer BUFx4_ASAP7_75t_SL
 set local_index 0
-foreach port {core_clk sample_clk ring_clk test_clk} {
+foreach port {core_clk sample_clk ring_clk} {
   set queue [list [[$block findBTerm $port] getNet]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
@@ -254,6 +323,185 @@ foreach {sram_name root} $sram_roots {
   puts [format "cts: %s on %s beside %s, %.1f um away" $sram_name [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
+detailed_placement
+
+# TEST CLOCK BALANCE
+# In shift every mux passes test_clk, and the core tree is about 90 ps deeper than the sample and
+# ring trees. Delay buffers bring the mean arrival of test_clk at each shallower tree's registers
+# to at least 15 ps after the deepest tree's, past most of the core's own skew. The shift paths
+# from the small domains into the core, which are many, then need no hold buffers, and those into
+# the small domains are few. Behind an OCC they go after its mux, at the root of its tree:
+# ahead of the mux they would delay the mux's test_clk against its select latch. The ring mux has
+# no latch, so its delay goes ahead of the branch driver and leaves ring_clk as it was.
+proc tree_clock_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[dict exists $::register_pin_of $iterm] && ![[$inst getMaster] isBlock]} {
+        lappend pins [dict get $::register_pin_of $iterm]
+      }
+    }
+  }
+  return $pins
+}
+proc test_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach {clock pins} $::test_tree_pins {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    dict set arrivals $clock [expr {$sum / [llength $pins]}]
+  }
+  puts "cts: test_clk mean arrival [join [lmap {clock time} $arrivals {format {%s %.1f} $clock $time}] {, }]"
+  return $arrivals
+}
+unset_dont_touch [get_nets [lmap net $test_nets {$net getName}]]
+unset_case_analysis [get_ports {test_mode scan_en}]
+set test_select_pins {}
+foreach {clock mux} $clock_mux {
+  set pin [dict get $test_pin $clock]
+  set enable [string map {1 2} $pin]
+  set other [expr {$enable eq "A2" ? "B2" : "A2"}]
+  set_case_analysis 1 [get_pins [$mux getName]/$enable]
+  set_case_analysis 0 [get_pins [$mux getName]/$other]
+  lappend test_select_pins [get_pins [$mux getName]/$enable] [get_pins [$mux getName]/$other]
+}
+report_checks -path_delay max > /dev/null
+set register_pin_of {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_pin_of [sta::sta_to_db_pin $pin] $pin
+}
+set test_tree_pins {}
+foreach {clock mux} $clock_mux {
+  dict set test_tree_pins $clock [tree_clock_pins [[$mux findITerm Y] getNet]]
+}
+set test_delay_buffer BUFx2_ASAP7_75t_R
+set test_delay_loads {}
+foreach {clock mux} $clock_mux {
+  regexp {^[^.]+} [$mux getName] unit
+  if {[llength [lsearch -all -glob [lmap latch $test_latches {$latch getName}] $unit.*]]} {
+    set loads {}
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    dict set test_delay_loads $clock $loads
+  }
+}
+set test_delay_limit 16
+set test_delay_count {}
+set step {}
+set test_lead 15.0
+set arrivals [test_arrivals]
+set deepest [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1]
+while {1} {
+  set target [expr {[dict get $arrivals $deepest] + $test_lead}]
+  set added {}
+  foreach {clock driver} $test_branch {
+    if {$clock eq $deepest} continue
+    set gap [expr {$target - [dict get $arrivals $clock]}]
+    set buffer_delay [expr {[dict exists $step $clock] ? [dict get $step $clock] : 15.0}]
+    set done [expr {[dict exists $test_delay_count $clock] ? [dict get $test_delay_count $clock] : 0}]
+    if {$gap <= 0.25 * $buffer_delay || $done >= $test_delay_limit} continue
+    set count [expr {[dict exists $step $clock] ? max(1, int(ceil($gap / $buffer_delay))) : 1}]
+    set count [expr {min($count, $test_delay_limit - $done)}]
+    set mux [dict get $clock_mux $clock]
+    if {[dict exists $test_delay_loads $clock]} {
+      set loads [dict get $test_delay_loads $clock]
+      set location [lmap value [$mux getLocation] {expr {$value / double($dbu)}}]
+    } else {
+      set loads [list [$driver getName]/A]
+      set location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
+    }
+    unset_dont_touch [get_cells [$mux getName]]
+    for {set index 0} {$index < $count} {incr index} {
+      set number [expr {$done + $index + 1}]
+      insert_buffer -buffer_cell $test_delay_buffer -load_pins $loads -location $location \
+        -buffer_name clkbuf_test_delay_${clock}_$number -net_name clknet_test_delay_${clock}_$number
+    }
+    set_dont_touch [get_cells [$mux getName]]
+    dict set test_delay_count $clock [expr {$done + $count}]
+    dict set added $clock $count
+  }
+  if {![dict size $added]} break
+  set before $arrivals
+  set arrivals [test_arrivals]
+  foreach {clock count} $added {
+    dict set step $clock [expr {max(2.0, ([dict get $arrivals $clock] - [dict get $before $clock]) / $count)}]
+  }
+}
+foreach {clock count} $test_delay_count {
+  puts [format "cts: %d delay buffers ahead of the %s branch, %.1f ps each" $count $clock [dict get $step $clock]]
+}
+
+# SELECT LATCH INPUTS
+# scan_en reaches the select latches from its pin with less delay than test_clk has to their clock
+# pins, so a scan_en change just after a test_clk rise at the pins would pass a latch that is still
+# closing. Delay buffers ahead of the latches' D pins keep scan_en's earliest arrival there a margin
+# past the latest test_clk rise at the latches, so that the OCC's scan_en window stays before the
+# rise at the pins, where the specification puts it.
+proc latch_shortfall {} {
+  estimate_parasitics -placement
+  set worst -1e9
+  foreach latch $::test_latches {
+    set data [get_pins [$latch getName]/D]
+    set early [expr {min([get_property $data arrival_min_rise], [get_property $data arrival_min_fall])}]
+    set closing [get_property [get_pins [$latch getName]/CLK] arrival_min_rise]
+    set worst [expr {max($worst, $closing + $::latch_margin - $early)}]
+    puts [format "cts: %s scan_en at D from %.1f, test_clk rise at CLK %.1f" [$latch getName] $early $closing]
+  }
+  return $worst
+}
+# Both arrivals are early ones, which the session takes from the FF corner, where 40 ps is about
+# 65 ps at SS. More would push the window's far end past the 0.2 ns that the specification gives.
+set latch_margin 40.0
+set latch_delay_limit 12
+set_input_delay 0 -clock test_clk [get_ports scan_en]
+set latch_pins [lmap latch $test_latches {string cat [$latch getName] /D}]
+lassign {0.0 0.0} latch_x latch_y
+foreach latch $test_latches {
+  lassign [$latch getLocation] x y
+  set latch_x [expr {$latch_x + $x / double($dbu) / [llength $test_latches]}]
+  set latch_y [expr {$latch_y + $y / double($dbu) / [llength $test_latches]}]
+}
+set latch_delays 0
+set shortfall [latch_shortfall]
+while {$shortfall > 0.0 && $latch_delays < $latch_delay_limit} {
+  incr latch_delays
+  insert_buffer -buffer_cell $test_delay_buffer -load_pins $latch_pins -location [list $latch_x $latch_y] \
+    -buffer_name select_delay_$latch_delays -net_name select_delay_net_$latch_delays
+  set shortfall [latch_shortfall]
+}
+if {$shortfall > 0.0} {
+  error [format "cts: scan_en still %.1f ps short at the select latches after %d delay buffers" $shortfall $latch_delays]
+}
+puts "cts: $latch_delays delay buffers ahead of the select latches"
+foreach inst [$block getInsts] {
+  if {[string match select_delay_* [$inst getName]]} {
+    lappend test_nets [[$inst findITerm Y] getNet]
+  }
+}
+unset_input_delay -clock test_clk [get_ports scan_en]
+
+foreach pin $test_select_pins {
+  unset_case_analysis $pin
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_test_delay_* [$inst getName]]} {
+    lappend test_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+  }
+}
+set_dont_touch [get_nets [lsort -unique [lmap net $test_nets {$net getName}]]]
 detailed_placement
 
 # CONSTRAINTS AGAIN

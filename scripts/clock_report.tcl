@@ -203,6 +203,7 @@ dict for {clock tree} $trees {
 # TEST CLOCK
 # In shift every mux passes test_clk, which then reaches each tree from its
 # own port.
+set test_means {}
 if {[llength [get_ports -quiet test_clk]]} {
   dict for {clock tree} $trees {
     lassign $tree gate mux input net
@@ -220,7 +221,14 @@ if {[llength [get_ports -quiet test_clk]]} {
     if {[llength $latencies]} {
       lassign [spread $latencies] low mean high
       puts [format "test_clk to the %s tree: from port min/mean/max %.1f/%.1f/%.1f" $clock $low $mean $high]
+      puts "FIGURE test_clk_latency_${clock}_ps [format %.1f $mean]"
+      lappend test_means $mean
     }
+  }
+  if {[llength $test_means] > 1} {
+    set test_spread [expr {[tcl::mathfunc::max {*}$test_means] - [tcl::mathfunc::min {*}$test_means]}]
+    puts [format "test_clk tree means spread by %.1f ps" $test_spread]
+    puts "FIGURE test_clk_tree_spread_ps [format %.1f $test_spread]"
   }
 }
 
