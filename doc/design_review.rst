@@ -44,8 +44,8 @@ First review
      - ``scan_en`` rising while ``test_clk`` is high switches the mux from a low gate output to a high ``test_clk`` and puts an extra edge on both trees.
      - high
      - The select is retimed by a latch open while ``test_clk`` is low and changes only with the gate closed.
-     - OCC simulation on the RTL and on the routed netlist's OCC cells with SS delays, ``scan_en`` edges swept across the ``test_clk`` period and every 1 ps within 0.3 ns of its edges
-     - passed; with delays a ``scan_en`` fall 40 to 150 ps before a ``test_clk`` rise cut a pulse short, so ``scan_en`` has a 0.2 ns setup window before each rise, which the sweep leaves out
+     - OCC simulation on the RTL and on the routed netlist's OCC cells with SS delays, ``scan_en`` edges swept across the ``test_clk`` period and every 1 ps within 0.5 ns of its edges; ``make scan-en-timing`` times ``scan_en`` into the select latches and the scan flops
+     - passed; with delays a ``scan_en`` fall shortly before a ``test_clk`` rise cuts a pulse short (40 to 150 ps before it on route-11, 227 to 239 ps once the latch inputs were delayed), so ``scan_en`` has a 0.3 ns setup window before each rise, which the sweep leaves out
    * - R6
      - ``tready`` stays high for the rest of the cycle after an asynchronous reset asserts, so the mapper retires a beat that the reset drops.
      - high

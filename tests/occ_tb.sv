@@ -500,13 +500,14 @@ module occ_bench #(
     offsets.push_back(4.999);
     offsets.push_back(5.001);
     offsets.push_back(9.999);
-    // +fine_step=NS adds offsets at that step over 0.3 ns on either side of each test_clk edge.
+    // +fine_step=NS adds offsets at that step over 0.5 ns on either side of each test_clk edge, so
+    // that the fine steps also reach past the scan_en setup window below.
     if ($value$plusargs("fine_step=%f", fine_step)) begin
-      for (realtime t = 0.0; t < 0.3; t += fine_step) begin
+      for (realtime t = 0.0; t < 0.5; t += fine_step) begin
         offsets.push_back(t);
-        offsets.push_back(TEST_PERIOD / 2 - 0.3 + t);
+        offsets.push_back(TEST_PERIOD / 2 - 0.5 + t);
         offsets.push_back(TEST_PERIOD / 2 + t);
-        offsets.push_back(TEST_PERIOD - 0.3 + t);
+        offsets.push_back(TEST_PERIOD - 0.5 + t);
       end
     end
 

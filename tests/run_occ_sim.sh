@@ -104,9 +104,9 @@ run netlist-zero-delay "the $cells OCC cells of $netlist with the kit's models, 
   "$build/files.f"
 if [ -n "$sdf" ]; then
   # Edge tolerance 0.4 ns, below the core PLL's half period; each kind of output edge may vary by 10 ps.
-  # scan_en falls every 1 ps within 0.3 ns of each test_clk edge, except in its 0.2 ns setup window
+  # scan_en falls every 1 ps within 0.5 ns of each test_clk edge, except in its 0.3 ns setup window
   # before the rise, where the select can reach the mux after test_clk has risen there.
   run netlist-sdf-ss "the $cells OCC cells of $netlist with the SS cell and wire delays of $sdf, timing checks on except at the synchronizers' first stages; the testbench's clocks and pins switch without delay and the clock tree behind the OCC outputs is not simulated" \
-    "$build/files.f" -sdf_mtm max "+sdf=$build/occ_pair.sdf" +dmax=0.4 +spread=0.010 +fine_step=0.001 +scan_en_setup=0.2
+    "$build/files.f" -sdf_mtm max "+sdf=$build/occ_pair.sdf" +dmax=0.4 +spread=0.010 +fine_step=0.001 +scan_en_setup=0.3
 fi
 exit $status
