@@ -7,13 +7,14 @@ TOP := dunstable_ofdm
 PARAMETERS := BFLY_WIDTH=14
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= $(THREADS)
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
 .PHONY: synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim occ-sim-netlist \
-	occ-sim-cases reset-x ring-two-copies scan-shift equivalence early
+	occ-sim-cases reset-x ring-two-copies scan-shift equivalence early release
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -52,7 +53,14 @@ early-placed: $(FLOW_BUILD)/placed.def
 signoff: eco
 	$(MAKE) occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share layout-openings occ-gating \
 		CHECK_BUILD=$(ECO_BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# RELEASE
+# The release run compares against the record that make signoff has just written, so the two runs
+# follow one another and never overlap.
+release:
+	$(MAKE) signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-release
 
 # HAND-OFF
 # The views that chip integration takes: GDS, netlist, LEF, Liberty per mode and corner, SPEF and the
