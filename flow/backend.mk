@@ -23,7 +23,7 @@ $(PNR) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
 .PHONY: cts route final views eco clock-report vt-share layout-openings occ-gating occ-gating-ss occ-gating-ff \
-	backend-checks backend-check-cases worst-paths worst-paths-cases
+	scan-en-timing scan-en-timing-ss scan-en-timing-ff backend-checks backend-check-cases worst-paths worst-paths-cases
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -108,7 +108,17 @@ occ-gating-ss occ-gating-ff: occ-gating-%: $(CHECK_BUILD)/final.def $(CHECK_BUIL
 	OCC_GATING_SDC=$(OCC_GATING_SDC) OCC_GATING_REPORT=$(CHECK_BUILD)/occ_gating_$*.rpt \
 	$(TIMER) scripts/occ_gating.tcl | tee $(CHECK_BUILD)/occ_gating_$*.log
 
-backend-checks: clock-report vt-share layout-openings occ-gating
+# scan_en from its port to each OCC select latch and to every scan flop's SE pin, setup and hold,
+# in shift with scan_en free and the latch outputs still held (constraints/scan_en.tcl), at SS and
+# FF, each corner in a session of its own. The paths go to scan_en_timing_CORNER.rpt.
+scan-en-timing: scan-en-timing-ss scan-en-timing-ff
+
+scan-en-timing-ss scan-en-timing-ff: scan-en-timing-%: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_%.spef
+	HANDOFF_DEF=$(CHECK_BUILD)/final.def HANDOFF_SPEF=$(CHECK_BUILD)/final_$*.spef SCAN_EN_CORNER=$* \
+	SCAN_EN_SESSION=$(CHECK_BUILD)/scan_en_timing_$* SCAN_EN_REPORT=$(CHECK_BUILD)/scan_en_timing_$*.rpt \
+	$(TIMER) scripts/scan_en_timing.tcl | tee $(CHECK_BUILD)/scan_en_timing_$*.log
+
+backend-checks: clock-report vt-share layout-openings occ-gating scan-en-timing
 
 # WORST PATHS
 # Each mode's worst setup path at SS and worst hold path at FF from a finished sign-off run, with a

@@ -1,0 +1,158 @@
+source [file join [file dirname [file normalize [info script]]] handoff_session.tcl]
+
+set corner [string toupper [handoff_env SCAN_EN_CORNER]]
+set session [file normalize [handoff_env SCAN_EN_SESSION]]
+set sdc [file normalize [handoff_env SCAN_EN_SDC $root_dir/constraints/shift.sdc]]
+set free_sdc [file normalize [handoff_env SCAN_EN_FREE $root_dir/constraints/scan_en.tcl]]
+set report_file [handoff_env SCAN_EN_REPORT /dev/null]
+
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+}
+
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+# The worst path from scan_en to a set of pins, for one side: {slack endpoint data required latency},
+# with the clock's latency at the endpoint, or an empty list when the timer finds none.
+proc worst_path {pins side} {
+  set ends [sta::find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $side \
+              -group_path_count 1 -endpoint_path_count 1]
+  set worst {}
+  foreach end $ends {
+    set slack [$end slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e-6} {
+      fail "[get_full_name [$end pin]] $side: no finite slack ($slack)"
+      continue
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [$end pin]] [$end data_arrival_time] \
+        [$end data_required_time] [$end target_clk_delay]]
+    }
+  }
+  return $worst
+}
+
+# CHECK LINES
+set lines {}
+proc check_line {endpoint role slack data required latency} {
+  lappend ::lines [format "%-44s %-6s %9s %9s %9s %9s" $endpoint $role [ps $slack] [ps $data] [ps $required] \
+    [ps $latency]]
+  if {$slack < 0} {
+    fail "$endpoint $role: slack [ps $slack] ps (data [ps $data] ps, required [ps $required] ps,\
+      clock latency [ps $latency] ps)"
+  }
+}
+
+suppress_message STA 1212
+suppress_message STA 1010
+
+if {[catch {
+  if {$corner ni {SS FF}} {
+    error "SCAN_EN_CORNER must be SS or FF, not '$corner'"
+  }
+
+  # LIBRARIES AND LAYOUT
+  handoff_read_libraries $corner $session/liberty
+  handoff_read_design
+  handoff_read_parasitics
+
+  # CONSTRAINTS
+  handoff_read_committed $sdc
+  source $free_sdc
+
+  puts "scan_en_timing: corner $corner, constraints [file tail $sdc] and [file tail $free_sdc]"
+  foreach port {test_mode scan_en} {
+    set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+    puts "scan_en_timing: case analysis $port=[expr {$value in {0 1} ? $value : {none}}]"
+  }
+  if {[sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]] in {0 1}} {
+    fail "scan_en is still held by case analysis"
+  }
+
+  # SELECT LATCHES
+  set latches [get_cells -quiet -filter "ref_name =~ DLL*" *u_select_latch]
+  if {[llength $latches] != 2} {
+    fail "found [llength $latches] select latches (DLL* cells named *u_select_latch), two expected"
+  }
+  foreach latch $latches {
+    set name [get_full_name $latch]
+    set output [get_pins $name/Q]
+    if {[sta::pin_case_logic_value $output] ne "1"} {
+      fail "$name/Q is not held at 1, so the clock muxes may not pass test_clk"
+    }
+    foreach {side role} {max setup min hold} {
+      set worst [worst_path [get_pins $name/D] $side]
+      if {$worst eq ""} {
+        fail "$name/D $role: no path from scan_en"
+        continue
+      }
+      lassign $worst slack endpoint data required latency
+      check_line $endpoint $role $slack $data $required $latency
+    }
+  }
+
+  # SCAN ENABLES
+  # Every scan flop whose clock pin sees test_clk.
+  set enables {}
+  foreach pin [get_pins -quiet -hierarchical */SE -filter "direction == input"] {
+    set cell [$pin instance]
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    set clock_pin [get_pins [get_full_name $cell]/CLK]
+    if {"test_clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+      lappend enables $pin
+    }
+  }
+  set scan_flops [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]]
+  puts "scan_en_timing: $scan_flops scan flops, [llength $enables] of them clocked by test_clk"
+  if {![llength $enables] || [llength $enables] != $scan_flops} {
+    fail "[llength $enables] of $scan_flops scan flops are clocked by test_clk"
+  }
+  foreach {side role} {max setup min hold} {
+    set worst [worst_path $enables $side]
+    if {$worst eq ""} {
+      fail "scan enables $role: no path from scan_en"
+      continue
+    }
+    lassign $worst slack endpoint data required latency
+    check_line $endpoint $role $slack $data $required $latency
+  }
+  set held 0
+  foreach pin $enables {
+    if {[sta::pin_case_logic_value $pin] in {0 1}} {
+      incr held
+    }
+  }
+  if {$held} {
+    fail "$held scan enable pins are still held constant"
+  }
+
+  # REPORT
+  set out [open $report_file w]
+  foreach side {max min} {
+    sta::redirect_string_begin
+    report_checks -from [get_ports scan_en] -to [concat [get_pins -of_objects $latches -filter "lib_pin_name == D"] \
+      $enables] -path_delay $side -format full_clock_expanded -group_path_count 3 -endpoint_path_count 1 -digits 2
+    puts $out [sta::redirect_string_end]
+  }
+  close $out
+} message]} {
+  fail "error: [lindex [split $message \n] 0]"
+}
+
+if {[llength $lines]} {
+  puts [format "%-44s %-6s %9s %9s %9s %9s" endpoint check slack data required latency]
+  foreach line $lines {
+    puts $line
+  }
+}
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "scan_en_timing: FAIL $failure"
+  }
+  exit 1
+}
+puts "scan_en_timing: PASS $corner, [llength $lines] checks met, times in ps"
+exit 0
