@@ -23,7 +23,8 @@ $(PNR) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
 .PHONY: cts route final views eco clock-report vt-share layout-openings occ-gating occ-gating-ss occ-gating-ff \
-	scan-en-timing scan-en-timing-ss scan-en-timing-ff backend-checks backend-check-cases worst-paths worst-paths-cases
+	scan-en-timing scan-en-timing-ss scan-en-timing-ff scan-en-timing-case backend-checks backend-check-cases \
+	worst-paths worst-paths-cases
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -118,6 +119,16 @@ scan-en-timing-ss scan-en-timing-ff: scan-en-timing-%: $(CHECK_BUILD)/final.def 
 	SCAN_EN_SESSION=$(CHECK_BUILD)/scan_en_timing_$* SCAN_EN_REPORT=$(CHECK_BUILD)/scan_en_timing_$*.rpt \
 	$(TIMER) scripts/scan_en_timing.tcl | tee $(CHECK_BUILD)/scan_en_timing_$*.log
 
+# The check must fail on a small netlist with one select latch and a scan_en that arrives too late
+# for setup and too early for hold. It needs no layout, so it runs with the other bad inputs.
+scan-en-timing-case:
+	HANDOFF_NETLIST=tests/cases/scan_en_bad.v HANDOFF_TOP=scan_en_bad SCAN_EN_CORNER=SS \
+		SCAN_EN_SDC=tests/cases/scan_en_bad.sdc SCAN_EN_SESSION=build/scan_en_bad \
+		$(TIMER) scripts/scan_en_timing.tcl > build/scan_en_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'scan_en_timing: FAIL found 1 select latches' build/scan_en_bad.log
+	grep -q 'scan_en_timing: FAIL u_first/SE setup: slack -' build/scan_en_bad.log
+	grep -q 'scan_en_timing: FAIL u_first/SE hold: slack -' build/scan_en_bad.log
+
 backend-checks: clock-report vt-share layout-openings occ-gating scan-en-timing
 
 # WORST PATHS
@@ -162,7 +173,7 @@ $(CHECK_BUILD)/final_ss.sdf: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.sp
 		$(TIMER) scripts/occ_sdf.tcl > $(CHECK_BUILD)/final_ss_sdf.log 2>&1 || (tail -20 $(CHECK_BUILD)/final_ss_sdf.log; exit 1)
 
 # The own checks must fail on their small bad inputs.
-backend-check-cases: worst-paths-cases
+backend-check-cases: worst-paths-cases scan-en-timing-case
 	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \
 		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
 		$(TIMER) scripts/clock_report.tcl > build/clock_report_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
