@@ -15,11 +15,12 @@ proc ps {seconds} {
   format %.1f [expr {$seconds * 1e12}]
 }
 
-# The worst path from scan_en to a set of pins, for one side: {slack endpoint data required latency},
-# with the clock's latency at the endpoint, or an empty list when the timer finds none.
+# The worst path to a set of pins, for one side: {slack endpoint data required latency}, with the
+# clock's latency at the endpoint, or an empty list when the timer finds none. The search names no
+# startpoint, because a search from scan_en filters the arrivals of the whole layout again and took
+# minutes a call; the report of the worst path must then start at scan_en.
 proc worst_path {pins side} {
-  set ends [sta::find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $side \
-              -group_path_count 1 -endpoint_path_count 1]
+  set ends [sta::find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   set worst {}
   foreach end $ends {
     set slack [$end slack]
@@ -30,6 +31,14 @@ proc worst_path {pins side} {
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [$end pin]] [$end data_arrival_time] \
         [$end data_required_time] [$end target_clk_delay]]
+    }
+  }
+  if {$worst ne ""} {
+    sta::redirect_string_begin
+    report_checks -to [get_pins [lindex $worst 1]] -path_delay $side -digits 2
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^Startpoint: (\S+)} $text -> start] || $start ne "scan_en"} {
+      fail "[lindex $worst 1] $side: the worst path does not start at scan_en"
     }
   }
   return $worst
@@ -133,7 +142,7 @@ if {[catch {
   set out [open $report_file w]
   foreach side {max min} {
     sta::redirect_string_begin
-    report_checks -from [get_ports scan_en] -to [concat [get_pins -of_objects $latches -filter "lib_pin_name == D"] \
+    report_checks -to [concat [get_pins -of_objects $latches -filter "lib_pin_name == D"] \
       $enables] -path_delay $side -format full_clock_expanded -group_path_count 3 -endpoint_path_count 1 -digits 2
     puts $out [sta::redirect_string_end]
   }
