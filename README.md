@@ -48,7 +48,7 @@ Closed:
 - the three-mode constraints, the flow from synthesis to GDS with the shift-mode ECO stage, and the equivalence of the placed netlist with the RTL;
 - the sensor access: a window on M5 to M7 inside the keep-out and an M7 corridor to the north edge, open in the LEF and empty in the GDS;
 - the hand-off views of release 1.0: GDS, netlist, LEF, Liberty for each mode at SS and FF, SPEF, and a self-contained SDC for each mode and corner, read back and checked;
-- the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the post-ECO netlist, four-state reset, two copies on one ring, nothing drawn in the keep-out or the sensor access.
+- the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, `scan_en` timed in shift from its pin to the select latches and the SE pins at SS and FF, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the post-ECO netlist, four-state reset, two copies on one ring, nothing drawn in the keep-out or the sensor access.
 
 Open:
 
@@ -56,7 +56,7 @@ Open:
 - the IFFT's read-to-write latency of 19 cycles against 9 (review R3). The model holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency); the RTL keeps natural order, and taking the schedule needs a three-stage butterfly, a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
 - the cell count, 79,370 against about 50,000 planned, from the precoder (17,000) and the IFFT engine (32,000);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops;
-- `scan_en` has a setup window of 0.2 ns before each `test_clk` rise (with SS delays a fall 40 to 150 ps before a rise cut an OCC pulse short). The constraints keep `scan_en` within 4.5 ns after the rise, but no timing check covers it, because every mode holds `scan_en` constant;
+- `scan_en` has a setup window of 0.2 ns before each `test_clk` rise (with SS delays a fall 40 to 150 ps before a rise cut an OCC pulse short). `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but it holds the latch outputs, so the path from each latch to its mux select, where the pulse was cut, is still covered only by the tester's rule;
 - `test_clk` reaches the core OCC through a buffer that it shares with the other two muxes, which the flow's port repair chose. In shift the core registers see `test_clk` 361 ps after the port and the sample registers 250 ps, and the ECO stage spends about 1,290 hold buffers on the difference. No script builds that part of the clock;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it.
 
@@ -71,7 +71,7 @@ Open:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
 | `make signoff` | the layout to GDS, the project's own checks and the whole sign-off run |
 | `make handoff` | GDS, netlist, LEF (open over the keep-out and the sensor access, and checked), Liberty for each mode and corner, SPEF and a self-contained SDC for each mode and corner, read back and checked against the committed constraints, in `build/handoff`, listed in its `MANIFEST` |
-| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs |
+| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs |
 
 The flow needs the installed sign-off command, `signoff`, which judges every result; the machine's open tools (OpenROAD, Verilator, Yosys, KLayout); the ASAP7 platform under `$FLOW_HOME`; and Python 3 with NumPy and pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are in `tools/README.rst`.
 
