@@ -40,6 +40,14 @@ proc worst_path {pins side} {
     if {![regexp -line {^Startpoint: (\S+)} $text -> start] || $start ne "scan_en"} {
       fail "[lindex $worst 1] $side: the worst path does not start at scan_en"
     }
+    # A latch that borrows time reports slack 0 against its opening edge, so the margin to the
+    # closing edge is taken from the borrowing that the report lists.
+    if {[regexp -line {^max time borrow\s+(-?[0-9.]+)} $text -> most] &&
+        [regexp -line {^actual time borrow\s+(-?[0-9.]+)} $text -> used]} {
+      set margin [expr {[lindex $worst 0] + ($most - $used) * 1e-12}]
+      set worst [lreplace $worst 0 0 $margin]
+      lset worst 3 [expr {[lindex $worst 2] + $margin}]
+    }
   }
   return $worst
 }
