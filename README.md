@@ -33,6 +33,7 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | keep-out and sensor access | no cells, no routing below M5 | nothing drawn in the keep-out below M5 nor in the sensor's window and corridor | `release-2`, `make layout-openings` |
 | mutants | 85% of all, 70% of control | every mutant caught, all and control (100%) | `release-2` sign-off mutants |
 | coverage | 90% lines and branches | 98.6% lines, 98.3% branches | `release-2` sign-off coverage |
+| `scan_en` in shift, from its pin | not negative | both select latches: setup +4,718.1 ps SS, +4,933.3 ps FF, hold +351.8 ps SS, +202.4 ps FF; SE pins of all 14,249 scan flops: setup +3,887.7 ps SS, +4,506.6 ps FF, hold +221.6 ps SS, +101.2 ps FF | `release-2`, `make scan-en-timing` |
 | scan shift through every chain | | 12 chains (10 of 1,382, 113 and 316 flops), passed on the post-ECO netlist | `release-2`, `make scan-shift` |
 | OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, on the RTL and on the routed OCC cells with SS delays | `release-2`, `make occ-sim occ-sim-netlist` |
 
