@@ -132,3 +132,49 @@ Second review
      - Frames carry a hop count that each node decrements; a node serves a frame at hop 0 and marks it done.
      - bench run ``ring`` (hop 1 passes with the count decremented) and ``make ring-two-copies`` (two copies chained)
      - passed
+
+Findings on release 1.0
+-----------------------
+
+Reading the release-2 records turned up five weaknesses in what had landed. They were fixed before the release run that ships.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - L1
+     - The ``[[retimed]]`` entry names the butterfly and the precoder whole, although only their two-dimensional register arrays are named apart by the RTL reader and by synthesis, so the entry claims more than it needs.
+     - medium
+     - The entry lists the 18 arrays that do not pair by name, and its reason says what they are and which proof covers them.
+     - sign-off ``--only rtl`` (``rtl-1``) and the release run's ``rtl`` check
+     - passed (``rtl-1``)
+   * - L2
+     - The planned size of about 50,000 cells is missed by 60%, with no corrected plan by unit.
+     - medium
+     - The specification's section on the planned size gives each unit beside its first estimate, with the reason for each excess, from ``make synth-units``.
+     - ``make synth-units``, sign-off size check
+     - passed: 79,370 cells against about 80,000
+   * - L3
+     - Every mode holds ``scan_en`` constant, so no timing check covers it into the select latches or the scan flops.
+     - high
+     - ``make scan-en-timing`` times ``scan_en`` with its shift budget into both latches and every SE pin at SS and FF; the clock-tree script delays ``scan_en`` ahead of the latches so that a change at the ``test_clk`` rise at the pins cannot reach a closing latch.
+     - ``make scan-en-timing``, OCC simulation with SS delays
+     - passed (``clock-4``); the path from each latch to its mux select is not timed (the 0.3 ns window)
+   * - L4
+     - The run record gives no worst paths, so what limits timing is not on record.
+     - low
+     - ``make worst-paths`` writes each mode's worst setup path at SS and hold path at FF from a sign-off run, with a breakdown of the worst of each.
+     - ``make worst-paths`` on the release run
+     - passed (``release-1.0.rst``)
+   * - L5
+     - Repair put the three clock muxes behind one shared ``test_clk`` buffer, so the trees met 110 ps apart in shift and the ECO stage spent 1,290 hold buffers.
+     - medium
+     - The clock-tree script builds a driver for each mux, balances the trees in shift and keeps the nets from repair.
+     - ``make clock-report``, ECO hold-buffer count (``test-clock.rst``)
+     - passed: spread 18.2 ps, 478 + 8 hold buffers (``clock-4``)

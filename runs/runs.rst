@@ -217,7 +217,7 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 47,380
      - ``release-1.0.rst``
    * - rtl-1
-     - 0830c6e
+     - 07251e9
      - sign-off --only rtl on release-2's layout, with the retimed entry narrowed to 18 arrays: passed
      -
      -
@@ -226,3 +226,73 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``rtl-comparison.rst``
+   * - clock-1
+     - trial before 172268b
+     - test_clk trunk and a driver per mux on release-2's placement, to the ECO stage; OCC simulation failed
+     - +29.6
+     - 0
+     - +11.1
+     -
+     -
+     -
+     - ``test-clock.rst``
+   * - clock-2
+     - trial before 172268b
+     - drivers at three quarters, sample delay after its mux; OCC simulation failed
+     - +23.6
+     - 0
+     - +10.9
+     -
+     - 0
+     - 47,358
+     - ``test-clock.rst``
+   * - clock-3
+     - trial before 172268b
+     - as clock-2, small trees 15 ps late
+     - +23.3
+     - 0
+     - +10.8
+     -
+     - 0
+     - 47,316
+     - ``test-clock.rst``
+   * - clock-4
+     - 172268b
+     - as clock-3 with delayed select-latch inputs: own checks passed, OCC simulation with the 0.3 ns window
+     - +16.4
+     - 0
+     - +11.0
+     -
+     - 0
+     - 47,321
+     - ``test-clock.rst``
+   * - clock-5
+     - trial of 172268b
+     - as clock-4, small trees 8 ps late: more hold buffers, not taken
+     - +20.8
+     - 0
+     - +12.7
+     -
+     - 0
+     - 47,305
+     - ``test-clock.rst``
+   * - scan-en-1
+     - c92940b
+     - make scan-en-timing on release-2's layout: passed at SS and FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scan-en-timing.rst``
+   * - pre-1
+     - 29bf8a4
+     - sign-off --only crossings,clocks,electrical,slack on clock-4's layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``test-clock.rst``
