@@ -24,7 +24,7 @@ Function
    * - rate divider R
      - 2 to 64, a power of two, in sample clocks per sample
    * - butterfly and twiddle width
-     - ``BFLY_WIDTH`` = 16 (14 to 18 allowed)
+     - ``BFLY_WIDTH`` = 14 at the top level (14 to 18 allowed)
 
 Data flow
 ---------
