@@ -90,20 +90,20 @@ Each functional clock enters a port and passes the block's own clock controller 
    * - ``core_clk``
      - core PLL, south
      - core OCC, east of the keep-out at mid-height
-     - 327.8 / 337.7 / 349.6
-     - 251.3
+     - 328.5 / 337.5 / 348.8
+     - 250.8
    * - ``sample_clk``
      - DAC clock synthesizer, east
      - sample OCC, at the east edge
-     - 161.0 / 162.3 / 163.6
-     - 122.3
+     - 263.5 / 265.0 / 266.3
+     - 225.1
    * - ``ring_clk``
      - ring, north
      - ring mux
-     - 142.8 / 145.5 / 148.3
-     - 108.0
+     - 142.3 / 144.8 / 147.5
+     - 107.5
 
-The SRAMs' clock pins sit on the core register tree, at 327 to 345 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. In scan shift ``test_clk`` reaches the core registers 361 ps after its port on average, the sample registers 250 ps and the ring registers 255 ps. The figures are from the clock report (``make clock-report``). Skew is 21.8 ps over the core registers and SRAMs, 2.6 ps in the sample domain and 5.5 ps in the ring domain.
+The SRAMs' clock pins sit on the core register tree, at 328 to 344 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. The sample tree has four delay buffers at its root, which bring its registers to the core tree's arrival in scan shift, so the sample clock's latency from its port is about 100 ps longer than the tree itself needs. In scan shift ``test_clk`` reaches the core registers 312.9 ps after its port on average, the sample registers 318.1 ps and the ring registers 300.0 ps, within 18.2 ps of each other. The figures are from the clock report (``make clock-report``). Skew is 20.3 ps over the core registers and SRAMs, 2.8 ps in the sample domain and 5.2 ps in the ring domain.
 
 Core, sample and ring are asynchronous to each other inside the block, and the top needs no relation between them.
 

@@ -64,6 +64,16 @@ Clock-1 put each select latch on its mux's branch, behind the repeaters, so the 
 
 Hold buffers fall as the small trees come later than the core tree: the shift paths from the ring and sample registers into the core are many, those into the small domains few. Clock-4's 15 ps lead was kept; clock-5's 8 ps cost 176 more buffers.
 
-On clock-4's routed layout the clock report gave ``test_clk`` means of 312.9, 318.1 and 300.0 ps in shift (spread 18.2 ps), core skew 20.3 ps and insertion 250.8 ps, and sample insertion 225.1 ps (122.3 ps in release-2, limit 350 ps), since the sample tree now carries four delay buffers in every mode. The flow's own timer gave +16.4 ps setup and +11.0 ps hold in functional mode after the ECO stage. Scan shift through all twelve chains, the OCC gating check (worst +91.7 ps at FF), the clock report and ``make scan-en-timing`` passed, and a sign-off run of crossings alone passed. Release 1.0 is built from this script (``release-1.0.rst``).
+On clock-4's routed layout the clock report gave ``test_clk`` means of 312.9, 318.1 and 300.0 ps in shift (spread 18.2 ps), core skew 20.3 ps and insertion 250.8 ps, and sample insertion 225.1 ps (122.3 ps in release-2, limit 350 ps), since the sample tree now carries four delay buffers in every mode. The flow's own timer gave +16.4 ps setup and +11.0 ps hold in functional mode after the ECO stage. Scan shift through all twelve chains, the OCC gating check (worst +91.7 ps at FF), the clock report and ``make scan-en-timing`` passed. A sign-off run of crossings, clocks, electrical and slack alone on this layout (``pre-1``) passed all four::
 
-Not run on the trials: the whole sign-off, and the OCC simulation on clock-3 and clock-5.
+  PASS  crossings    16 of 16 items passed, 196 s
+  PASS  electrical   19 of 19 items passed, 1321 s
+  PASS  slack        54 of 54 items passed, 1324 s
+  PASS  clocks       27 of 27 items passed, 2986 s
+  setup/func/SS   0.023785 ns, u_ifft_engine.u_butterfly.s5_product[0][2][12]$_DFF_P_/QN to u_ifft_engine.u_butterfly.s6_sum_im[0][17]$_DFF_P_/D
+  hold/capture/FF 0.00904 ns, ring_in_data[3] to u_ring_node.ring_out_data[3]$_DFF_P_/D
+  port_skew/shift/SS/test_clk 0.013194 ns (at most 0.5); slew/func/TT 40.034 ps (at most 60)
+
+Release 1.0 is built from this script, and its layout came out the same as clock-4's, byte for byte (``release-1.0.rst``).
+
+Not run on the trials: the whole sign-off, and the OCC simulation on clock-3 and clock-5. Clock-1's area was not kept.
