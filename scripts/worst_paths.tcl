@@ -23,12 +23,16 @@ proc find_one {kind name} {
   error "worst_paths: no single $kind named $name"
 }
 
-# A register pin starts the path at its instance and passes its output pin. A port is both.
+# A register pin starts the path at its instance and passes its output pin.
 proc path_ends {start end} {
   if {[string first / $start] >= 0} {
     set from [list -from [find_one cells [file dirname $start]] -through [find_one pins $start]]
   } else {
-    set from [list -from [find_one ports $start]]
+    # report_checks -from an input port never ended in capture mode, where test inputs are timed
+    # against a clock pin's arrival. The endpoint alone is asked for, and the report's startpoint
+    # must then be the port, which worst_paths.py checks.
+    find_one ports $start
+    set from {}
   }
   if {[string first / $end] >= 0} {
     lappend from -to [find_one pins $end]
