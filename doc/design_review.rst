@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``route-10``).
+The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``release-3``).
 
 First review
 ------------
@@ -57,7 +57,7 @@ First review
      - high
      - Insertion is measured from the ICG's clock pin; the north band is flipped; the OCC sits at the sink centroid with LVT or SLVT roots; the core clock enters on the south edge.
      - ``make clock-report`` on the routed tree at SS
-     - passed (251 ps from the core ICG, 22 ps skew, ``release-2``)
+     - passed (250.8 ps from the core ICG, 20.3 ps skew, ``release-3``)
    * - R8
      - A scaling, size or rate change applied while three symbols are in flight corrupts them.
      - medium
@@ -81,7 +81,7 @@ First review
      - medium
      - Power and IR drop are computed at SS with 4 mW per SRAM, from the block's own supply pins.
      - sign-off IR check at SS
-     - passed (1.32% VDD, 1.14% VSS, ``release-2``)
+     - passed (1.32% VDD, 1.15% VSS, ``release-3``)
 
 Second review
 -------------
@@ -153,7 +153,7 @@ Reading the release-2 records turned up five weaknesses in what had landed. They
      - medium
      - The entry lists the 18 arrays that do not pair by name, and its reason says what they are and which proof covers them.
      - sign-off ``--only rtl`` (``rtl-1``) and the release run's ``rtl`` check
-     - passed (``rtl-1``)
+     - passed (``rtl-1``, and ``release-3``: 13,903 of 15,088 registers proved, 1,186 points on random runs)
    * - L2
      - The planned size of about 50,000 cells is missed by 60%, with no corrected plan by unit.
      - medium
@@ -165,7 +165,7 @@ Reading the release-2 records turned up five weaknesses in what had landed. They
      - high
      - ``make scan-en-timing`` times ``scan_en`` with its shift budget into both latches and every SE pin at SS and FF; the clock-tree script delays ``scan_en`` ahead of the latches so that a change at the ``test_clk`` rise at the pins cannot reach a closing latch.
      - ``make scan-en-timing``, OCC simulation with SS delays
-     - passed (``clock-4``); the path from each latch to its mux select is not timed (the 0.3 ns window)
+     - passed (``release-3``: latch hold +229.3 ps, SE hold +99.6 ps at FF); the path from each latch to its mux select is not timed (the 0.3 ns window, ``signoff/pending``)
    * - L4
      - The run record gives no worst paths, so what limits timing is not on record.
      - low
@@ -177,4 +177,4 @@ Reading the release-2 records turned up five weaknesses in what had landed. They
      - medium
      - The clock-tree script builds a driver for each mux, balances the trees in shift and keeps the nets from repair.
      - ``make clock-report``, ECO hold-buffer count (``test-clock.rst``)
-     - passed: spread 18.2 ps, 478 + 8 hold buffers (``clock-4``)
+     - passed (``release-3``): the trees' means within 18.2 ps in shift, 478 + 8 hold buffers

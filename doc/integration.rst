@@ -28,7 +28,7 @@ These notes are for the owner of the vector signal generator's top level, which 
      - ``dunstable_ofdm_MODE_CORNER.sdc``
      - each mode at SS and FF
 
-Unless stated otherwise, the figures below come from run ``release-2`` of release 1.0, at commit 46d01d1, at SS (0.63 V, 100 C) on the extracted routed layout.
+Unless stated otherwise, the figures below come from run ``release-3`` of release 1.0, at commit 51320e3, at SS (0.63 V, 100 C) on the extracted routed layout.
 
 Placement and pins
 ------------------
@@ -181,7 +181,7 @@ Every port arc starts or ends at a flip-flop (or at a reset or test control), so
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst hold slack of the block alone is +10.8 ps, between two butterfly registers in functional and capture mode at FF. The worst at a port is +16.5 ps, from ``ring_in_data[8]`` in capture at FF, against a minimum input delay of 0 ps after ``test_clk``'s mean arrival. Flat timing of a top with its blocks commonly reads hold a few picoseconds worse inside a block than the block alone, so the top should check hold flat at FF rather than take the margin for granted.
+The worst hold slack between the block's registers is +10.6 ps, between two butterfly registers in functional and shift mode at FF. The worst at a port, and of the block, is +9.0 ps, from ``ring_in_data[3]`` in capture at FF, against a minimum input delay of 0 ps after ``test_clk``'s mean arrival. Flat timing of a top with its blocks commonly reads hold a few picoseconds worse inside a block than the block alone, so the top should check hold flat at FF rather than take the margin for granted.
 
 Resets
 ------
@@ -243,6 +243,6 @@ Power and IR drop
    * - static IR drop on ``VDD``
      - 8.3 mV, 1.32% of 0.63 V, 44% of the 3% budget
    * - static IR drop on ``VSS``
-     - 7.2 mV, 1.14%, 38% of the 3% budget
+     - 7.3 mV, 1.15%, 38% of the 3% budget
 
-The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.68% on ``VDD``, 1.86% on ``VSS``) to its own grid. The figures are from sign-off's IR and power checks in run ``release-2``, the SRAMs' share an estimate, since they have only a typical view.
+The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.68% on ``VDD``, 1.85% on ``VSS``) to its own grid. The figures are from sign-off's IR and power checks in run ``release-3``, the SRAMs' share an estimate, since they have only a typical view.

@@ -350,7 +350,7 @@ The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked hig
 Capture-mode timing of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In capture the core and sample registers are timed at their functional periods (888.89 ps and 2,034.51 ps), because each OCC passes two PLL pulses. The worst path of each group in the sign-off reports of run ``release-2`` (the ``--release`` run at commit 46d01d1, ``timing/capture/SS`` and ``FF``):
+In capture the core and sample registers are timed at their functional periods (888.89 ps and 2,034.51 ps), because each OCC passes two PLL pulses. The worst path of each group in the sign-off reports of run ``release-3`` (``make signoff`` at commit 51320e3, ``timing/capture/SS`` and ``FF``):
 
 .. list-table::
    :header-rows: 1
@@ -361,27 +361,27 @@ In capture the core and sample registers are timed at their functional periods (
      - ``test_clk``
      - bounded crossings and tester inputs
    * - SS setup
-     - +27.4 ps (``u_precoder.u_port0.weight_high[2][1]`` to ``ii_high[1][15]``)
-     - +626.1 ps (``tx1_data[22]`` to its port)
-     - +4,002.5 ps (``ring_in_valid``)
-     - +445.4 ps (FIFO word to ``tx0_data[25]``)
+     - +23.8 ps (``u_ifft_engine.u_butterfly.s5_product[0][2][12]`` to ``s6_sum_im[0][17]``)
+     - +637.7 ps (``tx1_data[22]`` to its port)
+     - +4,024.9 ps (``ring_in_valid``)
+     - +446.1 ps (FIFO word to ``tx0_data[25]``)
    * - SS hold
-     - +30.2 ps
-     - +57.4 ps
-     - +54.1 ps
+     - +31.0 ps
+     - +57.9 ps
+     - +48.7 ps
      -
    * - FF setup
-     - +288.5 ps (``desc_tvalid``)
-     - +811.3 ps
-     - +4,370.7 ps
-     - +659.9 ps
+     - +270.4 ps (``desc_tvalid``)
+     - +819.9 ps
+     - +4,380.9 ps
+     - +660.3 ps
    * - FF hold
-     - +10.8 ps (``u_ifft_engine.u_butterfly.out_y1[6]`` to ``s5_saturated``)
-     - +18.7 ps
-     - +16.5 ps (``ring_in_data[8]``)
+     - +10.6 ps (``u_ifft_engine.u_butterfly.out_y1[6]`` to ``s5_saturated``)
+     - +19.1 ps
+     - +9.0 ps (``ring_in_data[3]``)
      -
 
-``make occ-gating`` on the same layout (``make signoff`` of ``release-2``) timed both gate enables and found every other check at the OCCs held by a constant:
+``make occ-gating`` on the same layout timed both gate enables and found every other check at the OCCs held by a constant:
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +390,11 @@ In capture the core and sample registers are timed at their functional periods (
      - SS
      - FF
    * - core gate ``u_core_occ.u_gate.u_icg/ENA`` setup, hold
-     - +573.6 ps, +197.5 ps
-     - +716.0 ps, +93.3 ps
+     - +577.3 ps, +195.3 ps
+     - +717.3 ps, +91.7 ps
    * - sample gate ``u_sample_occ.u_gate.u_icg/ENA`` setup, hold
-     - +1,639.5 ps, +252.2 ps
-     - +1,793.3 ps, +131.2 ps
+     - +1,634.8 ps, +258.5 ps
+     - +1,790.5 ps, +134.8 ps
    * - select latches, mux selects, gate test enables
      - 20 checks disabled by ``test_mode``, ``scan_en`` and the latch outputs
      - the same

@@ -296,3 +296,33 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``test-clock.rst``
+   * - release-3, first start
+     - 29bf8a4
+     - ``make signoff`` passed; the machine stopped during ``signoff run --release``, and the build was lost
+     - +23.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     -
+     - 0
+     -
+     - ``release-1.0.rst``
+   * - release-3
+     - 51320e3
+     - release 1.0 from a clean checkout: ``make release`` (``make signoff``, then ``signoff run --release``), ``make handoff``, ``make worst-paths``
+     - +23.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     -
+     - 0
+     - 47,321
+     - ``release-1.0.rst``
+   * - release-3 equivalence
+     - 51320e3 (RTL), ac86b67 (make)
+     - make equivalence-placed on release-3's placed netlist: equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.0.rst``

@@ -74,6 +74,6 @@ On clock-4's routed layout the clock report gave ``test_clk`` means of 312.9, 31
   hold/capture/FF 0.00904 ns, ring_in_data[3] to u_ring_node.ring_out_data[3]$_DFF_P_/D
   port_skew/shift/SS/test_clk 0.013194 ns (at most 0.5); slew/func/TT 40.034 ps (at most 60)
 
-Release 1.0 is built from this script, and its layout came out the same as clock-4's, byte for byte (``release-1.0.rst``).
+Release 1.0 is built from this script. Its flow report (+16.4 ps setup, +11.0 ps hold), clock report and hold-buffer counts equal clock-4's (``release-1.0.rst``).
 
 Not run on the trials: the whole sign-off, and the OCC simulation on clock-3 and clock-5. Clock-1's area was not kept.

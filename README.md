@@ -4,9 +4,15 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.0 (run `release-2`, after the ECO stage): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, with the M7 corridor by which the chip reaches the sensor running from it to the north edge.
+The routed block of release 1.0 (run `release-3`, after the ECO stage): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, with the M7 corridor by which the chip reaches the sensor running from it to the north edge.
 
-**Release 1.0 at commit 46d01d1 (run `release-2`).** From a clean checkout with an empty build folder, `make signoff` gave **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with every own check passing. `signoff run --release` on the same build, started beside it rather than after it, gave **SIGNOFF FAIL** on `record` alone (28 passed): it compared the count of timing exceptions, now 48, with route-11's record of 52, which `make signoff` renewed only at its end. A `--release` run against the renewed record is still to be done. `make handoff` built every view and passed its checks. `runs/release-1.0.rst` holds the report lines and the first attempt (`release-1`, stopped on a scan chain that ended on a synchronizer's first stage). The specification's read-to-write latency and cell count are missed and stay in `signoff/pending` as the project's own rows.
+**Release 1.0 is commit 51320e3 (run `release-3`).** From a clean checkout with an empty build folder, `make release` ran `make signoff` and then `signoff run --release`, one after the other, and `make handoff` followed:
+
+- `make signoff`: every own check passed, and the sign-off run gave **SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**;
+- `signoff run --release`: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with `record` passed against the figures that `make signoff` had just written;
+- `make handoff`: every view built, the LEF check and the read check of all six constraint files passed (`handoff_read_check: PASS` for each mode at SS and FF, no unmatched object, no port more than 1 ps from the committed constraints).
+
+`runs/release-1.0.rst` holds the report lines, the worst paths, the hand-off files and the earlier attempts (`release-1`, stopped on a scan chain that ended on a synchronizer's first stage, and `release-2`, whose `--release` run read an old record). The IFFT's read-to-write latency is missed and stays in `signoff/pending`, with the `scan_en` window that no check times. Later jobs start from commit 51320e3.
 
 ## Targets and results
 
@@ -14,28 +20,29 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `release-2` sign-off bench, gatesim |
-| both 4,096-point transforms | at most 12,400 core cycles | 12,300 | `release-2` bench `workload` |
+| output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `release-3` sign-off bench, gatesim |
+| both 4,096-point transforms | at most 12,400 core cycles | 12,300 | `release-3` bench `workload` |
 | IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3) | engine assertion, every bench run |
-| cells | about 80,000 in the corrected plan (first estimate about 50,000) | 79,370 after synthesis, 14,261 flip-flops; 92,944 placed cells with the clock tree, repair and hold buffers and taps | `release-2` |
-| die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `release-2` sign-off goals |
+| cells | about 80,000 in the corrected plan (first estimate about 50,000) | 79,370 after synthesis, 14,261 flip-flops; 92,219 placed cells with the clock tree, repair and hold buffers and taps | `release-3` |
+| die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `release-3` sign-off goals |
 | utilization at the floorplan | 52% | 51.7% (core 298.1 um square) | `route-3` |
-| setup, all modes, SS/TT/FF | not negative | +27.4 ps (func and capture at SS) | `release-2` sign-off slack |
-| hold, all modes, SS/TT/FF | not negative | +10.8 ps (func and capture at FF) | `release-2` sign-off slack |
-| capture mode, both functional periods | met, with every OCC gating check | core +27.4 ps, sample +626.1 ps at SS; both OCC gate enables met (worst +93.3 ps hold at FF) | `release-2` sign-off slack, `make occ-gating` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 251 ps against 320 ps | `release-2` sign-off electrical |
-| skew, core and sample | at most 80 ps | 21.8 ps, 2.6 ps | `release-2`, `make clock-report` |
-| insertion from each OCC | at most 350 ps | 251.3 ps core, 122.3 ps sample | `release-2`, `make clock-report` |
-| SLVT share | at most 35% of cells | 5.0% | `release-2`, `make vt-share` |
-| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.32% VDD (8.3 mV), 1.14% VSS | `release-2` sign-off ir |
-| power at SS, workload | | 115.9 mW, of which the SRAMs 86.3 mW | `release-2` sign-off power |
-| DRC, LVS, routing | clean | clean: no DRC violation, LVS 7 of 7, routing 5 of 5 | `release-2` sign-off |
-| keep-out and sensor access | no cells, no routing below M5 | nothing drawn in the keep-out below M5 nor in the sensor's window and corridor | `release-2`, `make layout-openings` |
-| mutants | 85% of all, 70% of control | every mutant caught, all and control (100%) | `release-2` sign-off mutants |
-| coverage | 90% lines and branches | 98.6% lines, 98.3% branches | `release-2` sign-off coverage |
-| `scan_en` in shift, from its pin | not negative | both select latches: setup +4,718.1 ps SS, +4,933.3 ps FF, hold +351.8 ps SS, +202.4 ps FF; SE pins of all 14,249 scan flops: setup +3,887.7 ps SS, +4,506.6 ps FF, hold +221.6 ps SS, +101.2 ps FF | `release-2`, `make scan-en-timing` |
-| scan shift through every chain | | 12 chains (10 of 1,382, 113 and 316 flops), passed on the post-ECO netlist | `release-2`, `make scan-shift` |
-| OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, on the RTL and on the routed OCC cells with SS delays | `release-2`, `make occ-sim occ-sim-netlist` |
+| setup, all modes, SS/TT/FF | not negative | +23.8 ps (func and capture at SS) | `release-3` sign-off slack |
+| hold, all modes, SS/TT/FF | not negative | +9.0 ps (capture at FF, from `ring_in_data[3]`); +10.6 ps between registers (func and shift at FF) | `release-3` sign-off slack |
+| capture mode, both functional periods | met, with every OCC gating check | core +23.8 ps, sample +637.7 ps at SS; both OCC gate enables met (worst +91.7 ps hold at FF) | `release-3` sign-off slack, `make occ-gating` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 227 ps against 320 ps, clock pins 40.0 ps against 60 ps at TT | `release-3` sign-off electrical, clocks |
+| skew, core and sample | at most 80 ps | 20.3 ps, 2.8 ps | `release-3`, `make clock-report` |
+| insertion from each OCC | at most 350 ps | 250.8 ps core, 225.1 ps sample (four delay buffers that meet the core tree in shift) | `release-3`, `make clock-report` |
+| SLVT share | at most 35% of cells | 4.8% | `release-3`, `make vt-share` |
+| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.32% VDD (8.3 mV), 1.15% VSS | `release-3` sign-off ir |
+| power at SS, workload | | 115.9 mW, of which the SRAMs 86.3 mW | `release-3` sign-off power |
+| DRC, LVS, routing | clean | clean: no DRC violation, LVS 7 of 7, routing 5 of 5 | `release-3` sign-off |
+| keep-out and sensor access | no cells, no routing below M5 | nothing drawn in the keep-out below M5 nor in the sensor's window and corridor | `release-3`, `make layout-openings` |
+| mutants | 85% of all, 70% of control | every mutant caught, all and control (100%) | `release-3` sign-off mutants |
+| coverage | 90% lines and branches | 98.6% lines, 98.3% branches | `release-3` sign-off coverage |
+| `scan_en` in shift, from its pin | not negative | both select latches: setup +4,678.0 ps SS, +4,907.1 ps FF, hold +398.9 ps SS, +229.3 ps FF; SE pins of all 14,249 scan flops: setup +3,915.2 ps SS, +4,518.3 ps FF, hold +222.5 ps SS, +99.6 ps FF | `release-3`, `make scan-en-timing` |
+| scan shift through every chain | | 12 chains (10 of 1,382, 113 and 316 flops), passed on the post-ECO netlist | `release-3`, `make scan-shift` |
+| OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, on the RTL and on the routed OCC cells with SS delays | `release-3`, `make occ-sim occ-sim-netlist` |
+| `test_clk` in shift | the core, sample and ring trees meet | mean arrival 312.9, 318.1 and 300.0 ps from the pin, within 18.2 ps; the ECO stage inserts 478 + 8 hold buffers (1,290 + 3 in `release-2`) | `release-3`, `make clock-report`, ECO log |
 
 ## Closed and open
 
@@ -43,23 +50,25 @@ The RTL is frozen at commit d10623d (see the specification's section on the free
 
 Closed:
 
-- the specification, interface note, integration notes and review table;
+- the specification, with the planned size by unit beside the first estimates, the interface note, integration notes and review table;
 - the bit-exact model, its tests and the nine test cases;
 - the full RTL at `BFLY_WIDTH` = 14, the self-checking testbench with twelve runs, coverage and mutants;
+- the RTL comparison, with only the 18 two-dimensional register arrays that synthesis names apart listed as `[[retimed]]` (`runs/rtl-comparison.rst`);
 - the three-mode constraints, the flow from synthesis to GDS with the shift-mode ECO stage, and the equivalence of the placed netlist with the RTL;
+- `test_clk`'s distribution, built by the clock-tree script with a driver for each mux, the trees balanced in shift and the nets kept from repair (`runs/test-clock.rst`);
 - the sensor access: a window on M5 to M7 inside the keep-out and an M7 corridor to the north edge, open in the LEF and empty in the GDS;
 - the hand-off views of release 1.0: GDS, netlist, LEF, Liberty for each mode at SS and FF, SPEF, and a self-contained SDC for each mode and corner, read back and checked;
-- the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, `scan_en` timed in shift from its pin to the select latches and the SE pins at SS and FF, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the post-ECO netlist, four-state reset, two copies on one ring, nothing drawn in the keep-out or the sensor access.
+- the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, `scan_en` timed in shift from its pin to the select latches and the SE pins at SS and FF, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the post-ECO netlist, four-state reset, two copies on one ring, nothing drawn in the keep-out or the sensor access;
+- the worst paths of each mode in the release record (`make worst-paths`).
 
 Open:
 
-- `signoff run --release` against the record that `make signoff` wrote at 46d01d1: the run beside it failed only on that record, and the repeat (about 95 minutes) is not yet run;
 - the IFFT's read-to-write latency of 19 cycles against 9 (review R3). The model holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency); the RTL keeps natural order, and taking the schedule needs a three-stage butterfly, a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
-- the cell count, 79,370 against about 50,000 planned, from the precoder (17,000) and the IFFT engine (32,000);
+- `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 227 to 239 ps before a rise cut a sample OCC pulse short, because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops;
-- `scan_en` has a setup window of 0.2 ns before each `test_clk` rise (with SS delays a fall 40 to 150 ps before a rise cut an OCC pulse short). `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but it holds the latch outputs, so the path from each latch to its mux select, where the pulse was cut, is still covered only by the tester's rule;
-- `test_clk` reaches the core OCC through a buffer that it shares with the other two muxes, which the flow's port repair chose. In shift the core registers see `test_clk` 361 ps after the port and the sample registers 250 ps, and the ECO stage spends about 1,290 hold buffers on the difference. No script builds that part of the clock;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it.
+- the RTL comparison lists 18 two-dimensional register arrays as `[[retimed]]`, and 1,186 of its 48,441 compare points, mostly multiplier stages, rest on random runs (`runs/rtl-comparison.rst`). Synthesis can name array bits as the RTL reader does, but that changes the netlist and needs a new layout;
+- no script checks that no path runs through an SRAM pin to or from a port. A timer session on release-2's netlist found none, and it was not repeated on release-3.
 
 ## Using the repository
 
@@ -69,8 +78,11 @@ Open:
 | `make test` | the sign-off command's bench checks alone |
 | `make model-test` | the model's tests, with the proof of the IFFT buffer schedule |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make synth-units` | synthesis with each unit kept as a module, counted into `doc/unit_cells.rst` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
 | `make signoff` | the layout to GDS, the project's own checks and the whole sign-off run |
+| `make release` | `make signoff`, then `signoff run --release` into `build/signoff-release`, one after the other |
+| `make worst-paths` | each mode's worst setup and hold paths from a finished sign-off run, with a breakdown of the worst, into `build/worst_paths.rst` |
 | `make handoff` | GDS, netlist, LEF (open over the keep-out and the sensor access, and checked), Liberty for each mode and corner, SPEF and a self-contained SDC for each mode and corner, read back and checked against the committed constraints, in `build/handoff`, listed in its `MANIFEST` |
 | `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs |
 
