@@ -1707,8 +1707,15 @@ module dunstable_ofdm_tb;
     wait_output(out_position + 16);
 
     // capture with both OCC enables low: only the ring tree is clocked
+    // Test mode is entered after a sample clock edge that sent nothing, so that the first pulse of the
+    // sample OCC sends the sample and valid is low again after the second, as leave_test_mode needs.
     strict_spacing = 1'b0;
+    hold_test_clock();
+    do
+      @(negedge sample_clk);
+    while (tx0_valid !== 1'b1);
     enter_test_mode(0);
+    test_clk_hold = 1'b0;
     set_clocking(STOPPED, STOPPED, ON_TEST);
     test_ring_read(REG_ID, data, "capture");
     if (data !== ID_VALUE)
