@@ -36,9 +36,9 @@ module ifft_engine
   localparam logic [1:0] MODE_STRIDE2 = 2'd2;
   localparam logic [1:0] MODE_STRIDE1 = 2'd3;   // also the radix-2 pass
 
-  // A group's words are read in cycles 0 and 1 of its period and written in cycles 18 and 19.
-  localparam int WRITE_DELAY = 18;
-  localparam int READ_TO_WRITE = 19;
+  // A group's words are read in cycles 0 and 1 of its period and written in cycles 14 and 15.
+  localparam int WRITE_DELAY = 14;
+  localparam int READ_TO_WRITE = 15;
 
   typedef struct packed {
     logic             valid;
@@ -168,11 +168,11 @@ module ifft_engine
   end
 
   // GROUP RECORDS
-  // record[0] was issued at the start of this period, record[1] and record[2] before it.
-  group_t record [3];
-  logic   final_write;                         // phase 3 of the last group's third period
+  // record[0] was issued at the start of this period, record[1] before it.
+  group_t record [2];
+  logic   final_write;                         // phase 7 of the last group's second period
 
-  assign final_write = running && (phase == 3'd3) && record[2].valid && record[2].last;
+  assign final_write = running && (phase == 3'd7) && record[1].valid && record[1].last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,7 +186,7 @@ module ifft_engine
       port <= 1'b0;
       group_index <= '0;
       cycle_count <= '0;
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 2; r++) begin
         record[r] <= '0;
       end
     end else if (start) begin
@@ -200,7 +200,7 @@ module ifft_engine
       port <= 1'b0;
       group_index <= '0;
       cycle_count <= '0;
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 2; r++) begin
         record[r] <= '0;
       end
     end else if (running) begin
@@ -209,7 +209,6 @@ module ifft_engine
       if (phase == 3'd7) begin
         record[0] <= next_group;
         record[1] <= record[0];
-        record[2] <= record[1];
         if (issuing) begin
           if (last_issue) begin
             issuing <= 1'b0;
@@ -249,8 +248,8 @@ module ifft_engine
   end
 
   // BANK REQUESTS
-  // Reads of A, B in phase 0 and of D, C in phase 1; writes of A, B in phase 2 and of D, C in phase 3.
-  // Requests are made one cycle ahead, in phases 7, 0, 1 and 2.
+  // Reads of A, B in phase 0 and of D, C in phase 1; writes of A, B in phase 6 and of D, C in phase 7
+  // of the next period. Requests are made one cycle ahead, in phases 7, 0, 5 and 6.
   logic [3:0]      request_valid;
   logic [3:0]      request_write;
   group_t          request_group [4];
@@ -259,12 +258,12 @@ module ifft_engine
   always_comb begin
     request_group[0] = next_group;
     request_group[1] = record[0];
-    request_group[2] = record[2];
-    request_group[3] = record[2];
+    request_group[2] = record[1];
+    request_group[3] = record[1];
     request_valid[0] = running && (phase == 3'd7) && next_group.valid;
     request_valid[1] = running && (phase == 3'd0) && record[0].valid;
-    request_valid[2] = running && (phase == 3'd1) && record[2].valid;
-    request_valid[3] = running && (phase == 3'd2) && record[2].valid;
+    request_valid[2] = running && (phase == 3'd5) && record[1].valid;
+    request_valid[3] = running && (phase == 3'd6) && record[1].valid;
     request_write = 4'b1100;
     request_word[0] = 2'd0;
     request_word[1] = 2'd3;
@@ -429,7 +428,7 @@ module ifft_engine
   logic [1:0]  operand_shift;
   logic [1:0]  operand_mode;
   logic [2:0]  operand_slot;
-  logic [9:0]  operand_exponent;
+  logic [9:0]  slot_exponent;                  // a cycle ahead of the operands
   operands_t   operand;
   operands_t   tail;
 
@@ -441,12 +440,13 @@ module ifft_engine
     end
   end
 
+  assign slot_exponent = slot_group.base_exponent | 10'({7'd0, slot} << slot_group.slot_shift);
+
   always_ff @(posedge clk) begin
     operand_radix2 <= slot_group.radix2;
     operand_shift <= slot_group.shift;
     operand_mode <= slot_group.mode;
     operand_slot <= slot;
-    operand_exponent <= slot_group.base_exponent | 10'({7'd0, slot} << slot_group.slot_shift);
     operand.a <= tail_pick[0] ? tail.a : slot_operands.a;
     operand.b <= tail_pick[1] ? tail.b : slot_operands.b;
     operand.c <= tail_pick[2] ? tail.c : slot_operands.c;
@@ -469,7 +469,7 @@ module ifft_engine
     .in_valid      (operand_valid),
     .in_radix2     (operand_radix2),
     .in_shift      (operand_shift),
-    .in_exponent   (operand_exponent),
+    .in_exponent   (slot_exponent),
     .in_a          (operand.a),
     .in_b          (operand.b),
     .in_c          (operand.c),
@@ -485,20 +485,20 @@ module ifft_engine
   assign saturated = result_saturated;
 
   // Slot tags follow the butterfly's stages up to its last one
-  logic [5:0][1:0] tag_mode;
-  logic [5:0][2:0] tag_slot;
-  logic [5:0]      tag_valid;                  // butterfly valid of the same stage
+  logic [1:0][1:0] tag_mode;
+  logic [1:0][2:0] tag_slot;
+  logic [1:0]      tag_valid;                  // butterfly valid of the same stage
 
   always_ff @(posedge clk) begin
-    tag_mode <= {tag_mode[4:0], operand_mode};
-    tag_slot <= {tag_slot[4:0], operand_slot};
+    tag_mode <= {tag_mode[0], operand_mode};
+    tag_slot <= {tag_slot[0], operand_slot};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[4:0], operand_valid};
+      tag_valid <= {tag_valid[0], operand_valid};
     end
   end
 
@@ -517,25 +517,25 @@ module ifft_engine
       for (int q = 0; q < 4; q++) begin
         int w;
         int x;
-        case (tag_mode[5])
+        case (tag_mode[1])
           MODE_WIDE: begin
             w = q;
-            x = int'(tag_slot[5]);
+            x = int'(tag_slot[1]);
           end
           MODE_STRIDE4: begin
-            w = (tag_slot[5][2] ? 2 : 0) + q / 2;
-            x = int'(tag_slot[5][1:0]) + 4 * (q % 2);
+            w = (tag_slot[1][2] ? 2 : 0) + q / 2;
+            x = int'(tag_slot[1][1:0]) + 4 * (q % 2);
           end
           MODE_STRIDE2: begin
-            w = int'(tag_slot[5][2:1]);
-            x = int'(tag_slot[5][0]) + 2 * q;
+            w = int'(tag_slot[1][2:1]);
+            x = int'(tag_slot[1][0]) + 2 * q;
           end
           default: begin
-            w = int'(tag_slot[5][2:1]);
-            x = (tag_slot[5][0] ? 4 : 0) + q;
+            w = int'(tag_slot[1][2:1]);
+            x = (tag_slot[1][0] ? 4 : 0) + q;
           end
         endcase
-        collect_hit[w][x] <= tag_valid[5];
+        collect_hit[w][x] <= tag_valid[1];
         collect_source[w][x] <= 2'(q);
       end
     end
@@ -552,18 +552,18 @@ module ifft_engine
   end
 
   // WRITE DATA
-  // Word selects per bank are registered a cycle ahead. In phase 2 slot 7 is still in the
+  // Word selects per bank are registered a cycle ahead. In phase 6 slot 7 is still in the
   // butterfly output, and only wide groups need it in A and B.
   logic [1:0][3:0] write_pick;                 // one-hot A, B, C, D
   logic            write_bypass;
 
   always_ff @(posedge clk) begin
-    write_bypass <= (phase == 3'd1) && (record[2].mode == MODE_WIDE);
+    write_bypass <= (phase == 3'd5) && (record[1].mode == MODE_WIDE);
     for (int b = 0; b < 2; b++) begin
-      if (phase == 3'd1) begin
-        write_pick[b] <= (b == int'(record[2].bank_a)) ? 4'b0001 : 4'b0010;
-      end else if (phase == 3'd2) begin
-        write_pick[b] <= (b == int'(record[2].bank_a)) ? 4'b1000 : 4'b0100;
+      if (phase == 3'd5) begin
+        write_pick[b] <= (b == int'(record[1].bank_a)) ? 4'b0001 : 4'b0010;
+      end else if (phase == 3'd6) begin
+        write_pick[b] <= (b == int'(record[1].bank_a)) ? 4'b1000 : 4'b0100;
       end else begin
         write_pick[b] <= 4'b0000;
       end
@@ -635,8 +635,8 @@ module ifft_engine
 
   assign first_read = running && (phase == 3'd0) && record[0].valid;
   assign first_read_key = {record[0].port, record[0].word[0]};
-  assign last_write = running && (phase == 3'd3) && record[2].valid;
-  assign last_write_key = {record[2].port, record[2].word[0]};
+  assign last_write = running && (phase == 3'd7) && record[1].valid;
+  assign last_write_key = {record[1].port, record[1].word[0]};
 
   a_latency: assert property (@(posedge clk) disable iff (rst)
     last_write |-> ($past(first_read, READ_TO_WRITE) && $past(first_read_key, READ_TO_WRITE) == last_write_key));
