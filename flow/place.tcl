@@ -36,6 +36,11 @@ scan_enable_tree
 scan_enable_tree $scan_mode_port $test_mode_fanout
 
 # REPAIR AND LEGALIZE
+# Global placement leaves a few hundred cells inside the keep-out. They are legalized before repair,
+# because legalizing them only afterwards moved some of them up to 56 um from the sizes and buffers
+# that repair had chosen for them.
+detailed_placement
+
 # Every switching port meets a buffer of its own before any logic.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
