@@ -31,9 +31,9 @@ First review
    * - R3
      - With whole words in natural order, a word of a stride-8-or-more pass holds inputs of eight butterflies and cannot be written back within nine cycles of its read.
      - high
-     - Not fixed in the RTL. The model holds a layout, in which every written word carries two whole butterflies of the next pass, and a schedule that its checker proves within nine cycles at every size with a three-stage datapath. The engine keeps natural order and its latency bound is asserted. Port interleaving keeps passes hazard-free.
-     - assertions in ``ifft_engine`` in every bench run, which hold the schedule to 19 cycles; the model's schedule checker and its tests (``python3 -m pytest model``)
-     - listed miss (19 cycles)
+     - Not fixed in the RTL. The model holds a layout, in which every written word carries two whole butterflies of the next pass, and a schedule that its checker proves within nine cycles at every size with a three-stage datapath. The butterfly has those three stages. The engine keeps natural order and its latency bound is asserted. Port interleaving keeps passes hazard-free.
+     - assertions in ``ifft_engine`` in every bench run, which hold the schedule to 15 cycles; the model's schedule checker and its tests (``python3 -m pytest model``)
+     - listed miss (15 cycles)
    * - R4
      - A ring reset after an odd number of toggle applies loads defaults into the running core and sample domains.
      - high

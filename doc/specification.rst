@@ -75,9 +75,9 @@ Every SRAM stands behind ``sram_256x256``, which wraps ``fakeram7_256x256``. Eve
 Planned size
 ~~~~~~~~~~~~
 
-The architecture plan (section "Data flow and units") first estimated about 54,000 cells at ``BFLY_WIDTH`` = 16 and about 48,000 at 14, since the butterfly and the twiddle tables grow with the square of the width. Its rows add up to 54,800, and to about 49,400 with the butterfly and twiddle rows scaled to 14 bits. Synthesis at ``BFLY_WIDTH`` = 14 gives 79,370 cells, 14,261 of them flip-flops, and sign-off's size check counts 79,273 with the 97 buffers and ties aside. The corrected plan is about 80,000 cells, with the unit sizes below, and the synthesized block meets it. The design is neither padded nor cut to approach either figure.
+The architecture plan (section "Data flow and units") first estimated about 54,000 cells at ``BFLY_WIDTH`` = 16 and about 48,000 at 14, since the butterfly and the twiddle tables grow with the square of the width. Its rows add up to 54,800, and to about 49,400 with the butterfly and twiddle rows scaled to 14 bits. Synthesis at ``BFLY_WIDTH`` = 14 gives 77,963 cells, 12,914 of them flip-flops, with the three-stage butterfly. Release 1.0 gave 79,370 cells and 14,261 flip-flops, and sign-off's size check counted 79,273 of them with the 97 buffers and ties aside. The corrected plan is about 80,000 cells, with the unit sizes below, and the synthesized block meets it. The design is neither padded nor cut to approach either figure.
 
-The flat netlist keeps unit names only on its flip-flops and OCC cells, so we count the units with ``make synth-units``. It runs the same synthesis script with every unit below the top kept as a module, the unit's submodules flattened into it, and writes ``doc/unit_cells.rst``. No logic is optimised across the kept borders, so the units add up to 81,658 cells, 2.9% more than the flat netlist. Their flip-flops agree unit by unit with the 14,269 cells of the flat netlist that carry a unit prefix. We keep no module below the units, because the six copies of the twiddle table then keep the outputs that the flat netlist drops and the count grows to 96,437. The twelve SRAMs are not counted. Synchronizers are counted in the unit that instantiates them.
+The flat netlist keeps unit names only on its flip-flops and OCC cells, so we count the units with ``make synth-units``. It runs the same synthesis script with every unit below the top kept as a module, the unit's submodules flattened into it, and writes ``doc/unit_cells.rst``. No logic is optimised across the kept borders, so the units add up to 78,779 cells, 1.0% more than the flat netlist. Their flip-flops agree unit by unit with the 12,922 cells of the flat netlist that carry a unit prefix. We keep no module below the units, because the six copies of the twiddle table then keep the outputs that the flat netlist drops and the count grows to 96,437. The twelve SRAMs are not counted. Synchronizers are counted in the unit that instantiates them.
 
 .. list-table::
    :header-rows: 1
@@ -88,31 +88,31 @@ The flat netlist keeps unit names only on its flip-flops and OCC cells, so we co
      - reason for the difference
    * - allocator and reference signals, with the AXI skid buffers and the descriptor demux
      - 7,500
-     - 10,196
+     - 10,181
      - The allocator classifies all 16 REs of a line in a three-stage plan and holds two 256-bit grid lines, the descriptor copy, a 128-bit PBCH window and three 32-bit Gold generators, 2,486 flip-flops with the skid buffers.
    * - grid
      - 1,500
-     - 837
+     - 836
      - Under the estimate, because the grid holds little more than the side state and the selects in front of its four SRAMs.
    * - precoder
      - 9,500
-     - 23,201
+     - 23,167
      - Each port's complex multiply-accumulate takes its eight 16 x 8 products as sixteen byte products over four stages and the weight folding takes its four 16 x 16 products as sixteen 8 x 8 products over five, both with operand copies for each product, and the weight FIFO, the three weight sets, the two grid lines and the two buffer words bring the flip-flops to 4,165.
    * - IFFT engine, butterfly and twiddles
      - 29,500 (about 24,100 at 14 bits)
-     - 37,349
-     - Each of the butterfly's three twiddle multiplies is four 16 x 15 products taken in two halves, over seven register stages (2,285 flip-flops), the twiddles come from six copies of the octant table that split the index fan-out, and the engine keeps about 2,800 flip-flops of captured, held and collected words behind 256-bit lane multiplexers.
+     - 34,447
+     - Each of the butterfly's three twiddle multiplies is taken as two sums of two products, over the high and the low bits of the 15-bit twiddle, in three register stages and a stage for the table index (1,010 flip-flops), the twiddles come from six copies of the octant table that split the index fan-out, and the engine keeps about 2,800 flip-flops of captured, held and collected words behind 256-bit lane multiplexers.
    * - sample buffers
      - 2,000
-     - 4,378
+     - 4,384
      - Every one of the eight banks selects its address, enables and 256-bit write data between the precoder and the engine, with its own copies of the side state for the write-data select, and its read data is multiplexed by side to the engine and by side and bank to the CP inserter.
    * - CP insertion and FIFO
      - 2,500
-     - 3,470
+     - 3,490
      - The FIFO's eight entries of 65 bits are 520 flip-flops behind an eight-way read multiplexer, and the CP inserter picks one lane of a 256-bit word for each port.
    * - ring and configuration
      - 2,000
-     - 2,135
+     - 2,182
      - Close to the estimate, with 601 flip-flops in the staged, core and sample copies of the settings.
    * - test structures: OCCs, clock and reset wrappers
      - 300
@@ -120,8 +120,8 @@ The flat netlist keeps unit names only on its flip-flops and OCC cells, so we co
      - Under the estimate, including the tie and twelve buffers that hold ``scan_out`` low until the chains are stitched. The scan flip-flops are not counted, because they replace the plain flip-flops of every unit one for one after the floorplan and change no count.
    * - total
      - 54,800 (about 49,400 at 14 bits)
-     - 81,658 (79,370 flat)
-     - The precoder and the IFFT engine give 27,000 of the 32,000 cells above the estimate at 14 bits.
+     - 78,779 (77,963 flat)
+     - The precoder and the IFFT engine give 24,000 of the 29,000 cells above the estimate at 14 bits.
 
 Memories
 --------
@@ -171,14 +171,14 @@ Output leaves the transform in digit-reversed position. Time sample t lies at po
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. With whole words in natural order a word of a stride-8-or-more pass carries one input of each of eight butterflies, so it can be written back only after all eight. The RTL still works in natural order, its latency is the 19 cycles that the engine's assertion states, and the item stays a listed miss in the review table (R3). The port interleaving keeps every pass safe, because a word is read again at least ``N / 4 - latency`` cycles after its last write.
+The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. With whole words in natural order a word of a stride-8-or-more pass carries one input of each of eight butterflies, so it can be written back only after all eight. The RTL still works in natural order, its latency is the 15 cycles that the engine's assertion states, and the item stays a listed miss in the review table (R3). The port interleaving keeps every pass safe, because a word is read again at least ``N / 4 - latency`` cycles after its last write.
 
 The bit-exact model holds a layout and schedule that meet nine cycles at every size, and a checker that proves them. The RTL has none of it yet.
 
 We first checked the regrouping in which a written word holds the whole outputs of two butterflies. From the second pass on each butterfly then needs four words. With blocks of four butterflies back to back and one read of each word per block, the four reads fill both banks in the two cycles before the block, the block's last write has to come exactly nine cycles after the first of them, and that cycle is one in which the next block but one reads both banks. That order therefore misses nine cycles, and we turned the regrouping around so that every written word holds two whole butterflies of the next pass instead.
 
 Pipeline
-  We count the read in cycle r, the word on the bank output in r + 1 and in an operand register, captured whole behind the side multiplexer, from r + 2. The lane selection sits in front of the add stage, so a butterfly can issue in r + 2. The add and the two twiddle multiply stages leave the results in the last stage register at issue + 3, and the write takes them from there or from a hold register. The latency is the write cycle less the read cycle. The figures below need the three-stage datapath. With the present seven-stage butterfly the same radix-4 schedule gives 13 cycles.
+  We count the read in cycle r, the word on the bank output in r + 1 and in an operand register, captured whole behind the side multiplexer, from r + 2. The lane selection sits in front of the add stage, so a butterfly can issue in r + 2. The add and the two twiddle multiply stages leave the results in the last stage register at issue + 3, and the write takes them from there or from a hold register. The latency is the write cycle less the read cycle. The figures below need this three-stage datapath, which the butterfly now has (it had seven stages up to release 1.0, with which the same radix-4 schedule gives 13 cycles).
 
 Layout
   Digit p is the pair of position bits that radix-4 pass p consumes, counted from the top. Before pass p a word holds two whole butterflies of that pass, so its lanes are both bits of digit p and one more bit, the low bit of digit p - 1 or bit 0 before the first pass. Each pass therefore writes words that hold two whole butterflies of the next one. Bank and address are XOR functions of the other position bits and change from pass to pass. The model prints them for every size and pass.
@@ -244,7 +244,7 @@ Proof
   The checker runs both ports' transforms through the banks cycle by cycle on random bins and on a case's bins. It shows that no bank takes two accesses in a cycle, that the datapath takes one butterfly a cycle, that no word is overwritten before its last read in the pass, that every read finds the word it expects and every butterfly its four inputs in order, and that the result is bit-exact with the model's transform at the place the final map gives. It then reports the largest latency, which is nine at every size. The model's tests run it for every size and show it refusing schedules broken in each of these ways.
 
 What the RTL needs
-  The precoder needs the pair read-modify-write and a read path into an empty buffer side. The engine needs the block sequencer with the offsets above, the bank and address forms per size and pass, three word-wide operand registers, hold registers for twelve results and a three-stage butterfly. The CP inserter needs the final address map. The engine's assertions then move to the new bounds.
+  The precoder needs the pair read-modify-write and a read path into an empty buffer side. The engine needs the block sequencer with the offsets above, the bank and address forms per size and pass, three word-wide operand registers and hold registers for twelve results. The butterfly already has its three stages. The CP inserter needs the final address map. The engine's assertions then move to the new bounds.
 
 Symbol timing
 -------------

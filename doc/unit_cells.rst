@@ -9,37 +9,37 @@
      - SRAMs
      - flat netlist cells with the unit's prefix
    * - allocator and reference signals
-     - 10,196
+     - 10,181
      - 2,486
      - 0
      - 2,486
    * - grid
-     - 837
+     - 836
      - 95
      - 4
      - 95
    * - precoder
-     - 23,201
+     - 23,167
      - 4,165
      - 0
      - 4,165
    * - IFFT engine, butterfly and twiddles
-     - 37,349
-     - 5,564
+     - 34,447
+     - 4,217
      - 0
-     - 5,564
+     - 4,217
    * - sample buffers
-     - 4,378
+     - 4,384
      - 57
      - 8
      - 57
    * - CP insertion and FIFO
-     - 3,470
+     - 3,490
      - 1,272
      - 0
      - 1,272
    * - ring and configuration
-     - 2,135
+     - 2,182
      - 601
      - 0
      - 601
@@ -49,7 +49,7 @@
      - 0
      - 29
    * - total
-     - 81,658
-     - 14,259
+     - 78,779
+     - 12,912
      - 12
-     - 14,269 of 79,370
+     - 12,922 of 77,963

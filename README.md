@@ -22,7 +22,7 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 |---|---|---|---|
 | output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `release-3` sign-off bench, gatesim |
 | both 4,096-point transforms | at most 12,400 core cycles | 12,300 | `release-3` bench `workload` |
-| IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3) | engine assertion, every bench run |
+| IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3); 15 on main after the release, with the three-stage butterfly | engine assertion, every bench run; `bfly3-ci` after the release |
 | cells | about 80,000 in the corrected plan (first estimate about 50,000) | 79,370 after synthesis, 14,261 flip-flops; 92,219 placed cells with the clock tree, repair and hold buffers and taps | `release-3` |
 | die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `release-3` sign-off goals |
 | utilization at the floorplan | 52% | 51.7% (core 298.1 um square) | `route-3` |
@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- the IFFT's read-to-write latency of 19 cycles against 9 (review R3). The model holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency); the RTL keeps natural order, and taking the schedule needs a three-stage butterfly, a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
+- the IFFT's read-to-write latency of 19 cycles in release 1.0 and 15 on main, against 9 (review R3). The model holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency). The RTL keeps natural order. Since the release the butterfly has the three stages that the schedule needs, and it meets timing at placement and after routing (`runs/butterfly-stages.rst`). Taking the schedule still needs a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
 - `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 227 to 239 ps before a rise cut a sample OCC pulse short, because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it.
