@@ -326,3 +326,33 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``release-1.0.rst``
+   * - bfly3-1
+     - 95cd419
+     - placement, three-stage butterfly
+     - -374.1
+     - -3,761.8
+     - +3.7
+     - 0
+     -
+     - 46,605
+     - ``butterfly-stages.rst``
+   * - bfly3-ci
+     - 95cd419
+     - sign-off --only lock,design,bench,coverage,mutants: passed, every mutant caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``butterfly-stages.rst``
+   * - bfly3-2
+     - b73ed00
+     - placement, legalized before repair
+     - +39.0
+     - 0
+     - +3.7
+     - 0
+     -
+     - 46,590
+     - ``butterfly-stages.rst``
