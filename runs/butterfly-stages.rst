@@ -123,16 +123,60 @@ The worst paths of ``bfly3-2`` at SS:
      - +65.9
      - the lane selection in front of the add stage
 
-The worst hold at FF is +3.7 ps, from ``scan_in[7]`` to ``u_ifft_engine.captured[8]``, and +10.0 ps between registers (``u_ifft_engine.operand[113]`` to ``operand[49]``). Global routing at placement left no overflow in either run. All figures are the flow's own timer with ideal clocks and placement parasitics (``build/pnr*/reports``). No stage of the butterfly limits the block, so no further RTL change was made.
+The worst hold at FF is +3.7 ps, from ``scan_in[7]`` to ``u_ifft_engine.captured[8]``, and +10.0 ps between registers (``u_ifft_engine.operand[113]`` to ``operand[49]``). Global routing at placement left no overflow in either run. All figures are the flow's own timer with ideal clocks and placement parasitics (``build/pnr*/reports``). No stage of the butterfly limits the block, so no further RTL change was made, and no deeper form was needed.
+
+After placement
+---------------
+
+We took ``bfly3-2`` on through the clock tree, routing and the ECO stage to ``build/pnr/eco/final.def``, without the GDS and the views, and ran sign-off's slack check on it (``bfly3-route``). The flow's timer kept setup and hold positive at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS, ``bfly3-2`` (ps)
+     - hold at FF, ``bfly3-2`` (ps)
+     - setup at SS, 51320e3 (ps)
+     - hold at FF, 51320e3 (ps)
+   * - clock tree, after repair
+     - +34.8
+     - +10.1
+     - +28.9
+     - +10.1
+   * - global route, after repair
+     - +31.0
+     - +10.8
+     - +14.9
+     - +9.4
+   * - extracted routed layout
+     - +35.1
+     - +10.5
+     -
+     -
+   * - after the ECO stage
+     - +35.1
+     - +11.8
+     -
+     -
+
+Sign-off's slack check passed on the layout after the ECO stage, in all three modes and at SS, TT and FF::
+
+    PASS  slack        54 of 54 items passed, 1634 s
+    figures: period_ns=0.88889 setup_slack_ns=0.042036 hold_slack_ns=0.011535
+
+The worst setup path at SS, in functional and capture mode, is in the precoder (``u_precoder.u_phase_multiplier.weight_i[1][0][1]`` to ``ii[1][0][16]``, +42.0 ps). The butterfly's worst is +43.1 ps (``s1_w[1][3][10]`` to ``s2_high_im[1][23]``), and its next three paths, all from ``s1_w`` into the high partial sums, lie within 2 ps of it. The worst hold at FF is +11.5 ps, from ``u_precoder.u_port0.weight_high[0][1]`` to ``u_precoder.u_port1.iq_high[1][13]``, and +12.0 ps in the engine (``operand[65]`` to ``operand[67]``).
+
+The detailed router ended with no violations of its own count, but reported 187 among cells, supplies, fill and blockages that it leaves uncounted (4 in the route of 51320e3). DRC was not run, so these are not judged.
 
 Other checks
 ------------
 
 - ``make equivalence-placed`` on ``bfly3-2``: equivalent (exit 0).
+- ``make check-floorplan`` on ``bfly3-2``: the bad case fails as it must, and the floorplan and placed checks pass with no fault.
 - The early sign-off run (``--early``) on both placed DEFs: lock, placement (taps), sdc, constrained and exceptions passed. It does not judge slack, and it refuses ``--only``, so the slack above comes from the flow's reports.
 
 Not run or not checked:
 
-- The clock tree, routing, the ECO stage and a whole sign-off run on the three-stage RTL. Setup and hold after the tree and after extraction are unknown.
-- gatesim, the ``rtl`` comparison with the renamed ``[[retimed]]`` arrays, and ``make ci`` as a whole.
+- A whole sign-off run on the three-stage RTL: DRC, LVS, the GDS, clocks, electrical, power, IR drop, gatesim, equivalence of the final netlist, and the ``rtl`` comparison with the renamed ``[[retimed]]`` arrays.
+- The project's own checks on the routed layout (OCC simulation on the netlist, scan shift, ``scan_en`` timing, clock report, OCC gating) and ``make ci`` as a whole.
 - The specification's cell figures are from ``make synth-units`` on the three-stage RTL. The README's figures stay those of release 1.0.

@@ -356,3 +356,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      - 46,590
      - ``butterfly-stages.rst``
+   * - bfly3-route
+     - b73ed00
+     - bfly3-2 through the clock tree, routing and the ECO stage, without GDS; sign-off --only slack: passed
+     - +42.0 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     -
+     - 0 counted
+     - 46,803
+     - ``butterfly-stages.rst``

@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- the IFFT's read-to-write latency of 19 cycles in release 1.0 and 15 on main, against 9 (review R3). The model holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency). The RTL keeps natural order. Since the release the butterfly has the three stages that the schedule needs, and it meets timing at placement and after routing (`runs/butterfly-stages.rst`). Taking the schedule still needs a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
+- the IFFT's read-to-write latency of 19 cycles in release 1.0 and 15 on main, against 9 (review R3). The model holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency). The RTL keeps natural order. Since the release the butterfly has the three stages that the schedule needs, and it meets timing at placement and in sign-off's slack check of its routed layout, which is all that was run on it (`runs/butterfly-stages.rst`). Taking the schedule still needs a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
 - `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 227 to 239 ps before a rise cut a sample OCC pulse short, because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it.
