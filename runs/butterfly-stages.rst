@@ -173,10 +173,10 @@ Other checks
 
 - ``make equivalence-placed`` on ``bfly3-2``: equivalent (exit 0).
 - ``make check-floorplan`` on ``bfly3-2``: the bad case fails as it must, and the floorplan and placed checks pass with no fault.
-- The early sign-off run (``--early``) on both placed DEFs: lock, placement (taps), sdc, constrained and exceptions passed. It does not judge slack, and it refuses ``--only``, so the slack above comes from the flow's reports.
+- ``make synth-units`` on the three-stage RTL: the specification's cell figures follow it. The README keeps release 1.0's figures.
+- The early sign-off run (``--early``) on both placed DEFs: lock, placement (taps), sdc, constrained and exceptions passed. It does not judge slack, and it refuses ``--only``, so the placement figures above come from the flow's reports.
 
 Not run or not checked:
 
 - A whole sign-off run on the three-stage RTL: DRC, LVS, the GDS, clocks, electrical, power, IR drop, gatesim, equivalence of the final netlist, and the ``rtl`` comparison with the renamed ``[[retimed]]`` arrays.
 - The project's own checks on the routed layout (OCC simulation on the netlist, scan shift, ``scan_en`` timing, clock report, OCC gating) and ``make ci`` as a whole.
-- The specification's cell figures are from ``make synth-units`` on the three-stage RTL. The README's figures stay those of release 1.0.
