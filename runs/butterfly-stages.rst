@@ -36,7 +36,7 @@ The arithmetic is unchanged bit for bit. ``make test THREADS=4`` passed all twel
 
 All 30 drawn mutants and all 20 of the control set were caught. Mutant 90 (``async_fifo.sv:125``) is still caught by ``test_modes`` and mutant 99 (``precoder.sv:241``) by ``backpressure``.
 
-The first bench run hung in ``test_modes`` until its watchdog. The sample domain stops where test mode is entered, and with the output four core cycles earlier the second of the sample OCC's two pulses sent the sample. ``tx0_valid`` then stayed high, and ``leave_test_mode`` waits for it to fall with the sample clock stopped. The test now enters test mode at the sample clock fall after one that sent a sample, whatever the pipeline's depth (60fda1d). It passed on the release 1.0 RTL as well.
+The first bench run hung in ``test_modes`` until its watchdog. The sample domain stops where test mode is entered, and with the output four core cycles earlier the second of the sample OCC's two pulses sent the sample. ``tx0_valid`` then stayed high, and ``leave_test_mode`` waits for it to fall with the sample clock stopped. The test now enters test mode at the sample clock fall after one that sent a sample, whatever the pipeline's depth (1afe346). It passed on the release 1.0 RTL as well.
 
 Timing at placement
 -------------------
@@ -51,7 +51,7 @@ Run ``bfly3-1`` took the new RTL through the flow as it stood. The butterfly met
 
 Repair had ended at +40.2 ps with no failing endpoint, so the loss came from the legalization after it. Global placement left 232 cells inside the keep-out (641 in the placement of commit 51320e3), and legalization pushed them to its edges, up to 56.3 um away. Cells of the path above sat at x = 110 to 115 um after global placement, and at x = 70 um and at (125, 85) um after legalization. The placement of 51320e3 misses by 60.4 ps on a precoder path too, whose cells legalization moved by up to 27 um from their places after global placement.
 
-We now legalize once before ``buffer_ports`` and repair (b73ed00), so that repair works on legal positions. Run ``bfly3-2`` placed the same netlist and met everywhere. The final legalization moved nothing.
+We now legalize once before ``buffer_ports`` and repair (ce778fa), so that repair works on legal positions. Run ``bfly3-2`` placed the same netlist and met everywhere. The final legalization moved nothing.
 
 .. list-table::
    :header-rows: 1

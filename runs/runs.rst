@@ -327,7 +327,7 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      - ``release-1.0.rst``
    * - bfly3-1
-     - 95cd419
+     - 41d3104
      - placement, three-stage butterfly
      - -374.1
      - -3,761.8
@@ -337,7 +337,7 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 46,605
      - ``butterfly-stages.rst``
    * - bfly3-ci
-     - 95cd419
+     - 41d3104
      - sign-off --only lock,design,bench,coverage,mutants: passed, every mutant caught
      -
      -
@@ -347,7 +347,7 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      - ``butterfly-stages.rst``
    * - bfly3-2
-     - b73ed00
+     - ce778fa
      - placement, legalized before repair
      - +39.0
      - 0
@@ -357,7 +357,7 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 46,590
      - ``butterfly-stages.rst``
    * - bfly3-route
-     - b73ed00
+     - ce778fa
      - bfly3-2 through the clock tree, routing and the ECO stage, without GDS; sign-off --only slack: passed
      - +42.0 (sign-off)
      - 0
