@@ -27,7 +27,7 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3); 15 on main after the release, with the three-stage butterfly | engine assertion, every bench run; `bfly3-ci` after the release |
 | cells | about 80,000 in the corrected plan (first estimate about 50,000) | 79,370 after synthesis, 14,261 flip-flops; 92,219 placed cells with the clock tree, repair and hold buffers and taps | `release-3` |
 | die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `release-3` sign-off goals |
-| utilization at the floorplan | 52% | 51.7% (core 298.1 um square) | `route-3` |
+| utilization at the floorplan | 52% | 52% (46,210 um2 of cells and SRAMs in a core 298.1 um square) | `release-3` floorplan report |
 | setup, all modes, SS/TT/FF | not negative | +23.8 ps (func and capture at SS) | `release-3` sign-off slack |
 | hold, all modes, SS/TT/FF | not negative | +9.0 ps (capture at FF, from `ring_in_data[3]`); +10.6 ps between registers (func and shift at FF) | `release-3` sign-off slack |
 | capture mode, both functional periods | met, with every OCC gating check | core +23.8 ps, sample +637.7 ps at SS; both OCC gate enables met (worst +91.7 ps hold at FF) | `release-3` sign-off slack, `make occ-gating` |
