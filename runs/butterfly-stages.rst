@@ -176,7 +176,17 @@ Other checks
 - ``make synth-units`` on the three-stage RTL: the specification's cell figures follow it. The README keeps release 1.0's figures.
 - The early sign-off run (``--early``) on both placed DEFs: lock, placement (taps), sdc, constrained and exceptions passed. It does not judge slack, and it refuses ``--only``, so the placement figures above come from the flow's reports.
 
+RTL comparison
+--------------
+
+Sign-off's ``rtl`` check, alone with four threads on the routed layout of ``bfly3-route`` (``bfly3-rtl``), passed in 1,085 s with the renamed ``[[retimed]]`` arrays (``s0_index``, ``s1_factor``, ``s1_w``)::
+
+  PASS  rtl          7 of 7 items passed, 1085 s
+          note: not a full proof: 1157 of 44346 compare points rest on 20000 random cycles
+
+Of the 1,157 points in ``points.txt``, the butterfly holds ``s1_factor`` (192, listed), the partial sums ``s2_high_re``, ``s2_high_im`` (66 each), ``s2_low_re`` and ``s2_low_im`` (54 each), and ``s1_y0`` (32). The precoder's byte and port products are the same as in release 1.0. One sample-buffer SRAM's ``we_in`` is undecided, where release 1.0 had one ``ce_in``.
+
 Not run or not checked:
 
-- A whole sign-off run on the three-stage RTL: DRC, LVS, the GDS, clocks, electrical, power, IR drop, gatesim, equivalence of the final netlist, and the ``rtl`` comparison with the renamed ``[[retimed]]`` arrays.
+- A whole sign-off run on the three-stage RTL: DRC, LVS, the GDS, clocks, electrical, power, IR drop, gatesim and the equivalence of the final netlist.
 - The project's own checks on the routed layout (OCC simulation on the netlist, scan shift, ``scan_en`` timing, clock report, OCC gating) and ``make ci`` as a whole.

@@ -366,3 +366,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0 counted
      - 46,803
      - ``butterfly-stages.rst``
+   * - bfly3-rtl
+     - ce778fa
+     - sign-off --only rtl on bfly3-route's layout, with the renamed retimed arrays: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``butterfly-stages.rst``

@@ -14,7 +14,7 @@ The routed block of release 1.0 (run `release-3`, after the ECO stage): the grid
 
 `runs/release-1.0.rst` holds the report lines, the worst paths, the hand-off files and the earlier attempts (`release-1`, stopped on a scan chain that ended on a synchronizer's first stage, and `release-2`, whose `--release` run read an old record). The IFFT's read-to-write latency is missed and stays in `signoff/pending`, with the `scan_en` window that no check times. Later jobs start from commit 51320e3.
 
-Main has moved on since the release. The butterfly now has three register stages, and the IFFT's read-to-write latency is 15 cycles (commits 1afe346 to ce778fa, `runs/butterfly-stages.rst`). The placement flow also legalizes once before timing repair. The bench, coverage and mutants pass on it, and so does sign-off's slack check of its routed layout. The rest of sign-off has not been run on it. Every figure in the table below is release 1.0's unless its row says otherwise.
+Main has moved on since the release. The butterfly now has three register stages, and the IFFT's read-to-write latency is 15 cycles (commits 1afe346 to ce778fa, `runs/butterfly-stages.rst`). The placement flow also legalizes once before timing repair. The bench, coverage and mutants pass on it, and so do sign-off's slack and rtl checks of its routed layout. The rest of sign-off has not been run on it. Every figure in the table below is release 1.0's unless its row says otherwise.
 
 ## Targets and results
 
