@@ -189,4 +189,6 @@ Of the 1,157 points in ``points.txt``, the butterfly holds ``s1_factor`` (192, l
 Not run or not checked:
 
 - A whole sign-off run on the three-stage RTL: DRC, LVS, the GDS, clocks, electrical, power, IR drop, gatesim and the equivalence of the final netlist.
-- The project's own checks on the routed layout (OCC simulation on the netlist, scan shift, ``scan_en`` timing, clock report, OCC gating) and ``make ci`` as a whole.
+- The project's own checks on the routed layout (OCC simulation on the netlist, scan shift, ``scan_en`` timing, clock report, OCC gating).
+
+The CI script, ``make ci`` on a clean clone of e76d68f with an empty home folder, passed in 22 minutes, beside the ``bfly3-rtl`` run on four further threads.
