@@ -12,7 +12,7 @@ The routed block of release 1.0 (run `release-3`, after the ECO stage): the grid
 - `signoff run --release`: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with `record` passed against the figures that `make signoff` had just written;
 - `make handoff`: every view built, the LEF check and the read check of all six constraint files passed (`handoff_read_check: PASS` for each mode at SS and FF, no unmatched object, no port more than 1 ps from the committed constraints).
 
-`runs/release-1.0.rst` holds the report lines, the worst paths, the hand-off files and the earlier attempts (`release-1`, stopped on a scan chain that ended on a synchronizer's first stage, and `release-2`, whose `--release` run read an old record). The IFFT's read-to-write latency is missed and stays in `signoff/pending`, with the `scan_en` window that no check times. Later jobs start from commit 51320e3.
+`runs/release-1.0.rst` holds the report lines, the worst paths, the hand-off files and the earlier attempts (`release-1`, stopped on a scan chain that ended on a synchronizer's first stage, `release-2`, whose `--release` run read an old record, and a first start of `release-3` at 29bf8a4, which a machine stop cut off during its `--release` run). The IFFT's read-to-write latency is missed and stays in `signoff/pending`, with the `scan_en` window that no check times. Later jobs start from commit 51320e3.
 
 Main has moved on since the release. The butterfly now has three register stages, and the IFFT's read-to-write latency is 15 cycles (commits 1afe346 to ce778fa, `runs/butterfly-stages.rst`). The placement flow also legalizes once before timing repair. The bench, coverage and mutants pass on it, and so do sign-off's slack and rtl checks of its routed layout. The rest of sign-off has not been run on it. Every figure in the table below is release 1.0's unless its row says otherwise.
 
