@@ -389,6 +389,18 @@ def test_placement_forms(fft_size):
         assert ifft_schedule.xor_form(stage, bits, 1) is not None
 
 
+
+# The RTL's layout package is generated from these schedules and must match them.
+def test_layout_package_is_current(tmp_path):
+    root = pathlib.Path(__file__).resolve().parent.parent
+    sys.path.insert(0, str(root / "scripts"))
+    import gen_buffer_layout
+
+    assert gen_buffer_layout.main([str(root / "rtl" / "buffer_layout_pkg.sv"), "--check"]) == 0
+    stale = tmp_path / "buffer_layout_pkg.sv"
+    stale.write_text((root / "rtl" / "buffer_layout_pkg.sv").read_text().replace("12'h020", "12'h040", 1))
+    assert gen_buffer_layout.main([str(stale), "--check"]) == 1
+
 # Each broken schedule must be refused by the check named beside it.
 def break_bank(schedule):
     read = schedule.reads[40]
