@@ -204,6 +204,273 @@ package buffer_layout_pkg;
     return result;
   endfunction
 
+  // PASS TABLE
+  // Radix-4 blocks take words whose digit and side bits are zero and whose axis bits count
+  // c; the block bits count the blocks in ascending order. Written words of a block go
+  // to bank h ^ a, inverted where the spread bit of the block is set.
+  typedef struct packed {
+    logic        radix2;
+    logic [3:0]  side_bit;
+    logic [3:0]  digit_low;                     // the digit's high bit is one above
+    logic [3:0]  axis_high;
+    logic [3:0]  axis_low;
+    logic        spread_on;
+    logic [3:0]  spread_bit;
+    logic [11:0] block_mask;
+    logic [11:0] key_mask;                      // bits of a word key, lanes excluded
+  } pass_t;
+
+  function automatic pass_t pass_form(input logic [1:0] fft_size, input logic [2:0] pass);
+    pass_t result;
+    result = '0;
+    case ({fft_size, pass})
+      {2'd0, 3'd0}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd0;
+        result.digit_low = 4'd7;
+        result.axis_high = 4'd6;
+        result.axis_low = 4'd5;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd3;
+        result.block_mask = 12'h01e;
+        result.key_mask = 12'h07e;
+      end
+      {2'd0, 3'd1}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd7;
+        result.digit_low = 4'd5;
+        result.axis_high = 4'd4;
+        result.axis_low = 4'd3;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd1;
+        result.block_mask = 12'h107;
+        result.key_mask = 12'h11f;
+      end
+      {2'd0, 3'd2}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd5;
+        result.digit_low = 4'd3;
+        result.axis_high = 4'd2;
+        result.axis_low = 4'd1;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h1c1;
+        result.key_mask = 12'h1c7;
+      end
+      {2'd0, 3'd3}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd3;
+        result.digit_low = 4'd1;
+        result.axis_high = 4'd8;
+        result.axis_low = 4'd0;
+        result.spread_on = 1'b0;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h0f0;
+        result.key_mask = 12'h1f1;
+      end
+      {2'd0, 3'd4}: begin
+        result.radix2 = 1'b1;
+        result.side_bit = 4'd0;
+        result.digit_low = 4'd0;
+        result.axis_high = 4'd0;
+        result.axis_low = 4'd0;
+        result.spread_on = 1'b0;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h000;
+        result.key_mask = 12'h0fc;
+      end
+      {2'd1, 3'd0}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd0;
+        result.digit_low = 4'd8;
+        result.axis_high = 4'd7;
+        result.axis_low = 4'd6;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd4;
+        result.block_mask = 12'h03e;
+        result.key_mask = 12'h0fe;
+      end
+      {2'd1, 3'd1}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd8;
+        result.digit_low = 4'd6;
+        result.axis_high = 4'd5;
+        result.axis_low = 4'd4;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd2;
+        result.block_mask = 12'h20f;
+        result.key_mask = 12'h23f;
+      end
+      {2'd1, 3'd2}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd6;
+        result.digit_low = 4'd4;
+        result.axis_high = 4'd3;
+        result.axis_low = 4'd2;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h383;
+        result.key_mask = 12'h38f;
+      end
+      {2'd1, 3'd3}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd4;
+        result.digit_low = 4'd2;
+        result.axis_high = 4'd1;
+        result.axis_low = 4'd0;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd8;
+        result.block_mask = 12'h3e0;
+        result.key_mask = 12'h3e3;
+      end
+      {2'd1, 3'd4}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd2;
+        result.digit_low = 4'd0;
+        result.axis_high = 4'd9;
+        result.axis_low = 4'd8;
+        result.spread_on = 1'b0;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h0f8;
+        result.key_mask = 12'h3f8;
+      end
+      {2'd2, 3'd0}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd0;
+        result.digit_low = 4'd9;
+        result.axis_high = 4'd8;
+        result.axis_low = 4'd7;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd5;
+        result.block_mask = 12'h07e;
+        result.key_mask = 12'h1fe;
+      end
+      {2'd2, 3'd1}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd9;
+        result.digit_low = 4'd7;
+        result.axis_high = 4'd6;
+        result.axis_low = 4'd5;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd3;
+        result.block_mask = 12'h41f;
+        result.key_mask = 12'h47f;
+      end
+      {2'd2, 3'd2}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd7;
+        result.digit_low = 4'd5;
+        result.axis_high = 4'd4;
+        result.axis_low = 4'd3;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd1;
+        result.block_mask = 12'h707;
+        result.key_mask = 12'h71f;
+      end
+      {2'd2, 3'd3}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd5;
+        result.digit_low = 4'd3;
+        result.axis_high = 4'd2;
+        result.axis_low = 4'd1;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h7c1;
+        result.key_mask = 12'h7c7;
+      end
+      {2'd2, 3'd4}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd3;
+        result.digit_low = 4'd1;
+        result.axis_high = 4'd10;
+        result.axis_low = 4'd0;
+        result.spread_on = 1'b0;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h3f0;
+        result.key_mask = 12'h7f1;
+      end
+      {2'd2, 3'd5}: begin
+        result.radix2 = 1'b1;
+        result.side_bit = 4'd0;
+        result.digit_low = 4'd0;
+        result.axis_high = 4'd0;
+        result.axis_low = 4'd0;
+        result.spread_on = 1'b0;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h000;
+        result.key_mask = 12'h3fc;
+      end
+      {2'd3, 3'd0}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd0;
+        result.digit_low = 4'd10;
+        result.axis_high = 4'd9;
+        result.axis_low = 4'd8;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd6;
+        result.block_mask = 12'h0fe;
+        result.key_mask = 12'h3fe;
+      end
+      {2'd3, 3'd1}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd10;
+        result.digit_low = 4'd8;
+        result.axis_high = 4'd7;
+        result.axis_low = 4'd6;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd4;
+        result.block_mask = 12'h83f;
+        result.key_mask = 12'h8ff;
+      end
+      {2'd3, 3'd2}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd8;
+        result.digit_low = 4'd6;
+        result.axis_high = 4'd5;
+        result.axis_low = 4'd4;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd2;
+        result.block_mask = 12'he0f;
+        result.key_mask = 12'he3f;
+      end
+      {2'd3, 3'd3}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd6;
+        result.digit_low = 4'd4;
+        result.axis_high = 4'd3;
+        result.axis_low = 4'd2;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'hf83;
+        result.key_mask = 12'hf8f;
+      end
+      {2'd3, 3'd4}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd4;
+        result.digit_low = 4'd2;
+        result.axis_high = 4'd1;
+        result.axis_low = 4'd0;
+        result.spread_on = 1'b1;
+        result.spread_bit = 4'd10;
+        result.block_mask = 12'hfe0;
+        result.key_mask = 12'hfe3;
+      end
+      {2'd3, 3'd5}: begin
+        result.radix2 = 1'b0;
+        result.side_bit = 4'd2;
+        result.digit_low = 4'd0;
+        result.axis_high = 4'd11;
+        result.axis_low = 4'd10;
+        result.spread_on = 1'b0;
+        result.spread_bit = 4'd0;
+        result.block_mask = 12'h3f8;
+        result.key_mask = 12'hff8;
+      end
+      default: result = '0;
+    endcase
+    return result;
+  endfunction
+
   function automatic logic [2:0] last_stage(input logic [1:0] fft_size);
     case (fft_size)
       2'd0: return 3'd5;
