@@ -2,6 +2,7 @@
   "top": "dunstable_ofdm",
   "files": [
     "rtl/ofdm_pkg.sv",
+    "rtl/buffer_layout_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

@@ -1,6 +1,7 @@
-// In-place IFFT of both antenna ports in the sample buffers, one radix-4 butterfly per cycle.
+// In-place IFFT of both antenna ports in the sample buffers, in blocks of eight butterflies.
 module ifft_engine
   import ofdm_pkg::*;
+  import buffer_layout_pkg::*;
 #(
   parameter int BFLY_WIDTH = 16
 ) (
@@ -30,199 +31,133 @@ module ifft_engine
 
   localparam logic [1:0] SIDE_FILLED = 2'd1;
 
-  // Slot patterns: how the eight butterflies of a group take their inputs from words A to D
-  localparam logic [1:0] MODE_WIDE = 2'd0;      // stride 8 or more
-  localparam logic [1:0] MODE_STRIDE4 = 2'd1;
-  localparam logic [1:0] MODE_STRIDE2 = 2'd2;
-  localparam logic [1:0] MODE_STRIDE1 = 2'd3;   // also the radix-2 pass
+  // PASS PLAN
+  // The radix-2 pass takes its two lowest key bits as the block axis, so that its blocks are
+  // four consecutive words on the same offsets as the reads of a radix-4 block.
+  typedef struct packed {
+    logic             radix2;
+    logic [3:0]       axis_high;
+    logic [3:0]       axis_low;
+    logic             spread_on;
+    logic [3:0]       spread_bit;
+    logic [11:0]      block_mask;
+    logic [11:0]      bank_mask;
+    logic             bank_flip;
+    logic [7:0][11:0] address_mask;
+    logic [7:0]       address_flip;
+    logic [11:0]      exponent_mask;            // position bits below the digit
+    logic [3:0]       exponent_shift;
+    logic [9:0]       side_exponent;
+  } plan_t;
 
-  // A group's words are read in cycles 0 and 1 of its period and written in cycles 14 and 15.
-  localparam int WRITE_DELAY = 14;
-  localparam int READ_TO_WRITE = 15;
+  function automatic plan_t pass_plan(input logic [1:0] size, input logic [2:0] pass);
+    pass_t       form;
+    layout_t     stage;
+    plan_t       result;
+    logic [11:0] rest;
+    form = pass_form(size, pass);
+    stage = layout(size, pass);
+    result = '0;
+    result.radix2 = form.radix2;
+    result.bank_mask = stage.bank_mask;
+    result.bank_flip = stage.bank_flip;
+    result.address_mask = stage.address_mask;
+    result.address_flip = stage.address_flip;
+    if (form.radix2) begin
+      rest = form.key_mask;
+      for (int j = 11; j >= 0; j--) begin
+        if (rest[j]) begin
+          result.axis_low = 4'(j);
+        end
+      end
+      rest[result.axis_low] = 1'b0;
+      for (int j = 11; j >= 0; j--) begin
+        if (rest[j]) begin
+          result.axis_high = 4'(j);
+        end
+      end
+      rest[result.axis_high] = 1'b0;
+      result.block_mask = rest;
+    end else begin
+      result.axis_high = form.axis_high;
+      result.axis_low = form.axis_low;
+      result.spread_on = form.spread_on;
+      result.spread_bit = form.spread_bit;
+      result.block_mask = form.block_mask;
+      result.exponent_mask = (12'd1 << form.digit_low) - 12'd1;
+      result.exponent_shift = 4'd10 - form.digit_low;
+      result.side_exponent = 10'(((12'd1 << form.side_bit) & result.exponent_mask) << result.exponent_shift);
+    end
+    return result;
+  endfunction
 
+  // BLOCK RECORDS
+  // Four words of a block. Before the role sort slot k is the word with axis value k; after
+  // it a radix-4 block has c0 and c1 (bank 0) in slots 0 and 1, c2 and c3 (bank 1) in 2 and 3.
   typedef struct packed {
     logic             valid;
     logic             last;
     logic             port;
     logic             radix2;
-    logic [1:0]       mode;
     logic [1:0]       shift;
-    logic [3:0]       slot_shift;               // log2 of 1,024 / stride
-    logic [9:0]       base_exponent;
-    logic [3:0][8:0]  word;                     // A, B, C, D
-    logic             bank_a;                   // bank of A and D
-  } group_t;
+    logic             spread;
+    logic [1:0]       number;                   // checks only
+    logic [3:0][1:0]  axis;
+    logic [3:0]       bank;
+    logic [3:0][7:0]  address;
+    logic [3:0][9:0]  exponent;
+    logic [9:0]       side_exponent;
+  } block_t;
 
   typedef struct packed {
-    logic [31:0] a;
-    logic [31:0] b;
-    logic [31:0] c;
-    logic [31:0] d;
-  } operands_t;
-
-  function automatic logic [31:0] sample(input logic [255:0] word, input int index);
-    return word[32 * index +: 32];
-  endfunction
-
-  // Butterfly inputs of slot i; radix-2 butterflies pair (a, c) and (b, d)
-  function automatic operands_t select_operands(input logic [1:0] mode, input logic radix2,
-                                                input logic [2:0] slot, input logic [3:0][255:0] word);
-    operands_t result;
-    int w;
-    int x;
-    case (mode)
-      MODE_WIDE: begin
-        x = int'(slot);
-        result.a = sample(word[0], x);
-        result.b = sample(word[1], x);
-        result.c = sample(word[2], x);
-        result.d = sample(word[3], x);
-      end
-      MODE_STRIDE4: begin
-        w = slot[2] ? 2 : 0;
-        x = int'(slot[1:0]);
-        result.a = sample(word[w], x);
-        result.b = sample(word[w], x + 4);
-        result.c = sample(word[w + 1], x);
-        result.d = sample(word[w + 1], x + 4);
-      end
-      MODE_STRIDE2: begin
-        w = int'(slot[2:1]);
-        x = int'(slot[0]);
-        result.a = sample(word[w], x);
-        result.b = sample(word[w], x + 2);
-        result.c = sample(word[w], x + 4);
-        result.d = sample(word[w], x + 6);
-      end
-      default: begin
-        w = int'(slot[2:1]);
-        x = slot[0] ? 4 : 0;
-        result.a = sample(word[w], x);
-        result.b = sample(word[w], radix2 ? x + 2 : x + 1);
-        result.c = sample(word[w], radix2 ? x + 1 : x + 2);
-        result.d = sample(word[w], x + 3);
-      end
-    endcase
-    return result;
-  endfunction
+    logic             valid;
+    logic             port;
+    logic [7:0]       address;
+    logic [1:0]       number;                   // checks only
+  } request_t;
 
   // SEQUENCE
-  // Pass by pass, port 0 then port 1, N/32 groups of four words each.
+  // The phase counts the eight cycles of a block, 0 at its first issue. Records advance at
+  // phase 7, and twice more while the pipeline primes after the start.
   logic        running;
-  logic        issuing;
+  logic        priming;
   logic [2:0]  phase;
+  logic        advance;
   logic [1:0]  fft_size;
-  logic [3:0]  log2_points;
   logic [11:0] pass_shift;
-  logic [2:0]  pass;
-  logic        port;
-  logic [6:0]  group_index;
   logic [15:0] cycle_count;
-
   logic [2:0]  last_pass;
-  logic [6:0]  last_group;
-  logic        last_issue;
   logic        start;
   logic        start_side;
+  logic        final_write;
 
-  assign log2_points = 4'd9 + 4'(fft_size);
-  assign last_pass = 3'((log2_points + 4'd1) >> 1) - 3'd1;
-  assign last_group = 7'((8'd1 << (log2_points - 4'd5)) - 8'd1);
-  assign last_issue = (pass == last_pass) && port && (group_index == last_group);
-
+  assign last_pass = last_stage(fft_size) - 3'd1;
   assign start_side = (side_state[!last_fill_side] == SIDE_FILLED) ? !last_fill_side : last_fill_side;
   assign start = !running && !ifft_done && (side_state[start_side] == SIDE_FILLED);
-
-  // NEXT GROUP
-  group_t next_group;
-
-  always_comb begin
-    int stride_log2;
-    int word_stride_log2;
-    logic [8:0] base;
-    next_group = '0;
-    stride_log2 = int'(log2_points) - 2 * (int'(pass) + 1);
-    word_stride_log2 = (stride_log2 >= 3) ? stride_log2 - 3 : 0;
-    base = 9'(((int'(group_index) >> word_stride_log2) << (word_stride_log2 + 2))
-              | (int'(group_index) & ((1 << word_stride_log2) - 1)));
-    next_group.valid = issuing;
-    next_group.last = last_issue;
-    next_group.port = port;
-    next_group.radix2 = (stride_log2 < 0);
-    next_group.shift = 2'(pass_shift >> (2 * pass));
-    next_group.slot_shift = (stride_log2 < 0) ? 4'd10 : 4'(10 - stride_log2);
-    if (stride_log2 >= 3) begin
-      next_group.mode = MODE_WIDE;
-      next_group.base_exponent = 10'(int'(base) << (13 - stride_log2));
-    end else if (stride_log2 == 2) begin
-      next_group.mode = MODE_STRIDE4;
-    end else if (stride_log2 == 1) begin
-      next_group.mode = MODE_STRIDE2;
-    end else begin
-      next_group.mode = MODE_STRIDE1;
-    end
-    for (int j = 0; j < 4; j++) begin
-      next_group.word[j] = base + 9'(j << word_stride_log2);
-    end
-    next_group.bank_a = word_bank(base);
-  end
-
-  // GROUP RECORDS
-  // record[0] was issued at the start of this period, record[1] before it.
-  group_t record [2];
-  logic   final_write;                         // phase 7 of the last group's second period
-
-  assign final_write = running && (phase == 3'd7) && record[1].valid && record[1].last;
+  assign advance = running && ((phase == 3'd7) || (priming && (phase == 3'd2 || phase == 3'd3)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
-      issuing <= 1'b0;
+      priming <= 1'b0;
       phase <= '0;
       ifft_side <= 1'b0;
       fft_size <= 2'd3;
       pass_shift <= '0;
-      pass <= '0;
-      port <= 1'b0;
-      group_index <= '0;
       cycle_count <= '0;
-      for (int r = 0; r < 2; r++) begin
-        record[r] <= '0;
-      end
     end else if (start) begin
       running <= 1'b1;
-      issuing <= 1'b1;
-      phase <= 3'd7;
+      priming <= 1'b1;
+      phase <= 3'd1;
       ifft_side <= start_side;
       fft_size <= cfg.fft_size;
       pass_shift <= cfg.pass_shift;
-      pass <= '0;
-      port <= 1'b0;
-      group_index <= '0;
       cycle_count <= '0;
-      for (int r = 0; r < 2; r++) begin
-        record[r] <= '0;
-      end
     end else if (running) begin
       phase <= phase + 3'd1;
       cycle_count <= cycle_count + 16'd1;
       if (phase == 3'd7) begin
-        record[0] <= next_group;
-        record[1] <= record[0];
-        if (issuing) begin
-          if (last_issue) begin
-            issuing <= 1'b0;
-          end
-          if (group_index == last_group) begin
-            group_index <= '0;
-            port <= !port;
-            if (port) begin
-              pass <= pass + 3'd1;
-            end
-          end else begin
-            group_index <= group_index + 7'd1;
-          end
-        end
+        priming <= 1'b0;
       end
       if (final_write) begin
         running <= 1'b0;
@@ -247,212 +182,408 @@ module ifft_engine
     end
   end
 
-  // BANK REQUESTS
-  // Reads of A, B in phase 0 and of D, C in phase 1; writes of A, B in phase 6 and of D, C in phase 7
-  // of the next period. Requests are made one cycle ahead, in phases 7, 0, 5 and 6.
-  logic [3:0]      request_valid;
-  logic [3:0]      request_write;
-  group_t          request_group [4];
-  logic [3:0][1:0] request_word;                // word index of the bank_a access; the other bank takes word 1 or 2
+  // BLOCK KEYS
+  // Pass by pass, port 0 then port 1, blocks in ascending order of their block bits.
+  logic        key_valid;
+  logic        key_port;
+  logic [2:0]  key_pass;
+  logic [11:0] key;
+  logic [1:0]  key_number;
+  logic        key_last;
+  plan_t       plan;                            // of key_pass, a cycle behind it
 
-  always_comb begin
-    request_group[0] = next_group;
-    request_group[1] = record[0];
-    request_group[2] = record[1];
-    request_group[3] = record[1];
-    request_valid[0] = running && (phase == 3'd7) && next_group.valid;
-    request_valid[1] = running && (phase == 3'd0) && record[0].valid;
-    request_valid[2] = running && (phase == 3'd5) && record[1].valid;
-    request_valid[3] = running && (phase == 3'd6) && record[1].valid;
-    request_write = 4'b1100;
-    request_word[0] = 2'd0;
-    request_word[1] = 2'd3;
-    request_word[2] = 2'd0;
-    request_word[3] = 2'd3;
+  always_ff @(posedge clk) begin
+    plan <= pass_plan(fft_size, key_pass);
   end
 
-  // Every request takes both banks of its port, so enables are kept per port
-  logic [1:0]           next_ce;
-  logic [1:0]           next_we;
-  logic [1:0][1:0][7:0] next_addr;
-  logic [1:0]           port_ce;
-  logic [1:0]           port_we;
+  assign key_last = (key == plan.block_mask);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_valid <= 1'b0;
+      key_port <= 1'b0;
+      key_pass <= '0;
+      key <= '0;
+      key_number <= '0;
+    end else if (start) begin
+      key_valid <= 1'b1;
+      key_port <= 1'b0;
+      key_pass <= '0;
+      key <= '0;
+      key_number <= '0;
+    end else if (advance && key_valid) begin
+      key_number <= key_number + 2'd1;
+      if (key_last) begin
+        key <= '0;
+        key_port <= !key_port;
+        if (key_port) begin
+          key_pass <= key_pass + 3'd1;
+          if (key_pass == last_pass) begin
+            key_valid <= 1'b0;
+          end
+        end
+      end else begin
+        key <= ((key | ~plan.block_mask) + 12'd1) & plan.block_mask;
+      end
+    end
+  end
+
+  // WORDS OF A BLOCK
+  block_t words;
 
   always_comb begin
-    logic p;
+    logic [11:0] position;
+    words = '0;
+    words.valid = key_valid;
+    words.last = key_valid && key_port && (key_pass == last_pass) && key_last;
+    words.port = key_port;
+    words.radix2 = plan.radix2;
+    words.shift = pass_shift[2 * key_pass +: 2];
+    words.spread = plan.spread_on && key[plan.spread_bit];
+    words.number = key_number;
+    words.side_exponent = plan.side_exponent;
+    for (int c = 0; c < 4; c++) begin
+      position = key | (12'(c >> 1) << plan.axis_high) | (12'(c & 1) << plan.axis_low);
+      words.axis[c] = 2'(c);
+      words.bank[c] = ^(position & plan.bank_mask) ^ plan.bank_flip;
+      for (int j = 0; j < 8; j++) begin
+        words.address[c][j] = ^(position & plan.address_mask[j]) ^ plan.address_flip[j];
+      end
+      words.exponent[c] = 10'((position & plan.exponent_mask) << plan.exponent_shift);
+    end
+  end
+
+  // ROLE SORT
+  block_t fetched;
+  block_t sorted;
+
+  always_comb begin
+    logic       zeros;
+    logic       ones;
+    logic [1:0] slot;
+    sorted = fetched;
+    slot = '0;
+    zeros = 1'b0;
+    ones = 1'b0;
+    if (!fetched.radix2) begin
+      for (int c = 0; c < 4; c++) begin
+        if (fetched.bank[c]) begin
+          slot = {1'b1, ones};
+          ones = 1'b1;
+        end else begin
+          slot = {1'b0, zeros};
+          zeros = 1'b1;
+        end
+        sorted.axis[slot] = fetched.axis[c];
+        sorted.bank[slot] = fetched.bank[c];
+        sorted.address[slot] = fetched.address[c];
+        sorted.exponent[slot] = fetched.exponent[c];
+      end
+    end
+  end
+
+  // RECORD PIPELINE
+  // upcoming is read from phase 5, current issues in this period and previous writes its
+  // second side early in it.
+  block_t upcoming;
+  block_t current;
+  block_t previous;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      fetched.valid <= 1'b0;
+      upcoming.valid <= 1'b0;
+      current.valid <= 1'b0;
+      previous.valid <= 1'b0;
+    end else if (advance) begin
+      fetched <= words;
+      upcoming <= sorted;
+      current <= upcoming;
+      previous <= current;
+    end
+  end
+
+  // READ REQUESTS
+  // Made a cycle ahead. Reads fall on odd phases, c1 and c2 at 5, c3 at 7, c0 and c2 at 1,
+  // c1 and c3 at 3; a radix-2 block reads word k at phase 2k - 3.
+  logic [2:0]      next_phase;
+  block_t          read_block;
+  logic [1:0][1:0] read_slot;
+  logic [1:0]      read_use;
+  logic [1:0][1:0] read_register;               // operand register of each slot
+  request_t [1:0]  read_request;
+  logic [2:0][1:0][1:0] next_load;              // [register][port][bank]
+
+  assign next_phase = phase + 3'd1;
+
+  always_comb begin
+    read_block = (next_phase == 3'd5 || next_phase == 3'd7) ? upcoming : current;
+    read_use = '0;
+    read_slot = '0;
+    read_register = '0;
+    if (running && next_phase[0] && read_block.valid) begin
+      if (read_block.radix2) begin
+        read_use = 2'b01;
+        read_slot[0] = 2'((next_phase + 3'd3) >> 1);
+        read_register[0] = {1'b0, read_slot[0][0]};
+      end else begin
+        case (next_phase[2:1])
+          2'b10: begin
+            read_use = 2'b11;
+            read_slot = {2'd2, 2'd1};
+            read_register = {2'd1, 2'd0};
+          end
+          2'b11: begin
+            read_use = 2'b10;
+            read_slot = {2'd3, 2'd0};
+            read_register = {2'd0, 2'd0};
+          end
+          2'b00: begin
+            read_use = 2'b11;
+            read_slot = {2'd2, 2'd0};
+            read_register = {2'd1, 2'd0};
+          end
+          default: begin
+            read_use = 2'b11;
+            read_slot = {2'd3, 2'd1};
+            read_register = {2'd2, 2'd0};
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
     logic bank;
-    next_ce = '0;
-    next_we = '0;
-    next_addr = '0;
-    for (int r = 0; r < 4; r++) begin
-      p = request_group[r].port;
-      bank = request_group[r].bank_a;
-      if (request_valid[r]) begin
-        next_ce[p] = 1'b1;
-        next_we[p] = request_write[r];
-        next_addr[p][bank] = word_addr(request_group[r].word[request_word[r]]);
-        next_addr[p][!bank] = word_addr(request_group[r].word[request_word[r] == 2'd0 ? 1 : 2]);
+    read_request = '0;
+    next_load = '0;
+    for (int u = 0; u < 2; u++) begin
+      bank = read_block.bank[read_slot[u]];
+      if (read_use[u]) begin
+        read_request[bank].valid = 1'b1;
+        read_request[bank].port = read_block.port;
+        read_request[bank].address = read_block.address[read_slot[u]];
+        read_request[bank].number = read_block.number;
+        next_load[read_register[u]][read_block.port][bank] = 1'b1;
+      end
+    end
+  end
+
+  // WRITE REQUESTS
+  // A radix-4 block writes side 0 at phase 6 to the addresses of c0 and c2, side 1 at phase 2
+  // of the next period to those of c1 and c3. A radix-2 block writes word k back at 2k + 4.
+  block_t          write_block;
+  logic [1:0][1:0] write_slot;
+  logic [1:0]      write_use;
+  logic            write_side;
+  logic            write_radix2;
+  request_t [1:0]  write_request;
+  logic            next_final;
+
+  always_comb begin
+    write_block = (next_phase == 3'd2) ? previous : current;
+    write_use = '0;
+    write_slot = '0;
+    write_side = 1'b0;
+    write_radix2 = 1'b0;
+    if (running && !next_phase[0] && write_block.valid) begin
+      if (write_block.radix2) begin
+        write_use = 2'b01;
+        write_radix2 = 1'b1;
+        write_slot[0] = next_phase[2:1] + 2'd2;
+      end else if (next_phase[1:0] == 2'b10) begin
+        write_use = 2'b11;
+        write_side = !next_phase[2];
+        write_slot = next_phase[2] ? {2'd2, 2'd0} : {2'd3, 2'd1};
+      end
+    end
+  end
+
+  always_comb begin
+    logic bank;
+    write_request = '0;
+    for (int u = 0; u < 2; u++) begin
+      bank = write_block.bank[write_slot[u]];
+      if (write_use[u]) begin
+        write_request[bank].valid = 1'b1;
+        write_request[bank].port = write_block.port;
+        write_request[bank].address = write_block.address[write_slot[u]];
+        write_request[bank].number = write_block.number;
+      end
+    end
+    next_final = (next_phase == 3'd2) && (write_use != '0) && write_block.last;
+  end
+
+  // BANK CONTROLS
+  logic [1:0][1:0] read_hit;
+  logic [1:0][1:0] write_hit;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        read_hit[p][b] = read_request[b].valid && (read_request[b].port == 1'(p));
+        write_hit[p][b] = write_request[b].valid && (write_request[b].port == 1'(p));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_ce <= '0;
-      port_we <= '0;
+      ifft_ce <= '0;
+      ifft_we <= '0;
+      final_write <= 1'b0;
     end else begin
-      port_ce <= next_ce;
-      port_we <= next_we;
-    end
-  end
-
-  assign ifft_ce = {{2{port_ce[1]}}, {2{port_ce[0]}}};
-  assign ifft_we = {{2{port_we[1]}}, {2{port_we[0]}}};
-
-  always_ff @(posedge clk) begin
-    ifft_addr <= next_addr;
-  end
-
-  // READ CAPTURE
-  // Bank outputs are captured in the cycle after a read only, so that the engine never
-  // depends on the macro holding its output. A and B are then held from phase 2 for the group.
-  logic [1:0]             capture_enable;
-  logic [1:0][1:0][255:0] captured;
-  logic [255:0]           hold_a;
-  logic [255:0]           hold_b;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      capture_enable <= '0;
-    end else begin
-      capture_enable <= port_ce & ~port_we;
+      ifft_ce <= read_hit | write_hit;
+      ifft_we <= write_hit;
+      final_write <= next_final;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (capture_enable[p]) begin
-        captured[p] <= ifft_rdata[p];
+      for (int b = 0; b < 2; b++) begin
+        ifft_addr[p][b] <= write_request[b].valid ? write_request[b].address : read_request[b].address;
       end
     end
-    if (phase == 3'd2) begin
-      hold_a <= captured[record[0].port][record[0].bank_a];
-      hold_b <= captured[record[0].port][!record[0].bank_a];
+  end
+
+  // OPERAND REGISTERS
+  // A word read in cycle r is captured at the end of r + 1. The selects follow the read by a
+  // cycle, in a copy per 64 bits.
+  logic [2:0][1:0][1:0]      read_load;
+  logic [2:0][3:0][1:0][1:0] capture_select;    // [register][64 bits][port][bank]
+  logic [2:0][255:0]         operand;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_load <= '0;
+      capture_select <= '0;
+    end else begin
+      read_load <= next_load;
+      for (int r = 0; r < 3; r++) begin
+        capture_select[r] <= {4{read_load[r]}};
+      end
     end
   end
 
-  // SLOT SELECTION
-  // Slots 0 to 4 in phases 3 to 7, slots 5 and 6 in phases 0 and 1 of the next period.
-  // C and D leave the capture flops after phase 1, so slot 7 is selected together with slot 6.
-  // The phase decodes and the slot group of this stage are registered a cycle ahead from the
-  // next phase and records, with copies of the slot, the tail select and the capture select,
-  // to keep the phase off the operand multiplexers.
-  group_t           slot_group;
-  group_t           record_next [2];
-  logic [7:0]       slot_port;                 // per 64 bits of C and D
-  logic [7:0]       slot_bank;
-  logic [2:0]       slot;
-  logic [3:0][255:0] slot_words;
-  operands_t        slot_operands;
-  operands_t        last_operands;
-  operands_t        copy_operands [4];
-  logic [2:0]       phase_next;
-  logic [3:0][2:0]  slot_copy;                 // phase - 3, per operand
-  logic [3:0]       tail_pick;                 // phase == 2, per operand
-
-  always_comb begin
-    if (start) begin
-      phase_next = 3'd7;
-    end else if (running) begin
-      phase_next = phase + 3'd1;
-    end else begin
-      phase_next = phase;
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (capture_select[r][g] != '0) begin
+          operand[r][64 * g +: 64] <= ({64{capture_select[r][g][0][0]}} & ifft_rdata[0][0][64 * g +: 64])
+                                    | ({64{capture_select[r][g][0][1]}} & ifft_rdata[0][1][64 * g +: 64])
+                                    | ({64{capture_select[r][g][1][0]}} & ifft_rdata[1][0][64 * g +: 64])
+                                    | ({64{capture_select[r][g][1][1]}} & ifft_rdata[1][1][64 * g +: 64]);
+        end
+      end
     end
   end
 
+  // ISSUE SELECTS
+  // Decoded a cycle ahead, one set per butterfly input. A radix-4 issue takes one half of one
+  // register: R0, R1, R0, R0 for side 0 and R0, R0, R1, R2 for side 1. A radix-2 issue takes
+  // lanes (0, 1) and (4, 5), then (2, 3) and (6, 7), of R0 or R1 in turn.
+  block_t               issue_block;
+  logic                 next_issue_valid;
+  logic [1:0]           next_issue_register;
+  logic [2:0]           next_issue_hold;        // one-hot H0 to H2
+
+  logic                 issue_valid;
+  logic                 issue_radix2;
+  logic [1:0]           issue_shift;
+  logic [3:0][2:0][1:0] pick_radix4;            // [input][register][half]
+  logic [3:0][1:0][1:0] pick_radix2;            // [input][register][pair]
+  logic [2:0]           issue_hold;
+
   always_comb begin
-    if (start) begin
-      record_next[0] = '0;
-      record_next[1] = '0;
-    end else if (running && phase == 3'd7) begin
-      record_next[0] = next_group;
-      record_next[1] = record[0];
+    issue_block = (next_phase == 3'd0) ? upcoming : current;
+    next_issue_valid = running && issue_block.valid;
+    next_issue_hold = '0;
+    if (issue_block.radix2) begin
+      next_issue_register = {1'b0, next_phase[1]};
+      next_issue_hold[0] = !next_phase[0];
     end else begin
-      record_next[0] = record[0];
-      record_next[1] = record[1];
+      case (next_phase)
+        3'd1, 3'd6: next_issue_register = 2'd1;
+        3'd7: next_issue_register = 2'd2;
+        default: next_issue_register = 2'd0;
+      endcase
+      if (next_phase[1:0] != 2'd3) begin
+        next_issue_hold[next_phase[1:0]] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_copy <= {4{3'd5}};
-      tail_pick <= '0;
-      slot_group <= '0;
-      slot_port <= '0;
-      slot_bank <= '0;
+      issue_valid <= 1'b0;
+      pick_radix4 <= '0;
+      pick_radix2 <= '0;
+      issue_hold <= '0;
     end else begin
-      slot_copy <= {4{phase_next - 3'd3}};
-      tail_pick <= {4{phase_next == 3'd2}};
-      if (phase_next >= 3'd3) begin
-        slot_group <= record_next[0];
-        slot_port <= {8{record_next[0].port}};
-        slot_bank <= {8{record_next[0].bank_a}};
-      end else begin
-        slot_group <= record_next[1];
-        slot_port <= {8{record_next[1].port}};
-        slot_bank <= {8{record_next[1].bank_a}};
+      issue_valid <= next_issue_valid;
+      pick_radix4 <= '0;
+      pick_radix2 <= '0;
+      for (int k = 0; k < 4; k++) begin
+        if (next_issue_valid && issue_block.radix2) begin
+          pick_radix2[k][next_issue_register[0]][next_phase[0]] <= 1'b1;
+        end else if (next_issue_valid) begin
+          pick_radix4[k][next_issue_register][next_phase[2]] <= 1'b1;
+        end
       end
+      issue_hold <= next_issue_valid ? next_issue_hold : 3'd0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    issue_radix2 <= issue_block.radix2;
+    issue_shift <= issue_block.shift;
+  end
+
+  // Butterfly input k of a radix-4 issue is lane 4 half + k; of a radix-2 issue lane
+  // 2 pair, 2 pair + 4, 2 pair + 1 or 2 pair + 5 for a, b, c and d.
+  logic [3:0][31:0] butterfly_input;
+
   always_comb begin
-    slot = slot_copy[0];
-    slot_words[0] = hold_a;
-    slot_words[1] = hold_b;
-    for (int g = 0; g < 4; g++) begin
-      slot_words[2][64 * g +: 64] = captured[slot_port[g]][!slot_bank[g]][64 * g +: 64];
-      slot_words[3][64 * g +: 64] = captured[slot_port[4 + g]][slot_bank[4 + g]][64 * g +: 64];
-    end
+    int lane;
     for (int k = 0; k < 4; k++) begin
-      copy_operands[k] = select_operands(slot_group.mode, slot_group.radix2, slot_copy[k], slot_words);
+      butterfly_input[k] = '0;
+      for (int r = 0; r < 3; r++) begin
+        for (int h = 0; h < 2; h++) begin
+          butterfly_input[k] = butterfly_input[k]
+                               | ({32{pick_radix4[k][r][h]}} & operand[r][32 * (4 * h + k) +: 32]);
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        for (int o = 0; o < 2; o++) begin
+          lane = 2 * o + 4 * (k & 1) + (k >> 1);
+          butterfly_input[k] = butterfly_input[k]
+                               | ({32{pick_radix2[k][r][o]}} & operand[r][32 * lane +: 32]);
+        end
+      end
     end
-    slot_operands.a = copy_operands[0].a;
-    slot_operands.b = copy_operands[1].b;
-    slot_operands.c = copy_operands[2].c;
-    slot_operands.d = copy_operands[3].d;
-    last_operands = select_operands(slot_group.mode, slot_group.radix2, 3'd7, slot_words);
   end
 
-  logic        operand_valid;
-  logic        operand_radix2;
-  logic [1:0]  operand_shift;
-  logic [1:0]  operand_mode;
-  logic [2:0]  operand_slot;
-  logic [9:0]  slot_exponent;                  // a cycle ahead of the operands
-  operands_t   operand;
-  operands_t   tail;
+  // TWIDDLE EXPONENTS
+  // Registered two cycles ahead of the issue, as the butterfly takes them a cycle early.
+  block_t      exponent_block;
+  logic [2:0]  exponent_phase;
+  logic [1:0]  exponent_slot;
+  logic [9:0]  issue_exponent;
+
+  assign exponent_phase = phase + 3'd2;
+
+  always_comb begin
+    exponent_block = (exponent_phase[2:1] == 2'b00) ? upcoming : current;
+    exponent_slot = exponent_phase[2] ? exponent_phase[1:0] : exponent_phase[1:0] + 2'd1;
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      operand_valid <= 1'b0;
+    if (exponent_block.radix2) begin
+      issue_exponent <= '0;
     end else begin
-      operand_valid <= running && slot_group.valid;
-    end
-  end
-
-  assign slot_exponent = slot_group.base_exponent | 10'({7'd0, slot} << slot_group.slot_shift);
-
-  always_ff @(posedge clk) begin
-    operand_radix2 <= slot_group.radix2;
-    operand_shift <= slot_group.shift;
-    operand_mode <= slot_group.mode;
-    operand_slot <= slot;
-    operand.a <= tail_pick[0] ? tail.a : slot_operands.a;
-    operand.b <= tail_pick[1] ? tail.b : slot_operands.b;
-    operand.c <= tail_pick[2] ? tail.c : slot_operands.c;
-    operand.d <= tail_pick[3] ? tail.d : slot_operands.d;
-    if (phase == 3'd1) begin
-      tail <= last_operands;
+      issue_exponent <= exponent_block.exponent[exponent_slot]
+                        | (exponent_phase[2] ? exponent_block.side_exponent : 10'd0);
     end
   end
 
@@ -466,14 +597,14 @@ module ifft_engine
   ) u_butterfly (
     .clk           (clk),
     .rst           (rst),
-    .in_valid      (operand_valid),
-    .in_radix2     (operand_radix2),
-    .in_shift      (operand_shift),
-    .in_exponent   (slot_exponent),
-    .in_a          (operand.a),
-    .in_b          (operand.b),
-    .in_c          (operand.c),
-    .in_d          (operand.d),
+    .in_valid      (issue_valid),
+    .in_radix2     (issue_radix2),
+    .in_shift      (issue_shift),
+    .in_exponent   (issue_exponent),
+    .in_a          (butterfly_input[0]),
+    .in_b          (butterfly_input[1]),
+    .in_c          (butterfly_input[2]),
+    .in_d          (butterfly_input[3]),
     .out_valid     (result_valid),
     .out_y0        (result[0]),
     .out_y1        (result[1]),
@@ -484,105 +615,88 @@ module ifft_engine
 
   assign saturated = result_saturated;
 
-  // Slot tags follow the butterfly's stages up to its last one
-  logic [1:0][1:0] tag_mode;
-  logic [1:0][2:0] tag_slot;
-  logic [1:0]      tag_valid;                  // butterfly valid of the same stage
-
-  always_ff @(posedge clk) begin
-    tag_mode <= {tag_mode[0], operand_mode};
-    tag_slot <= {tag_slot[0], operand_slot};
-  end
+  // RESULT HOLDS
+  // Results of issues 0 to 2 of each side are held, issue 3 goes to the write straight from
+  // the butterfly. A radix-2 block holds its even issues in H0.
+  logic [2:0][2:0]       hold_tag;              // issue hold at the butterfly's three stages
+  logic [2:0][3:0][31:0] hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid <= '0;
+      hold_tag <= '0;
     end else begin
-      tag_valid <= {tag_valid[0], operand_valid};
-    end
-  end
-
-  // RESULT COLLECTION
-  // Sample x of word w takes output collect_source of the next result when collect_hit is set.
-  // Both are decoded a cycle ahead from the tags, so that the tags do not drive 1,024 enables.
-  logic [3:0][7:0][31:0] collected;
-  logic [3:0][7:0]       collect_hit;
-  logic [3:0][7:0][1:0]  collect_source;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      collect_hit <= '0;
-    end else begin
-      collect_hit <= '0;
-      for (int q = 0; q < 4; q++) begin
-        int w;
-        int x;
-        case (tag_mode[1])
-          MODE_WIDE: begin
-            w = q;
-            x = int'(tag_slot[1]);
-          end
-          MODE_STRIDE4: begin
-            w = (tag_slot[1][2] ? 2 : 0) + q / 2;
-            x = int'(tag_slot[1][1:0]) + 4 * (q % 2);
-          end
-          MODE_STRIDE2: begin
-            w = int'(tag_slot[1][2:1]);
-            x = int'(tag_slot[1][0]) + 2 * q;
-          end
-          default: begin
-            w = int'(tag_slot[1][2:1]);
-            x = (tag_slot[1][0] ? 4 : 0) + q;
-          end
-        endcase
-        collect_hit[w][x] <= tag_valid[1];
-        collect_source[w][x] <= 2'(q);
-      end
+      hold_tag <= {hold_tag[1:0], issue_hold};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
-      for (int x = 0; x < 8; x++) begin
-        if (collect_hit[w][x]) begin
-          collected[w][x] <= result[collect_source[w][x]];
-        end
+    for (int k = 0; k < 3; k++) begin
+      if (hold_tag[2][k]) begin
+        hold[k] <= {result[3], result[2], result[1], result[0]};
       end
     end
   end
 
   // WRITE DATA
-  // Word selects per bank are registered a cycle ahead. In phase 6 slot 7 is still in the
-  // butterfly output, and only wide groups need it in A and B.
-  logic [1:0][3:0] write_pick;                 // one-hot A, B, C, D
-  logic            write_bypass;
+  // Lane 4 l + c of the word for bank b on side a takes output 2 h + l of butterfly (a, c),
+  // with h = b ^ a ^ spread. Its source is the hold or the butterfly output that carries c's
+  // role in the side's issue order. Selects are decoded a cycle ahead, per bank and axis value.
+  logic [1:0][3:0][3:0][1:0] next_pick_write;   // [bank][c][source][h]
+  logic [1:0][3:0][3:0][1:0] pick_write;
+  logic [1:0][3:0]           pick_write_radix2; // [bank][c]
 
-  always_ff @(posedge clk) begin
-    write_bypass <= (phase == 3'd5) && (record[1].mode == MODE_WIDE);
-    for (int b = 0; b < 2; b++) begin
-      if (phase == 3'd5) begin
-        write_pick[b] <= (b == int'(record[1].bank_a)) ? 4'b0001 : 4'b0010;
-      end else if (phase == 3'd6) begin
-        write_pick[b] <= (b == int'(record[1].bank_a)) ? 4'b1000 : 4'b0100;
-      end else begin
-        write_pick[b] <= 4'b0000;
+  always_comb begin
+    logic [1:0] role;
+    logic [1:0] source;
+    next_pick_write = '0;
+    role = '0;
+    source = '0;
+    if (write_use != '0 && !write_radix2) begin
+      for (int c = 0; c < 4; c++) begin
+        role = '0;
+        for (int k = 0; k < 4; k++) begin
+          if (write_block.axis[k] == 2'(c)) begin
+            role = 2'(k);
+          end
+        end
+        source = write_side ? role : role - 2'd1;
+        for (int b = 0; b < 2; b++) begin
+          next_pick_write[b][c][source][1'(b) ^ write_side ^ write_block.spread] = 1'b1;
+        end
       end
     end
   end
 
-  logic [3:0][255:0] write_word;
-  logic [1:0][255:0] write_data;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_write <= '0;
+      pick_write_radix2 <= '0;
+    end else begin
+      pick_write <= next_pick_write;
+      pick_write_radix2 <= {8{write_radix2}};
+    end
+  end
+
+  logic [3:0][3:0][31:0] source_result;         // H0, H1, H2, butterfly output
+  logic [1:0][255:0]     write_data;
 
   always_comb begin
-    write_word = collected;
-    if (write_bypass) begin
-      write_word[0][255:224] = result[0];
-      write_word[1][255:224] = result[1];
-    end
+    source_result[0] = hold[0];
+    source_result[1] = hold[1];
+    source_result[2] = hold[2];
+    source_result[3] = {result[3], result[2], result[1], result[0]};
     for (int b = 0; b < 2; b++) begin
-      write_data[b] = '0;
-      for (int j = 0; j < 4; j++) begin
-        write_data[b] = write_data[b] | ({256{write_pick[b][j]}} & write_word[j]);
+      for (int l = 0; l < 2; l++) begin
+        for (int c = 0; c < 4; c++) begin
+          write_data[b][32 * (4 * l + c) +: 32] = {32{pick_write_radix2[b][c]}}
+                                                  & source_result[3 * (c >> 1)][2 * l + (c & 1)];
+          for (int s = 0; s < 4; s++) begin
+            for (int h = 0; h < 2; h++) begin
+              write_data[b][32 * (4 * l + c) +: 32] = write_data[b][32 * (4 * l + c) +: 32]
+                                                      | ({32{pick_write[b][c][s][h]}} & source_result[s][2 * h + l]);
+            end
+          end
+        end
       end
     end
   end
@@ -590,57 +704,129 @@ module ifft_engine
   assign ifft_wdata = {write_data, write_data};
 
   // CHECKS
+  // The registers and nets below feed the assertions only.
+  localparam int LATENCY = 9;
+
   for (genvar p = 0; p < 2; p++) begin : gen_port_checks
-    logic [3:0] port_requests;
-
-    always_comb begin
-      for (int r = 0; r < 4; r++) begin
-        port_requests[r] = request_valid[r] && (request_group[r].port == 1'(p));
-      end
-    end
-
-    // At most one access per bank and cycle, as every request takes both banks of its port
-    a_one_access: assert property (@(posedge clk) disable iff (rst) $onehot0(port_requests));
-
     for (genvar b = 0; b < 2; b++) begin : gen_bank_checks
-      // A word is written back WRITE_DELAY cycles after it was read, to the same address
-      a_write_after_read: assert property (@(posedge clk) disable iff (rst)
-        (ifft_ce[p][b] && ifft_we[p][b]) |->
-          ($past(ifft_ce[p][b] && !ifft_we[p][b], WRITE_DELAY) && $past(ifft_addr[p][b], WRITE_DELAY) == ifft_addr[p][b]));
-      a_read_then_write: assert property (@(posedge clk) disable iff (rst)
-        (running && cycle_count >= 16'(WRITE_DELAY) && $past(ifft_ce[p][b] && !ifft_we[p][b], WRITE_DELAY)) |->
-          (ifft_ce[p][b] && ifft_we[p][b] && ifft_addr[p][b] == $past(ifft_addr[p][b], WRITE_DELAY)));
+      a_one_access: assert property (@(posedge clk) disable iff (rst) !(read_hit[p][b] && write_hit[p][b]));
+    end
+  end
 
-      // No word is read again while its write is pending
-      for (genvar k = 1; k < WRITE_DELAY; k++) begin : gen_pending
-        a_no_pending_read: assert property (@(posedge clk) disable iff (rst)
-          (ifft_ce[p][b] && !ifft_we[p][b] && cycle_count >= 16'(k)) |->
-            !($past(ifft_ce[p][b] && !ifft_we[p][b], k) && $past(ifft_addr[p][b], k) == ifft_addr[p][b]));
+  a_two_reads: assert property (@(posedge clk) disable iff (rst)
+    (read_use == 2'b11) |-> (read_block.bank[read_slot[0]] != read_block.bank[read_slot[1]]));
+
+  // Two words of a radix-4 block in each bank
+  a_bank_split: assert property (@(posedge clk) disable iff (rst)
+    (advance && fetched.valid && !fetched.radix2) |-> ($countones(fetched.bank) == 2));
+
+  // Addresses read per port, bank and block, by the block number modulo 4. A block's
+  // entry is cleared as it enters upcoming, long after the block four earlier wrote.
+  logic [1:0]                      access_number;
+  logic [1:0][1:0][3:0][255:0]     read_log;
+
+  always_ff @(posedge clk) begin
+    access_number <= write_request[0].valid ? write_request[0].number
+                   : write_request[1].valid ? write_request[1].number
+                   : read_request[0].valid ? read_request[0].number
+                   : read_request[1].number;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_log <= '0;
+    end else begin
+      if (advance && fetched.valid) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int b = 0; b < 2; b++) begin
+            read_log[p][b][fetched.number] <= '0;
+          end
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < 2; b++) begin
+          if (ifft_ce[p][b] && !ifft_we[p][b]) begin
+            read_log[p][b][access_number][ifft_addr[p][b]] <= 1'b1;
+          end
+        end
       end
     end
   end
 
-  // Two words of one request sit in different banks, A and D in one bank
-  a_bank_split: assert property (@(posedge clk) disable iff (rst)
-    next_group.valid |->
-      (word_bank(next_group.word[0]) != word_bank(next_group.word[1]))
-      && (word_bank(next_group.word[0]) == word_bank(next_group.word[3]))
-      && (word_bank(next_group.word[1]) == word_bank(next_group.word[2])));
+  for (genvar p = 0; p < 2; p++) begin : gen_port_log
+    for (genvar b = 0; b < 2; b++) begin : gen_bank_log
+      a_write_read_in_block: assert property (@(posedge clk) disable iff (rst)
+        (ifft_ce[p][b] && ifft_we[p][b]) |-> read_log[p][b][access_number][ifft_addr[p][b]]);
+    end
+  end
 
-  // Read-to-write latency: a group's last write comes READ_TO_WRITE cycles after its first read
-  logic        first_read;
-  logic [9:0]  first_read_key;
-  logic        last_write;
-  logic [9:0]  last_write_key;
+  // Read-to-write latency, following the data: each operand register keeps the cycle of its
+  // read, each issue the oldest read it used, through the butterfly and the holds to the write.
+  logic [2:0][15:0] operand_time;
+  logic [15:0]      issue_time;
+  logic [2:0][15:0] stage_time;
+  logic [2:0][15:0] hold_time;
+  logic [3:0][15:0] source_time;
+  logic [1:0][15:0] write_time;
+  logic [1:0][15:0] write_latency;
+  logic [15:0]      latency_max;
 
-  assign first_read = running && (phase == 3'd0) && record[0].valid;
-  assign first_read_key = {record[0].port, record[0].word[0]};
-  assign last_write = running && (phase == 3'd7) && record[1].valid;
-  assign last_write_key = {record[1].port, record[1].word[0]};
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (capture_select[r] != '0) begin
+        operand_time[r] <= cycle_count - 16'd1;
+      end
+    end
+    stage_time <= {stage_time[1:0], issue_time};
+    for (int k = 0; k < 3; k++) begin
+      if (hold_tag[2][k]) begin
+        hold_time[k] <= stage_time[2];
+      end
+    end
+  end
 
-  a_latency: assert property (@(posedge clk) disable iff (rst)
-    last_write |-> ($past(first_read, READ_TO_WRITE) && $past(first_read_key, READ_TO_WRITE) == last_write_key));
-  a_latency_bound: assert property (@(posedge clk) disable iff (rst)
-    (running && cycle_count >= 16'(READ_TO_WRITE) && $past(first_read, READ_TO_WRITE)) |-> (last_write && last_write_key == $past(first_read_key, READ_TO_WRITE)));
+  always_comb begin
+    issue_time = '1;
+    for (int r = 0; r < 3; r++) begin
+      if (pick_radix4[0][r] != '0) begin
+        issue_time = (operand_time[r] < issue_time) ? operand_time[r] : issue_time;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (pick_radix2[0][r] != '0) begin
+        issue_time = (operand_time[r] < issue_time) ? operand_time[r] : issue_time;
+      end
+    end
+    source_time = {stage_time[2], hold_time[2], hold_time[1], hold_time[0]};
+    for (int b = 0; b < 2; b++) begin
+      write_time[b] = '1;
+      for (int s = 0; s < 4; s++) begin
+        if (pick_write[b][0][s] != '0 || pick_write[b][1][s] != '0 || pick_write[b][2][s] != '0
+            || pick_write[b][3][s] != '0 || (pick_write_radix2[b][0] && (s == 0 || s == 3))) begin
+          write_time[b] = (source_time[s] < write_time[b]) ? source_time[s] : write_time[b];
+        end
+      end
+      write_latency[b] = cycle_count - write_time[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      latency_max <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if ((ifft_we[0][b] || ifft_we[1][b]) && write_latency[b] > latency_max) begin
+          latency_max <= write_latency[b];
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_latency_checks
+    a_latency: assert property (@(posedge clk) disable iff (rst)
+      (ifft_ce[0][b] && ifft_we[0][b] || ifft_ce[1][b] && ifft_we[1][b]) |-> (write_latency[b] <= 16'(LATENCY)));
+  end
+
+  a_latency_reached: assert property (@(posedge clk) disable iff (rst) ifft_done |-> (latency_max == 16'(LATENCY)));
 
 endmodule
