@@ -238,13 +238,12 @@ module ifft_engine
     words.last = key_valid && key_port && (key_pass == last_pass) && key_last;
     words.port = key_port;
     words.radix2 = plan.radix2;
-    words.shift = pass_shift[2 * key_pass +: 2];
-    words.spread = plan.spread_on && key[plan.spread_bit];
+    words.shift = 2'(pass_shift >> (2 * key_pass));
+    words.spread = plan.spread_on && 1'(key >> plan.spread_bit);
     words.number = key_number;
     words.side_exponent = plan.side_exponent;
     for (int c = 0; c < 4; c++) begin
       position = key | (12'(c >> 1) << plan.axis_high) | (12'(c & 1) << plan.axis_low);
-      words.axis[c] = 2'(c);
       words.bank[c] = ^(position & plan.bank_mask) ^ plan.bank_flip;
       for (int j = 0; j < 8; j++) begin
         words.address[c][j] = ^(position & plan.address_mask[j]) ^ plan.address_flip[j];
@@ -262,6 +261,9 @@ module ifft_engine
     logic       ones;
     logic [1:0] slot;
     sorted = fetched;
+    for (int c = 0; c < 4; c++) begin
+      sorted.axis[c] = 2'(c);
+    end
     slot = '0;
     zeros = 1'b0;
     ones = 1'b0;
@@ -274,7 +276,7 @@ module ifft_engine
           slot = {1'b0, zeros};
           zeros = 1'b1;
         end
-        sorted.axis[slot] = fetched.axis[c];
+        sorted.axis[slot] = 2'(c);
         sorted.bank[slot] = fetched.bank[c];
         sorted.address[slot] = fetched.address[c];
         sorted.exponent[slot] = fetched.exponent[c];
