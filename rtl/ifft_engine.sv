@@ -33,11 +33,13 @@ module ifft_engine
 
   // PASS PLAN
   // The radix-2 pass takes its two lowest key bits as the block axis, so that its blocks are
-  // four consecutive words on the same offsets as the reads of a radix-4 block.
+  // four consecutive words on the same offsets as the reads of a radix-4 block. The forms are
+  // linear, so the axis bits of word c add fixed terms to the key's bank, address and exponent.
   typedef struct packed {
     logic             radix2;
-    logic [3:0]       axis_high;
-    logic [3:0]       axis_low;
+    logic [3:0]       axis_bank;
+    logic [3:0][7:0]  axis_address;
+    logic [3:0][9:0]  axis_exponent;
     logic             spread_on;
     logic [3:0]       spread_bit;
     logic [11:0]      block_mask;
@@ -55,9 +57,14 @@ module ifft_engine
     layout_t     stage;
     plan_t       result;
     logic [11:0] rest;
+    logic [3:0]  axis_high;
+    logic [3:0]  axis_low;
+    logic [11:0] offset;
     form = pass_form(size, pass);
     stage = layout(size, pass);
     result = '0;
+    axis_high = '0;
+    axis_low = '0;
     result.radix2 = form.radix2;
     result.bank_mask = stage.bank_mask;
     result.bank_flip = stage.bank_flip;
@@ -67,20 +74,20 @@ module ifft_engine
       rest = form.key_mask;
       for (int j = 11; j >= 0; j--) begin
         if (rest[j]) begin
-          result.axis_low = 4'(j);
+          axis_low = 4'(j);
         end
       end
-      rest[result.axis_low] = 1'b0;
+      rest[axis_low] = 1'b0;
       for (int j = 11; j >= 0; j--) begin
         if (rest[j]) begin
-          result.axis_high = 4'(j);
+          axis_high = 4'(j);
         end
       end
-      rest[result.axis_high] = 1'b0;
+      rest[axis_high] = 1'b0;
       result.block_mask = rest;
     end else begin
-      result.axis_high = form.axis_high;
-      result.axis_low = form.axis_low;
+      axis_high = form.axis_high;
+      axis_low = form.axis_low;
       result.spread_on = form.spread_on;
       result.spread_bit = form.spread_bit;
       result.block_mask = form.block_mask;
@@ -88,12 +95,21 @@ module ifft_engine
       result.exponent_shift = 4'd10 - form.digit_low;
       result.side_exponent = 10'(((12'd1 << form.side_bit) & result.exponent_mask) << result.exponent_shift);
     end
+    for (int c = 0; c < 4; c++) begin
+      offset = (12'(c >> 1) << axis_high) | (12'(c & 1) << axis_low);
+      result.axis_bank[c] = ^(offset & stage.bank_mask);
+      for (int j = 0; j < 8; j++) begin
+        result.axis_address[c][j] = ^(offset & stage.address_mask[j]);
+      end
+      result.axis_exponent[c] = 10'((offset & result.exponent_mask) << result.exponent_shift);
+    end
     return result;
   endfunction
 
   // BLOCK RECORDS
-  // Four words of a block. Before the role sort slot k is the word with axis value k; after
-  // it a radix-4 block has c0 and c1 (bank 0) in slots 0 and 1, c2 and c3 (bank 1) in 2 and 3.
+  // Four words of a block. Before the role sort slot k is the word with axis value k and the
+  // sort is decided in slot_pick; after it a radix-4 block has c0 and c1 (bank 0) in slots 0
+  // and 1, c2 and c3 (bank 1) in 2 and 3.
   typedef struct packed {
     logic             valid;
     logic             last;
@@ -103,6 +119,7 @@ module ifft_engine
     logic             spread;
     logic [1:0]       number;                   // checks only
     logic [3:0][1:0]  axis;
+    logic [3:0][3:0]  slot_pick;                // [slot][axis value]
     logic [3:0]       bank;
     logic [3:0][7:0]  address;
     logic [3:0][9:0]  exponent;
@@ -118,10 +135,18 @@ module ifft_engine
 
   // SEQUENCE
   // The phase counts the eight cycles of a block, 0 at its first issue. Records advance at
-  // phase 7, and twice more while the pipeline primes after the start.
+  // phase 7, and twice more while the pipeline primes after the start. The requests and
+  // selects made a cycle ahead decode next_phase, which is kept as a register of its own, and
+  // the choice of record of each decode is registered a cycle before that.
   logic        running;
   logic        priming;
   logic [2:0]  phase;
+  logic [2:0]  next_phase;
+  logic [2:0]  phase_ahead;                     // next_phase of the next cycle
+  logic        read_upcoming;
+  logic        write_previous;
+  logic        issue_upcoming;
+  logic        exponent_upcoming;
   logic        advance;
   logic [1:0]  fft_size;
   logic [11:0] pass_shift;
@@ -135,6 +160,32 @@ module ifft_engine
   assign start_side = (side_state[!last_fill_side] == SIDE_FILLED) ? !last_fill_side : last_fill_side;
   assign start = !running && !ifft_done && (side_state[start_side] == SIDE_FILLED);
   assign advance = running && ((phase == 3'd7) || (priming && (phase == 3'd2 || phase == 3'd3)));
+
+  always_comb begin
+    if (start) begin
+      phase_ahead = 3'd2;
+    end else if (running) begin
+      phase_ahead = next_phase + 3'd1;
+    end else begin
+      phase_ahead = next_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_phase <= 3'd1;
+      read_upcoming <= 1'b0;
+      write_previous <= 1'b0;
+      issue_upcoming <= 1'b0;
+      exponent_upcoming <= 1'b0;
+    end else begin
+      next_phase <= phase_ahead;
+      read_upcoming <= (phase_ahead == 3'd5) || (phase_ahead == 3'd7);
+      write_previous <= (phase_ahead == 3'd2);
+      issue_upcoming <= (phase_ahead == 3'd0);
+      exponent_upcoming <= (phase_ahead == 3'd7) || (phase_ahead == 3'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,7 +283,12 @@ module ifft_engine
   block_t words;
 
   always_comb begin
-    logic [11:0] position;
+    logic       key_bank;
+    logic [7:0] key_address;
+    logic [9:0] key_exponent;
+    logic       zeros;
+    logic       ones;
+    logic [1:0] slot;
     words = '0;
     words.valid = key_valid;
     words.last = key_valid && key_port && (key_pass == last_pass) && key_last;
@@ -242,13 +298,31 @@ module ifft_engine
     words.spread = plan.spread_on && 1'(key >> plan.spread_bit);
     words.number = key_number;
     words.side_exponent = plan.side_exponent;
+    key_bank = ^(key & plan.bank_mask) ^ plan.bank_flip;
+    for (int j = 0; j < 8; j++) begin
+      key_address[j] = ^(key & plan.address_mask[j]) ^ plan.address_flip[j];
+    end
+    key_exponent = 10'((key & plan.exponent_mask) << plan.exponent_shift);
     for (int c = 0; c < 4; c++) begin
-      position = key | (12'(c >> 1) << plan.axis_high) | (12'(c & 1) << plan.axis_low);
-      words.bank[c] = ^(position & plan.bank_mask) ^ plan.bank_flip;
-      for (int j = 0; j < 8; j++) begin
-        words.address[c][j] = ^(position & plan.address_mask[j]) ^ plan.address_flip[j];
+      words.bank[c] = key_bank ^ plan.axis_bank[c];
+      words.address[c] = key_address ^ plan.axis_address[c];
+      words.exponent[c] = key_exponent | plan.axis_exponent[c];
+    end
+
+    zeros = 1'b0;
+    ones = 1'b0;
+    slot = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (plan.radix2) begin
+        slot = 2'(c);
+      end else if (words.bank[c]) begin
+        slot = {1'b1, ones};
+        ones = 1'b1;
+      end else begin
+        slot = {1'b0, zeros};
+        zeros = 1'b1;
       end
-      words.exponent[c] = 10'((position & plan.exponent_mask) << plan.exponent_shift);
+      words.slot_pick[slot][c] = 1'b1;
     end
   end
 
@@ -257,29 +331,19 @@ module ifft_engine
   block_t sorted;
 
   always_comb begin
-    logic       zeros;
-    logic       ones;
-    logic [1:0] slot;
     sorted = fetched;
-    for (int c = 0; c < 4; c++) begin
-      sorted.axis[c] = 2'(c);
-    end
-    slot = '0;
-    zeros = 1'b0;
-    ones = 1'b0;
-    if (!fetched.radix2) begin
+    sorted.axis = '0;
+    sorted.bank = '0;
+    sorted.address = '0;
+    sorted.exponent = '0;
+    for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 4; c++) begin
-        if (fetched.bank[c]) begin
-          slot = {1'b1, ones};
-          ones = 1'b1;
-        end else begin
-          slot = {1'b0, zeros};
-          zeros = 1'b1;
+        if (fetched.slot_pick[k][c]) begin
+          sorted.axis[k] = sorted.axis[k] | 2'(c);
         end
-        sorted.axis[slot] = 2'(c);
-        sorted.bank[slot] = fetched.bank[c];
-        sorted.address[slot] = fetched.address[c];
-        sorted.exponent[slot] = fetched.exponent[c];
+        sorted.bank[k] = sorted.bank[k] | (fetched.slot_pick[k][c] & fetched.bank[c]);
+        sorted.address[k] = sorted.address[k] | ({8{fetched.slot_pick[k][c]}} & fetched.address[c]);
+        sorted.exponent[k] = sorted.exponent[k] | ({10{fetched.slot_pick[k][c]}} & fetched.exponent[c]);
       end
     end
   end
@@ -308,18 +372,17 @@ module ifft_engine
   // READ REQUESTS
   // Made a cycle ahead. Reads fall on odd phases, c1 and c2 at 5, c3 at 7, c0 and c2 at 1,
   // c1 and c3 at 3; a radix-2 block reads word k at phase 2k - 3.
-  logic [2:0]      next_phase;
   block_t          read_block;
   logic [1:0][1:0] read_slot;
   logic [1:0]      read_use;
   logic [1:0][1:0] read_register;               // operand register of each slot
   request_t [1:0]  read_request;
   logic [2:0][1:0][1:0] next_load;              // [register][port][bank]
+  logic [1:0][1:0][1:0] next_load_pairs;        // radix-2 word into R0 or R1
 
-  assign next_phase = phase + 3'd1;
 
   always_comb begin
-    read_block = (next_phase == 3'd5 || next_phase == 3'd7) ? upcoming : current;
+    read_block = read_upcoming ? upcoming : current;
     read_use = '0;
     read_slot = '0;
     read_register = '0;
@@ -359,6 +422,7 @@ module ifft_engine
     logic bank;
     read_request = '0;
     next_load = '0;
+    next_load_pairs = '0;
     for (int u = 0; u < 2; u++) begin
       bank = read_block.bank[read_slot[u]];
       if (read_use[u]) begin
@@ -366,7 +430,11 @@ module ifft_engine
         read_request[bank].port = read_block.port;
         read_request[bank].address = read_block.address[read_slot[u]];
         read_request[bank].number = read_block.number;
-        next_load[read_register[u]][read_block.port][bank] = 1'b1;
+        if (read_block.radix2) begin
+          next_load_pairs[read_register[u][0]][read_block.port][bank] = 1'b1;
+        end else begin
+          next_load[read_register[u]][read_block.port][bank] = 1'b1;
+        end
       end
     end
   end
@@ -383,7 +451,7 @@ module ifft_engine
   logic            next_final;
 
   always_comb begin
-    write_block = (next_phase == 3'd2) ? previous : current;
+    write_block = write_previous ? previous : current;
     write_use = '0;
     write_slot = '0;
     write_side = 1'b0;
@@ -413,7 +481,7 @@ module ifft_engine
         write_request[bank].number = write_block.number;
       end
     end
-    next_final = (next_phase == 3'd2) && (write_use != '0) && write_block.last;
+    next_final = write_previous && (write_use != '0) && write_block.last;
   end
 
   // BANK CONTROLS
@@ -451,40 +519,58 @@ module ifft_engine
 
   // OPERAND REGISTERS
   // A word read in cycle r is captured at the end of r + 1. The selects follow the read by a
-  // cycle, in a copy per 64 bits.
+  // cycle, in a copy per 64 bits. A radix-2 word is captured with its lanes in the order 0, 4,
+  // 1, 5, 2, 6, 3, 7, so that each of its issues takes one half of the register, as a radix-4
+  // issue does, and the multiplexer in front of the add stage stays at six words.
   logic [2:0][1:0][1:0]      read_load;
+  logic [1:0][1:0][1:0]      read_load_pairs;
   logic [2:0][3:0][1:0][1:0] capture_select;    // [register][64 bits][port][bank]
+  logic [1:0][3:0][1:0][1:0] capture_pairs;
   logic [2:0][255:0]         operand;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_load <= '0;
+      read_load_pairs <= '0;
       capture_select <= '0;
+      capture_pairs <= '0;
     end else begin
       read_load <= next_load;
+      read_load_pairs <= next_load_pairs;
       for (int r = 0; r < 3; r++) begin
         capture_select[r] <= {4{read_load[r]}};
+      end
+      for (int r = 0; r < 2; r++) begin
+        capture_pairs[r] <= {4{read_load_pairs[r]}};
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    logic [63:0] word;
     for (int r = 0; r < 3; r++) begin
       for (int g = 0; g < 4; g++) begin
-        if (capture_select[r][g] != '0) begin
-          operand[r][64 * g +: 64] <= ({64{capture_select[r][g][0][0]}} & ifft_rdata[0][0][64 * g +: 64])
-                                    | ({64{capture_select[r][g][0][1]}} & ifft_rdata[0][1][64 * g +: 64])
-                                    | ({64{capture_select[r][g][1][0]}} & ifft_rdata[1][0][64 * g +: 64])
-                                    | ({64{capture_select[r][g][1][1]}} & ifft_rdata[1][1][64 * g +: 64]);
+        word = '0;
+        for (int p = 0; p < 2; p++) begin
+          for (int b = 0; b < 2; b++) begin
+            word = word | ({64{capture_select[r][g][p][b]}} & ifft_rdata[p][b][64 * g +: 64]);
+            if (r < 2) begin
+              word = word | ({64{capture_pairs[r % 2][g][p][b]}}
+                             & {ifft_rdata[p][b][32 * (g + 4) +: 32], ifft_rdata[p][b][32 * g +: 32]});
+            end
+          end
+        end
+        if (capture_select[r][g] != '0 || (r < 2 && capture_pairs[r % 2][g] != '0)) begin
+          operand[r][64 * g +: 64] <= word;
         end
       end
     end
   end
 
   // ISSUE SELECTS
-  // Decoded a cycle ahead, one set per butterfly input. A radix-4 issue takes one half of one
-  // register: R0, R1, R0, R0 for side 0 and R0, R0, R1, R2 for side 1. A radix-2 issue takes
-  // lanes (0, 1) and (4, 5), then (2, 3) and (6, 7), of R0 or R1 in turn.
+  // Decoded a cycle ahead, one set per butterfly input. An issue takes one half of one
+  // register: R0, R1, R0, R0 for side 0 of a radix-4 block and R0, R0, R1, R2 for side 1,
+  // and both halves of R0 and then of R1 in a radix-2 block.
   block_t               issue_block;
   logic                 next_issue_valid;
   logic [1:0]           next_issue_register;
@@ -493,12 +579,11 @@ module ifft_engine
   logic                 issue_valid;
   logic                 issue_radix2;
   logic [1:0]           issue_shift;
-  logic [3:0][2:0][1:0] pick_radix4;            // [input][register][half]
-  logic [3:0][1:0][1:0] pick_radix2;            // [input][register][pair]
+  logic [3:0][2:0][1:0] pick;                   // [input][register][half]
   logic [2:0]           issue_hold;
 
   always_comb begin
-    issue_block = (next_phase == 3'd0) ? upcoming : current;
+    issue_block = issue_upcoming ? upcoming : current;
     next_issue_valid = running && issue_block.valid;
     next_issue_hold = '0;
     if (issue_block.radix2) begin
@@ -519,18 +604,14 @@ module ifft_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
-      pick_radix4 <= '0;
-      pick_radix2 <= '0;
+      pick <= '0;
       issue_hold <= '0;
     end else begin
       issue_valid <= next_issue_valid;
-      pick_radix4 <= '0;
-      pick_radix2 <= '0;
+      pick <= '0;
       for (int k = 0; k < 4; k++) begin
-        if (next_issue_valid && issue_block.radix2) begin
-          pick_radix2[k][next_issue_register[0]][next_phase[0]] <= 1'b1;
-        end else if (next_issue_valid) begin
-          pick_radix4[k][next_issue_register][next_phase[2]] <= 1'b1;
+        if (next_issue_valid) begin
+          pick[k][next_issue_register][issue_block.radix2 ? next_phase[0] : next_phase[2]] <= 1'b1;
         end
       end
       issue_hold <= next_issue_valid ? next_issue_hold : 3'd0;
@@ -542,25 +623,14 @@ module ifft_engine
     issue_shift <= issue_block.shift;
   end
 
-  // Butterfly input k of a radix-4 issue is lane 4 half + k; of a radix-2 issue lane
-  // 2 pair, 2 pair + 4, 2 pair + 1 or 2 pair + 5 for a, b, c and d.
   logic [3:0][31:0] butterfly_input;
 
   always_comb begin
-    int lane;
     for (int k = 0; k < 4; k++) begin
       butterfly_input[k] = '0;
       for (int r = 0; r < 3; r++) begin
         for (int h = 0; h < 2; h++) begin
-          butterfly_input[k] = butterfly_input[k]
-                               | ({32{pick_radix4[k][r][h]}} & operand[r][32 * (4 * h + k) +: 32]);
-        end
-      end
-      for (int r = 0; r < 2; r++) begin
-        for (int o = 0; o < 2; o++) begin
-          lane = 2 * o + 4 * (k & 1) + (k >> 1);
-          butterfly_input[k] = butterfly_input[k]
-                               | ({32{pick_radix2[k][r][o]}} & operand[r][32 * lane +: 32]);
+          butterfly_input[k] = butterfly_input[k] | ({32{pick[k][r][h]}} & operand[r][32 * (4 * h + k) +: 32]);
         end
       end
     end
@@ -573,10 +643,10 @@ module ifft_engine
   logic [1:0]  exponent_slot;
   logic [9:0]  issue_exponent;
 
-  assign exponent_phase = phase + 3'd2;
+  assign exponent_phase = next_phase + 3'd1;
 
   always_comb begin
-    exponent_block = (exponent_phase[2:1] == 2'b00) ? upcoming : current;
+    exponent_block = exponent_upcoming ? upcoming : current;
     exponent_slot = exponent_phase[2] ? exponent_phase[1:0] : exponent_phase[1:0] + 2'd1;
   end
 
@@ -775,7 +845,7 @@ module ifft_engine
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
-      if (capture_select[r] != '0) begin
+      if (capture_select[r] != '0 || (r < 2 && capture_pairs[r % 2] != '0)) begin
         operand_time[r] <= cycle_count - 16'd1;
       end
     end
@@ -790,12 +860,7 @@ module ifft_engine
   always_comb begin
     issue_time = '1;
     for (int r = 0; r < 3; r++) begin
-      if (pick_radix4[0][r] != '0) begin
-        issue_time = (operand_time[r] < issue_time) ? operand_time[r] : issue_time;
-      end
-    end
-    for (int r = 0; r < 2; r++) begin
-      if (pick_radix2[0][r] != '0) begin
+      if (pick[0][r] != '0) begin
         issue_time = (operand_time[r] < issue_time) ? operand_time[r] : issue_time;
       end
     end
