@@ -379,11 +379,15 @@ module dunstable_ofdm
   );
 
   // PRECODER
+  logic                   buf_en;
   logic                   buf_we;
   logic                   buf_side;
-  logic [8:0]             buf_word;
-  logic [255:0]           buf_data0;
-  logic [255:0]           buf_data1;
+  logic                   buf_bank;
+  logic [7:0]             buf_address;
+  logic [255:0]           buf_wdata0;
+  logic [255:0]           buf_wdata1;
+  logic [255:0]           buf_rdata0;
+  logic [255:0]           buf_rdata1;
   logic                   buf_fill_done;
   logic                   buf_fill_side;
   symbol_ctx_t            buf_ctx;
@@ -407,11 +411,15 @@ module dunstable_ofdm
     .side_ctx         (grid_ctx),
     .side_release     (grid_release),
     .side_release_side(grid_release_side),
+    .buf_en           (buf_en),
     .buf_we           (buf_we),
     .buf_side         (buf_side),
-    .buf_word         (buf_word),
-    .buf_data0        (buf_data0),
-    .buf_data1        (buf_data1),
+    .buf_bank         (buf_bank),
+    .buf_address      (buf_address),
+    .buf_wdata0       (buf_wdata0),
+    .buf_wdata1       (buf_wdata1),
+    .buf_rdata0       (buf_rdata0),
+    .buf_rdata1       (buf_rdata1),
     .buf_side_state   (buffer_state),
     .buf_fill_done    (buf_fill_done),
     .buf_fill_side    (buf_fill_side),
@@ -440,11 +448,15 @@ module dunstable_ofdm
   sample_buffers u_sample_buffers (
     .clk            (core_clk_g),
     .rst            (core_rst),
+    .buf_en         (buf_en),
     .buf_we         (buf_we),
     .buf_side       (buf_side),
-    .buf_word       (buf_word),
-    .buf_data0      (buf_data0),
-    .buf_data1      (buf_data1),
+    .buf_bank       (buf_bank),
+    .buf_address    (buf_address),
+    .buf_wdata0     (buf_wdata0),
+    .buf_wdata1     (buf_wdata1),
+    .buf_rdata0     (buf_rdata0),
+    .buf_rdata1     (buf_rdata1),
     .buf_fill_done  (buf_fill_done),
     .buf_fill_side  (buf_fill_side),
     .buf_ctx        (buf_ctx),

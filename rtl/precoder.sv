@@ -1,6 +1,7 @@
 // Precodes a full grid side onto both antenna ports and fills an empty sample-buffer side.
 module precoder
   import ofdm_pkg::*;
+  import buffer_layout_pkg::*;
 (
   input  logic              clk,
   input  logic              rst,
@@ -23,12 +24,16 @@ module precoder
   output logic              side_release,
   output logic              side_release_side,
 
-  // sample buffer write port and side handshake
+  // sample buffer read-write port and side handshake
+  output logic              buf_en,
   output logic              buf_we,
   output logic              buf_side,
-  output logic [8:0]        buf_word,
-  output logic [255:0]      buf_data0,
-  output logic [255:0]      buf_data1,
+  output logic              buf_bank,
+  output logic [7:0]        buf_address,
+  output logic [255:0]      buf_wdata0,
+  output logic [255:0]      buf_wdata1,
+  input  logic [255:0]      buf_rdata0,         // cycle after a read
+  input  logic [255:0]      buf_rdata1,
   input  logic [1:0][1:0]   buf_side_state,
   output logic              buf_fill_done,
   output logic              buf_fill_side,
@@ -562,10 +567,26 @@ module precoder
     .sample (sample1)
   );
 
+  // FILL PLACEMENT
+  // Bit 0 of a bin is the top lane bit of the fill layout, so the two bins of a pair share
+  // bank, address and the two low lane bits.
+  layout_t    fill_form;
+  logic       e_bank;
+  logic [7:0] e_address;
+  logic [2:0] e_lane;
+
+  assign fill_form = layout(cfg.fft_size, 3'd0);
+  assign e_bank = position_bank(fill_form, e_bin);
+  assign e_address = position_address(fill_form, e_bin);
+  assign e_lane = position_lane(fill_form, e_bin);
+
   // COMBINER DELAY (stages F to H)
-  logic [2:0]  tail_valid;
-  logic [2:0]  tail_last;
-  logic [11:0] tail_bin [3];
+  logic [2:0] tail_valid;
+  logic [2:0] tail_last;
+  logic [2:0] tail_odd;
+  logic [2:0] tail_bank;
+  logic [7:0] tail_address [3];
+  logic [1:0] tail_lane [3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -577,44 +598,125 @@ module precoder
 
   always_ff @(posedge clk) begin
     tail_last <= {tail_last[1:0], e_last};
-    tail_bin[0] <= e_bin;
-    tail_bin[1] <= tail_bin[0];
-    tail_bin[2] <= tail_bin[1];
+    tail_odd <= {tail_odd[1:0], e_lane[2]};
+    tail_bank <= {tail_bank[1:0], e_bank};
+    tail_address[0] <= e_address;
+    tail_address[1] <= tail_address[0];
+    tail_address[2] <= tail_address[1];
+    tail_lane[0] <= e_lane[1:0];
+    tail_lane[1] <= tail_lane[0];
+    tail_lane[2] <= tail_lane[1];
   end
 
-  // WORD ASSEMBLY
-  // The assembly registers drive the write port directly: lane 0 of the next
-  // word lands on the same edge that writes the finished word.
-  logic       h_valid;
-  logic       h_last;
-  logic [2:0] h_lane;
-  logic [8:0] h_word;
+  // PAIR READ (stage F)
+  // The read leaves stage F with the pair's first bin, so the word is on the bank output
+  // while that bin is in stage H and registered as the second bin arrives.
+  logic         read_request;
+  logic [255:0] read_word0;
+  logic [255:0] read_word1;
+
+  assign read_request = tail_valid[0] && !tail_odd[0];
+
+  always_ff @(posedge clk) begin
+    read_word0 <= buf_rdata0;
+    read_word1 <= buf_rdata1;
+  end
+
+  // WORD MERGE (stage H)
+  logic        h_valid;
+  logic        h_last;
+  logic        h_odd;
+  logic        h_bank;
+  logic [7:0]  h_address;
+  logic [1:0]  h_lane;
+  logic        write_request;
+  logic [31:0] first_sample0;
+  logic [31:0] first_sample1;
 
   assign h_valid = tail_valid[2];
   assign h_last = tail_last[2];
-  assign h_lane = tail_bin[2][2:0];
-  assign h_word = tail_bin[2][11:3];
+  assign h_odd = tail_odd[2];
+  assign h_bank = tail_bank[2];
+  assign h_address = tail_address[2];
+  assign h_lane = tail_lane[2];
+  assign write_request = h_valid && h_odd;
+
+  always_ff @(posedge clk) begin
+    if (h_valid && !h_odd) begin
+      first_sample0 <= sample0;
+      first_sample1 <= sample1;
+    end
+  end
 
   // Each lane is written through a constant slice. A variable part-select here becomes a shift
   // with a negative offset in the generic netlist that the mutant runs simulate, and Verilator
   // 5.046 reads that offset as zero.
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      if (h_valid && h_lane == 3'(lane)) begin
-        buf_data0[32 * lane +: 32] <= sample0;
-        buf_data1[32 * lane +: 32] <= sample1;
+    if (write_request) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (3'(lane) == {1'b0, h_lane}) begin
+          buf_wdata0[32 * lane +: 32] <= first_sample0;
+          buf_wdata1[32 * lane +: 32] <= first_sample1;
+        end else if (3'(lane) == {1'b1, h_lane}) begin
+          buf_wdata0[32 * lane +: 32] <= sample0;
+          buf_wdata1[32 * lane +: 32] <= sample1;
+        end else begin
+          buf_wdata0[32 * lane +: 32] <= read_word0[32 * lane +: 32];
+          buf_wdata1[32 * lane +: 32] <= read_word1[32 * lane +: 32];
+        end
       end
-    end
-    if (h_valid && h_lane == 3'd7) begin
-      buf_word <= h_word;
     end
   end
 
+  // BUFFER PORT
+  // After a one-cycle stall of the walk the next pair's read meets this pair's write. The
+  // read goes first and the write follows a cycle later, which is free because reads are
+  // at least two cycles apart.
+  logic       write_waiting;
+  logic       waiting_bank;
+  logic [7:0] waiting_address;
+  logic       waiting_last;
+  logic       write_issue;
+  logic       write_last;
+
+  assign write_issue = !read_request && (write_request || write_waiting);
+  assign write_last = write_waiting ? waiting_last : h_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_en <= 1'b0;
+      buf_we <= 1'b0;
+      write_waiting <= 1'b0;
+    end else begin
+      buf_en <= read_request || write_issue;
+      buf_we <= write_issue;
+      write_waiting <= read_request && write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      buf_bank <= tail_bank[0];
+      buf_address <= tail_address[0];
+    end else if (write_waiting) begin
+      buf_bank <= waiting_bank;
+      buf_address <= waiting_address;
+    end else if (write_request) begin
+      buf_bank <= h_bank;
+      buf_address <= h_address;
+    end
+    if (write_request) begin
+      waiting_bank <= h_bank;
+      waiting_address <= h_address;
+      waiting_last <= h_last;
+    end
+  end
+
+  // SYMBOL END
   assign buf_side = buffer_side;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buf_we <= 1'b0;
       finish <= 1'b0;
       buf_fill_done <= 1'b0;
       side_release <= 1'b0;
@@ -622,8 +724,7 @@ module precoder
       grid_side <= 1'b0;
       buffer_side <= 1'b0;
     end else begin
-      buf_we <= h_valid && (h_lane == 3'd7);
-      finish <= h_valid && h_last;
+      finish <= write_issue && write_last;
       buf_fill_done <= finish;
       side_release <= finish;
       if (walk_go && walk_last) begin
@@ -646,6 +747,33 @@ module precoder
       buf_fill_side <= buffer_side;
       side_release_side <= grid_side;
     end
+  end
+
+  // ASSERTIONS
+  logic buffer_read;
+
+  assign buffer_read = buf_en && !buf_we;
+
+  // The two bins of a pair leave the combiners back to back
+  a_pair_together: assert property (@(posedge clk) disable iff (rst)
+    (h_valid && h_odd) |-> $past(h_valid && !h_odd));
+
+  // A deferred write never meets a second access
+  a_one_access: assert property (@(posedge clk) disable iff (rst)
+    write_waiting |-> !(read_request || write_request));
+
+  // Every read is written back to its word three cycles later, or four behind a read
+  a_write_back: assert property (@(posedge clk) disable iff (rst)
+    ($past(buffer_read, 3) && !buffer_read) |->
+      (buf_en && buf_we && {buf_bank, buf_address} == $past({buf_bank, buf_address}, 3)));
+  a_write_back_late: assert property (@(posedge clk) disable iff (rst)
+    ($past(buffer_read, 4) && $past(buffer_read, 1)) |->
+      (buf_en && buf_we && {buf_bank, buf_address} == $past({buf_bank, buf_address}, 4)));
+
+  // No word is read again before its write has landed
+  for (genvar k = 1; k <= 4; k++) begin : gen_pending
+    a_no_pending_read: assert property (@(posedge clk) disable iff (rst)
+      buffer_read |-> !($past(buffer_read, k) && $past({buf_side, buf_bank, buf_address}, k) == {buf_side, buf_bank, buf_address}));
   end
 
 endmodule

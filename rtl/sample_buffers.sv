@@ -6,11 +6,15 @@ module sample_buffers
   input  logic                   rst,
 
   // PRECODER
+  input  logic                   buf_en,
   input  logic                   buf_we,
   input  logic                   buf_side,
-  input  logic [8:0]             buf_word,
-  input  logic [255:0]           buf_data0,
-  input  logic [255:0]           buf_data1,
+  input  logic                   buf_bank,
+  input  logic [7:0]             buf_address,
+  input  logic [255:0]           buf_wdata0,
+  input  logic [255:0]           buf_wdata1,
+  output logic [255:0]           buf_rdata0,       // cycle after a read
+  output logic [255:0]           buf_rdata1,
   input  logic                   buf_fill_done,    // pulse
   input  logic                   buf_fill_side,
   input  symbol_ctx_t            buf_ctx,
@@ -96,11 +100,17 @@ module sample_buffers
     end
   end
 
-  // CP INSERTER READ SELECT
+  // READ SELECTS
+  logic buf_side_q;
+  logic buf_bank_q;
   logic rd_side_q;
   logic rd_bank_q;
 
   always_ff @(posedge clk) begin
+    if (buf_en && !buf_we) begin
+      buf_side_q <= buf_side;
+      buf_bank_q <= buf_bank;
+    end
     if (rd_en) begin
       rd_side_q <= rd_side;
       rd_bank_q <= word_bank(rd_word);
@@ -138,22 +148,21 @@ module sample_buffers
           end
         end
 
-        assign precoder_hit = (bank_state == SIDE_EMPTY) && buf_we && (buf_side == 1'(s))
-                              && (word_bank(buf_word) == 1'(b));
+        assign precoder_hit = (bank_state == SIDE_EMPTY) && buf_en && (buf_side == 1'(s)) && (buf_bank == 1'(b));
         assign engine_hit = (bank_state == SIDE_FILLED) && ifft_ce[p][b] && (ifft_side == 1'(s));
         assign reader_hit = bank_state[1] && rd_en && (rd_side == 1'(s)) && (word_bank(rd_word) == 1'(b));
 
         assign ce = precoder_hit || engine_hit || reader_hit;
-        assign we = precoder_hit || (engine_hit && ifft_we[p][b]);
+        assign we = (precoder_hit && buf_we) || (engine_hit && ifft_we[p][b]);
 
         always_comb begin
           case (bank_state)
-            SIDE_EMPTY: addr = word_addr(buf_word);
+            SIDE_EMPTY: addr = buf_address;
             SIDE_FILLED: addr = ifft_addr[p][b];
             default: addr = word_addr(rd_word);
           endcase
           for (int g = 0; g < 4; g++) begin
-            wdata[64 * g +: 64] = bank_from_precoder[g] ? (p ? buf_data1[64 * g +: 64] : buf_data0[64 * g +: 64])
+            wdata[64 * g +: 64] = bank_from_precoder[g] ? (p ? buf_wdata1[64 * g +: 64] : buf_wdata0[64 * g +: 64])
                                                         : ifft_wdata[p][b][64 * g +: 64];
           end
         end
@@ -172,6 +181,8 @@ module sample_buffers
     assign ifft_rdata[p] = ifft_side ? bank_rdata[p][1] : bank_rdata[p][0];
   end
 
+  assign buf_rdata0 = bank_rdata[0][buf_side_q][buf_bank_q];
+  assign buf_rdata1 = bank_rdata[1][buf_side_q][buf_bank_q];
   assign rd_data0 = bank_rdata[0][rd_side_q][rd_bank_q];
   assign rd_data1 = bank_rdata[1][rd_side_q][rd_bank_q];
 
