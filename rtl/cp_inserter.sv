@@ -1,6 +1,7 @@
 // Plays finished sample-buffer sides, cyclic prefix first, into the clock-crossing FIFO.
 module cp_inserter
   import ofdm_pkg::*;
+  import buffer_layout_pkg::*;
 (
   input  logic              clk,
   input  logic              rst,
@@ -16,7 +17,8 @@ module cp_inserter
   // sample buffer read port, both antenna ports
   output logic              rd_en,
   output logic              rd_side,
-  output logic [8:0]        rd_word,
+  output logic              rd_bank,
+  output logic [7:0]        rd_address,
   input  logic [255:0]      rd_data0,
   input  logic [255:0]      rd_data1,
 
@@ -39,6 +41,7 @@ module cp_inserter
   logic [11:0] prefix_length;
   logic        issue;
   logic [11:0] position;
+  layout_t     final_form;
 
   // PIPELINE VALIDS
   // Stage 1 drives the read, stage 2 sees the read data, stage 3 picks the
@@ -51,6 +54,7 @@ module cp_inserter
   assign fft_mask = 12'((13'd512 << cfg.fft_size) - 13'd1);
   assign prefix_length = side_ctx[current_side].cp_long ? cfg.cp_length_long : cfg.cp_length;
   assign position = time_to_position(time_index, cfg.fft_size);
+  assign final_form = layout(cfg.fft_size, last_stage(cfg.fft_size));
 
   // Reads are issued only with room reserved in the FIFO for every sample in flight.
   assign in_flight = 3'(rd_en) + 3'(valid2) + 3'(valid3) + 3'(fifo_wvalid);
@@ -116,9 +120,10 @@ module cp_inserter
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      rd_word <= position[11:3];
+      rd_bank <= position_bank(final_form, position);
+      rd_address <= position_address(final_form, position);
     end
-    lane1 <= position[2:0];
+    lane1 <= position_lane(final_form, position);
     start1 <= first_sample;
   end
 

@@ -441,7 +441,8 @@ module dunstable_ofdm
   logic                   cp_side;
   logic                   cp_rd_en;
   logic                   cp_rd_side;
-  logic [8:0]             cp_rd_word;
+  logic                   cp_rd_bank;
+  logic [7:0]             cp_rd_address;
   logic [255:0]           cp_rd_data0;
   logic [255:0]           cp_rd_data1;
 
@@ -470,7 +471,8 @@ module dunstable_ofdm
     .ifft_done_side (ifft_done_side),
     .rd_en          (cp_rd_en),
     .rd_side        (cp_rd_side),
-    .rd_word        (cp_rd_word),
+    .rd_bank        (cp_rd_bank),
+    .rd_address     (cp_rd_address),
     .rd_data0       (cp_rd_data0),
     .rd_data1       (cp_rd_data1),
     .cp_start       (cp_start),
@@ -522,7 +524,8 @@ module dunstable_ofdm
     .cp_side    (cp_side),
     .rd_en      (cp_rd_en),
     .rd_side    (cp_rd_side),
-    .rd_word    (cp_rd_word),
+    .rd_bank    (cp_rd_bank),
+    .rd_address (cp_rd_address),
     .rd_data0   (cp_rd_data0),
     .rd_data1   (cp_rd_data1),
     .fifo_wdata (fifo_wdata),

@@ -32,7 +32,8 @@ module sample_buffers
   // CP INSERTER
   input  logic                   rd_en,
   input  logic                   rd_side,
-  input  logic [8:0]             rd_word,
+  input  logic                   rd_bank,
+  input  logic [7:0]             rd_address,
   output logic [255:0]           rd_data0,         // cycle after rd_en
   output logic [255:0]           rd_data1,
   input  logic                   cp_start,         // pulse
@@ -113,7 +114,7 @@ module sample_buffers
     end
     if (rd_en) begin
       rd_side_q <= rd_side;
-      rd_bank_q <= word_bank(rd_word);
+      rd_bank_q <= rd_bank;
     end
   end
 
@@ -150,7 +151,7 @@ module sample_buffers
 
         assign precoder_hit = (bank_state == SIDE_EMPTY) && buf_en && (buf_side == 1'(s)) && (buf_bank == 1'(b));
         assign engine_hit = (bank_state == SIDE_FILLED) && ifft_ce[p][b] && (ifft_side == 1'(s));
-        assign reader_hit = bank_state[1] && rd_en && (rd_side == 1'(s)) && (word_bank(rd_word) == 1'(b));
+        assign reader_hit = bank_state[1] && rd_en && (rd_side == 1'(s)) && (rd_bank == 1'(b));
 
         assign ce = precoder_hit || engine_hit || reader_hit;
         assign we = (precoder_hit && buf_we) || (engine_hit && ifft_we[p][b]);
@@ -159,7 +160,7 @@ module sample_buffers
           case (bank_state)
             SIDE_EMPTY: addr = buf_address;
             SIDE_FILLED: addr = ifft_addr[p][b];
-            default: addr = word_addr(rd_word);
+            default: addr = rd_address;
           endcase
           for (int g = 0; g < 4; g++) begin
             wdata[64 * g +: 64] = bank_from_precoder[g] ? (p ? buf_wdata1[64 * g +: 64] : buf_wdata0[64 * g +: 64])
