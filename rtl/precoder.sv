@@ -309,9 +309,9 @@ module precoder
   end
 
   // BIN WALK (stage A)
-  // The walk starts at the word boundary at or below bin N - K/2. The bins before
-  // N - K/2 hold subcarriers N - 1 and below, which lie above K for every legal
-  // N_RB, so every buffer word is built whole and written once.
+  // The walk starts at the multiple of eight at or below bin N - K/2 and covers all N
+  // bins. The bins before N - K/2 hold subcarriers N - 1 and below, which lie above K for
+  // every legal N_RB and are zero, so every lane of every buffer word is written.
   logic [11:0] walk_bin;
   logic [11:0] walk_k;
   logic [8:0]  walk_n;
@@ -669,9 +669,10 @@ module precoder
   end
 
   // BUFFER PORT
-  // After a one-cycle stall of the walk the next pair's read meets this pair's write. The
-  // read goes first and the write follows a cycle later, which is free because reads are
-  // at least two cycles apart.
+  // The walk stalls only at PRG entries, which fall on even bins, so a pair never splits.
+  // After a one-cycle stall the next pair's read meets this pair's write. The read goes
+  // first and the write follows a cycle later, which is free because reads are at least two
+  // cycles apart.
   logic       write_waiting;
   logic       waiting_bank;
   logic [7:0] waiting_address;
