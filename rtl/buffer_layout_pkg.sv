@@ -495,9 +495,11 @@ package buffer_layout_pkg;
   endfunction
 
   function automatic logic [2:0] position_lane(input layout_t form, input logic [11:0] position);
-    logic [2:0] result;
+    logic [2:0]  result;
+    logic [15:0] wide;
+    wide = 16'(position);
     for (int j = 0; j < 3; j++) begin
-      result[j] = position[form.lane_bit[j]];
+      result[j] = wide[form.lane_bit[j]];
     end
     return result;
   endfunction

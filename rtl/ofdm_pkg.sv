@@ -83,17 +83,6 @@ package ofdm_pkg;
     return 512 << fft_size;
   endfunction
 
-  // BUFFER WORD MAP
-  // Word w (sample position >> 3) lives in bank ^w[8:0] at address w[8:1].
-  // Every radix-4 group of four words then splits two and two between the banks.
-  function automatic logic word_bank(input logic [8:0] word);
-    return ^word;
-  endfunction
-
-  function automatic logic [7:0] word_addr(input logic [8:0] word);
-    return word[8:1];
-  endfunction
-
   // OUTPUT ORDER
   // The in-place decimation-in-frequency transform leaves time sample t at this
   // position. Radix-4 passes take base-4 digits from the top, a final radix-2
