@@ -31,9 +31,9 @@ First review
    * - R3
      - With whole words in natural order, a word of a stride-8-or-more pass holds inputs of eight butterflies and cannot be written back within nine cycles of its read.
      - high
-     - Not fixed in the RTL. The model holds a layout, in which every written word carries two whole butterflies of the next pass, and a schedule that its checker proves within nine cycles at every size with a three-stage datapath. The butterfly has those three stages. The engine keeps natural order and its latency bound is asserted. Port interleaving keeps passes hazard-free.
-     - assertions in ``ifft_engine`` in every bench run, which hold the schedule to 15 cycles; the model's schedule checker and its tests (``python3 -m pytest model``)
-     - listed miss (15 cycles)
+     - A layout in which every written word carries two whole butterflies of the next pass, and a block schedule with a three-stage butterfly, three operand words and twelve held results. The model's checker proves it within nine cycles at every size, and the engine, the precoder's pair fill and the CP inserter's map follow it.
+     - assertions in ``ifft_engine`` that follow each read to its last write, in every bench run; the model's schedule checker and its tests (``python3 -m pytest model``)
+     - passed (nine cycles in all twelve bench runs of commit c74b8cc; the engine asserts the largest latency of each transform to be exactly nine)
    * - R4
      - A ring reset after an odd number of toggle applies loads defaults into the running core and sample domains.
      - high
@@ -178,3 +178,49 @@ Reading the release-2 records turned up five weaknesses in what had landed. They
      - The clock-tree script builds a driver for each mux, balances the trees in shift and keeps the nets from repair.
      - ``make clock-report``, ECO hold-buffer count (``test-clock.rst``)
      - passed (``release-3``): the trees' means within 18.2 ps in shift, 478 + 8 hold buffers
+
+Review of the nine-cycle schedule
+---------------------------------
+
+The new buffer layout and block schedule changed the architecture, so the plan was reviewed again by a reviewer who had only the requirements and the specification. The reviewer simulated the stated offsets for both ports, two symbols and every pass at all four sizes, and found no fault in the schedule itself. The faults below lie in the text around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - T1
+     - The section on the sample buffers still put word ``i / 8`` in bank ``parity(w)``, while the fill puts bin 8 of 4,096 in bank 0 at address 4, so the RTL cannot follow both.
+     - medium
+     - The section now states that lanes, bank and address change from pass to pass, generated from the model into one package.
+     - model test of the package; every bench run
+     - passed
+   * - T2
+     - No side state belonged to the precoder during its read-modify-write fill. If the side counted as filled when the walk ended, the engine's read at offset -1 could meet the precoder's last write in bank 1.
+     - medium
+     - The precoder owns an empty side, and the side becomes filled only after the last pair has been written back.
+     - precoder assertions on every write-back; every bench run
+     - passed
+   * - T3
+     - The specification does not say what a reset of one domain does to the side states, the engine or the FIFO.
+     - medium
+     - The interface note's section on resets states each reset alone: a core reset empties the grid and sample buffers and flushes the FIFO from both sides.
+     - bench runs ``core_reset`` and ``sample_reset``
+     - passed
+   * - T4
+     - Counted from the first read of a bank address to its rewrite, bank 1 keeps an address for up to 13 cycles.
+     - low
+     - The specification defines the latency as the requirements do, from a read to the last write that takes a result fed by it, and states the 13-cycle address use and why the passes still overlap safely.
+     - engine assertions in every bench run
+     - passed
+   * - T5
+     - The engine's operand registers must take words from both ports and both banks, which a side multiplexer alone cannot give.
+     - low
+     - A sample-buffer read passes the side multiplexer and one AND-OR level with registered selects, as the specification now states.
+     - layout timing at SS (``nine-1``)
+     - open

@@ -413,7 +413,7 @@ Registers
      - ``IFFT_CYCLES``
      - R
      - 0
-     - the largest number of core cycles, since reset or ``clear``, from the first butterfly read to the last butterfly write of both ports' transforms of one symbol
+     - the largest number of core cycles, since reset or ``clear``, from the cycle in which the engine takes a filled buffer side to its last butterfly write, over both ports' transforms of one symbol
    * - 0x10 to 0x17
      - ``SSB_W``
      - RW

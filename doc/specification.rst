@@ -53,7 +53,7 @@ Data flow
      - two sides (ping-pong), each one SRAM per layer, 256 lines of 16 RE codes
    * - precoder
      - ``precoder``, ``weight_fifo``
-     - one RE of both layers per cycle through the RE's weight set; writes whole buffer words
+     - one RE of both layers per cycle through the RE's weight set; fills the buffer a bin pair at a time
    * - sample buffers
      - ``sample_buffers``
      - per port two sides, each two banks of 256 words of 8 samples
@@ -70,14 +70,14 @@ Data flow
      - ``occ``, ``clock_gate``, ``clock_mux``, ``reset_sync``, ``sync_2ff``
      - on-chip clock controllers, ring test mux, reset synchronizers, synchronizers
 
-Every SRAM stands behind ``sram_256x256``, which wraps ``fakeram7_256x256``. Every SRAM output passes at most a side multiplexer before a flip-flop, so the read path is clock-to-output, wire, one mux and setup.
+Every SRAM stands behind ``sram_256x256``, which wraps ``fakeram7_256x256``. A grid SRAM output passes at most a side multiplexer before a flip-flop, so its read path is clock-to-output, wire, one mux and setup. A sample-buffer output passes the side multiplexer and then one AND-OR level that picks the bank for the precoder and the CP inserter, or the bank and the port for the engine's operand words, with registered selects.
 
 Planned size
 ~~~~~~~~~~~~
 
-The architecture plan (section "Data flow and units") first estimated about 54,000 cells at ``BFLY_WIDTH`` = 16 and about 48,000 at 14, since the butterfly and the twiddle tables grow with the square of the width. Its rows add up to 54,800, and to about 49,400 with the butterfly and twiddle rows scaled to 14 bits. Synthesis at ``BFLY_WIDTH`` = 14 gives 77,963 cells, 12,914 of them flip-flops, with the three-stage butterfly. Release 1.0 gave 79,370 cells and 14,261 flip-flops, and sign-off's size check counted 79,273 of them with the 97 buffers and ties aside. The corrected plan is about 80,000 cells, with the unit sizes below, and the synthesized block meets it. The design is neither padded nor cut to approach either figure.
+The architecture plan (section "Data flow and units") first estimated about 54,000 cells at ``BFLY_WIDTH`` = 16 and about 48,000 at 14, since the butterfly and the twiddle tables grow with the square of the width. Its rows add up to 54,800, and to about 49,400 with the butterfly and twiddle rows scaled to 14 bits. Synthesis at ``BFLY_WIDTH`` = 14 gives 75,355 cells, 12,387 of them flip-flops, with the three-stage butterfly and the block schedule (commit c74b8cc). Release 1.0 gave 79,370 cells and 14,261 flip-flops, and sign-off's size check counted 79,273 of them with the 97 buffers and ties aside. The corrected plan is about 80,000 cells, with the unit sizes below, and the synthesized block meets it. The design is neither padded nor cut to approach either figure.
 
-The flat netlist keeps unit names only on its flip-flops and OCC cells, so we count the units with ``make synth-units``. It runs the same synthesis script with every unit below the top kept as a module, the unit's submodules flattened into it, and writes ``doc/unit_cells.rst``. No logic is optimised across the kept borders, so the units add up to 78,779 cells, 1.0% more than the flat netlist. Their flip-flops agree unit by unit with the 12,922 cells of the flat netlist that carry a unit prefix. We keep no module below the units, because the six copies of the twiddle table then keep the outputs that the flat netlist drops and the count grows to 96,437. The twelve SRAMs are not counted. Synchronizers are counted in the unit that instantiates them.
+The flat netlist keeps unit names only on its flip-flops and OCC cells, so we count the units with ``make synth-units``. It runs the same synthesis script with every unit below the top kept as a module, the unit's submodules flattened into it, and writes ``doc/unit_cells.rst``. No logic is optimised across the kept borders, so the units add up to 77,534 cells, 2.9% more than the flat netlist. Their flip-flops agree unit by unit with the 12,387 cells of the flat netlist that carry a unit prefix, apart from ten in the test structures. We keep no module below the units, because the six copies of the twiddle table then keep the outputs that the flat netlist drops and the count grows to 96,437. The twelve SRAMs are not counted. Synchronizers are counted in the unit that instantiates them.
 
 .. list-table::
    :header-rows: 1
@@ -88,40 +88,40 @@ The flat netlist keeps unit names only on its flip-flops and OCC cells, so we co
      - reason for the difference
    * - allocator and reference signals, with the AXI skid buffers and the descriptor demux
      - 7,500
-     - 10,181
+     - 10,310
      - The allocator classifies all 16 REs of a line in a three-stage plan and holds two 256-bit grid lines, the descriptor copy, a 128-bit PBCH window and three 32-bit Gold generators, 2,486 flip-flops with the skid buffers.
    * - grid
      - 1,500
-     - 836
+     - 835
      - Under the estimate, because the grid holds little more than the side state and the selects in front of its four SRAMs.
    * - precoder
      - 9,500
-     - 23,167
-     - Each port's complex multiply-accumulate takes its eight 16 x 8 products as sixteen byte products over four stages and the weight folding takes its four 16 x 16 products as sixteen 8 x 8 products over five, both with operand copies for each product, and the weight FIFO, the three weight sets, the two grid lines and the two buffer words bring the flip-flops to 4,165.
+     - 24,931
+     - Each port's complex multiply-accumulate takes its eight 16 x 8 products as sixteen byte products over four stages and the weight folding takes its four 16 x 16 products as sixteen 8 x 8 products over five, both with operand copies for each product, and the weight FIFO, the three weight sets, the two grid lines and the read and write words of the pair fill bring the flip-flops to 4,753.
    * - IFFT engine, butterfly and twiddles
      - 29,500 (about 24,100 at 14 bits)
-     - 34,447
-     - Each of the butterfly's three twiddle multiplies is taken as two sums of two products, over the high and the low bits of the 15-bit twiddle, in three register stages and a stage for the table index (1,010 flip-flops), the twiddles come from six copies of the octant table that split the index fan-out, and the engine keeps about 2,800 flip-flops of captured, held and collected words behind 256-bit lane multiplexers.
+     - 30,247
+     - Each of the butterfly's three twiddle multiplies is taken as two sums of two products, over the high and the low bits of the 15-bit twiddle, in three register stages and a stage for the table index (1,010 flip-flops), and the twiddles come from six copies of the octant table that split the index fan-out. The engine keeps three operand words and twelve held results (1,152 flip-flops) behind 256-bit lane multiplexers, and about 930 flip-flops of block records, pass plan and registered selects.
    * - sample buffers
      - 2,000
-     - 4,384
-     - Every one of the eight banks selects its address, enables and 256-bit write data between the precoder and the engine, with its own copies of the side state for the write-data select, and its read data is multiplexed by side to the engine and by side and bank to the CP inserter.
+     - 5,435
+     - Every one of the eight banks selects its address, enables and 256-bit write data between the precoder and the engine, with its own copies of the side state for the write-data select, and its read data is multiplexed by side to the engine and by side and bank to the precoder and the CP inserter.
    * - CP insertion and FIFO
      - 2,500
-     - 3,490
+     - 3,531
      - The FIFO's eight entries of 65 bits are 520 flip-flops behind an eight-way read multiplexer, and the CP inserter picks one lane of a 256-bit word for each port.
    * - ring and configuration
      - 2,000
-     - 2,182
+     - 2,154
      - Close to the estimate, with 601 flip-flops in the staged, core and sample copies of the settings.
    * - test structures: OCCs, clock and reset wrappers
      - 300
-     - 92
+     - 91
      - Under the estimate, including the tie and twelve buffers that hold ``scan_out`` low until the chains are stitched. The scan flip-flops are not counted, because they replace the plain flip-flops of every unit one for one after the floorplan and change no count.
    * - total
      - 54,800 (about 49,400 at 14 bits)
-     - 78,779 (77,963 flat)
-     - The precoder and the IFFT engine give 24,000 of the 29,000 cells above the estimate at 14 bits.
+     - 77,534 (75,355 flat)
+     - The precoder and the IFFT engine give 21,600 of the 28,100 cells above the estimate at 14 bits.
 
 Memories
 --------
@@ -134,7 +134,7 @@ A grid side holds one symbol, one SRAM per layer. Line ``k / 16`` holds subcarri
 Sample buffers
 ~~~~~~~~~~~~~~
 
-Each port has two sides of 4,096 samples, each side two banks of 256 words, 8 samples a word, ``{I, Q}`` sample j in bits ``32 j + 31:32 j``. Sample position i lies in word ``w = i / 8``, lane ``i mod 8``. Word w lives in bank ``parity(w)`` at address ``w / 2``. A radix-4 group reads words ``w + m 2^a`` (m = 0 to 3) whose bits a and a + 1 are zero in w, and their parities come out p, p', p', p. Every group therefore splits two and two between the banks, and the two words of one bank have different addresses.
+Each port has two sides of 4,096 samples, each side two banks of 256 words, 8 samples a word, ``{I, Q}`` lane j in bits ``32 j + 31:32 j``. Three position bits pick the lane, and XOR functions of the other position bits pick the bank and the address. Which bits these are changes from pass to pass (section "Read-to-write latency", paragraph "Layout"): the precoder fills a side in the first pass's layout, and the CP inserter reads it in the layout that the last pass leaves. ``scripts/gen_buffer_layout.py`` writes every layout from the model into ``rtl/buffer_layout_pkg.sv``, and a model test fails when the package is stale.
 
 Both ports share the side state:
 
@@ -145,8 +145,8 @@ Both ports share the side state:
      - owner
      - leaves when
    * - empty
-     - none
-     - the precoder takes it
+     - precoder
+     - the precoder's last pair is written back
    * - filled
      - IFFT engine
      - both ports' transforms are written
@@ -162,7 +162,7 @@ Only the owner reaches a side's banks, so the three users never meet on a bank.
 IFFT schedule
 -------------
 
-The engine works in place, by decimation in frequency, on words in natural position order. The transform of N points has ``log4 N`` radix-4 passes at 1,024 and 4,096 points, and ``(log2 N - 1) / 2`` radix-4 passes and a final radix-2 pass at 512 and 2,048 points. Pass p of stride s reads a group of four words for eight butterflies while ``s >= 8``, two words for four butterflies at stride 4, and one word for two butterflies at strides 2 and 1 (four radix-2 butterflies in the radix-2 pass). Each pass is ``N / 4`` cycles.
+The engine works in place, by decimation in frequency. The transform of N points has ``log4 N`` radix-4 passes at 1,024 and 4,096 points, and ``(log2 N - 1) / 2`` radix-4 passes and a final radix-2 pass at 512 and 2,048 points. A radix-4 pass works in blocks of eight butterflies on four words, and the radix-2 pass in words of four radix-2 butterflies. Each pass is ``N / 4`` cycles.
 
 The ports are interleaved by pass: port 0 pass p, port 1 pass p, port 0 pass p + 1. The pipeline never drains between passes, because a word written in one pass of a port is read again at the earliest ``N / 4`` cycles later, when the other port's pass has run. At 4,096 points both transforms take ``6 x 1,024 x 2 = 12,288`` cycles plus the pipeline's fill and drain, against the 12,400 allowed.
 
@@ -171,9 +171,9 @@ Output leaves the transform in digit-reversed position. Time sample t lies at po
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. With whole words in natural order a word of a stride-8-or-more pass carries one input of each of eight butterflies, so it can be written back only after all eight. The RTL still works in natural order, its latency is the 15 cycles that the engine's assertion states, and the item stays a listed miss in the review table (R3). The port interleaving keeps every pass safe, because a word is read again at least ``N / 4 - latency`` cycles after its last write.
+The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. We count from each read to the last write that takes a result of a butterfly fed by that read. A bank address can stay in use longer, because a word read twice in a block gets its address back only with the second side's writes, up to 13 cycles after its first read. The passes still overlap safely, because a port's next pass reads a word at least ``N / 4 - 5`` cycles after its last write.
 
-The bit-exact model holds a layout and schedule that meet nine cycles at every size, and a checker that proves them. The RTL has none of it yet.
+Up to release 1.0 the engine kept whole words in natural position order. A word of a stride-8-or-more pass then carries one input of each of eight butterflies, so it can be written back only after all eight, which took 19 cycles with the seven-stage butterfly and 15 with the three-stage one. The layout and schedule below meet nine cycles at every size. The bit-exact model holds them with a checker that proves them, and the RTL follows them.
 
 We first checked the regrouping in which a written word holds the whole outputs of two butterflies. From the second pass on each butterfly then needs four words. With blocks of four butterflies back to back and one read of each word per block, the four reads fill both banks in the two cycles before the block, the block's last write has to come exactly nine cycles after the first of them, and that cycle is one in which the next block but one reads both banks. That order therefore misses nine cycles, and we turned the regrouping around so that every written word holds two whole butterflies of the next pass instead.
 
@@ -232,7 +232,7 @@ Radix-2 pass
   The last radix-4 pass at 512 and 2,048 points takes the top bit and bit 0 as its next digit, so each word then holds four radix-2 butterflies. Word j of the pass is read at offset 2j - 3, its two pairs of butterflies issue at 2j and 2j + 1, and it goes back to its own address at 2j + 4, which is seven cycles.
 
 Throughput
-  Each port's pass is still one butterfly a cycle for ``N / 4`` cycles, interleaved by pass as above. The first read is three cycles before the first issue and the last write three cycles after the last issue, so both 4,096-point transforms take 12,294 cycles.
+  Each port's pass is still one butterfly a cycle for ``N / 4`` cycles, interleaved by pass as above. The first read is three cycles before the first issue and the last write three cycles after the last issue, so both 4,096-point transforms take 12,294 cycles. ``IFFT_CYCLES`` counts from the cycle in which the engine takes the side, a few cycles before its first read, and reads 12,297 in the bench's ``workload`` run.
 
 Precoder fill
   The fill layout has both bits of digit 0 and bit 0 in the lanes, the low bit of digit 1 as the bank and the remaining bits, in ascending order, as the address. Bins 2k and 2k + 1 share a word. The precoder takes them as a pair, reads the word in an odd cycle and writes it back three cycles later with the two lanes replaced, so its reads and writes never meet in a bank. Each word is visited four times, ``N / 4`` bins apart, and the fill takes N cycles plus three.
@@ -243,8 +243,10 @@ CP inserter
 Proof
   The checker runs both ports' transforms through the banks cycle by cycle on random bins and on a case's bins. It shows that no bank takes two accesses in a cycle, that the datapath takes one butterfly a cycle, that no word is overwritten before its last read in the pass, that every read finds the word it expects and every butterfly its four inputs in order, and that the result is bit-exact with the model's transform at the place the final map gives. It then reports the largest latency, which is nine at every size. The model's tests run it for every size and show it refusing schedules broken in each of these ways.
 
-What the RTL needs
-  The precoder needs the pair read-modify-write and a read path into an empty buffer side. The engine needs the block sequencer with the offsets above, the bank and address forms per size and pass, three word-wide operand registers and hold registers for twelve results. The butterfly already has its three stages. The CP inserter needs the final address map. The engine's assertions then move to the new bounds.
+RTL
+  The engine takes the block keys pass by pass, port 0 then port 1, in ascending order of the block bits, and looks up each word's bank and address in the generated package a block ahead. A record of each block passes through four registers (fetched, upcoming, current, previous), from which the reads, issues and writes of the table above are decoded a cycle ahead. Operand register R0 takes c1 at -3, c3 at -1, c0 at 1 and c1 at 3, R1 takes c2 at -3 and 1, and R2 takes c3 at 3. Issues take half a word from one register (R0, R1, R0, R0 on side 0 and R0, R0, R1, R2 on side 1). The radix-2 pass keeps the same read offsets in blocks of four words, and stores each word in R0 or R1 with its lanes interleaved, so that each issue also takes half a register. Three hold registers keep the four results of the first three issues of each side, and the fourth comes straight from the butterfly into the write. The precoder reads each pair's word from its stage F, so that the word arrives with the pair's samples, and writes it back three cycles after the read, or four where a stall of exactly one cycle would put the write on the next pair's read. The CP inserter turns each time sample's position into bank, address and lane through the last stage's layout.
+
+  Assertions in the engine follow the data. Each operand register keeps the cycle of its read, each issue carries its oldest read through the three butterfly stages and the holds, and every write must come at most nine cycles after the oldest read it takes a result from. At ``ifft_done`` the largest latency of the transform must equal nine. Other assertions hold one access per bank and cycle, two words of a block in each bank, and each write to an address that its own block read. The precoder asserts that every read is written back to its bank and address three or four cycles later and that no word is read again before its write. Every bench run passes with these assertions, so the latency is nine cycles in each.
 
 Symbol timing
 -------------
@@ -402,7 +404,7 @@ In capture the core and sample registers are timed at their functional periods (
 Verification
 ------------
 
-The bit-exact Python model writes the test cases, and the self-checking testbench compares every output sample with them. The testbench drives only the block's ports and reads the ``IFFT_CYCLES`` register for the throughput figure. The transform's hazard rule and latency are assertions in the engine. The OCC outputs and the scan shift are simulated by the project's own scripts.
+The bit-exact Python model writes the test cases, and the self-checking testbench compares every output sample with them. The testbench drives only the block's ports and reads the ``IFFT_CYCLES`` register for the throughput figure. The transform's hazard rules and its latency are assertions in the engine, and the fill's are assertions in the precoder. The OCC outputs and the scan shift are simulated by the project's own scripts.
 
 RTL freeze
 ----------

@@ -9,47 +9,47 @@
      - SRAMs
      - flat netlist cells with the unit's prefix
    * - allocator and reference signals
-     - 10,181
+     - 10,310
      - 2,486
      - 0
      - 2,486
    * - grid
-     - 836
+     - 835
      - 95
      - 4
      - 95
    * - precoder
-     - 23,167
-     - 4,165
+     - 24,931
+     - 4,753
      - 0
-     - 4,165
+     - 4,753
    * - IFFT engine, butterfly and twiddles
-     - 34,447
-     - 4,217
+     - 30,247
+     - 3,092
      - 0
-     - 4,217
+     - 3,092
    * - sample buffers
-     - 4,384
-     - 57
+     - 5,435
+     - 59
      - 8
-     - 57
+     - 59
    * - CP insertion and FIFO
-     - 3,490
+     - 3,531
      - 1,272
      - 0
      - 1,272
    * - ring and configuration
-     - 2,182
+     - 2,154
      - 601
      - 0
      - 601
    * - test structures
-     - 92
+     - 91
      - 19
      - 0
      - 29
    * - total
-     - 78,779
-     - 12,912
+     - 77,534
+     - 12,377
      - 12
-     - 12,922 of 77,963
+     - 12,387 of 75,355
