@@ -14,7 +14,7 @@ The routed block of release 1.0 (run `release-3`, after the ECO stage): the grid
 
 `runs/release-1.0.rst` holds the report lines, the worst paths, the hand-off files and the earlier attempts (`release-1`, stopped on a scan chain that ended on a synchronizer's first stage, `release-2`, whose `--release` run read an old record, and a first start of `release-3` at 29bf8a4, which a machine stop cut off during its `--release` run). The IFFT's read-to-write latency is missed and stays in `signoff/pending`, with the `scan_en` window that no check times. Later jobs start from commit 51320e3.
 
-Main has moved on since the release. The butterfly now has three register stages, and the IFFT's read-to-write latency is 15 cycles (commits 1afe346 to ce778fa, `runs/butterfly-stages.rst`). The placement flow also legalizes once before timing repair. The bench, coverage and mutants pass on it, and so do sign-off's slack and rtl checks of its routed layout. The rest of sign-off has not been run on it. Every figure in the table below is release 1.0's unless its row says otherwise.
+Main has moved on since the release, for review R3. The butterfly has three register stages (commits 1afe346 to ce778fa, `runs/butterfly-stages.rst`), and the IFFT runs the block schedule of the specification's section on the read-to-write latency: the precoder fills the buffers a bin pair at a time, the engine works in blocks of eight butterflies on layouts generated from the model, and the CP inserter reads through the last pass's layout (commits 3d612a7 to c74b8cc). The latency is nine cycles in every bench run. Sign-off's lock, design, bench, coverage and mutants checks pass on commit c74b8cc, and its rtl check on the routed layout `nine-1`. Release 1.1 is made from main once the whole sign-off passes. Every figure in the table below is release 1.0's unless its row says otherwise.
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | target | specification | measured | run |
 |---|---|---|---|
 | output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `release-3` sign-off bench, gatesim |
-| both 4,096-point transforms | at most 12,400 core cycles | 12,300 | `release-3` bench `workload` |
-| IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3); 15 on main after the release, with the three-stage butterfly | engine assertion, every bench run; `bfly3-ci` after the release |
+| both 4,096-point transforms | at most 12,400 core cycles | 12,300; 12,297 on main with the block schedule | `release-3` bench `workload`; sign-off bench on c74b8cc |
+| IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3); 9 on main with the block schedule | engine assertions, every bench run; sign-off bench on c74b8cc |
 | cells | about 80,000 in the corrected plan (first estimate about 50,000) | 79,370 after synthesis, 14,261 flip-flops; 92,219 placed cells with the clock tree, repair and hold buffers and taps | `release-3` |
 | die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `release-3` sign-off goals |
 | utilization at the floorplan | 52% | 52% (46,210 um2 of cells and SRAMs in a core 298.1 um square) | `release-3` floorplan report |
@@ -48,7 +48,7 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 
 ## Closed and open
 
-The RTL was frozen at commit d10623d (see the specification's section on the freeze). The butterfly and the engine have changed since release 1.0 for review R3, and a new freeze follows once the latency closes; the outline is a 302.40 um square die, held by the limits.
+The RTL was frozen at commit d10623d (see the specification's section on the freeze). The butterfly, the engine, the precoder's fill and the CP inserter's read map have changed since release 1.0 for review R3, and a new freeze follows with release 1.1; the outline is a 302.40 um square die, held by the limits.
 
 Closed:
 
@@ -65,7 +65,7 @@ Closed:
 
 Open:
 
-- the IFFT's read-to-write latency of 19 cycles in release 1.0 and 15 on main, against 9 (review R3). The model holds a buffer layout and schedule that its checker proves within 9 cycles at every size (the specification's section on the latency). The RTL keeps natural order. Since the release the butterfly has the three stages that the schedule needs, and it meets timing at placement and in sign-off's slack check of its routed layout, which is all that was run on it (`runs/butterfly-stages.rst`). Taking the schedule still needs a new engine sequencer, a pair-wise precoder fill and a new read map in the CP inserter;
+- release 1.0 keeps its IFFT latency of 19 cycles (review R3). Main meets 9 with the block schedule; its layout has not yet been through the whole sign-off run;
 - `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 227 to 239 ps before a rise cut a sample OCC pulse short, because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
 - scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it.
