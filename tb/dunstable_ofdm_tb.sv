@@ -52,6 +52,8 @@ module dunstable_ofdm_tb;
   localparam int SURPLUS_HOLD = 400;            // last PRG beat held
   localparam int SURPLUS_DELAY = 149;           // surplus beat after the last PRG beat, first packet
   localparam int SURPLUS_STEP = 3;              // added for each later packet
+  localparam int PACE_FROM = 8;                 // first PRG beat sent at the paced rate
+  localparam int PACE_PERIOD = 25;              // one cycle more than a 2-RB PRG's bins
 
   // MONITOR MODES
   localparam int COMPARE = 0;                   // every sample against the next expected one
@@ -1203,7 +1205,11 @@ module dunstable_ofdm_tb;
   // follows after a delay that grows by packet. The middle packets' delays put the surplus beat into the
   // last cycles of the precoder's walk, where a beat wrongly taken as a PRG would still be in the phase
   // multiplier when the next symbol starts.
+  // Before that, PRG beat PACE_FROM is held until the walk waits for it, and the beats after it come one
+  // every PACE_PERIOD cycles. The walk then stalls for exactly one cycle before each of their PRGs, which
+  // puts a pair's read-back into the cycle of the previous pair's write.
   task automatic test_surplus_weights(string name);
+    int first_weight;
     int last_weight;
     desc_gap_percent = 0;
     re_gap_percent = 0;
@@ -1215,10 +1221,22 @@ module dunstable_ofdm_tb;
     apply_settings();
     begin_output(0, 1);
     start_streams(0);
-    desc_limit = desc_start[1] - 2;
+    desc_limit = desc_start[0] + 3 + PACE_FROM;
     set_run(1);
     for (int s = 0; s < symbol_count; s++) begin
+      first_weight = desc_start[s] + 3;
       last_weight = desc_start[s + 1] - 2;
+
+      // paced PRG beats
+      while (desc_next < first_weight + PACE_FROM)
+        @(posedge core_clk);
+      repeat (SURPLUS_HOLD) @(posedge core_clk);
+      for (int beat = first_weight + PACE_FROM; beat < last_weight; beat++) begin
+        desc_limit = beat + 1;
+        repeat (PACE_PERIOD) @(posedge core_clk);
+      end
+
+      // last PRG beat and the surplus beat
       while (desc_next < last_weight)
         @(posedge core_clk);
       repeat (SURPLUS_HOLD) @(posedge core_clk);
@@ -1226,7 +1244,7 @@ module dunstable_ofdm_tb;
       while (desc_next <= last_weight)
         @(posedge core_clk);
       repeat (SURPLUS_DELAY + SURPLUS_STEP * s) @(posedge core_clk);
-      desc_limit = s + 1 < symbol_count ? desc_start[s + 2] - 2 : desc_count;
+      desc_limit = s + 1 < symbol_count ? desc_start[s + 1] + 3 + PACE_FROM : desc_count;
     end
     finish_case(1);
   endtask
