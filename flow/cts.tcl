@@ -446,45 +446,42 @@ foreach {clock count} $test_delay_count {
 # SELECT LATCH INPUTS
 # scan_en reaches the select latches from its pin with less delay than test_clk has to their clock
 # pins, so a scan_en change just after a test_clk rise at the pins would pass a latch that is still
-# closing. Delay buffers ahead of the latches' D pins keep scan_en's earliest arrival there a margin
-# past the latest test_clk rise at the latches, so that the OCC's scan_en window stays before the
-# rise at the pins, where the specification puts it.
-proc latch_shortfall {} {
+# closing. Delay buffers ahead of each latch's D pin keep scan_en's earliest arrival there a margin
+# past the latest test_clk rise at that latch, so that the OCC's scan_en window stays before the
+# rise at the pins, where the specification puts it. Each latch gets its own chain, because their
+# test_clk arrivals can differ by some 50 ps, and a chain sized for the later one moved the other
+# OCC's window 0.1 ns earlier (nine-1).
+proc latch_shortfall {latch} {
   estimate_parasitics -placement
-  set worst -1e9
-  foreach latch $::test_latches {
-    set data [get_pins [$latch getName]/D]
-    set early [expr {min([get_property $data arrival_min_rise], [get_property $data arrival_min_fall])}]
-    set closing [get_property [get_pins [$latch getName]/CLK] arrival_min_rise]
-    set worst [expr {max($worst, $closing + $::latch_margin - $early)}]
-    puts [format "cts: %s scan_en at D from %.1f, test_clk rise at CLK %.1f" [$latch getName] $early $closing]
-  }
-  return $worst
+  set data [get_pins [$latch getName]/D]
+  set early [expr {min([get_property $data arrival_min_rise], [get_property $data arrival_min_fall])}]
+  set closing [get_property [get_pins [$latch getName]/CLK] arrival_min_rise]
+  puts [format "cts: %s scan_en at D from %.1f, test_clk rise at CLK %.1f" [$latch getName] $early $closing]
+  return [expr {$closing + $::latch_margin - $early}]
 }
 # Both arrivals are early ones, which the session takes from the FF corner, where 40 ps is about
 # 65 ps at SS. More would push the window's far end past the 0.2 ns that the specification gives.
 set latch_margin 40.0
 set latch_delay_limit 12
 set_input_delay 0 -clock test_clk [get_ports scan_en]
-set latch_pins [lmap latch $test_latches {string cat [$latch getName] /D}]
-lassign {0.0 0.0} latch_x latch_y
 foreach latch $test_latches {
+  set name [$latch getName]
+  set owner [lindex [split $name .] 0]
   lassign [$latch getLocation] x y
-  set latch_x [expr {$latch_x + $x / double($dbu) / [llength $test_latches]}]
-  set latch_y [expr {$latch_y + $y / double($dbu) / [llength $test_latches]}]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set latch_delays 0
+  set shortfall [latch_shortfall $latch]
+  while {$shortfall > 0.0 && $latch_delays < $latch_delay_limit} {
+    incr latch_delays
+    insert_buffer -buffer_cell $test_delay_buffer -load_pins [list $name/D] -location $location \
+      -buffer_name select_delay_${owner}_$latch_delays -net_name select_delay_net_${owner}_$latch_delays
+    set shortfall [latch_shortfall $latch]
+  }
+  if {$shortfall > 0.0} {
+    error [format "cts: scan_en still %.1f ps short at %s after %d delay buffers" $shortfall $name $latch_delays]
+  }
+  puts "cts: $latch_delays delay buffers ahead of $name"
 }
-set latch_delays 0
-set shortfall [latch_shortfall]
-while {$shortfall > 0.0 && $latch_delays < $latch_delay_limit} {
-  incr latch_delays
-  insert_buffer -buffer_cell $test_delay_buffer -load_pins $latch_pins -location [list $latch_x $latch_y] \
-    -buffer_name select_delay_$latch_delays -net_name select_delay_net_$latch_delays
-  set shortfall [latch_shortfall]
-}
-if {$shortfall > 0.0} {
-  error [format "cts: scan_en still %.1f ps short at the select latches after %d delay buffers" $shortfall $latch_delays]
-}
-puts "cts: $latch_delays delay buffers ahead of the select latches"
 foreach inst [$block getInsts] {
   if {[string match select_delay_* [$inst getName]]} {
     lappend test_nets [[$inst findITerm Y] getNet]
