@@ -24,15 +24,16 @@ run() {
   verdict=$(grep "^OCC SIM \(PASS\|FAIL\)" "$log" | tail -1)
   [ -n "$verdict" ] || verdict="OCC SIM FAIL (no verdict, simulator status $sim_status)"
   # Violations inside the mode switches' windows, which the testbench prints in ns, are counted
-  # apart; the simulator's ticks are picoseconds.
-  awk '/^OCC SIM unchecked/ { from[n] = $4 * 1000; to[n++] = $5 * 1000; next }
+  # apart; the simulator's ticks are picoseconds. The log is read twice, because the simulator can
+  # print a violation ahead of the line that opens its window.
+  awk 'NR == FNR { if ($0 ~ /^OCC SIM unchecked/) { from[n] = $4 * 1000; to[n++] = $5 * 1000 }; next }
        /timing check .* failed/ {
          match($0, /at tick [0-9]+/); tick = substr($0, RSTART + 8, RLENGTH - 8) + 0
          inside = 0
          for (k = 0; k < n; k++) if (tick >= from[k] && tick <= to[k]) inside = 1
          sub(/.*warning: /, "")
          print (inside ? "switch " : "check ") $0
-       }' "$log" > "$build/$name.violations"
+       }' "$log" "$log" > "$build/$name.violations"
   switches=$(grep -c "^switch " "$build/$name.violations")
   violations=$(grep -c "^check " "$build/$name.violations")
   if [ "$switches" -gt 0 ]; then
