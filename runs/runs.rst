@@ -376,3 +376,33 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``butterfly-stages.rst``
+   * - nine-1
+     - c74b8cc
+     - block schedule, flow to the ECO stage; placement +35.6 / +11.6 (flow); sign-off --only slack, electrical and rtl: passed
+     - +21.5 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     -
+     - 0 counted
+     - 46,332
+     - ``block-schedule.rst``
+   * - release-4
+     - 1b00254
+     - make release from a clean clone, stopped in the routed OCC simulation (pulses cut short by scan_en falls 344 to 356 ps before a test_clk rise)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``block-schedule.rst``
+   * - nine-2
+     - e724a79
+     - nine-1 with a scan_en delay chain for each select latch, from the clock tree on; routed OCC simulation passed (window 247 to 258 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``block-schedule.rst``
