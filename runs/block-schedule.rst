@@ -49,7 +49,7 @@ All 30 drawn mutants and all 20 of the control set were caught. Mutant 90 (``asy
 Layout ``nine-1``
 -----------------
 
-The unchanged flow placed the design at 53% utilization. The flow's timer at placement gave setup +35.6 ps at SS, on the precoder's phase multiplier, and +42.5 ps on the worst engine path (butterfly stage 2), with hold +11.6 ps at FF. The new paths from the SRAMs into the operand words and into the precoder's read word are not among the worst, so the floorplan stays as it was: the placer puts the engine's operand and hold registers between the two bands of sample-buffer SRAMs east of the keep-out, where the old capture registers were. The router counted no violation, and left the usual 187 markers that it does not count.
+The unchanged flow placed the design at 53% utilization. The flow's timer at placement gave setup +35.6 ps at SS, on the precoder's phase multiplier, and +42.5 ps on the worst engine path (butterfly stage 2), with hold +11.6 ps at FF. The new paths from the SRAMs into the operand words and into the precoder's read word are not among the worst, so the floorplan stays as it was: the placer puts the engine's operand and hold registers between the two bands of sample-buffer SRAMs east of the keep-out (x 176 to 232 um and y 100 to 180 um in the core of nine-1). The router counted no violation, and left the usual 187 markers that it does not count.
 
 Sign-off on the routed layout (``--only slack,electrical`` and ``--only rtl``)::
 
