@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``release-3``).
+The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``release-5``). The findings on release 1.0 give the figures of the run that closed them.
 
 First review
 ------------
@@ -45,7 +45,7 @@ First review
      - high
      - The select is retimed by a latch open while ``test_clk`` is low and changes only with the gate closed.
      - OCC simulation on the RTL and on the routed netlist's OCC cells with SS delays, ``scan_en`` edges swept across the ``test_clk`` period and every 1 ps within 0.5 ns of its edges; ``make scan-en-timing`` times ``scan_en`` into the select latches and the scan flops
-     - passed; with delays a ``scan_en`` fall shortly before a ``test_clk`` rise cuts a pulse short (40 to 150 ps before it on route-11, 227 to 239 ps once the latch inputs were delayed), so ``scan_en`` has a 0.3 ns setup window before each rise, which the sweep leaves out
+     - passed; with delays a ``scan_en`` fall shortly before a ``test_clk`` rise cuts a pulse short (40 to 150 ps before it on route-11, 227 to 239 ps once the latch inputs were delayed, 247 to 258 ps in ``release-5``, where each latch has its own delay chain), so ``scan_en`` has a 0.3 ns setup window before each rise, which the sweep leaves out
    * - R6
      - ``tready`` stays high for the rest of the cycle after an asynchronous reset asserts, so the mapper retires a beat that the reset drops.
      - high
@@ -57,7 +57,7 @@ First review
      - high
      - Insertion is measured from the ICG's clock pin; the north band is flipped; the OCC sits at the sink centroid with LVT or SLVT roots; the core clock enters on the south edge.
      - ``make clock-report`` on the routed tree at SS
-     - passed (250.8 ps from the core ICG, 20.3 ps skew, ``release-3``)
+     - passed (248.9 ps from the core ICG, 29.8 ps skew, ``release-5``)
    * - R8
      - A scaling, size or rate change applied while three symbols are in flight corrupts them.
      - medium
@@ -81,7 +81,7 @@ First review
      - medium
      - Power and IR drop are computed at SS with 4 mW per SRAM, from the block's own supply pins.
      - sign-off IR check at SS
-     - passed (1.32% VDD, 1.15% VSS, ``release-3``)
+     - passed (1.02% VDD, 1.18% VSS, ``release-5``)
 
 Second review
 -------------
@@ -222,5 +222,5 @@ The new buffer layout and block schedule changed the architecture, so the plan w
      - The engine's operand registers must take words from both ports and both banks, which a side multiplexer alone cannot give.
      - low
      - A sample-buffer read passes the side multiplexer and one AND-OR level with registered selects, as the specification now states.
-     - layout timing at SS (``nine-1``)
-     - open
+     - sign-off slack on the routed layout (``nine-1``, ``release-5``)
+     - passed (+36.1 ps setup at SS in ``release-5``, on the butterfly)

@@ -28,12 +28,12 @@ These notes are for the owner of the vector signal generator's top level, which 
      - ``dunstable_ofdm_MODE_CORNER.sdc``
      - each mode at SS and FF
 
-Unless stated otherwise, the figures below come from run ``release-3`` of release 1.0, at commit 51320e3, at SS (0.63 V, 100 C) on the extracted routed layout.
+Unless stated otherwise, the figures below come from run ``release-5`` of release 1.1, at commit 5dffca0, at SS (0.63 V, 100 C) on the extracted routed layout.
 
 Placement and pins
 ------------------
 
-The outline is 302.40 um square. The block is placed unrotated so that its pin edges face their neighbours.
+The outline is 300.24 um square. The block is placed unrotated so that its pin edges face their neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -64,13 +64,13 @@ Supply pins
 Keep-out and the sensor
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The keep-out for the chip's thermal sensor and process monitor spans x = 71.712 to 171.126 um and y = 101.52 to 200.88 um from the block's origin, one ninth of the outline, centred 40% from the west edge and halfway up beside the IFFT. It holds no cells, no rails and no wires on M1 to M4. The block's M5 and M6 straps, its M7 to M9 mesh and its own signal wires on M5 to M7 cross it.
+The keep-out for the chip's thermal sensor and process monitor spans x = 71.172 to 169.884 um and y = 100.71 to 199.53 um from the block's origin, one ninth of the outline, centred 40% from the west edge and halfway up beside the IFFT. It holds no cells, no rails and no wires on M1 to M4. The block's M5 and M6 straps, its M7 to M9 mesh and its own signal wires on M5 to M7 cross it.
 
 The sensor is placed by the top level anywhere inside the keep-out, on the standard-cell rows of the top's own grid. Its wires reach it this way:
 
 - Inside the keep-out, on M1 to M4, which the block leaves empty.
 - Up through a window at x = 121.716 to 126.036 um and y = 192.72 to 196.72 um, near the keep-out's north edge, where M5, M6 and M7 are empty too. The top's via stacks (V4 to V6) stand there.
-- North on M7 through a corridor over the same x range from the window to the block's north edge at y = 302.40 um. M7 is vertical with a pitch of 0.064 um, so the corridor holds 67 tracks. Nothing of the block is drawn there on M7, and the block's M6 and M8 straps pass below and above it.
+- North on M7 through a corridor over the same x range from the window to the block's north edge at y = 300.24 um. M7 is vertical with a pitch of 0.064 um, so the corridor holds 67 tracks. Nothing of the block is drawn there on M7, and the block's M6 and M8 straps pass below and above it.
 
 The sensor's supply comes the same way. The block's straps over the keep-out are not pins and must not be tapped. The LEF abstract obstructs every layer over the whole block except the keep-out on M1 to M4, the window on M5 to M7 and the corridor on M7. ``make handoff`` checks the abstract for that, and ``make layout-openings`` checks that the final GDS has nothing drawn in any of those boxes.
 
@@ -90,20 +90,20 @@ Each functional clock enters a port and passes the block's own clock controller 
    * - ``core_clk``
      - core PLL, south
      - core OCC, east of the keep-out at mid-height
-     - 328.5 / 337.5 / 348.8
-     - 250.8
+     - 316.0 / 332.2 / 345.8
+     - 248.9
    * - ``sample_clk``
      - DAC clock synthesizer, east
      - sample OCC, at the east edge
-     - 263.5 / 265.0 / 266.3
-     - 225.1
+     - 302.7 / 304.7 / 306.2
+     - 262.2
    * - ``ring_clk``
      - ring, north
      - ring mux
-     - 142.3 / 144.8 / 147.5
-     - 107.5
+     - 183.6 / 186.1 / 189.3
+     - 149.9
 
-The SRAMs' clock pins sit on the core register tree, at 328 to 344 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. The sample tree has four delay buffers at its root, which bring its registers to the core tree's arrival in scan shift, so the sample clock's latency from its port is about 100 ps longer than the tree itself needs. In scan shift ``test_clk`` reaches the core registers 312.9 ps after its port on average, the sample registers 318.1 ps and the ring registers 300.0 ps, within 18.2 ps of each other. The figures are from the clock report (``make clock-report``). Skew is 20.3 ps over the core registers and SRAMs, 2.8 ps in the sample domain and 5.2 ps in the ring domain.
+The SRAMs' clock pins sit on the core register tree, at 325 to 339 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. The sample tree has five delay buffers at its root and the ring tree two, which bring their registers to the core tree's arrival in scan shift, so the sample clock's latency from its port is about 120 ps longer than the tree itself needs. In scan shift ``test_clk`` reaches the core registers 312.7 ps after its port on average, the sample registers 342.5 ps and the ring registers 314.4 ps, within 29.8 ps of each other. The figures are from the clock report (``make clock-report``). Skew is 29.8 ps over the core registers and SRAMs, 3.5 ps in the sample domain and 5.7 ps in the ring domain.
 
 Core, sample and ring are asynchronous to each other inside the block, and the top needs no relation between them.
 
@@ -176,12 +176,12 @@ The Liberty views are written one corner a session from the mode's constraints w
 
 The top times shift with the shift views, its own ``test_clk`` and its scan ports held as in the block's shift constraints, and capture with the capture views at the functional periods. For flat timing, the top reads the netlist, the SPEF of the corner and the mode's SDC of the same corner.
 
-Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. A timer session on the release netlist with each mode's constraints, outside ``make``, found no path from an input through an SRAM pin and none from an SRAM pin to an output. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
+Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. A timer session on release 1.0's netlist (run ``release-2``) with each mode's constraints, outside ``make``, found no path from an input through an SRAM pin and none from an SRAM pin to an output. It was not repeated on release 1.1. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst hold slack between the block's registers is +10.6 ps, between two butterfly registers in functional and shift mode at FF. The worst at a port, and of the block, is +9.0 ps, from ``ring_in_data[3]`` in capture at FF, against a minimum input delay of 0 ps after ``test_clk``'s mean arrival. Flat timing of a top with its blocks commonly reads hold a few picoseconds worse inside a block than the block alone, so the top should check hold flat at FF rather than take the margin for granted.
+The worst hold slack of the block is +11.8 ps, between two butterfly registers in every mode at FF. No path from or to a port is among the 15 worst hold paths of any mode's report, the last of which has +20.1 ps in capture. In release 1.0 the worst at a port was +9.0 ps, from ``ring_in_data[3]`` in capture at FF, against a minimum input delay of 0 ps after ``test_clk``'s mean arrival. Flat timing of a top with its blocks commonly reads hold a few picoseconds worse inside a block than the block alone, so the top should check hold flat at FF rather than take the margin for granted.
 
 Resets
 ------
@@ -220,7 +220,7 @@ Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``test
      - flip-flops each
    * - 0 to 9
      - core
-     - 1,382
+     - 1,193 or 1,194
    * - 10
      - sample
      - 113
@@ -228,7 +228,7 @@ Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``test
      - ring
      - 316
 
-Every chain inverts, because the kit's scan flip-flop has only an inverted output. A pattern takes 1,382 shift cycles, the longest chain, which is 13.82 us at 100 MHz; unloading the last pattern overlaps loading the next. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``), and the enabled OCC sends exactly two full-width PLL pulses. ``scan_en`` must stay low for at least six PLL cycles plus half a ``test_clk`` period, so one ``test_clk`` period serves every capture. The tester sets the resets and the OCC enables in shift and holds them through each capture, and moves ``scan_en`` only within 4.5 ns after a ``test_clk`` rise: a fall in the last 0.3 ns before a rise can cut a pulse short at the OCC output. ``scan_out`` is 0 while ``test_mode`` is 0.
+Every chain inverts, because the kit's scan flip-flop has only an inverted output. A pattern takes 1,194 shift cycles, the longest chain, which is 11.94 us at 100 MHz; unloading the last pattern overlaps loading the next. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``), and the enabled OCC sends exactly two full-width PLL pulses. ``scan_en`` must stay low for at least six PLL cycles plus half a ``test_clk`` period, so one ``test_clk`` period serves every capture. The tester sets the resets and the OCC enables in shift and holds them through each capture, and moves ``scan_en`` only within 4.5 ns after a ``test_clk`` rise: a fall in the last 0.3 ns before a rise can cut a pulse short at the OCC output. ``scan_out`` is 0 while ``test_mode`` is 0.
 
 Power and IR drop
 -----------------
@@ -239,10 +239,10 @@ Power and IR drop
    * - figure
      - value
    * - power at the sustained workload (60 kHz, 4,096 points), SS
-     - 115.9 mW, of which the SRAMs 86.3 mW
+     - 113.8 mW, of which the SRAMs 86.5 mW
    * - static IR drop on ``VDD``
-     - 8.3 mV, 1.32% of 0.63 V, 44% of the 3% budget
+     - 6.4 mV, 1.02% of 0.63 V, 34% of the 3% budget
    * - static IR drop on ``VSS``
-     - 7.3 mV, 1.15%, 38% of the 3% budget
+     - 7.4 mV, 1.18%, 39% of the 3% budget
 
-The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.68% on ``VDD``, 1.85% on ``VSS``) to its own grid. The figures are from sign-off's IR and power checks in run ``release-3``, the SRAMs' share an estimate, since they have only a typical view.
+The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.98% on ``VDD``, 1.82% on ``VSS``) to its own grid. The figures are from sign-off's IR and power checks in run ``release-5``, the SRAMs' share an estimate, since they have only a typical view.

@@ -409,4 +409,4 @@ The bit-exact Python model writes the test cases, and the self-checking testbenc
 RTL freeze
 ----------
 
-The RTL was frozen at commit d10623d, after the first whole sign-off runs. From then on an RTL change needs a reason from a report, a review finding or a failing test. The frozen outline is a square die of 302.40 um (91,446 um2) around a core of 298.08 um, which gives 51.7% utilization at the floorplan.
+The RTL was frozen at commit d10623d, after the first whole sign-off runs. From then on an RTL change needs a reason from a report, a review finding or a failing test. Review R3 was such a reason: the butterfly, the engine, the precoder's fill and the CP inserter's read map changed for it, and the RTL was frozen again at commit 5dffca0, which is release 1.1. The frozen outline is a square die of at most 302.40 um (91,446 um2). The floorplan sizes the core from the cells at 52% utilization, so release 1.0 had a die of 302.40 um around a core of 298.08 um, and release 1.1, with fewer cells, a die of 300.24 um around a core of 295.92 um.

@@ -406,3 +406,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``block-schedule.rst``
+   * - release-5
+     - 5dffca0
+     - release 1.1: make release from a clean clone (make signoff, then signoff run --release) and make handoff; SIGNOFF PASS in both runs
+     - +36.1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     - 46,351
+     - ``release-1.1.rst``

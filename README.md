@@ -4,17 +4,15 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.0 (run `release-3`, after the ECO stage): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, with the M7 corridor by which the chip reaches the sensor running from it to the north edge.
+The routed block of release 1.1 (run `release-5`, after the ECO stage): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, with the M7 corridor by which the chip reaches the sensor running from it to the north edge.
 
-**Release 1.0 is commit 51320e3 (run `release-3`).** From a clean checkout with an empty build folder, `make release` ran `make signoff` and then `signoff run --release`, one after the other, and `make handoff` followed:
+**Release 1.1 is commit 5dffca0 (run `release-5`).** From a clean checkout with an empty build folder, `make release` ran `make signoff` and then `signoff run --release`, one after the other, and `make handoff` followed:
 
 - `make signoff`: every own check passed, and the sign-off run gave **SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**;
 - `signoff run --release`: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with `record` passed against the figures that `make signoff` had just written;
 - `make handoff`: every view built, the LEF check and the read check of all six constraint files passed (`handoff_read_check: PASS` for each mode at SS and FF, no unmatched object, no port more than 1 ps from the committed constraints).
 
-`runs/release-1.0.rst` holds the report lines, the worst paths, the hand-off files and the earlier attempts (`release-1`, stopped on a scan chain that ended on a synchronizer's first stage, `release-2`, whose `--release` run read an old record, and a first start of `release-3` at 29bf8a4, which a machine stop cut off during its `--release` run). The IFFT's read-to-write latency is missed and stays in `signoff/pending`, with the `scan_en` window that no check times. Later jobs start from commit 51320e3.
-
-Main has moved on since the release, for review R3. The butterfly has three register stages (commits 1afe346 to ce778fa, `runs/butterfly-stages.rst`), and the IFFT runs the block schedule of the specification's section on the read-to-write latency: the precoder fills the buffers a bin pair at a time, the engine works in blocks of eight butterflies on layouts generated from the model, and the CP inserter reads through the last pass's layout (commits 3d612a7 to c74b8cc). The latency is nine cycles in every bench run. Sign-off's lock, design, bench, coverage and mutants checks pass on commit c74b8cc, and its rtl check on the routed layout `nine-1`. Release 1.1 is made from main once the whole sign-off passes. Every figure in the table below is release 1.0's unless its row says otherwise.
+Release 1.1 takes the IFFT's read-to-write latency from 19 cycles to the specification's 9 (review R3). The engine runs the block schedule of the specification's section on the latency, the precoder fills the buffers a bin pair at a time, and the CP inserter reads through the last pass's layout. `runs/release-1.1.rst` holds the report lines and figures, and `runs/block-schedule.rst` the RTL, the bench and the first release attempt (`release-4`), which stopped in the routed OCC simulation until each select latch got its own `scan_en` delay chain. Release 1.0 is commit 51320e3 (`runs/release-1.0.rst`). Every figure below is release 1.1's.
 
 ## Targets and results
 
@@ -22,55 +20,55 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `release-3` sign-off bench, gatesim |
-| both 4,096-point transforms | at most 12,400 core cycles | 12,300; 12,297 on main with the block schedule | `release-3` bench `workload`; sign-off bench on c74b8cc |
-| IFFT read-to-write latency | at most 9 cycles | 19, listed miss (review R3); 9 on main with the block schedule | engine assertions, every bench run; sign-off bench on c74b8cc |
-| cells | about 80,000 in the corrected plan (first estimate about 50,000) | 79,370 after synthesis, 14,261 flip-flops; 92,219 placed cells with the clock tree, repair and hold buffers and taps | `release-3` |
-| die | 302.40 um square (frozen) | 302.40 um square, 91,446 um2 | `release-3` sign-off goals |
-| utilization at the floorplan | 52% | 52% (46,210 um2 of cells and SRAMs in a core 298.1 um square) | `release-3` floorplan report |
-| setup, all modes, SS/TT/FF | not negative | +23.8 ps (func and capture at SS) | `release-3` sign-off slack |
-| hold, all modes, SS/TT/FF | not negative | +9.0 ps (capture at FF, from `ring_in_data[3]`); +10.6 ps between registers (func and shift at FF) | `release-3` sign-off slack |
-| capture mode, both functional periods | met, with every OCC gating check | core +23.8 ps, sample +637.7 ps at SS; both OCC gate enables met (worst +91.7 ps hold at FF) | `release-3` sign-off slack, `make occ-gating` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 227 ps against 320 ps, clock pins 40.0 ps against 60 ps at TT | `release-3` sign-off electrical, clocks |
-| skew, core and sample | at most 80 ps | 20.3 ps, 2.8 ps | `release-3`, `make clock-report` |
-| insertion from each OCC | at most 350 ps | 250.8 ps core, 225.1 ps sample (four delay buffers that meet the core tree in shift) | `release-3`, `make clock-report` |
-| SLVT share | at most 35% of cells | 4.8% | `release-3`, `make vt-share` |
-| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.32% VDD (8.3 mV), 1.15% VSS | `release-3` sign-off ir |
-| power at SS, workload | | 115.9 mW, of which the SRAMs 86.3 mW | `release-3` sign-off power |
-| DRC, LVS, routing | clean | clean: no DRC violation, LVS 7 of 7, routing 5 of 5 | `release-3` sign-off |
-| keep-out and sensor access | no cells, no routing below M5 | nothing drawn in the keep-out below M5 nor in the sensor's window and corridor | `release-3`, `make layout-openings` |
-| mutants | 85% of all, 70% of control | every mutant caught, all and control (100%) | `release-3` sign-off mutants |
-| coverage | 90% lines and branches | 98.6% lines, 98.3% branches | `release-3` sign-off coverage |
-| `scan_en` in shift, from its pin | not negative | both select latches: setup +4,678.0 ps SS, +4,907.1 ps FF, hold +398.9 ps SS, +229.3 ps FF; SE pins of all 14,249 scan flops: setup +3,915.2 ps SS, +4,518.3 ps FF, hold +222.5 ps SS, +99.6 ps FF | `release-3`, `make scan-en-timing` |
-| scan shift through every chain | | 12 chains (10 of 1,382, 113 and 316 flops), passed on the post-ECO netlist | `release-3`, `make scan-shift` |
-| OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, on the RTL and on the routed OCC cells with SS delays | `release-3`, `make occ-sim occ-sim-netlist` |
-| `test_clk` in shift | the core, sample and ring trees meet | mean arrival 312.9, 318.1 and 300.0 ps from the pin, within 18.2 ps; the ECO stage inserts 478 + 8 hold buffers (1,290 + 3 in `release-2`) | `release-3`, `make clock-report`, ECO log |
+| output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the netlists | `release-5` sign-off bench, gatesim |
+| both 4,096-point transforms | at most 12,400 core cycles | 12,297 | `release-5` bench `workload` |
+| IFFT read-to-write latency | at most 9 cycles | 9 in every bench run (19 in release 1.0) | engine assertions, `release-5` sign-off bench |
+| cells | about 80,000 in the corrected plan (first estimate about 50,000) | 75,355 after synthesis, 12,379 flip-flops; 86,973 placed cells with the clock tree, repair and hold buffers and taps | `release-5` |
+| die | at most 302.40 um square (frozen) | 300.24 um square, 90,144 um2 | `release-5` sign-off goals |
+| utilization at the floorplan | 52% | 52% (45,326 um2 of cells and SRAMs in a core 295.9 um square) | `release-5` floorplan report |
+| setup, all modes, SS/TT/FF | not negative | +36.1 ps (func and capture at SS) | `release-5` sign-off slack |
+| hold, all modes, SS/TT/FF | not negative | +11.8 ps (every mode at FF, between registers) | `release-5` sign-off slack |
+| capture mode, both functional periods | met, with every OCC gating check | core +36.1 ps, sample +412.3 ps at SS; both OCC gate enables met (worst +179.2 ps hold at FF) | `release-5` sign-off slack, `make occ-gating` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 228.6 ps against 320 ps, clock pins 39.2 ps against 60 ps at TT | `release-5` sign-off electrical, clocks |
+| skew, core and sample | at most 80 ps | 29.8 ps, 3.5 ps | `release-5`, `make clock-report` |
+| insertion from each OCC | at most 350 ps | 248.9 ps core, 262.2 ps sample (with the delay buffers that meet the core tree in shift) | `release-5`, `make clock-report` |
+| SLVT share | at most 35% of cells | 8.7% | `release-5`, `make vt-share` |
+| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.02% VDD (6.4 mV), 1.18% VSS (7.4 mV) | `release-5` sign-off ir |
+| power at SS, workload | | 113.8 mW, of which the SRAMs 86.5 mW | `release-5` sign-off power |
+| DRC, LVS, routing | clean | clean: no DRC violation, LVS 7 of 7, routing 5 of 5 | `release-5` sign-off |
+| keep-out and sensor access | no cells, no routing below M5 | nothing drawn in the keep-out below M5 nor in the sensor's window and corridor | `release-5`, `make layout-openings` |
+| mutants | 85% of all, 70% of control | every mutant caught, all and control (100%) | `release-5` sign-off mutants |
+| coverage | 90% lines and branches | 98.7% lines, 98.3% branches | `release-5` sign-off coverage |
+| `scan_en` in shift, from its pin | not negative | both select latches: setup +4,698.8 ps SS, +4,914.6 ps FF, hold +345.6 ps SS, +206.6 ps FF; SE pins of all 12,367 scan flops: setup +4,095.7 ps SS, +4,650.3 ps FF, hold +242.9 ps SS, +108.0 ps FF | `release-5`, `make scan-en-timing` |
+| scan shift through every chain | | 12 chains (10 of 1,193 or 1,194, 113 and 316 flops), passed on the post-ECO netlist | `release-5`, `make scan-shift` |
+| OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, on the RTL and on the routed OCC cells with SS delays | `release-5`, `make occ-sim occ-sim-netlist` |
+| `test_clk` in shift | the core, sample and ring trees meet | mean arrival 312.7, 342.5 and 314.4 ps from the pin, within 29.8 ps; the ECO stage inserts 149 + 9 hold buffers | `release-5`, `make clock-report`, ECO log |
 
 ## Closed and open
 
-The RTL was frozen at commit d10623d (see the specification's section on the freeze). The butterfly, the engine, the precoder's fill and the CP inserter's read map have changed since release 1.0 for review R3, and a new freeze follows with release 1.1; the outline is a 302.40 um square die, held by the limits.
+The RTL was frozen at commit d10623d, and again at release 1.1's commit 5dffca0 after the changes for review R3 (see the specification's section on the freeze). The limits hold the outline to a die of at most 302.40 um square.
 
 Closed:
 
-- the specification, with the planned size by unit beside the first estimates, the interface note, integration notes and review table;
+- the specification, with the planned size by unit beside the first estimates, the interface note, integration notes and review table, with a review of the nine-cycle schedule;
 - the bit-exact model, its tests and the nine test cases;
 - the full RTL at `BFLY_WIDTH` = 14, the self-checking testbench with twelve runs, coverage and mutants;
-- the RTL comparison, with only the 18 two-dimensional register arrays that synthesis names apart listed as `[[retimed]]` (`runs/rtl-comparison.rst`);
+- the IFFT's read-to-write latency of nine cycles (review R3), with the block schedule, the pair-wise precoder fill and the CP inserter's final map (`runs/block-schedule.rst`);
+- the RTL comparison, with only the two-dimensional register arrays that synthesis names apart listed as `[[retimed]]`: three in the butterfly and twelve in the precoder (`runs/rtl-comparison.rst`);
 - the three-mode constraints, the flow from synthesis to GDS with the shift-mode ECO stage, and the equivalence of the placed netlist with the RTL;
 - `test_clk`'s distribution, built by the clock-tree script with a driver for each mux, the trees balanced in shift and the nets kept from repair (`runs/test-clock.rst`);
 - the sensor access: a window on M5 to M7 inside the keep-out and an M7 corridor to the north edge, open in the LEF and empty in the GDS;
-- the hand-off views of release 1.0: GDS, netlist, LEF, Liberty for each mode at SS and FF, SPEF, and a self-contained SDC for each mode and corner, read back and checked;
+- the hand-off views of release 1.1: GDS, netlist, LEF, Liberty for each mode at SS and FF, SPEF, and a self-contained SDC for each mode and corner, read back and checked;
 - the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, `scan_en` timed in shift from its pin to the select latches and the SE pins at SS and FF, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the post-ECO netlist, four-state reset, two copies on one ring, nothing drawn in the keep-out or the sensor access;
-- the worst paths of each mode in the release record (`make worst-paths`).
+- the worst setup and hold path of each mode in the release records; `make worst-paths` broke them down for release 1.0, and release 1.1's record names them without a breakdown.
 
 Open:
 
-- release 1.0 keeps its IFFT latency of 19 cycles (review R3). Main meets 9 with the block schedule; its layout has not yet been through the whole sign-off run;
-- `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 227 to 239 ps before a rise cut a sample OCC pulse short, because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
-- scan chains of 1,382 flops against the 1,000 first planned, since twelve scan ports carry about 14,000 flops;
+- `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 247 to 258 ps before a rise cut a sample OCC pulse short in release 1.1 (227 to 239 ps in release 1.0), because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
+- scan chains of 1,194 flops against the 1,000 first planned, since twelve scan ports carry about 12,400 flops;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it.
-- the RTL comparison lists 18 two-dimensional register arrays as `[[retimed]]`, and 1,186 of its 48,441 compare points, mostly multiplier stages, rest on random runs (`runs/rtl-comparison.rst`). Synthesis can name array bits as the RTL reader does, but that changes the netlist and needs a new layout;
-- no script checks that no path runs through an SRAM pin to or from a port. A timer session on release-2's netlist found none, and it was not repeated on release-3.
+- the RTL comparison lists the two-dimensional register arrays of the butterfly and the precoder as `[[retimed]]`, and in `release-5` 1,164 of its 42,741 compare points rest on random runs, among them the engine's block records (`runs/rtl-comparison.rst`, `runs/block-schedule.rst`). Synthesis can name array bits as the RTL reader does, but that changes the netlist and needs a new layout;
+- no script checks that no path runs through an SRAM pin to or from a port. A timer session on release-2's netlist found none, and it was not repeated on release-3 or release-5.
 
 ## Using the repository
 
