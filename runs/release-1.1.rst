@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 5dffca0, run ``release-5``: release 1.0's block with the IFFT's read-to-write latency within the specification's nine cycles (review R3). The engine runs the block schedule, the precoder fills the buffers a bin pair at a time and the CP inserter reads through the last pass's layout (``block-schedule.rst``). In a clean clone with an empty build folder, ``make release THREADS=4 SIGNOFF_JOBS=10`` ran ``make signoff`` and then ``signoff run --release`` into its own folder, one after the other, and ``make handoff`` followed. The layout used four threads and the same flow as ``nine-2``.
+Release 1.1 is commit 5dffca0, run ``release-5``: release 1.0's block with the IFFT's read-to-write latency within the specification's nine cycles (review R3). The engine runs the block schedule, the precoder fills the buffers a bin pair at a time and the CP inserter reads through the last pass's layout (``block-schedule.rst``). In a clean clone with an empty build folder, ``make release THREADS=4 SIGNOFF_JOBS=10`` ran ``make signoff`` and then ``signoff run --release`` into its own folder, one after the other, and ``make handoff`` ran on the same build during the second run. The layout used four threads and the same flow as ``nine-2``.
 
 release-5 (5dffca0)
 -------------------

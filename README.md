@@ -6,7 +6,7 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 The routed block of release 1.1 (run `release-5`, after the ECO stage): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, with the M7 corridor by which the chip reaches the sensor running from it to the north edge.
 
-**Release 1.1 is commit 5dffca0 (run `release-5`).** From a clean checkout with an empty build folder, `make release` ran `make signoff` and then `signoff run --release`, one after the other, and `make handoff` followed:
+**Release 1.1 is commit 5dffca0 (run `release-5`).** From a clean checkout with an empty build folder, `make release` ran `make signoff` and then `signoff run --release`, one after the other, and `make handoff` ran on the same build during the second run:
 
 - `make signoff`: every own check passed, and the sign-off run gave **SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**;
 - `signoff run --release`: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with `record` passed against the figures that `make signoff` had just written;
