@@ -52,7 +52,7 @@ early-placed: $(FLOW_BUILD)/placed.def
 # Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
 signoff: eco
 	$(MAKE) occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share layout-openings occ-gating scan-en-timing \
-		CHECK_BUILD=$(ECO_BUILD)
+		sram-port-paths CHECK_BUILD=$(ECO_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # RELEASE

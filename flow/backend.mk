@@ -24,7 +24,8 @@ endef
 
 .PHONY: cts route final views eco clock-report vt-share layout-openings occ-gating occ-gating-ss occ-gating-ff \
 	scan-en-timing scan-en-timing-ss scan-en-timing-ff scan-en-timing-case backend-checks backend-check-cases \
-	worst-paths worst-paths-cases
+	worst-paths worst-paths-cases sram-port-paths sram-port-paths-case sram-port-paths-func \
+	sram-port-paths-capture sram-port-paths-shift
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -129,7 +130,30 @@ scan-en-timing-case:
 	grep -q 'scan_en_timing: FAIL u_first/SE setup: slack -' build/scan_en_bad.log
 	grep -q 'scan_en_timing: FAIL u_first/SE hold: slack -' build/scan_en_bad.log
 
-backend-checks: clock-report vt-share layout-openings occ-gating scan-en-timing
+# No timed path from an input port to an SRAM pin, nor from an SRAM pin to an output port, in each mode
+# at SS on the routed netlist, each mode in a session of its own. The SRAMs have only a typical view,
+# so a port arc of the hand-off Liberty through one would rest on an estimate. The paths that it
+# finds go to sram_port_paths_MODE.rpt.
+SRAM_PATHS_MODES = func capture shift
+
+sram-port-paths: $(SRAM_PATHS_MODES:%=sram-port-paths-%)
+
+$(SRAM_PATHS_MODES:%=sram-port-paths-%): sram-port-paths-%: $(CHECK_BUILD)/final.v
+	HANDOFF_NETLIST=$(CHECK_BUILD)/final.v SRAM_PATHS_SDC=constraints/$*.sdc \
+		SRAM_PATHS_SESSION=$(CHECK_BUILD)/sram_port_paths_$* SRAM_PATHS_REPORT=$(CHECK_BUILD)/sram_port_paths_$*.rpt \
+		$(TIMER) scripts/sram_port_paths.tcl | tee $(CHECK_BUILD)/sram_port_paths_$*.log
+
+# The check must fail on a small netlist with one SRAM whose address comes from input ports and whose
+# read data drives an output port.
+sram-port-paths-case:
+	HANDOFF_NETLIST=tests/cases/sram_port_bad.v HANDOFF_TOP=sram_port_bad SRAM_PATHS_EXPECTED=1 \
+		SRAM_PATHS_SDC=tests/cases/sram_port_bad.sdc SRAM_PATHS_SESSION=build/sram_port_bad \
+		$(TIMER) scripts/sram_port_paths.tcl > build/sram_port_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'sram_port_paths: FAIL SRAM pin to output port clk -> u_sram/rd_out\[0\] -> q$$' build/sram_port_bad.log
+	grep -q 'sram_port_paths: FAIL input port to SRAM pin addr\[7\] -> u_sram/addr_in\[7\]$$' build/sram_port_bad.log
+	test $$(grep -c 'sram_port_paths: FAIL ' build/sram_port_bad.log) -eq 9
+
+backend-checks: clock-report vt-share layout-openings occ-gating scan-en-timing sram-port-paths
 
 # WORST PATHS
 # Each mode's worst setup path at SS and worst hold path at FF from a finished sign-off run, with a
@@ -173,7 +197,7 @@ $(CHECK_BUILD)/final_ss.sdf: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.sp
 		$(TIMER) scripts/occ_sdf.tcl > $(CHECK_BUILD)/final_ss_sdf.log 2>&1 || (tail -20 $(CHECK_BUILD)/final_ss_sdf.log; exit 1)
 
 # The own checks must fail on their small bad inputs.
-backend-check-cases: worst-paths-cases scan-en-timing-case
+backend-check-cases: worst-paths-cases scan-en-timing-case sram-port-paths-case
 	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \
 		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
 		$(TIMER) scripts/clock_report.tcl > build/clock_report_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
