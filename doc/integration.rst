@@ -176,7 +176,7 @@ The Liberty views are written one corner a session from the mode's constraints w
 
 The top times shift with the shift views, its own ``test_clk`` and its scan ports held as in the block's shift constraints, and capture with the capture views at the functional periods. For flat timing, the top reads the netlist, the SPEF of the corner and the mode's SDC of the same corner.
 
-Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. A timer session on release 1.0's netlist (run ``release-2``) with each mode's constraints, outside ``make``, found no path from an input through an SRAM pin and none from an SRAM pin to an output. It was not repeated on release 1.1. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
+Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. ``make sram-port-paths`` traces the SRAMs' combinational cones through every arc and times each port found in them with each mode's constraints. On release 1.1's layout (run ``rebuild-5``, the release commit's layout rebuilt) it found no port in either cone, so no path runs from an input to an SRAM pin or from an SRAM pin to an output in any mode. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -68,7 +68,7 @@ Its ``report.json`` holds ``"release": true`` and an empty ``not_run`` list. Its
   handoff_read_check: PASS dunstable_ofdm_shift_ss.sdc: 0 unmatched, 0 errors; 652 port figures, 0 off by more than 1 ps from the committed SDC
   handoff_read_check: PASS dunstable_ofdm_shift_ff.sdc: 0 unmatched, 0 errors; 652 port figures, 0 off by more than 1 ps from the committed SDC
 
-Every file that ``MANIFEST`` lists was present. The equivalence of the placed netlist with the RTL was proved by the CI dry run of 7fb56ca, whose placement is the release's (the commits between them change documents only). ``make worst-paths`` was not run; the table below names each mode's worst paths from the sign-off reports without a breakdown.
+Every file that ``MANIFEST`` lists was present. The equivalence of the placed netlist with the RTL was proved by the CI dry run of 7fb56ca, whose placement is the release's (the commits between them change documents only). ``make worst-paths`` was not run on the release build; the table below names each mode's worst paths from the sign-off reports. The breakdown came later from ``rebuild-5`` (below).
 
 The one ``signoff/pending`` row, the ``scan_en`` select window, is the project's own and is printed, not judged.
 
@@ -140,3 +140,25 @@ Figures
      - 149 + 9
 
 DRC found no violation, LVS passed 7 of 7 and routing 5 of 5. The deck left 94,725 markers in the 15 rules that stock blocks also break, which sign-off does not judge.
+
+After the release: rebuild-5 (e3915fd)
+--------------------------------------
+
+The release build was lost with the machine that held it. At e3915fd, whose RTL, constraints and flow equal 5dffca0's (the commits between change documents only), ``make eco THREADS=4`` in a clean clone rebuilt the layout in about 20 minutes: 149 and 9 hold buffers and a die of 300.24 um square, as in ``release-5``. ``signoff run --only slack -j 8`` on it took 15 minutes and gave setup +36.065 ps and hold +11.778 ps, the figures of ``release-5`` to the femtosecond::
+
+  PASS  slack        54 of 54 items passed, 910 s
+  figures: period_ns=0.88889 setup_slack_ns=0.036065 hold_slack_ns=0.011778
+  SIGNOFF PARTIAL dunstable_ofdm (not signed off): 1 passed; not run: lock, design, bench, ...
+
+On that run, ``make worst-paths WORST_PATHS_RUN=build/signoff-slack`` broke down the worst setup and hold paths (``worst-paths-release-5.rst``). The worst setup path, butterfly ``s1_w[2][1][10]`` to ``s2_high_re[2][16]`` in func and capture, is cell delay: 22 cells take 773 ps and the wires 6 ps, the capture clock arrives 23 ps before the launch clock after pessimism removal, and the derates cost 47 ps; the project's session reads +31.9 ps against sign-off's +36.1 ps. The worst hold path, ``s1_w[0][2][4]`` to the scan input of ``s1_w[0][3][1]`` in every mode, is a direct QN to SI connection of 30 ps against a hold time of 6 ps and an uncertainty of 8 ps; the session reads +12.0 ps against sign-off's +11.8 ps.
+
+The new check ``make sram-port-paths`` (commit 9bd0475) ran on the same layout's netlist, each mode at SS in a session of its own, in 40 s::
+
+  sram_port_paths: fan-in of the SRAM inputs: 1740 startpoints, 0 of them ports; fan-out of the SRAM outputs: 2304 endpoints, 0 of them ports
+  sram_port_paths: PASS SS func.sdc, no path between a port and an SRAM pin
+  sram_port_paths: PASS SS capture.sdc, no path between a port and an SRAM pin
+  sram_port_paths: PASS SS shift.sdc, no path between a port and an SRAM pin
+
+The cones are traced through every arc, held or disabled ones included, so no port reaches an SRAM pin combinationally in any mode, and the timed search had no port to decide. The check failed as intended on its bad input (nine paths: eight address bits from input ports and one read bit to an output). A first version, which searched from all ports at once, had not ended after 23 minutes in capture and shift and was stopped.
+
+No other check was run on ``rebuild-5``; the release figures above stay those of ``release-5``.

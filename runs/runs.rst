@@ -416,3 +416,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 46,351
      - ``release-1.1.rst``
+   * - rebuild-5
+     - e3915fd
+     - release 1.1's layout rebuilt to the ECO stage (RTL, constraints and flow as 5dffca0); sign-off's slack check alone, equal to release-5's; worst-path breakdown and the SRAM-to-port check
+     - +36.1 (sign-off)
+     -
+     - +11.8 (sign-off)
+     -
+     -
+     -
+     - ``release-1.1.rst``

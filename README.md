@@ -60,15 +60,15 @@ Closed:
 - the sensor access: a window on M5 to M7 inside the keep-out and an M7 corridor to the north edge, open in the LEF and empty in the GDS;
 - the hand-off views of release 1.1: GDS, netlist, LEF, Liberty for each mode at SS and FF, SPEF, and a self-contained SDC for each mode and corner, read back and checked;
 - the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, `scan_en` timed in shift from its pin to the select latches and the SE pins at SS and FF, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the post-ECO netlist, four-state reset, two copies on one ring, nothing drawn in the keep-out or the sensor access;
-- the worst setup and hold path of each mode in the release records; `make worst-paths` broke them down for release 1.0, and release 1.1's record names them without a breakdown.
+- the worst setup and hold path of each mode in the release records, broken down by `make worst-paths` for release 1.0 and for release 1.1 (on `rebuild-5`, the release commit's layout rebuilt, whose sign-off slack equals `release-5`'s: `runs/worst-paths-release-5.rst`);
+- no path between a port and an SRAM pin in any mode: `make sram-port-paths` on `rebuild-5`'s netlist (it runs in `make signoff` from commit 9bd0475 on, after release 1.1).
 
 Open:
 
 - `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 247 to 258 ps before a rise cut a sample OCC pulse short in release 1.1 (227 to 239 ps in release 1.0), because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
 - scan chains of 1,194 flops against the 1,000 first planned, since twelve scan ports carry about 12,400 flops;
-- OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it.
-- the RTL comparison lists the two-dimensional register arrays of the butterfly and the precoder as `[[retimed]]`, and in `release-5` 1,164 of its 42,741 compare points rest on random runs, among them the engine's block records (`runs/rtl-comparison.rst`, `runs/block-schedule.rst`). Synthesis can name array bits as the RTL reader does, but that changes the netlist and needs a new layout;
-- no script checks that no path runs through an SRAM pin to or from a port. A timer session on release-2's netlist found none, and it was not repeated on release-3 or release-5.
+- OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it;
+- the RTL comparison lists the two-dimensional register arrays of the butterfly and the precoder as `[[retimed]]`, and in `release-5` 1,164 of its 42,741 compare points rest on random runs, among them the engine's block records (`runs/rtl-comparison.rst`, `runs/block-schedule.rst`). Synthesis can name array bits as the RTL reader does, but that changes the netlist and needs a new layout.
 
 ## Using the repository
 
@@ -84,7 +84,7 @@ Open:
 | `make release` | `make signoff`, then `signoff run --release` into `build/signoff-release`, one after the other |
 | `make worst-paths` | each mode's worst setup and hold paths from a finished sign-off run, with a breakdown of the worst, into `build/worst_paths.rst` |
 | `make handoff` | GDS, netlist, LEF (open over the keep-out and the sensor access, and checked), Liberty for each mode and corner, SPEF and a self-contained SDC for each mode and corner, read back and checked against the committed constraints, in `build/handoff`, listed in its `MANIFEST` |
-| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs |
+| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `sram-port-paths`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs |
 
 The flow needs the installed sign-off command, `signoff`, which judges every result; the machine's open tools (OpenROAD, Verilator, Yosys, KLayout); the ASAP7 platform under `$FLOW_HOME`; and Python 3 with NumPy and pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are in `tools/README.rst`.
 
