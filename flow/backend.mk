@@ -111,17 +111,21 @@ occ-gating-ss occ-gating-ff: occ-gating-%: $(CHECK_BUILD)/final.def $(CHECK_BUIL
 	$(TIMER) scripts/occ_gating.tcl | tee $(CHECK_BUILD)/occ_gating_$*.log
 
 # scan_en from its port to each OCC select latch and to every scan flop's SE pin, setup and hold,
-# in shift with scan_en free and the latch outputs still held (constraints/scan_en.tcl), at SS and
-# FF, each corner in a session of its own. The paths go to scan_en_timing_CORNER.rpt.
+# in shift with scan_en free and the latch outputs still held (constraints/scan_en.tcl); then, with
+# the latch outputs freed (constraints/occ_select.tcl), each select latch through its AND to its
+# clock mux's select pins against test_clk at the mux. At SS and FF, each corner in a session of its
+# own. The paths go to scan_en_timing_CORNER.rpt.
 scan-en-timing: scan-en-timing-ss scan-en-timing-ff
 
-scan-en-timing-ss scan-en-timing-ff: scan-en-timing-%: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_%.spef
+scan-en-timing-ss scan-en-timing-ff: scan-en-timing-%: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_%.spef \
+		constraints/scan_en.tcl constraints/occ_select.tcl
 	HANDOFF_DEF=$(CHECK_BUILD)/final.def HANDOFF_SPEF=$(CHECK_BUILD)/final_$*.spef SCAN_EN_CORNER=$* \
 	SCAN_EN_SESSION=$(CHECK_BUILD)/scan_en_timing_$* SCAN_EN_REPORT=$(CHECK_BUILD)/scan_en_timing_$*.rpt \
 	$(TIMER) scripts/scan_en_timing.tcl | tee $(CHECK_BUILD)/scan_en_timing_$*.log
 
 # The check must fail on a small netlist with one select latch and a scan_en that arrives too late
-# for setup and too early for hold. It needs no layout, so it runs with the other bad inputs.
+# for setup, at the latch and at the mux select, and too early for hold. It needs no layout, so it
+# runs with the other bad inputs.
 scan-en-timing-case:
 	HANDOFF_NETLIST=tests/cases/scan_en_bad.v HANDOFF_TOP=scan_en_bad SCAN_EN_CORNER=SS \
 		SCAN_EN_SDC=tests/cases/scan_en_bad.sdc SCAN_EN_SESSION=build/scan_en_bad \
@@ -129,6 +133,8 @@ scan-en-timing-case:
 	grep -q 'scan_en_timing: FAIL found 1 select latches' build/scan_en_bad.log
 	grep -q 'scan_en_timing: FAIL u_first/SE setup: slack -' build/scan_en_bad.log
 	grep -q 'scan_en_timing: FAIL u_first/SE hold: slack -' build/scan_en_bad.log
+	grep -q 'scan_en_timing: FAIL u_core_occ.u_mux.u_mux/B2 setup: slack -' build/scan_en_bad.log
+	grep -q 'scan_en_timing: FAIL u_core_occ.u_mux.u_mux/A2 setup: slack -' build/scan_en_bad.log
 
 # No timed path from an input port to an SRAM pin, nor from an SRAM pin to an output port, in each mode
 # at SS on the routed netlist, each mode in a session of its own. The SRAMs have only a typical view,

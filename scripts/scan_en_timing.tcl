@@ -4,6 +4,7 @@ set corner [string toupper [handoff_env SCAN_EN_CORNER]]
 set session [file normalize [handoff_env SCAN_EN_SESSION]]
 set sdc [file normalize [handoff_env SCAN_EN_SDC $root_dir/constraints/shift.sdc]]
 set free_sdc [file normalize [handoff_env SCAN_EN_FREE $root_dir/constraints/scan_en.tcl]]
+set select_sdc [file normalize [handoff_env SCAN_EN_SELECT $root_dir/constraints/occ_select.tcl]]
 set report_file [handoff_env SCAN_EN_REPORT /dev/null]
 
 set failures {}
@@ -50,6 +51,34 @@ proc worst_path {pins side} {
     }
   }
   return $worst
+}
+
+# The worst path to one mux select pin, for one side, as worst_path gives it. It must be the data check
+# against test_clk at the mux, and pass through the select latch's output, which launches it when the
+# latch opens, or passes on a scan_en that arrives while it is open.
+proc select_path {pin side latch_output} {
+  set ends [sta::find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  set name [get_full_name $pin]
+  if {[llength $ends] != 1} {
+    fail "$name $side: [llength $ends] timed paths, one expected"
+    return {}
+  }
+  set end [lindex $ends 0]
+  set slack [$end slack]
+  if {![$end is_data_check]} {
+    fail "$name $side: the worst path ends in no data check"
+    return {}
+  }
+  if {![string is double -strict $slack] || abs($slack) > 1e-6} {
+    fail "$name $side: no finite slack ($slack)"
+    return {}
+  }
+  set pins [lmap step [[$end path] pins] {get_full_name $step}]
+  if {$latch_output ni $pins} {
+    fail "$name $side: the worst path does not pass $latch_output"
+    return {}
+  }
+  return [list $slack $name [$end data_arrival_time] [$end data_required_time] [$end target_clk_delay]]
 }
 
 # CHECK LINES
@@ -155,6 +184,45 @@ if {[catch {
     puts $out [sta::redirect_string_end]
   }
   close $out
+
+  # LATCH TO MUX SELECT
+  # With the latch outputs freed (constraints/occ_select.tcl), each select's change at its mux's B2
+  # and, through the inverter, A2: setup against test_clk's next rise at the mux's B1, hold against
+  # the fall there that opened the latch. Freed latches let both clocks through the muxes, so this
+  # part comes after the others, and its paths are added to the report.
+  source $select_sdc
+  set select_pins {}
+  foreach latch $latches {
+    set name [get_full_name $latch]
+    set occ [regsub {\.u_select_latch$} $name {}]
+    if {[sta::pin_case_logic_value [get_pins $name/Q]] in {0 1}} {
+      fail "$name/Q is still held constant, so its path to the mux is not timed"
+    }
+    foreach pin {B2 A2} {
+      set select [get_pins -quiet $occ.u_mux.u_mux/$pin]
+      if {![llength $select]} {
+        fail "$occ.u_mux.u_mux/$pin: no such mux select pin"
+        continue
+      }
+      lappend select_pins $select
+      foreach {side role} {max setup min hold} {
+        set worst [select_path $select $side $name/Q]
+        if {$worst eq ""} continue
+        lassign $worst slack endpoint data required latency
+        check_line $endpoint $role $slack $data $required $latency
+      }
+    }
+  }
+  if {[llength $select_pins]} {
+    set out [open $report_file a]
+    foreach side {max min} {
+      sta::redirect_string_begin
+      report_checks -to $select_pins -path_delay $side -format full_clock_expanded -group_path_count 4 \
+        -endpoint_path_count 1 -digits 2
+      puts $out [sta::redirect_string_end]
+    }
+    close $out
+  }
 } message]} {
   fail "error: [lindex [split $message \n] 0]"
 }
