@@ -44,8 +44,8 @@ First review
      - ``scan_en`` rising while ``test_clk`` is high switches the mux from a low gate output to a high ``test_clk`` and puts an extra edge on both trees.
      - high
      - The select is retimed by a latch open while ``test_clk`` is low and changes only with the gate closed.
-     - OCC simulation on the RTL and on the routed netlist's OCC cells with SS delays, ``scan_en`` edges swept across the ``test_clk`` period and every 1 ps within 0.5 ns of its edges; ``make scan-en-timing`` times ``scan_en`` into the select latches and the scan flops
-     - passed; with delays a ``scan_en`` fall shortly before a ``test_clk`` rise cuts a pulse short (40 to 150 ps before it on route-11, 227 to 239 ps once the latch inputs were delayed, 247 to 258 ps in ``release-5``, where each latch has its own delay chain), so ``scan_en`` has a 0.3 ns setup window before each rise, which the sweep leaves out
+     - OCC simulation on the RTL and on the routed netlist's OCC cells with SS delays, ``scan_en`` edges swept across the ``test_clk`` period and every 1 ps within 0.5 ns of its edges; ``make scan-en-timing`` times ``scan_en`` into the select latches and the scan flops, and each latch through its AND to its mux select
+     - passed; with delays a ``scan_en`` fall shortly before a ``test_clk`` rise cuts a pulse short (40 to 150 ps before it on route-11, 227 to 239 ps once the latch inputs were delayed, 247 to 258 ps in ``release-5``, where each latch has its own delay chain), so ``scan_en`` has a 0.3 ns setup window before each rise, which the sweep leaves out and the timed check at the mux select holds within ``scan_en``'s budget (``rebuild-5``)
    * - R6
      - ``tready`` stays high for the rest of the cycle after an asynchronous reset asserts, so the mapper retires a beat that the reset drops.
      - high
@@ -165,7 +165,7 @@ Reading the release-2 records turned up five weaknesses in what had landed. They
      - high
      - ``make scan-en-timing`` times ``scan_en`` with its shift budget into both latches and every SE pin at SS and FF; the clock-tree script delays ``scan_en`` ahead of the latches so that a change at the ``test_clk`` rise at the pins cannot reach a closing latch.
      - ``make scan-en-timing``, OCC simulation with SS delays
-     - passed (``release-3``: latch hold +229.3 ps, SE hold +99.6 ps at FF); the path from each latch to its mux select is not timed (the 0.3 ns window, ``signoff/pending``)
+     - passed (``release-3``: latch hold +229.3 ps, SE hold +99.6 ps at FF); since commit 4263888 the check also times each latch through its AND to its mux select pins, which passed on ``rebuild-5``, release 1.1's layout rebuilt (worst setup +4,418.1 ps at SS, worst hold +40.7 ps at FF)
    * - L4
      - The run record gives no worst paths, so what limits timing is not on record.
      - low

@@ -77,7 +77,7 @@ Planned size
 
 The architecture plan (section "Data flow and units") first estimated about 54,000 cells at ``BFLY_WIDTH`` = 16 and about 48,000 at 14, since the butterfly and the twiddle tables grow with the square of the width. Its rows add up to 54,800, and to about 49,400 with the butterfly and twiddle rows scaled to 14 bits. Synthesis at ``BFLY_WIDTH`` = 14 gives 75,355 cells, 12,387 of them flip-flops, with the three-stage butterfly and the block schedule (commit c74b8cc). Release 1.0 gave 79,370 cells and 14,261 flip-flops, and sign-off's size check counted 79,273 of them with the 97 buffers and ties aside. The corrected plan is about 80,000 cells, with the unit sizes below, and the synthesized block meets it. The design is neither padded nor cut to approach either figure.
 
-The flat netlist keeps unit names only on its flip-flops and OCC cells, so we count the units with ``make synth-units``. It runs the same synthesis script with every unit below the top kept as a module, the unit's submodules flattened into it, and writes ``doc/unit_cells.rst``. No logic is optimised across the kept borders, so the units add up to 77,534 cells, 2.9% more than the flat netlist. Their flip-flops agree unit by unit with the 12,387 cells of the flat netlist that carry a unit prefix, apart from ten in the test structures. We keep no module below the units, because the six copies of the twiddle table then keep the outputs that the flat netlist drops and the count grows to 96,437. The twelve SRAMs are not counted. Synchronizers are counted in the unit that instantiates them.
+The flat netlist keeps unit names only on its flip-flops and OCC cells, so the units are counted with ``make synth-units``. It runs the same synthesis script with every unit below the top kept as a module, the unit's submodules flattened into it, and writes ``doc/unit_cells.rst``. No logic is optimised across the kept borders, so the units add up to 77,534 cells, 2.9% more than the flat netlist. Their flip-flops agree unit by unit with the 12,387 cells of the flat netlist that carry a unit prefix, apart from ten in the test structures. No module below the units is kept, because the six copies of the twiddle table then keep the outputs that the flat netlist drops and the count grows to 96,437. The twelve SRAMs are not counted. Synchronizers are counted in the unit that instantiates them.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +171,14 @@ Output leaves the transform in digit-reversed position. Time sample t lies at po
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. We count from each read to the last write that takes a result of a butterfly fed by that read. A bank address can stay in use longer, because a word read twice in a block gets its address back only with the second side's writes, up to 13 cycles after its first read. The passes still overlap safely, because a port's next pass reads a word at least ``N / 4 - 5`` cycles after its last write.
+The requirements ask for at most nine cycles from the read of a word to the write of the last result computed from it. The count runs from each read to the last write that takes a result of a butterfly fed by that read. A bank address can stay in use longer, because a word read twice in a block gets its address back only with the second side's writes, up to 13 cycles after its first read. The passes still overlap safely, because a port's next pass reads a word at least ``N / 4 - 5`` cycles after its last write.
 
 Up to release 1.0 the engine kept whole words in natural position order. A word of a stride-8-or-more pass then carries one input of each of eight butterflies, so it can be written back only after all eight, which took 19 cycles with the seven-stage butterfly and 15 with the three-stage one. The layout and schedule below meet nine cycles at every size. The bit-exact model holds them with a checker that proves them, and the RTL follows them.
 
-We first checked the regrouping in which a written word holds the whole outputs of two butterflies. From the second pass on each butterfly then needs four words. With blocks of four butterflies back to back and one read of each word per block, the four reads fill both banks in the two cycles before the block, the block's last write has to come exactly nine cycles after the first of them, and that cycle is one in which the next block but one reads both banks. That order therefore misses nine cycles, and we turned the regrouping around so that every written word holds two whole butterflies of the next pass instead.
+The first regrouping checked was the one in which a written word holds the whole outputs of two butterflies. From the second pass on each butterfly then needs four words. With blocks of four butterflies back to back and one read of each word per block, the four reads fill both banks in the two cycles before the block, the block's last write has to come exactly nine cycles after the first of them, and that cycle is one in which the next block but one reads both banks. That order therefore misses nine cycles, and the regrouping was turned around so that every written word holds two whole butterflies of the next pass instead.
 
 Pipeline
-  We count the read in cycle r, the word on the bank output in r + 1 and in an operand register, captured whole behind the side multiplexer, from r + 2. The lane selection sits in front of the add stage, so a butterfly can issue in r + 2. The add and the two twiddle multiply stages leave the results in the last stage register at issue + 3, and the write takes them from there or from a hold register. The latency is the write cycle less the read cycle. The figures below need this three-stage datapath, which the butterfly now has (it had seven stages up to release 1.0, with which the same radix-4 schedule gives 13 cycles).
+  The read is counted in cycle r, the word on the bank output in r + 1 and in an operand register, captured whole behind the side multiplexer, from r + 2. The lane selection sits in front of the add stage, so a butterfly can issue in r + 2. The add and the two twiddle multiply stages leave the results in the last stage register at issue + 3, and the write takes them from there or from a hold register. The latency is the write cycle less the read cycle. The figures below need this three-stage datapath, which the butterfly now has (it had seven stages up to release 1.0, with which the same radix-4 schedule gives 13 cycles).
 
 Layout
   Digit p is the pair of position bits that radix-4 pass p consumes, counted from the top. Before pass p a word holds two whole butterflies of that pass, so its lanes are both bits of digit p and one more bit, the low bit of digit p - 1 or bit 0 before the first pass. Each pass therefore writes words that hold two whole butterflies of the next one. Bank and address are XOR functions of the other position bits and change from pass to pass. The model prints them for every size and pass.
@@ -347,7 +347,7 @@ Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops
 
 The sign-off's capture reports list only the worst paths of each clock, so the project's own check ``make occ-gating`` (``scripts/occ_gating.tcl``) lists every timing check at each OCC's clock gate, select latch and AO22 mux and at the ring mux. It reads the routed layout with the corner's parasitics and ``constraints/capture.sdc`` as after the clock tree, with clocks propagated and the timer's clock-gating checks enabled, in one session at SS and one at FF. It finds the cells by query, gives each timed check its clock and slack, and names the constant behind each check that capture switches off: ``test_mode`` holds the gate's test enable, ``scan_en`` the latch input and the latch output each mux select, so the timer infers no clock-gating check at any AO22 and each mux passes one clock. The gate enables' setup and hold against the PLL clock must be timed. The check fails on a negative slack, a gate or mux that the query does not find, a gate enable without a timed setup or hold, a check that is neither timed nor held by a constant, or a report that it cannot read. ``tests/cases/occ_gating_bad.v`` holds a late gate enable and a tied one, on which it must fail.
 
-The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.5 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout. Since the clock-tree script delays ``scan_en`` ahead of the select latches (section Clocks), the window lies earlier: on the layout of that change a fall 227 to 239 ps before a rise gave a runt at the sample OCC, and a fall at the rise no longer reaches a closing latch. The specification therefore gives ``scan_en`` a setup window of 0.3 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. Every sign-off mode holds ``scan_en`` constant, so the project's own check ``make scan-en-timing`` (``scripts/scan_en_timing.tcl``) times it. It reads the routed layout with the corner's parasitics, ``constraints/shift.sdc`` and then ``constraints/scan_en.tcl``, which lifts the case analysis on ``scan_en`` and leaves the latch outputs held at 1, so every mux still passes ``test_clk``. ``scan_en`` keeps its shift budget of 4.5 ns at most and 0 ns at least after ``test_clk``'s mean arrival at the registers. The check reports setup and hold at each select latch's D against its closing edge and the worst setup and hold over the SE pins of every scan flop, in one session at SS and one at FF. It fails on a negative slack, a latch or path that it does not find, a scan flop that ``test_clk`` does not clock, or an error, and ``tests/cases/scan_en_bad.v`` with ``scan_en_bad.sdc`` must fail it. Note that the latch outputs stay constant, so the path from the latch through the AND to the mux select, which cut the pulse in the simulation, is not timed, and the 0.3 ns window still rests on the tester. The budget counts from the registers' mean arrival, well after the latches' own clock, so the latch hold that the check reports is larger than the one at the block's pin, which the clock-tree script holds (section Clocks) and the OCC simulation sweeps. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
+The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.5 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout. Since the clock-tree script delays ``scan_en`` ahead of the select latches (section Clocks), the window lies earlier: on the layout of that change a fall 227 to 239 ps before a rise gave a runt at the sample OCC, and a fall at the rise no longer reaches a closing latch. The specification therefore gives ``scan_en`` a setup window of 0.3 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. Every sign-off mode holds ``scan_en`` constant, so the project's own check ``make scan-en-timing`` (``scripts/scan_en_timing.tcl``) times it. It reads the routed layout with the corner's parasitics, ``constraints/shift.sdc`` and then ``constraints/scan_en.tcl``, which lifts the case analysis on ``scan_en`` and leaves the latch outputs held at 1, so every mux still passes ``test_clk``. ``scan_en`` keeps its shift budget of 4.5 ns at most and 0 ns at least after ``test_clk``'s mean arrival at the registers. The check reports setup and hold at each select latch's D against its closing edge and the worst setup and hold over the SE pins of every scan flop, in one session at SS and one at FF. It fails on a negative slack, a latch or path that it does not find, a scan flop that ``test_clk`` does not clock, or an error, and ``tests/cases/scan_en_bad.v`` with ``scan_en_bad.sdc`` must fail it. Then the session frees the latch outputs (``constraints/occ_select.tcl``) and times each latch through its AND to its clock mux's select pins, B2 and, through the inverter, A2, by a data check against ``test_clk`` at the mux's B1: the select must settle before the next ``test_clk`` rise there (setup) and must not change before the fall there that opened the latch (hold). This is the path that cut the pulse in the simulation; with ``scan_en``'s shift budget it leaves the 0.3 ns window timed, and a ``scan_en`` that arrived inside the window would fail the setup check, as the bad input shows. The budget counts from the registers' mean arrival, well after the latches' own clock, so the latch hold that the check reports is larger than the one at the block's pin, which the clock-tree script holds (section Clocks) and the OCC simulation sweeps. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
 
 Capture-mode timing of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

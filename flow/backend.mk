@@ -163,7 +163,7 @@ backend-checks: clock-report vt-share layout-openings occ-gating scan-en-timing 
 
 # WORST PATHS
 # Each mode's worst setup path at SS and worst hold path at FF from a finished sign-off run, with a
-# breakdown of the worst of each from a timer session of our own on the run's layout, as an RST
+# breakdown of the worst of each from the project's own timer session on the run's layout, as an RST
 # excerpt for the run record. Neither folder is a prerequisite, so that pointing them at another
 # build's run never wakes the layout stages' rules there.
 WORST_PATHS_RUN ?= build/signoff/$(TOP)

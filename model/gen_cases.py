@@ -229,7 +229,7 @@ def build_streams(spec):
 
 
 # SCALING
-# The total shift is spread over the passes, earlier passes first. We take the
+# The total shift is spread over the passes, earlier passes first. The model takes the
 # smallest total at which nothing saturates and the output peak stays at or
 # below half of full scale. A case with its own SCALE puts a shift of 2 or 0
 # in a later pass instead.

@@ -29,7 +29,7 @@ LANE_BITS = 3
 
 # THROUGHPUT
 # Both 4,096-point transforms must end within 12,400 cycles, which leaves 112 cycles over the
-# 12,288 of the passes. We hold every size to the same margin.
+# 12,288 of the passes. Every size is held to the same margin.
 CYCLE_MARGIN = 112
 FIRST_ISSUE = 3
 

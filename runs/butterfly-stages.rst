@@ -1,7 +1,7 @@
 Three-stage butterfly at placement
 ==================================
 
-The schedule in the specification's section on the read-to-write latency needs a butterfly of three register stages. We cut ``ifft_butterfly`` from seven stages to three and judged the whole design at placement, at SS with the 5% derates, the 3% uncertainty, the scan flops and the OCC clock gates of ``constraints/func.sdc``.
+The schedule in the specification's section on the read-to-write latency needs a butterfly of three register stages. ``ifft_butterfly`` was cut from seven stages to three, and the run judged the whole design at placement, at SS with the 5% derates, the 3% uncertainty, the scan flops and the OCC clock gates of ``constraints/func.sdc``.
 
 Form
 ----
@@ -51,7 +51,7 @@ Run ``bfly3-1`` took the new RTL through the flow as it stood. The butterfly met
 
 Repair had ended at +40.2 ps with no failing endpoint, so the loss came from the legalization after it. Global placement left 232 cells inside the keep-out (641 in the placement of commit 51320e3), and legalization pushed them to its edges, up to 56.3 um away. Cells of the path above sat at x = 110 to 115 um after global placement, and at x = 70 um and at (125, 85) um after legalization. The placement of 51320e3 misses by 60.4 ps on a precoder path too, whose cells legalization moved by up to 27 um from their places after global placement.
 
-We now legalize once before ``buffer_ports`` and repair (ce778fa), so that repair works on legal positions. Run ``bfly3-2`` placed the same netlist and met everywhere. The final legalization moved nothing.
+The placement script now legalizes once before ``buffer_ports`` and repair (ce778fa), so that repair works on legal positions. Run ``bfly3-2`` placed the same netlist and met everywhere. The final legalization moved nothing.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ The worst hold at FF is +3.7 ps, from ``scan_in[7]`` to ``u_ifft_engine.captured
 After placement
 ---------------
 
-We took ``bfly3-2`` on through the clock tree, routing and the ECO stage to ``build/pnr/eco/final.def``, without the GDS and the views, and ran sign-off's slack check on it (``bfly3-route``). The flow's timer kept setup and hold positive at every stage:
+``bfly3-2`` was taken on through the clock tree, routing and the ECO stage to ``build/pnr/eco/final.def``, without the GDS and the views, and ran sign-off's slack check on it (``bfly3-route``). The flow's timer kept setup and hold positive at every stage:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Placement with adder cells barred and timing repair
 ===================================================
 
-The first placed run missed the core clock by 419 ps at SS (``floorplan-first.rst``). We read the worst paths before changing anything.
+The first placed run missed the core clock by 419 ps at SS (``floorplan-first.rst``). The worst paths were read before anything was changed.
 
 Cause
 -----

@@ -76,7 +76,7 @@ The two ``signoff/pending`` rows (the read-to-write latency and the ``scan_en`` 
 Worst paths
 -----------
 
-``make worst-paths`` took each mode's worst setup path at SS and worst hold path at FF from the sign-off run, and broke the worst of each down in a timer session of our own on the same layout and parasitics.
+``make worst-paths`` took each mode's worst setup path at SS and worst hold path at FF from the sign-off run, and broke the worst of each down in the project's own timer session on the same layout and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ The worst setup path is the butterfly's complex sum in stage 6, from a product r
 
 The worst hold path runs from the ring input ``ring_in_data[3]`` to the ring node's output register in capture mode. Clock skew limits it: the launch side's clock network latency is 164.0 ps and the capture register's 191.0 ps, 27.0 ps later, while the five cells between port and register take 52 ps. Between registers the worst hold is +10.6 ps, from ``out_y1[6]`` to the scan input of ``s5_saturated`` in the butterfly, in func and shift mode.
 
-Our session reads the flow's own SPEF and gave +19.9 ps for the setup path and +12.4 ps for the hold path, against sign-off's +23.8 ps and +9.0 ps. The generated record, with both breakdowns and the reports of sign-off and of our session, is ``worst-paths-release-3.rst``. The first ``make worst-paths`` of the release stopped in its hold session, whose ``report_checks -from`` the input port had not ended after 35 minutes. It was stopped, and the target was run again with the session asking for the endpoint alone (73bf115), on the same build.
+The project's session reads the flow's own SPEF and gave +19.9 ps for the setup path and +12.4 ps for the hold path, against sign-off's +23.8 ps and +9.0 ps. The generated record, with both breakdowns and the reports of sign-off and of the project's session, is ``worst-paths-release-3.rst``. The first ``make worst-paths`` of the release stopped in its hold session, whose ``report_checks -from`` the input port had not ended after 35 minutes. It was stopped, and the target was run again with the session asking for the endpoint alone (73bf115), on the same build.
 
 ``scan_en`` in shift
 --------------------

@@ -70,7 +70,7 @@ Its ``report.json`` holds ``"release": true`` and an empty ``not_run`` list. Its
 
 Every file that ``MANIFEST`` lists was present. The equivalence of the placed netlist with the RTL was proved by the CI dry run of 7fb56ca, whose placement is the release's (the commits between them change documents only). ``make worst-paths`` was not run on the release build; the table below names each mode's worst paths from the sign-off reports. The breakdown came later from ``rebuild-5`` (below).
 
-The one ``signoff/pending`` row, the ``scan_en`` select window, is the project's own and is printed, not judged.
+The one ``signoff/pending`` row, the ``scan_en`` select window, is the project's own and is printed, not judged. It was removed after the release, once ``make scan-en-timing`` timed that path (below).
 
 Figures
 -------
@@ -160,5 +160,32 @@ The new check ``make sram-port-paths`` (commit 9bd0475) ran on the same layout's
   sram_port_paths: PASS SS shift.sdc, no path between a port and an SRAM pin
 
 The cones are traced through every arc, held or disabled ones included, so no port reaches an SRAM pin combinationally in any mode, and the timed search had no port to decide. The check failed as intended on its bad input (nine paths: eight address bits from input ports and one read bit to an output). A first version, which searched from all ports at once, had not ended after 23 minutes in capture and shift and was stopped.
+
+Then commit 4263888 extended ``make scan-en-timing``: after its checks with the latch outputs held, the session frees them (``constraints/occ_select.tcl``) and puts a data check at each OCC's clock mux select pins, B2 and A2, against ``test_clk`` at the mux's B1, setup against the next rise and hold against the fall that opened the latch. This is the path that had cut a pulse short in the OCC simulation, and the reason for the ``signoff/pending`` row. Copying the new constraints file into the clone made ``make`` rebuild the layout from synthesis, since every stage depends on the constraints folder. The rebuild gave the same layout: the other ``scan_en`` figures below equal ``release-5``'s to the tenth of a picosecond, and the ECO stage again inserted 149 and 9 buffers. ``make -j2 scan-en-timing`` then took 4 minutes after the rebuild::
+
+  u_core_occ.u_mux.u_mux/B2                    setup     4506.4    5280.5    9786.9      82.4
+  u_core_occ.u_mux.u_mux/B2                    hold       136.5   15241.5   15105.0     101.5
+  u_core_occ.u_mux.u_mux/A2                    setup     4496.3    5290.6    9786.9      82.4
+  u_core_occ.u_mux.u_mux/A2                    hold       120.4   15225.4   15105.0     101.5
+  u_sample_occ.u_mux.u_mux/B2                  setup     4536.8    5253.3    9790.1      85.6
+  u_sample_occ.u_mux.u_mux/B2                  hold       104.8   15213.4   15108.6     105.1
+  u_sample_occ.u_mux.u_mux/A2                  setup     4418.1    5372.0    9790.1      85.6
+  u_sample_occ.u_mux.u_mux/A2                  hold       197.5   15306.1   15108.6     105.1
+  scan_en_timing: PASS SS, 14 checks met, times in ps
+  u_core_occ.u_mux.u_mux/B2                    setup     4609.6    5152.0    9761.6      59.3
+  u_core_occ.u_mux.u_mux/B2                    hold        48.8   15126.7   15077.9      72.2
+  u_core_occ.u_mux.u_mux/A2                    setup     4609.6    5152.0    9761.6      59.3
+  u_core_occ.u_mux.u_mux/A2                    hold        45.1   15123.0   15077.9      72.2
+  u_sample_occ.u_mux.u_mux/B2                  setup     4619.3    5144.8    9764.1      61.8
+  u_sample_occ.u_mux.u_mux/B2                  hold        40.7   15121.4   15080.7      75.1
+  u_sample_occ.u_mux.u_mux/A2                  setup     4564.4    5199.7    9764.1      61.8
+  u_sample_occ.u_mux.u_mux/A2                  hold        84.7   15165.4   15080.7      75.1
+  scan_en_timing: PASS FF, 14 checks met, times in ps
+
+Times are in ps: slack, data arrival, required time and the clock's latency at the mux. Each setup path starts at the latch, which launches when it opens on the ``test_clk`` fall, since ``scan_en`` arrives within 4.5 ns of the rise and so before the latch opens; a ``scan_en`` arriving later passes through the open latch, and one inside the 0.3 ns window would reach the mux after the rise. The bad input shows that: with ``scan_en`` 9.9 ns after the rise, the check fails at the latch and at both mux select pins (``u_core_occ.u_mux.u_mux/B2 setup: slack -58.5 ps``). The latch and SE figures of the same sessions equal ``release-5``'s (latch setup +4,751.0 and +4,698.8 ps at SS, SE hold +108.0 ps at FF).
+
+``set_data_check`` alone pairs the select's change with the ``test_clk`` rise of the same cycle, a zero-cycle check that the first try reported at -5,493.6 ps against the rise before the latch opened. ``constraints/occ_select.tcl`` therefore sets a setup multicycle of 1, which moves the check to the next rise, and a hold multicycle of -1, which keeps the hold check on the fall that opened the latch; with the setup multicycle alone the hold check went to the fall a period earlier (+10,136.5 ps). That the next rise is the edge that the select must precede is what the OCC simulation with SS delays shows: a select that reaches the mux after ``test_clk`` has risen there cuts the pulse short.
+
+With the path timed, the ``signoff/pending`` row for the window was removed: the window is a setup requirement on ``scan_en`` that the constraints' shift budget holds and the check times, as for any input.
 
 No other check was run on ``rebuild-5``; the release figures above stay those of ``release-5``.

@@ -418,7 +418,7 @@ One row per run that decided something. Setup and hold figures are for the core 
      - ``release-1.1.rst``
    * - rebuild-5
      - e3915fd
-     - release 1.1's layout rebuilt to the ECO stage (RTL, constraints and flow as 5dffca0); sign-off's slack check alone, equal to release-5's; worst-path breakdown and the SRAM-to-port check
+     - release 1.1's layout rebuilt to the ECO stage (RTL, constraints and flow as 5dffca0); sign-off's slack check alone, equal to release-5's; worst-path breakdown, the SRAM-to-port check, and make scan-en-timing with the OCC select timed to the mux (after a rebuild from synthesis that gave the same layout)
      - +36.1 (sign-off)
      -
      - +11.8 (sign-off)

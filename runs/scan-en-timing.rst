@@ -1,7 +1,7 @@
 scan_en timing on the release-2 layout
 ======================================
 
-We timed ``scan_en`` in shift on the routed layout of run ``release-2`` (the ECO copy's ``final.def``, ``final_ss.spef`` and ``final_ff.spef``, copied into a build folder of its own) with ``make scan-en-timing``. The session reads ``constraints/shift.sdc`` and then ``constraints/scan_en.tcl``, so ``scan_en`` is free and keeps its shift budget of 4.5 ns at most and 0 ns at least after ``test_clk``'s mean arrival. Both corners passed.
+``scan_en`` was timed in shift on the routed layout of run ``release-2`` (the ECO copy's ``final.def``, ``final_ss.spef`` and ``final_ff.spef``, copied into a build folder of its own) with ``make scan-en-timing``. The session reads ``constraints/shift.sdc`` and then ``constraints/scan_en.tcl``, so ``scan_en`` is free and keeps its shift budget of 4.5 ns at most and 0 ns at least after ``test_clk``'s mean arrival. Both corners passed.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +38,6 @@ The bad input (``tests/cases/scan_en_bad.v`` with ``scan_en_bad.sdc``) fails as 
 
 Not checked:
 
-- The latch outputs stay held, so the path from each latch through the AND to its mux select, which cut the pulse in the OCC simulation, is not timed. The 0.2 ns window still rests on the tester.
+- The latch outputs stay held, so the path from each latch through the AND to its mux select, which cut the pulse in the OCC simulation, is not timed. The 0.2 ns window still rests on the tester. (Commit 4263888 added that path to the check; its first run is in ``release-1.1.rst``, under ``rebuild-5``.)
 - The earliest arrival counts from ``test_clk``'s mean arrival at the registers, as every port budget does. Counted from the ``test_clk`` pin instead, ``scan_en`` would arrive a few hundred ps earlier and the SE hold margins (+101.2 ps at FF) may not hold. That variant was not run.
 - ``make signoff`` with the new check, and ``make ci``, were not run. ``make scan-en-timing-case`` was run alone.

@@ -3,7 +3,7 @@ test_clk distribution
 
 In release-2 the flow's repair put the three clock muxes behind one shared buffer on the ``test_clk`` net, a ``BUFx6f`` in the middle of the die. No script built that net. In shift every tree runs on ``test_clk``, and the core registers saw it 361 ps after the pin against 250 ps for the sample registers and 255 ps for the ring registers, so the ECO stage spent 1,290 + 3 hold buffers on shift paths between the domains. The clock-tree script now builds this part of the clock (specification, section Clocks) and marks its nets dont_touch.
 
-We judged the structure on release-2's placement (commit 46d01d1 netlist, placed database copied, four threads), running the clock tree, routing, the ECO stage and the final files, then the own checks. The arrivals in the table are the clock-tree stage's estimates of the mean ``test_clk`` arrival at each tree's registers in shift (core, sample, ring), with the placement's parasitics.
+The structure was judged on release-2's placement (commit 46d01d1 netlist, placed database copied, four threads), running the clock tree, routing, the ECO stage and the final files, then the own checks. The arrivals in the table are the clock-tree stage's estimates of the mean ``test_clk`` arrival at each tree's registers in shift (core, sample, ring), with the placement's parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -295,7 +295,7 @@ def write_rst(run, paths, work):
                   "naming its largest share.)", ""]
         lines += [f"Sign-off's report (``timing/{path['mode']}/{corner}/{check}.rpt``):", ""]
         lines += literal(read_block(run, path))
-        lines += ["Our own session's report, with the wire delays on the input pins:", ""]
+        lines += ["The project's own session's report, with the wire delays on the input pins:", ""]
         lines += literal(block)
     return "\n".join(lines)
 

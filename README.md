@@ -12,7 +12,7 @@ The routed block of release 1.1 (run `release-5`, after the ECO stage): the grid
 - `signoff run --release`: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with `record` passed against the figures that `make signoff` had just written;
 - `make handoff`: every view built, the LEF check and the read check of all six constraint files passed (`handoff_read_check: PASS` for each mode at SS and FF, no unmatched object, no port more than 1 ps from the committed constraints).
 
-Release 1.1 takes the IFFT's read-to-write latency from 19 cycles to the specification's 9 (review R3). The engine runs the block schedule of the specification's section on the latency, the precoder fills the buffers a bin pair at a time, and the CP inserter reads through the last pass's layout. `runs/release-1.1.rst` holds the report lines and figures, and `runs/block-schedule.rst` the RTL, the bench and the first release attempt (`release-4`), which stopped in the routed OCC simulation until each select latch got its own `scan_en` delay chain. Release 1.0 is commit 51320e3 (`runs/release-1.0.rst`). Every figure below is release 1.1's.
+Release 1.1 takes the IFFT's read-to-write latency from 19 cycles to the specification's 9 (review R3). The engine runs the block schedule of the specification's section on the latency, the precoder fills the buffers a bin pair at a time, and the CP inserter reads through the last pass's layout. `runs/release-1.1.rst` holds the report lines and figures, and the checks that came after the release on its rebuilt layout (`rebuild-5`), and `runs/block-schedule.rst` the RTL, the bench and the first release attempt (`release-4`), which stopped in the routed OCC simulation until each select latch got its own `scan_en` delay chain. Release 1.0 is commit 51320e3 (`runs/release-1.0.rst`). Every figure below is release 1.1's.
 
 ## Targets and results
 
@@ -40,6 +40,7 @@ Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times 
 | mutants | 85% of all, 70% of control | every mutant caught, all and control (100%) | `release-5` sign-off mutants |
 | coverage | 90% lines and branches | 98.7% lines, 98.3% branches | `release-5` sign-off coverage |
 | `scan_en` in shift, from its pin | not negative | both select latches: setup +4,698.8 ps SS, +4,914.6 ps FF, hold +345.6 ps SS, +206.6 ps FF; SE pins of all 12,367 scan flops: setup +4,095.7 ps SS, +4,650.3 ps FF, hold +242.9 ps SS, +108.0 ps FF | `release-5`, `make scan-en-timing` |
+| OCC select at its clock mux in shift | not negative | each select latch through its AND to the mux select pins, against `test_clk` at the mux: setup +4,418.1 ps SS, hold +40.7 ps FF | `rebuild-5` (release 1.1's layout rebuilt), `make scan-en-timing` from commit 4263888 |
 | scan shift through every chain | | 12 chains (10 of 1,193 or 1,194, 113 and 316 flops), passed on the post-ECO netlist | `release-5`, `make scan-shift` |
 | OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, on the RTL and on the routed OCC cells with SS delays | `release-5`, `make occ-sim occ-sim-netlist` |
 | `test_clk` in shift | the core, sample and ring trees meet | mean arrival 312.7, 342.5 and 314.4 ps from the pin, within 29.8 ps; the ECO stage inserts 149 + 9 hold buffers | `release-5`, `make clock-report`, ECO log |
@@ -61,11 +62,11 @@ Closed:
 - the hand-off views of release 1.1: GDS, netlist, LEF, Liberty for each mode at SS and FF, SPEF, and a self-contained SDC for each mode and corner, read back and checked;
 - the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, `scan_en` timed in shift from its pin to the select latches and the SE pins at SS and FF, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the post-ECO netlist, four-state reset, two copies on one ring, nothing drawn in the keep-out or the sensor access;
 - the worst setup and hold path of each mode in the release records, broken down by `make worst-paths` for release 1.0 and for release 1.1 (on `rebuild-5`, the release commit's layout rebuilt, whose sign-off slack equals `release-5`'s: `runs/worst-paths-release-5.rst`);
-- no path between a port and an SRAM pin in any mode: `make sram-port-paths` on `rebuild-5`'s netlist (it runs in `make signoff` from commit 9bd0475 on, after release 1.1).
+- no path between a port and an SRAM pin in any mode: `make sram-port-paths` on `rebuild-5`'s netlist (it runs in `make signoff` from commit 9bd0475 on, after release 1.1);
+- the `scan_en` window of 0.3 ns before each `test_clk` rise, in which a fall cut a sample OCC pulse short with SS delays (247 to 258 ps before the rise in release 1.1): `make scan-en-timing` now also times each select latch through its AND to its clock mux's select pins against `test_clk` at the mux, with `scan_en`'s shift budget (within 4.5 ns after the rise). On `rebuild-5` the worst setup there is +4,418.1 ps at SS and the worst hold +40.7 ps at FF (commit 4263888, after release 1.1; `runs/release-1.1.rst`).
 
 Open:
 
-- `scan_en` has a setup window of 0.3 ns before each `test_clk` rise. With SS delays a fall 247 to 258 ps before a rise cut a sample OCC pulse short in release 1.1 (227 to 239 ps in release 1.0), because the select then reaches the mux after `test_clk` has risen there. `make scan-en-timing` times `scan_en` into the select latches and the SE pins, but the path from each latch to its mux select is timed by no check, so the window rests on the tester's rule (within 4.5 ns after the rise, 5.2 ns clear);
 - scan chains of 1,194 flops against the 1,000 first planned, since twelve scan ports carry about 12,400 flops;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it;
 - the RTL comparison lists the two-dimensional register arrays of the butterfly and the precoder as `[[retimed]]`, and in `release-5` 1,164 of its 42,741 compare points rest on random runs, among them the engine's block records (`runs/rtl-comparison.rst`, `runs/block-schedule.rst`). Synthesis can name array bits as the RTL reader does, but that changes the netlist and needs a new layout.
@@ -95,4 +96,4 @@ The flow needs the installed sign-off command, `signoff`, which judges every res
 - `doc/integration.rst`: notes for the top-level owner.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `signoff/pending`: each open sign-off item with its figure and cause.
+- `signoff/pending`: each open sign-off item with its figure and cause, when there is one. Since the `scan_en` window was timed (commit 4263888) none is open, and the file is absent; the open items above are the project's own and sign-off judges none of them.
