@@ -189,3 +189,22 @@ Times are in ps: slack, data arrival, required time and the clock's latency at t
 With the path timed, the ``signoff/pending`` row for the window was removed: the window is a setup requirement on ``scan_en`` that the constraints' shift budget holds and the check times, as for any input.
 
 No other check was run on ``rebuild-5``; the release figures above stay those of ``release-5``.
+
+After the release: after-1.1 (627c22b)
+--------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=10`` in a clean clone of 627c22b, with an empty build folder, rebuilt the layout and ran every own check, the two above among them, and the whole sign-off run with ``--record``::
+
+  scan_en_timing: PASS SS, 14 checks met, times in ps
+  scan_en_timing: PASS FF, 14 checks met, times in ps
+  sram_port_paths: PASS SS func.sdc, no path between a port and an SRAM pin
+  sram_port_paths: PASS SS capture.sdc, no path between a port and an SRAM pin
+  sram_port_paths: PASS SS shift.sdc, no path between a port and an SRAM pin
+  ...
+  PASS  routing      5 of 5 items passed, 2422 s
+  figures: bench_ifft_cycles=12297 synth_cells=75355 die_area_um2=90144 core_area_um2=87569 cell_area_um2=12578
+           wire_length_um=1.4132e+06 power_mw=113.76 period_ns=0.88889 setup_slack_ns=0.036065 hold_slack_ns=0.011778
+           timed_endpoints=83712 exceptions=48 excepted_endpoints=4600 max_delays_ns=12.923
+  SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals ``release-5``'s, and the record it wrote, ``runs/signoff.csv``, did not change. The sign-off run took 40 minutes here against 98 in ``release-5``, with the same jobs. ``signoff run --release`` and ``make handoff`` were not run at this commit; release 1.1 stays 5dffca0.

@@ -426,3 +426,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      -
      -
      - ``release-1.1.rst``
+   * - after-1.1
+     - 627c22b
+     - make signoff from a clean clone, with the SRAM-to-port check and the OCC select timed to the mux among the own checks; SIGNOFF PASS, figures equal to release-5's
+     - +36.1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     - 46,351
+     - ``release-1.1.rst``

@@ -12,7 +12,7 @@ The routed block of release 1.1 (run `release-5`, after the ECO stage): the grid
 - `signoff run --release`: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with `record` passed against the figures that `make signoff` had just written;
 - `make handoff`: every view built, the LEF check and the read check of all six constraint files passed (`handoff_read_check: PASS` for each mode at SS and FF, no unmatched object, no port more than 1 ps from the committed constraints).
 
-Release 1.1 takes the IFFT's read-to-write latency from 19 cycles to the specification's 9 (review R3). The engine runs the block schedule of the specification's section on the latency, the precoder fills the buffers a bin pair at a time, and the CP inserter reads through the last pass's layout. `runs/release-1.1.rst` holds the report lines and figures, and the checks that came after the release on its rebuilt layout (`rebuild-5`), and `runs/block-schedule.rst` the RTL, the bench and the first release attempt (`release-4`), which stopped in the routed OCC simulation until each select latch got its own `scan_en` delay chain. Release 1.0 is commit 51320e3 (`runs/release-1.0.rst`). Every figure below is release 1.1's.
+Release 1.1 takes the IFFT's read-to-write latency from 19 cycles to the specification's 9 (review R3). The engine runs the block schedule of the specification's section on the latency, the precoder fills the buffers a bin pair at a time, and the CP inserter reads through the last pass's layout. `runs/release-1.1.rst` holds the report lines and figures, and the checks that came after the release on its rebuilt layout (`rebuild-5`), and `runs/block-schedule.rst` the RTL, the bench and the first release attempt (`release-4`), which stopped in the routed OCC simulation until each select latch got its own `scan_en` delay chain. Release 1.0 is commit 51320e3 (`runs/release-1.0.rst`). Every figure below is release 1.1's. After the release, `make signoff` from a clean clone of commit 627c22b, which adds two own checks, passed every own check and gave **SIGNOFF PASS dunstable_ofdm: 28 passed** again, with every figure equal to release 1.1's (run `after-1.1`).
 
 ## Targets and results
 
