@@ -144,7 +144,7 @@ DRC found no violation, LVS passed 7 of 7 and routing 5 of 5. The deck left 94,7
 After the release: rebuild-5 (e3915fd)
 --------------------------------------
 
-The release build was lost with the machine that held it. At e3915fd, whose RTL, constraints and flow equal 5dffca0's (the commits between change documents only), ``make eco THREADS=4`` in a clean clone rebuilt the layout in about 20 minutes: 149 and 9 hold buffers and a die of 300.24 um square, as in ``release-5``. ``signoff run --only slack -j 8`` on it took 15 minutes and gave setup +36.065 ps and hold +11.778 ps, the figures of ``release-5`` to the femtosecond::
+The release build was lost with the machine that held it. At e3915fd, whose RTL, constraints and flow equal 5dffca0's (the commits between change documents only), ``make eco THREADS=4`` in a clean clone rebuilt the layout in about 5 minutes: 149 and 9 hold buffers and a die of 300.24 um square, as in ``release-5``. ``signoff run --only slack -j 8`` on it took 15 minutes and gave setup +36.065 ps and hold +11.778 ps, the figures of ``release-5`` to the femtosecond::
 
   PASS  slack        54 of 54 items passed, 910 s
   figures: period_ns=0.88889 setup_slack_ns=0.036065 hold_slack_ns=0.011778
