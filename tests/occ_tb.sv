@@ -13,6 +13,12 @@ module occ_bench #(
   localparam realtime EPS = 1.0e-6;
   localparam realtime NEVER = 1.0e9;
 
+  // Shortest capture per OCC: half a test_clk period and 6.5 PLL cycles, rounded up to 0.1 ns, or
+  // whole test_clk cycles when scan_en moves only in the window after a rise.
+  localparam realtime LOW_TIME [2] = '{10.9, 18.3};
+  localparam int LOW_CYCLES [2] = '{1, 2};
+  localparam realtime TESTER_WINDOW = 4.5;
+
   localparam int M_OFF = 0;                     // mode switch under way, nothing checked
   localparam int M_FOLLOW_PLL = 1;
   localparam int M_FOLLOW_TEST = 2;
@@ -113,6 +119,8 @@ module occ_bench #(
   realtime x_since [2];
   realtime x_time [2];
   int      captures;
+  int      minimum_captures;
+  realtime minimum_gap [2];                     // last output edge to the select's return, enabled OCC
   int      fall_offsets;
   int      capture_pulses [2];
 
@@ -336,14 +344,16 @@ module occ_bench #(
     $display("OCC SIM unchecked %0.3f %0.3f", off_since, $realtime);
   endtask
 
-  // One shift, capture and shift sequence. scan_en falls fall_offset after a test_clk rise and
-  // rises rise_offset after one; stop_clk parks test_clk low during the capture.
+  // One shift, capture and shift sequence. scan_en falls fall_offset after a test_clk rise. It rises
+  // rise_offset after the third test_clk rise from there, or exactly low_time after its fall if
+  // low_time is above 0. stop_clk parks test_clk low during the capture.
   task automatic capture(input string what, input realtime fall_offset, input realtime rise_offset,
-                         input bit stop_clk, input logic [1:0] enables);
+                         input realtime low_time, input bit stop_clk, input logic [1:0] enables);
     realtime t_fall;
     realtime t_switch;
     realtime t_until;
     realtime t_rise;
+    realtime t_return;
     occ_en = enables;                           // a test_clk period or more before scan_en falls
     repeat (2) @(posedge test_clk);
     @(posedge test_clk);
@@ -357,7 +367,8 @@ module occ_bench #(
     t_until = t_switch;
     if (test_clk === 1'b0 && test_clk_run && test_next - t_fall < dmax + EPS) begin
       t_until = test_next + TEST_PERIOD / 2;
-    end    for (int i = 0; i < 2; i++) begin
+    end
+    for (int i = 0; i < 2; i++) begin
       close_follow(i, S_TEST);
       mode[i] = M_CAPTURE;
       phase_name[i] = $sformatf("%s, scan_en falls %0.3f ns after test_clk rises, occ_en %b", what,
@@ -380,29 +391,56 @@ module occ_bench #(
       test_clk_park = 1'b0;
       test_clk_run = 1'b0;
     end
-    #(2 * TEST_PERIOD);
-    test_clk_run = 1'b1;
-    @(posedge test_clk);
-    #(rise_offset);
+    if (low_time > 0.0) begin
+      if (t_fall + low_time > $realtime) #(t_fall + low_time - $realtime);
+    end else begin
+      #(2 * TEST_PERIOD);
+      test_clk_run = 1'b1;
+      @(posedge test_clk);
+      #(rise_offset);
+    end
     t_rise = $realtime;
     scan_en = 1'b1;
+
+    // RETURN TO TEST_CLK
+    // The select follows scan_en at once while test_clk is low, or else at its next fall. The burst
+    // must have ended a PLL cycle before that, because the synchronizer's first stage can take one
+    // cycle more to resolve than the simulator shows.
+    t_return = test_clk === 1'b0 ? t_rise : test_next;
+    #(t_return - t_rise);
     for (int i = 0; i < 2; i++) begin
       if (pulses[i] != expected[i]) begin
-        error(i, $sformatf("%0d PLL pulses in the capture, expected %0d", pulses[i], expected[i]));
+        error(i, $sformatf("%0d PLL pulses before the select returned to test_clk, expected %0d", pulses[i],
+                           expected[i]));
       end
-      if (clk_out[i] !== 1'b0) error(i, "output not low when scan_en rises");
+      if (clk_out[i] !== 1'b0) error(i, "output not low when the select returns to test_clk");
+      if (t_return - last_edge[i] < PLL_PERIOD[i] - dmax - EPS) begin
+        error(i, $sformatf("last output edge %0.3f ns before the select returned to test_clk, less than the PLL cycle that the synchronizer may add",
+                           t_return - last_edge[i]));
+      end
+      if (low_time > 0.0 && expected[i] > 0 && t_return - last_edge[i] < minimum_gap[i]) begin
+        minimum_gap[i] = t_return - last_edge[i];
+      end
       capture_pulses[i] += pulses[i];
-      follow(i, S_TEST, t_rise + dmax + EPS,
-             $sformatf("return to shift after %s, scan_en rises %0.3f ns after test_clk rises", what, rise_offset));
+      follow(i, S_TEST, t_return + dmax + EPS,
+             $sformatf("return to shift after %s, scan_en rises %0.3f ns after it fell", what, t_rise - t_fall));
     end
+
+    // A parked test_clk starts again half a period or more after scan_en has risen, so that its
+    // first rise does not meet the select on its way to the mux.
+    if (!test_clk_run) #(test_next - $realtime + 0.001);
+    test_clk_run = 1'b1;
     captures++;
+    if (low_time > 0.0) minimum_captures++;
   endtask
 
   // SEQUENCE
   initial begin
     realtime offsets [$];
+    realtime window [$];
     realtime fine_step;
     realtime scan_en_setup;
+    realtime minimum_less;
     int n;
     bench_name = PINS_FIRST ? "u_pins_first" : "u_clock_first";
     if (!$value$plusargs("dmax=%f", dmax)) dmax = 0.0;
@@ -415,6 +453,7 @@ module occ_bench #(
     shown = 0;
     done = 1'b0;
     captures = 0;
+    minimum_captures = 0;
     for (int i = 0; i < 2; i++) begin
       mode[i] = M_OFF;
       phase_name[i] = "power-up";
@@ -424,6 +463,7 @@ module occ_bench #(
       x_time[i] = 0.0;
       width_dev[i] = 0.0;
       capture_pulses[i] = 0;
+      minimum_gap[i] = NEVER;
       for (int s = 0; s < 3; s++) begin
         edges[i][s] = 0;
         for (int d = 0; d < 2; d++) begin
@@ -494,7 +534,7 @@ module occ_bench #(
     repeat (3) @(posedge test_clk);
 
     // CAPTURES
-    capture("first capture", 2.2, 3.1, 1'b0, 2'b11);
+    capture("first capture", 2.2, 3.1, 0.0, 1'b0, 2'b11);
     for (int k = 0; k < 40; k++) offsets.push_back(0.25 * k);
     offsets.push_back(0.001);
     offsets.push_back(4.999);
@@ -514,6 +554,7 @@ module occ_bench #(
     // scan_en has a setup time to test_clk's rise at the select latches, so +scan_en_setup=NS
     // leaves out the falls in that window before a rise. The constraints keep scan_en within
     // 4.5 ns after the rise, far from it.
+    scan_en_setup = 0.0;
     if ($value$plusargs("scan_en_setup=%f", scan_en_setup)) begin
       int kept;
       kept = 0;
@@ -533,11 +574,48 @@ module occ_bench #(
       for (int e = 0; e < 3; e++) begin
         logic [1:0] enables;
         enables = e == 0 ? 2'b01 : (e == 1 ? 2'b10 : 2'b11);
-        capture($sformatf("capture %0d", 3 * k + e), offsets[k], offsets[(17 * k + 5 * e + 3) % n],
+        capture($sformatf("capture %0d", 3 * k + e), offsets[k], offsets[(17 * k + 5 * e + 3) % n], 0.0,
                 (k + e) % 4 == 3, enables);
       end
     end
-    capture("capture with both OCCs disabled", 7.7, 1.3, 1'b0, 2'b00);
+    capture("capture with both OCCs disabled", 7.7, 1.3, 0.0, 1'b0, 2'b00);
+
+    // SHORTEST CAPTURES
+    // Each OCC alone and both together, with scan_en low for exactly the shortest time that the
+    // enabled OCCs allow. First whole test_clk cycles, both edges in the tester's window after a
+    // rise, then the time in ns with the fall at every offset and the rise wherever it lands, unless
+    // that is in the setup window.
+    // +minimum_less=NS shortens all of them. A capture left shorter than half a test_clk period is
+    // dropped, since its fall may never pass the select latch.
+    if (!$value$plusargs("minimum_less=%f", minimum_less)) minimum_less = 0.0;
+    foreach (offsets[k]) begin
+      if (offsets[k] > 0.0 && offsets[k] <= TESTER_WINDOW) window.push_back(offsets[k]);
+    end
+    for (int e = 0; e < 3; e++) begin
+      logic [1:0] enables;
+      int occ;
+      enables = e == 0 ? 2'b01 : (e == 1 ? 2'b10 : 2'b11);
+      occ = enables[1];                         // the sample OCC needs the longer time
+      foreach (window[k]) begin
+        realtime low;
+        low = LOW_CYCLES[occ] * TEST_PERIOD + window[(7 * k + 3) % window.size()] - window[k] - minimum_less;
+        if (low >= TEST_PERIOD / 2) begin
+          capture($sformatf("shortest capture, %0.3f ns with both edges in the window", low), window[k], 0.0,
+                  low, 1'b0, enables);
+        end
+      end
+      foreach (offsets[k]) begin
+        realtime low;
+        realtime rise;
+        low = LOW_TIME[occ] - minimum_less;
+        rise = offsets[k] + low;
+        while (rise >= TEST_PERIOD) rise -= TEST_PERIOD;
+        if (low >= TEST_PERIOD / 2 && rise < TEST_PERIOD - scan_en_setup) begin
+          capture($sformatf("shortest capture, %0.3f ns", low), offsets[k], 0.0, low, (k + e) % 4 == 3,
+                  enables);
+        end
+      end
+    end
     repeat (3) @(posedge test_clk);
 
     // FUNCTIONAL AGAIN
@@ -574,10 +652,13 @@ module occ_tb;
 
   task automatic summary(input string name, input int captures, input int offsets, input int pulses [2],
                          input realtime lag_min [2][3][2], input realtime lag_max [2][3][2],
-                         input int edges [2][3], input realtime width_dev [2], input realtime x_time [2]);
+                         input int edges [2][3], input realtime width_dev [2], input realtime x_time [2],
+                         input int minimum_captures, input realtime minimum_gap [2]);
     localparam string OCC_NAME [2] = '{"core", "sample"};
     localparam string SOURCE_NAME [3] = '{"none", "PLL", "test_clk"};
     $display("%s: %0d captures, scan_en falling at %0d offsets into the test_clk period", name, captures, offsets);
+    $display("%s: %0d of them with scan_en low for the shortest time, last pulse ending %0.3f ns (core) and %0.3f ns (sample) or more before the select returned to test_clk",
+             name, minimum_captures, minimum_gap[0], minimum_gap[1]);
     for (int i = 0; i < 2; i++) begin
       string line;
       line = $sformatf("%s   %s: %0d capture pulses", name, OCC_NAME[i], pulses[i]);
@@ -624,9 +705,11 @@ module occ_tb;
     $display("OCC SIM run %s: edge tolerance %0.3f ns, delay spread %0.3f ns", run,
              u_clock_first.dmax, u_clock_first.spread);
     summary("u_clock_first", u_clock_first.captures, u_clock_first.fall_offsets, u_clock_first.capture_pulses, u_clock_first.lag_min,
-            u_clock_first.lag_max, u_clock_first.edges, u_clock_first.width_dev, u_clock_first.x_time);
+            u_clock_first.lag_max, u_clock_first.edges, u_clock_first.width_dev, u_clock_first.x_time,
+            u_clock_first.minimum_captures, u_clock_first.minimum_gap);
     summary("u_pins_first", u_pins_first.captures, u_pins_first.fall_offsets, u_pins_first.capture_pulses, u_pins_first.lag_min,
-            u_pins_first.lag_max, u_pins_first.edges, u_pins_first.width_dev, u_pins_first.x_time);
+            u_pins_first.lag_max, u_pins_first.edges, u_pins_first.width_dev, u_pins_first.x_time,
+            u_pins_first.minimum_captures, u_pins_first.minimum_gap);
     total = u_clock_first.errors + u_pins_first.errors;
     total += spread_errors("u_clock_first", u_clock_first.spread, u_clock_first.lag_min, u_clock_first.lag_max);
     total += spread_errors("u_pins_first", u_pins_first.spread, u_pins_first.lag_min, u_pins_first.lag_max);
