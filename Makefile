@@ -163,8 +163,8 @@ occ-sim:
 occ-sim-netlist: $(CHECK_BUILD)/final.v $(CHECK_BUILD)/final_ss.sdf
 	tests/run_occ_sim.sh $^
 
-# It must fail on its bad inputs: a core OCC whose burst lasts three cycles, and a sample OCC whose
-# select is not retimed.
+# It must fail on its bad inputs: a core OCC whose burst lasts three cycles, a sample OCC whose
+# select is not retimed, and the RTL with every shortest capture one test_clk period shorter.
 occ-sim-cases:
 	mkdir -p build/occ_sim_cases
 	OCC_SIM_DIR=build/occ_sim_cases/burst3 tests/run_occ_sim.sh tests/cases/occ_bad_burst3.v \
@@ -175,6 +175,11 @@ occ-sim-cases:
 		> build/occ_sim_cases/select.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep -q '^OCC SIM FAIL' build/occ_sim_cases/select.log
 	grep -q ' sample: .*glitch or runt' build/occ_sim_cases/select.log
+	OCC_SIM_DIR=build/occ_sim_cases/short OCC_SIM_PLUSARGS=+minimum_less=10 tests/run_occ_sim.sh \
+		> build/occ_sim_cases/short.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^OCC SIM FAIL' build/occ_sim_cases/short.log
+	grep -q ' sample: last output edge .* before the select returned to test_clk' build/occ_sim_cases/short.log
+	grep -q ' sample: high phase begins on PLL and ends on test_clk' build/occ_sim_cases/short.log
 
 reset-x:
 	tests/run_reset_x.sh
