@@ -228,7 +228,7 @@ Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``test
      - ring
      - 316
 
-Every chain inverts, because the kit's scan flip-flop has only an inverted output. A pattern takes 1,194 shift cycles, the longest chain, which is 11.94 us at 100 MHz; unloading the last pattern overlaps loading the next. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``), and the enabled OCC sends exactly two full-width PLL pulses. ``scan_en`` must stay low for at least six PLL cycles plus half a ``test_clk`` period, so one ``test_clk`` period serves every capture. The tester sets the resets and the OCC enables in shift and holds them through each capture, and moves ``scan_en`` only within 4.5 ns after a ``test_clk`` rise: a fall in the last 0.3 ns before a rise can cut a pulse short at the OCC output. The block's constraints give ``scan_en`` that budget in shift, and ``make scan-en-timing`` times it through each select latch to its clock mux's select pins at SS and FF. ``scan_out`` is 0 while ``test_mode`` is 0.
+Every chain inverts, because the kit's scan flip-flop has only an inverted output. A pattern takes 1,194 shift cycles, the longest chain, which is 11.94 us at 100 MHz; unloading the last pattern overlaps loading the next. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``), and the enabled OCC sends exactly two full-width PLL pulses. The tester sets the resets and the OCC enables in shift and holds them through each capture, and moves ``scan_en`` only within 4.5 ns after a ``test_clk`` rise: a fall in the last 0.3 ns before a rise can cut a pulse short at the OCC output. ``scan_en`` then rises one ``test_clk`` cycle or more after its fall in a core capture, and two cycles or more in a sample capture. At other timing it must stay low for at least 10.9 ns (core) or 18.3 ns (sample). A shorter capture can return the mux to ``test_clk`` during the second pulse, which is then cut short. The block's constraints give ``scan_en`` that budget in shift, and ``make scan-en-timing`` times it through each select latch to its clock mux's select pins at SS and FF. ``scan_out`` is 0 while ``test_mode`` is 0.
 
 Power and IR drop
 -----------------

@@ -480,7 +480,7 @@ Test modes
      - two PLL pulses from each OCC whose ``occ_*_en`` is 1
      - ``test_clk``
 
-With ``test_mode`` at 0 the core and sample trees take their PLL clock directly, whatever ``test_clk`` or the select latch holds. In test mode each OCC's select follows ``scan_en`` through a latch that is open while ``test_clk`` is low, and switches only while its gate is closed. In capture the OCC opens its gate for exactly two PLL cycles, counted from its retimed select synchronized into the PLL domain, once per fall of ``scan_en``. ``scan_out`` is 0 while ``test_mode`` is 0.
+With ``test_mode`` at 0 the core and sample trees take their PLL clock directly, whatever ``test_clk`` or the select latch holds. In test mode each OCC's select follows ``scan_en`` through a latch that is open while ``test_clk`` is low, and switches only while its gate is closed. In capture the OCC opens its gate for exactly two PLL cycles, counted from its retimed select synchronized into the PLL domain, once per fall of ``scan_en``. ``scan_en`` must then stay low for at least 10.9 ns when ``occ_core_en`` is 1 and 18.3 ns when ``occ_sample_en`` is 1. Where ``scan_en`` moves only within 4.5 ns after a ``test_clk`` rise, it rises at least one ``test_clk`` cycle after its fall for the core OCC and two cycles for the sample OCC. A shorter capture can return the mux to ``test_clk`` during the second pulse, which is then cut short. ``scan_out`` is 0 while ``test_mode`` is 0.
 
 Shared resources
 ----------------

@@ -347,7 +347,49 @@ Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops
 
 The sign-off's capture reports list only the worst paths of each clock, so the project's own check ``make occ-gating`` (``scripts/occ_gating.tcl``) lists every timing check at each OCC's clock gate, select latch and AO22 mux and at the ring mux. It reads the routed layout with the corner's parasitics and ``constraints/capture.sdc`` as after the clock tree, with clocks propagated and the timer's clock-gating checks enabled, in one session at SS and one at FF. It finds the cells by query, gives each timed check its clock and slack, and names the constant behind each check that capture switches off: ``test_mode`` holds the gate's test enable, ``scan_en`` the latch input and the latch output each mux select, so the timer infers no clock-gating check at any AO22 and each mux passes one clock. The gate enables' setup and hold against the PLL clock must be timed. The check fails on a negative slack, a gate or mux that the query does not find, a gate enable without a timed setup or hold, a check that is neither timed nor held by a constant, or a report that it cannot read. ``tests/cases/occ_gating_bad.v`` holds a late gate enable and a tied one, on which it must fail.
 
-The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.5 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout. Since the clock-tree script delays ``scan_en`` ahead of the select latches (section Clocks), the window lies earlier: on the layout of that change a fall 227 to 239 ps before a rise gave a runt at the sample OCC, and a fall at the rise no longer reaches a closing latch. The specification therefore gives ``scan_en`` a setup window of 0.3 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. Every sign-off mode holds ``scan_en`` constant, so the project's own check ``make scan-en-timing`` (``scripts/scan_en_timing.tcl``) times it. It reads the routed layout with the corner's parasitics, ``constraints/shift.sdc`` and then ``constraints/scan_en.tcl``, which lifts the case analysis on ``scan_en`` and leaves the latch outputs held at 1, so every mux still passes ``test_clk``. ``scan_en`` keeps its shift budget of 4.5 ns at most and 0 ns at least after ``test_clk``'s mean arrival at the registers. The check reports setup and hold at each select latch's D against its closing edge and the worst setup and hold over the SE pins of every scan flop, in one session at SS and one at FF. It fails on a negative slack, a latch or path that it does not find, a scan flop that ``test_clk`` does not clock, or an error, and ``tests/cases/scan_en_bad.v`` with ``scan_en_bad.sdc`` must fail it. Then the session frees the latch outputs (``constraints/occ_select.tcl``) and times each latch through its AND to its clock mux's select pins, B2 and, through the inverter, A2, by a data check against ``test_clk`` at the mux's B1: the select must settle before the next ``test_clk`` rise there (setup) and must not change before the fall there that opened the latch (hold). This is the path that cut the pulse in the simulation; with ``scan_en``'s shift budget it leaves the 0.3 ns window timed, and a ``scan_en`` that arrived inside the window would fail the setup check, as the bad input shows. The budget counts from the registers' mean arrival, well after the latches' own clock, so the latch hold that the check reports is larger than the one at the block's pin, which the clock-tree script holds (section Clocks) and the OCC simulation sweeps. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
+The OCC simulation drives both OCCs from a power-up with ``test_clk`` parked high and every flop unknown, and checks each output edge against the PLL and ``test_clk`` edges: every PLL edge in functional mode, every ``test_clk`` edge in shift, and in capture exactly two whole, back-to-back PLL pulses from each enabled OCC and no edge from a disabled one, with no runt or glitch on the way in or out, for ``scan_en`` falling at 44 points of the ``test_clk`` period (every 0.25 ns, and 1 ps from each edge), and in the run with delays also every 1 ps within 0.5 ns of each ``test_clk`` edge. ``make occ-sim`` runs it on the RTL without delays; ``make occ-sim-netlist`` runs it on the OCC cells cut from the routed netlist, once without delays and once with the layout's SS delays from SDF, where any timing-check violation fails the run. It then holds ``scan_en`` low for exactly the shortest time of each OCC alone and of both together (section Shortest capture), in whole ``test_clk`` cycles with both edges in the tester's window and in ns with the fall at every point of the sweep. In every capture the last output edge must come a PLL cycle or more before the select returns to ``test_clk``, which stands for the synchronizer's late resolution. ``make occ-sim-cases`` runs the RTL with each of those captures one ``test_clk`` period shorter, and it must fail. The simulation does not cover the clock trees behind the OCCs, the ring mux, pad delays, other corners or metastability. ``scan_en`` has a setup time to the rise of ``test_clk``: the select latches close on the rise, and the latch, the AND and the wire to the mux take longer than ``test_clk``'s own path to the mux. With SS delays a fall from about 150 ps to 40 ps before a rise gave a runt at the OCC output on the route-11 layout. Since the clock-tree script delays ``scan_en`` ahead of the select latches (section Clocks), the window lies earlier: on the layout of that change a fall 227 to 239 ps before a rise gave a runt at the sample OCC, and a fall at the rise no longer reaches a closing latch. The specification therefore gives ``scan_en`` a setup window of 0.3 ns before each ``test_clk`` rise at the block's pin, and the sweep leaves out falls inside it. The constraints hold ``scan_en`` to within 4.5 ns after the rise, more than 5 ns clear of the window. Every sign-off mode holds ``scan_en`` constant, so the project's own check ``make scan-en-timing`` (``scripts/scan_en_timing.tcl``) times it. It reads the routed layout with the corner's parasitics, ``constraints/shift.sdc`` and then ``constraints/scan_en.tcl``, which lifts the case analysis on ``scan_en`` and leaves the latch outputs held at 1, so every mux still passes ``test_clk``. ``scan_en`` keeps its shift budget of 4.5 ns at most and 0 ns at least after ``test_clk``'s mean arrival at the registers. The check reports setup and hold at each select latch's D against its closing edge and the worst setup and hold over the SE pins of every scan flop, in one session at SS and one at FF. It fails on a negative slack, a latch or path that it does not find, a scan flop that ``test_clk`` does not clock, or an error, and ``tests/cases/scan_en_bad.v`` with ``scan_en_bad.sdc`` must fail it. Then the session frees the latch outputs (``constraints/occ_select.tcl``) and times each latch through its AND to its clock mux's select pins, B2 and, through the inverter, A2, by a data check against ``test_clk`` at the mux's B1: the select must settle before the next ``test_clk`` rise there (setup) and must not change before the fall there that opened the latch (hold). This is the path that cut the pulse in the simulation; with ``scan_en``'s shift budget it leaves the 0.3 ns window timed, and a ``scan_en`` that arrived inside the window would fail the setup check, as the bad input shows. The budget counts from the registers' mean arrival, well after the latches' own clock, so the latch hold that the check reports is larger than the one at the block's pin, which the clock-tree script holds (section Clocks) and the OCC simulation sweeps. If ``test_mode`` rises while ``test_clk`` is still parked high, the outputs are unknown until ``test_clk`` first falls.
+
+Shortest capture
+~~~~~~~~~~~~~~~~
+
+Each OCC counts its burst from the select, so ``scan_en`` must stay low until the second pulse has passed the mux. We count from a fall of ``scan_en`` just after a ``test_clk`` rise, with T the PLL period:
+
+- the select latch opens at the next fall of ``test_clk``, up to 5 ns later;
+- the synchronizer's first stage takes the select at the next PLL rise, up to T later, and can take one T more to resolve;
+- its second stage and the edge detector into ``burst`` take 2T;
+- the clock gate passes the next rise, T later;
+- the second pulse ends 1.5T after the first one rises.
+
+The second pulse therefore ends at most 5 ns + 6.5T after the fall. The select returns to ``test_clk`` as soon as ``scan_en`` rises while ``test_clk`` is low or parked low, so with ``scan_en`` moving at any time it must stay low for that long. We round up to 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - OCC
+     - T
+     - 6.5T
+     - 5 ns + 6.5T
+     - shortest low time
+     - in ``test_clk`` cycles
+     - margin in cycles
+   * - core
+     - 0.889 ns
+     - 5.78 ns
+     - 10.78 ns
+     - 10.9 ns
+     - 1
+     - 4.2 ns
+   * - sample
+     - 2.035 ns
+     - 13.22 ns
+     - 18.22 ns
+     - 18.3 ns
+     - 2
+     - 6.8 ns
+
+A tester moves ``scan_en`` only within 4.5 ns after a ``test_clk`` rise, where the latch is closed. The select then falls at the next fall of ``test_clk`` and returns at the fall after ``scan_en`` rises, so it stays off ``test_clk`` for whole cycles, as many as lie between the two edges of ``scan_en``. They must cover 6.5T, which takes one cycle for the core and two for the sample, with the margins above. With one cycle the sample's select can return up to 3.2 ns before its second pulse has ended, and the mux then cuts that pulse short. Note that one cycle can leave ``scan_en`` low for only 5.5 ns at the pin, because the closed latch holds its rise until ``test_clk`` falls.
+
+The count leaves out the delays of the select's own cells. On the routed layout at SS the select's way back to the mux passes the ``scan_en`` delay buffers and is slower than its way into the synchronizer, so these delays only add margin.
 
 Capture-mode timing of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
