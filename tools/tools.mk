@@ -119,3 +119,32 @@ equivalence-placed: $(FLOW_BUILD)/placed.v $(SYNTH_NETLIST)
 	$(call eqcheck_job,$(EQCHECK_PLACED_DIR),scan_en: 0$(comma) test_mode: 0)
 
 .PHONY: equivalence-synth equivalence-placed
+
+# SYNTHESIS OF THE PATCHED RTL
+# The functional ECO's netlist comes from the same script and settings, run on the patched copy of
+# the RTL.
+ECO_SYNTH_DIR = build/eco_synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json $(wildcard constraints/*) tools/synth.tcl tools/tools.mk
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_PERIOD= SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_VT="$(SYNTH_VT)" ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages SYNTH_REPORTS=$(ECO_SYNTH_DIR)/reports \
+	$(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR).log 2>&1 || (tail -20 $(ECO_SYNTH_DIR).log; exit 1)
+
+# The functional ECO's routed netlist against the patched RTL, as for the placed netlist.
+EQCHECK_PATCH_DIR = $(realpath build)/eqcheck_patch
+
+equivalence-patch: $(PATCH_BUILD)/final.v $(ECO_SYNTH_NETLIST)
+	rm -rf $(EQCHECK_PATCH_DIR)
+	mkdir -p $(EQCHECK_PATCH_DIR)/inputs
+	python3 scripts/drop_output.py $(PATCH_BUILD)/final.v scan_out $(EQCHECK_PATCH_DIR)/inputs/netlist.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(EQCHECK_PATCH_DIR)/inputs/stages
+	$(GATESYN) ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+		--remove-port scan_out \
+		--findings $(EQCHECK_PATCH_DIR)/inputs/findings.txt -o $(EQCHECK_PATCH_DIR)/inputs/reference.v $(ECO_RTL)
+	$(call eqcheck_job,$(EQCHECK_PATCH_DIR),scan_en: 0$(comma) test_mode: 0)
+
+.PHONY: equivalence-patch
