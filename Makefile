@@ -9,11 +9,20 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= $(THREADS)
 
+# FUNCTIONAL ECO SOURCES
+# Release 1.2 fixes release 1.1 by a patch on a copy of its RTL and bench; release 1.1's own files
+# stay as they are, so that its layout is built from them.
+ECO_PATCH ?= eco/release-1.2.patch
+ECO_SRC = build/eco_src
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+PATCH_BUILD ?= build/pnr/patch
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim occ-sim-netlist \
+.PHONY: eco-src signoff-1.1 synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim occ-sim-netlist \
 	occ-sim-cases reset-x ring-two-copies scan-shift equivalence early release
 
 # SYNTHESIS
@@ -28,6 +37,20 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
+# PATCHED COPY
+# The copy's design.json names the patched files.
+$(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(wildcard tb/*.sv tb/models/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+		d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
 # CHECKS
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
@@ -39,8 +62,9 @@ test:
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-test occ-sim-cases
+ci-function: model-test occ-sim-cases eco-src
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco
 
 ci-layout: place
 	$(MAKE) -j3 check-floorplan early-placed equivalence-placed backend-check-cases
@@ -49,8 +73,18 @@ early-placed: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early
 
 # SIGN-OFF
-# Rebuilds the layout to GDS with its views, runs the project's own checks, then the whole sign-off.
-signoff: eco
+# Release 1.2: release 1.1's layout to GDS, the functional ECO on it, the project's own checks on the
+# ECO layout and the patched RTL, the equivalence of the ECO netlist with the patched RTL, then the
+# ECO configuration's whole sign-off.
+ECO_CHECKS = occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share layout-openings occ-gating \
+	scan-en-timing sram-port-paths fifo-flush equivalence-patch
+
+signoff: patch
+	$(MAKE) $(ECO_CHECKS) CHECK_BUILD=$(PATCH_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json FIFO_RTL=$(ECO_SRC)/rtl/async_fifo.sv
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# Release 1.1's own sign-off, on its layout after the hold-fix stage.
+signoff-1.1: eco
 	$(MAKE) occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share layout-openings occ-gating scan-en-timing \
 		sram-port-paths CHECK_BUILD=$(ECO_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
@@ -60,7 +94,7 @@ signoff: eco
 # follow one another and never overlap.
 release:
 	$(MAKE) signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-release
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-release
 
 # HAND-OFF
 # The views that chip integration takes: GDS, netlist, LEF, Liberty per mode and corner, SPEF and the
@@ -75,14 +109,14 @@ HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func capture shift
 HANDOFF_CORNERS = ss ff
 
-handoff: eco
+handoff: patch
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(addprefix $(HANDOFF_DIR)/,func.sdc capture.sdc shift.sdc clocks_interfaces.tcl)
-	cp -p $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef $(HANDOFF_DIR)/
-	cp -p $(addprefix $(ECO_BUILD)/views/,$(LIBERTY_VIEWS)) $(HANDOFF_DIR)/
-	python3 scripts/lef_keepout.py open $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/final.def $(HANDOFF_DIR)/$(TOP).lef
-	python3 scripts/lef_keepout.py check $(HANDOFF_DIR)/$(TOP).lef $(ECO_BUILD)/final.def
-	$(MAKE) handoff-constraints HANDOFF_LAYOUT=$(ECO_BUILD)
+	cp -p $(PATCH_BUILD)/final.gds $(PATCH_BUILD)/final.v $(PATCH_BUILD)/final_ss.spef $(PATCH_BUILD)/final_ff.spef $(HANDOFF_DIR)/
+	cp -p $(addprefix $(PATCH_BUILD)/views/,$(LIBERTY_VIEWS)) $(HANDOFF_DIR)/
+	python3 scripts/lef_keepout.py open $(PATCH_BUILD)/views/$(TOP).lef $(PATCH_BUILD)/final.def $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/lef_keepout.py check $(HANDOFF_DIR)/$(TOP).lef $(PATCH_BUILD)/final.def
+	$(MAKE) handoff-constraints HANDOFF_LAYOUT=$(PATCH_BUILD)
 	$(MAKE) handoff-manifest
 
 # HAND-OFF CONSTRAINTS
@@ -98,7 +132,7 @@ handoff: eco
 #   differs from the committed SDC's by more than 1 ps. Each prints one PASS or FAIL line.
 # The rules read the hand-off folder's copies and name the DEF only in the recipe, so that pointing
 # HANDOFF_LAYOUT at another build's layout never wakes the layout stages' rules.
-HANDOFF_LAYOUT ?= $(ECO_BUILD)
+HANDOFF_LAYOUT ?= $(PATCH_BUILD)
 HANDOFF_WORK = build/handoff-work
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS = $(HANDOFF_CASES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
@@ -182,13 +216,13 @@ occ-sim-cases:
 	grep -q ' sample: high phase begins on PLL and ends on test_clk' build/occ_sim_cases/short.log
 
 reset-x:
-	tests/run_reset_x.sh
+	DESIGN_JSON=$(DESIGN_JSON) tests/run_reset_x.sh
 
 scan-shift: $(CHECK_BUILD)/final.v
 	tests/run_scan_shift.sh $<
 
 ring-two-copies:
-	tests/run_ring_two_copies.sh
+	DESIGN_JSON=$(DESIGN_JSON) tests/run_ring_two_copies.sh
 
 equivalence: equivalence-synth
 

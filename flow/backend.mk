@@ -238,3 +238,25 @@ backend-check-cases: worst-paths-cases scan-en-timing-case sram-port-paths-case
 		> build/handoff_read_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep 'handoff_read_check: FAIL handoff_read_bad.sdc: 2 unmatched, 0 errors; 6 port figures, 8 off by more than 1 ps' \
 		build/handoff_read_bad.log
+
+# FUNCTIONAL ECO
+# The layout of release 1.2 is release 1.1's, after its hold-fix stage, with the cones that the RTL
+# patch changes. scripts/eco_netlist.py compares the synthesized netlists before and after the patch
+# and writes the edits; flow/patch.tcl makes them on a copy of the database, places the new cells
+# with every cell of the start held, repairs, and routes the changed nets.
+PATCH_LEFS = $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram7_256x256.lef
+
+.PHONY: patch
+patch: $(PATCH_BUILD)/final.def $(PATCH_BUILD)/final.gds \
+	$(PATCH_BUILD)/views/$(TOP).lef $(addprefix $(PATCH_BUILD)/views/,$(LIBERTY_VIEWS))
+
+$(PATCH_BUILD)/edits.tcl: $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/final.v scripts/eco_netlist.py
+	mkdir -p $(PATCH_BUILD)
+	python3 scripts/eco_netlist.py $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/final.v $@ \
+		$(PATCH_BUILD)/edits.txt $(PATCH_LEFS) $(filter %.gz,$(SYNTH_LIBS))
+
+$(PATCH_BUILD)/route.odb: $(ECO_BUILD)/route.odb $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef \
+		$(PATCH_BUILD)/edits.tcl flow/patch.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
+	FLOW_BUILD=$(PATCH_BUILD) PATCH_START=$(ECO_BUILD) PATCH_EDITS=$(PATCH_BUILD)/edits.tcl \
+		PATCH_SHIFT_SDC=constraints/shift.sdc $(call run_stage,flow/patch.tcl,$(PATCH_BUILD)/patch.log)
+	grep '^patch:' $(PATCH_BUILD)/patch.log

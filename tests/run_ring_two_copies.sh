@@ -8,7 +8,8 @@ mkdir -p "$build"
 for library in INVBUF_RVT_TT_201020 AO_RVT_TT_201020 SEQ_RVT_TT_220101; do
   echo "-v $cells/asap7sc7p5t_$library.v"
 done > "$build/files.f"
-python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root" >> "$build/files.f"
+design=${DESIGN_JSON:-$root/design.json}
+python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' "$root" "$design" >> "$build/files.f"
 echo "$root/tb/models/fakeram7_256x256.sv" >> "$build/files.f"
 echo "$root/tests/ring_two_copies_tb.sv" >> "$build/files.f"
 
