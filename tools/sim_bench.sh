@@ -1,7 +1,8 @@
 #!/bin/bash
 # Builds the top-level testbench and runs its tests.
 #   tools/sim_bench.sh verilator|poppy [TEST ...]
-# With no TEST, every run listed in design.json is played.
+# With no TEST, every run listed in design.json is played. BENCH_PLUSARGS adds plusargs to every run,
+# and DESIGN_JSON names another design.json.
 set -euo pipefail
 
 SIMULATOR=${1:-verilator}
@@ -14,10 +15,11 @@ mkdir -p "$BUILD"
 cd "$ROOT"
 
 # SOURCES
-RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN=${DESIGN_JSON:-design.json}
+RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN")
+BENCH=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$DESIGN")
 if [ $# -eq 0 ]; then
-  set -- $(python3 -c 'import json; print(" ".join(p.replace("+test=", "") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+  set -- $(python3 -c 'import json, sys; print(" ".join(p.replace("+test=", "") for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN")
 fi
 MODELS="$BUILD/cells.v"
 {
@@ -45,10 +47,10 @@ for TEST in "$@"; do
   LOG="$BUILD/$SIMULATOR-$TEST.log"
   START=$(date +%s.%N)
   if [ "$SIMULATOR" = verilator ]; then
-    "$BUILD/verilator/bench" +test=$TEST +period_ns=$PERIOD_NS > "$LOG" 2>&1 && CODE=0 || CODE=$?
+    "$BUILD/verilator/bench" +test=$TEST +period_ns=$PERIOD_NS ${BENCH_PLUSARGS:-} > "$LOG" 2>&1 && CODE=0 || CODE=$?
   else
-    poppy sim --timescale 1ns/1ps --threads 1 --top dunstable_ofdm_tb --seed 1 \
-      $RTL "$MODELS" $BENCH +test=$TEST +period_ns=$PERIOD_NS > "$LOG" 2>&1 && CODE=0 || CODE=$?
+    poppy sim --timescale 1ns/1ps --threads 1 --build-threads "${THREADS:-4}" --top dunstable_ofdm_tb --seed 1 \
+      $RTL "$MODELS" $BENCH +test=$TEST +period_ns=$PERIOD_NS ${BENCH_PLUSARGS:-} > "$LOG" 2>&1 && CODE=0 || CODE=$?
   fi
   SECONDS_TAKEN=$(echo "$(date +%s.%N) - $START" | bc)
   RESULT=$(grep -E "^BENCH (PASS|FAIL)" "$LOG" | tail -1 || true)

@@ -2,6 +2,8 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
+# the simulator's name for tools/sim_bench.sh
+BENCH_SIMULATOR ?= poppy
 EQCHECK ?= eqcheck
 THREADS ?= 4
 
