@@ -23,7 +23,7 @@ include tools/tools.mk
 -include flow/backend.mk
 
 .PHONY: eco-src signoff-1.1 synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim occ-sim-netlist \
-	occ-sim-cases reset-x ring-two-copies scan-shift equivalence early release
+	occ-sim-cases reset-x ring-two-copies fifo-flush fault-tests scan-shift equivalence early release
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -80,7 +80,7 @@ ECO_CHECKS = occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-re
 	scan-en-timing sram-port-paths fifo-flush equivalence-patch
 
 signoff: patch
-	$(MAKE) $(ECO_CHECKS) CHECK_BUILD=$(PATCH_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json FIFO_RTL=$(ECO_SRC)/rtl/async_fifo.sv
+	$(MAKE) $(ECO_CHECKS) CHECK_BUILD=$(PATCH_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # Release 1.1's own sign-off, on its layout after the hold-fix stage.
@@ -223,6 +223,26 @@ scan-shift: $(CHECK_BUILD)/final.v
 
 ring-two-copies:
 	DESIGN_JSON=$(DESIGN_JSON) tests/run_ring_two_copies.sh
+
+# The clock-crossing FIFO alone, with a synchronizer model that holds chosen bits back by a cycle,
+# through resets of either side. FIFO names the file to check, by default the patched copy's.
+FIFO ?= $(ECO_SRC)/rtl/async_fifo.sv
+
+fifo-flush: $(ECO_SRC)/design.json
+	tests/run_fifo_flush.sh $(FIFO)
+
+# The checks of the faults found in release 1.1 must fail on its RTL, in rtl/: the saturation and
+# descriptor-length checks of the patched bench's runs mixed and backpressure, played on release
+# 1.1's RTL, and the FIFO flush check.
+FAULT_TESTS_DIR = build/fault_tests
+
+fault-tests: $(ECO_SRC)/design.json
+	mkdir -p $(FAULT_TESTS_DIR)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+		d["bench"]["files"] = json.load(open(sys.argv[1]))["bench"]["files"]; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC)/design.json $(FAULT_TESTS_DIR)/design.json
+	DESIGN_JSON=$(FAULT_TESTS_DIR)/design.json FAULT_TESTS_DIR=$(FAULT_TESTS_DIR) SIMULATOR=$(BENCH_SIMULATOR) \
+		tests/run_fault_tests.sh
 
 equivalence: equivalence-synth
 

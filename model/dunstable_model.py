@@ -398,7 +398,7 @@ def precode(carrier, desc, classes, layer0, layer1, folded_prg, folded_ssb, fold
     pdsch = np.isin(classes, PDSCH_CLASSES)
     prg_table = np.array(folded_prg, dtype=np.int64).reshape(-1, 4, 2)
     rbs = np.arange(k_total) // 12
-    groups = np.array([prg_of_rb(rb, desc["prg_size"]) for rb in range(carrier.carrier_rbs)])[rbs]
+    groups = np.array([prg_of_rb(rb, desc["prg_size"]) for rb in range(carrier.carrier_rbs)], dtype=np.int64)[rbs]
     weights[pdsch] = prg_table[groups[pdsch]]
 
     x0_i, x0_q = layer0[:, 0], layer0[:, 1]

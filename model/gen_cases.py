@@ -43,6 +43,12 @@ def pbch_dmrs_cinit(cell_id):
 
 # CASES
 # Symbol 0 of every case has cp_long set so that every case plays CP_LONG once.
+# A symbol may also set its phase, some PRG weight sets, its number of weight
+# beats and some data RE pairs (by data RE index) instead of random values.
+STREAM_KEYS = ("phase", "weights", "weight_beats", "codes")
+HEAVY_WEIGHTS = ((0x7FFF, 0x7FFF), (-0x8000, 0x7FFF), (0x7FFF, -0x8000), (-0x8000, -0x8000))
+
+
 def full(rbs, **fields):
     fields.setdefault("pdsch_start_rb", 0)
     fields.setdefault("pdsch_rbs", rbs)
@@ -136,13 +142,79 @@ CASES = {
         amplitude=0x7F5B, ssb_weights="identity", surplus_weights=1,
         symbols=[full(32, cp_long=1, dmrs_symbol=1, prg_size=0)] + [full(32, prg_size=0) for _ in range(4)],
     ),
+    # Saturation in one stage each. sat_precoder is the register defaults with one
+    # wideband PRG whose w00 and w01 are 0x7fff_7fff and one data RE of 0x7f80 on
+    # both layers: y0 I is about 65,276 before the clip. sat_precoder_port1 clips
+    # port 1's Q low instead. sat_phase folds weights of magnitude 1.4 with a phase
+    # of 45 or 135 degrees, so each weight loses one part to the clip, and its codes
+    # stay small enough for the precoder. sat_ifft has too little shift in its
+    # last two passes.
+    "sat_precoder": dict(
+        seed=1011, spacing=60, fft_size=3, rbs=264, rate=1, cell_id=0, ssb_start=0, scale=0x56A,
+        amplitude=0x7F5B, ssb_weights="identity", saturates="precoder",
+        symbols=[
+            dict(cp_long=1, prg_size=2, pdsch_start_rb=0, pdsch_rbs=1, phase=(0x7FFF, 0),
+                 weights={0: ((0x7FFF, 0x7FFF), (0x7FFF, 0x7FFF), (0x4000, 0), (0, 0))},
+                 codes={n: 0x7F807F80 if n == 0 else 0 for n in range(12)}),
+        ],
+    ),
+    "sat_precoder_port1": dict(
+        seed=1012, spacing=120, fft_size=0, rbs=32, rate=1, cell_id=0, ssb_start=0,
+        amplitude=0x7F5B, ssb_weights="identity", saturates="precoder",
+        symbols=[
+            dict(cp_long=1, prg_size=2, pdsch_start_rb=5, pdsch_rbs=1, phase=(0x7FFF, 0),
+                 weights={0: ((0x2000, 0), (0, 0x2000), (0x7FFF, 0x7FFF), (0x7FFF, 0x7FFF))},
+                 codes={n: 0x80808080 if n == 7 else 0 for n in range(12)}),
+        ],
+    ),
+    "sat_phase": dict(
+        seed=1013, spacing=120, fft_size=0, rbs=32, rate=1, cell_id=17, ssb_start=0,
+        amplitude=0x7F5B, ssb_weights="random", code_limit=60, saturates="phase",
+        symbols=[
+            full(32, cp_long=1, prg_size=0, phase=(23170, 23170), weights={3: HEAVY_WEIGHTS}),
+            full(32, prg_size=1, phase=(-23170, 23170), weights={5: HEAVY_WEIGHTS}),
+        ],
+    ),
+    "sat_ifft": dict(
+        seed=1014, spacing=120, fft_size=0, rbs=32, rate=1, cell_id=17, ssb_start=0, scale=0x015,
+        amplitude=0x7F5B, ssb_weights="random", saturates="ifft",
+        symbols=[full(32, cp_long=1, dmrs_symbol=1, prg_size=0), full(32, prg_size=0)],
+    ),
+    # Descriptor packets of the wrong length. short_desc sends no weight beat in
+    # symbol 0 and 5 of 8 in its last symbol, whose missing PRGs get zero weights.
+    # no_prg has no RBs, so its packets need no weight beat, and symbol 1 carries
+    # two surplus beats. long_desc sends 6, 9 and 5 beats beyond P, more than the
+    # weight FIFO holds.
+    "short_desc": dict(
+        seed=1015, spacing=120, fft_size=0, rbs=32, rate=1, cell_id=5, ssb_start=0,
+        amplitude=0x7F5B, ssb_weights="identity",
+        symbols=[
+            full(32, cp_long=1, ssb_kind=1, dmrs_symbol=1, prg_size=0, weight_beats=0),
+            full(32, prg_size=0),
+            full(32, prg_size=1, weight_beats=5),
+        ],
+    ),
+    "no_prg": dict(
+        seed=1016, spacing=120, fft_size=0, rbs=0, rate=1, cell_id=5, ssb_start=0,
+        amplitude=0x7F5B, ssb_weights="identity",
+        symbols=[dict(cp_long=1, prg_size=0), dict(prg_size=1, weight_beats=2), dict(prg_size=0)],
+    ),
+    "long_desc": dict(
+        seed=1017, spacing=120, fft_size=0, rbs=32, rate=1, cell_id=5, ssb_start=0,
+        amplitude=0x7F5B, ssb_weights="identity",
+        symbols=[
+            full(32, cp_long=1, dmrs_symbol=1, prg_size=0, weight_beats=22),
+            full(32, prg_size=1, weight_beats=17),
+            full(32, prg_size=2, weight_beats=6),
+        ],
+    ),
 }
 
 
 # RANDOM VALUES
 # Python's random module is used because its sequences are fixed across versions.
-def random_code(rng):
-    return model.pack_code(rng.randint(-127, 127), rng.randint(-127, 127))
+def random_code(rng, limit=127):
+    return model.pack_code(rng.randint(-limit, limit), rng.randint(-limit, limit))
 
 
 def random_weight(rng):
@@ -168,14 +240,16 @@ def descriptor_packet(desc, phase, weights):
     return [(int(n == len(beats) - 1), beat) for n, beat in enumerate(beats)]
 
 
-def re_packet(carrier, desc, rng):
+def re_packet(carrier, desc, rng, limit=127, codes=None):
     classes = model.classify(carrier, desc)
     data = [k for k in range(carrier.subcarriers) if classes[k] in model.DATA_CLASSES]
 
     # PBCH REs and an odd last pair still carry random layer 1 codes, which the block must ignore.
-    pairs = [random_code(rng) | (random_code(rng) << 16) for _ in data]
+    pairs = [random_code(rng, limit) | (random_code(rng, limit) << 16) for _ in data]
     if len(pairs) % 2:
-        pairs.append(random_code(rng) | (random_code(rng) << 16))
+        pairs.append(random_code(rng, limit) | (random_code(rng, limit) << 16))
+    for index, pair in (codes or {}).items():
+        pairs[index] = pair
     beats = [desc["slot_tag"] | (desc["symbol"] << 8)]
     beats += [pairs[n] | (pairs[n + 1] << 32) for n in range(0, len(pairs), 2)]
     return [(int(n == len(beats) - 1), beat) for n, beat in enumerate(beats)]
@@ -211,7 +285,7 @@ def build_streams(spec):
     desc_beats = []
     re_beats = []
     for number, fields in enumerate(spec["symbols"]):
-        desc = dict(fields)
+        desc = {name: value for name, value in fields.items() if name not in STREAM_KEYS}
         desc["slot_tag"] = SLOT
         desc["symbol"] = number
         desc["dmrs_cinit"] = dmrs_cinit(spec["cell_id"], number)
@@ -219,12 +293,17 @@ def build_streams(spec):
         desc["pbch_dmrs_cinit"] = pbch_dmrs_cinit(spec["cell_id"])
         desc = model.decode_descriptor(model.encode_descriptor(desc))
         phase = random_phase(rng)
-        weights = [
-            tuple(random_weight(rng) for _ in range(4))
-            for _ in range(model.prg_count(spec["rbs"], desc["prg_size"]) + spec.get("surplus_weights", 0))
-        ]
+        beats = model.prg_count(spec["rbs"], desc["prg_size"]) + spec.get("surplus_weights", 0)
+        weights = [tuple(random_weight(rng) for _ in range(4)) for _ in range(fields.get("weight_beats", beats))]
+
+        # set values of a symbol, for the saturation cases
+        if "phase" in fields:
+            phase = fields["phase"]
+        for prg, weight_set in fields.get("weights", {}).items():
+            weights[prg] = weight_set
+
         desc_beats += descriptor_packet(desc, phase, weights)
-        re_beats += re_packet(carrier, desc, rng)
+        re_beats += re_packet(carrier, desc, rng, spec.get("code_limit", 127), fields.get("codes"))
     return carrier_registers, desc_beats, re_beats
 
 
@@ -248,7 +327,7 @@ def output_peak(result):
     return peak
 
 
-def choose_scale(carrier_registers, desc_beats, re_beats, fixed_scale=None):
+def choose_scale(carrier_registers, desc_beats, re_beats, fixed_scale=None, saturates=None):
     if fixed_scale is not None:
         carrier = model.Carrier({**carrier_registers, 0x08: fixed_scale})
         return fixed_scale, carrier, model.run_streams(carrier, desc_beats, re_beats)
@@ -257,7 +336,8 @@ def choose_scale(carrier_registers, desc_beats, re_beats, fixed_scale=None):
         scale = scale_for(total_shift, passes)
         carrier = model.Carrier({**carrier_registers, 0x08: scale})
         result = model.run_streams(carrier, desc_beats, re_beats)
-        if sum(result.saturation_totals().values()) == 0 and output_peak(result) <= 16384:
+        others = sum(count for stage, count in result.saturation_totals().items() if stage != saturates)
+        if others == 0 and output_peak(result) <= 16384:
             return scale, carrier, result
     return scale, carrier, result
 
@@ -265,7 +345,7 @@ def choose_scale(carrier_registers, desc_beats, re_beats, fixed_scale=None):
 # FILES
 def write_case(name, spec, folder, bfly_width):
     carrier_registers, desc_beats, re_beats = build_streams(spec)
-    scale, carrier, _ = choose_scale(carrier_registers, desc_beats, re_beats, spec.get("scale"))
+    scale, carrier, _ = choose_scale(carrier_registers, desc_beats, re_beats, spec.get("scale"), spec.get("saturates"))
     header = f"// generated by model/gen_cases.py, case {name}"
 
     writes = carrier.register_writes()
@@ -284,6 +364,10 @@ def write_case(name, spec, folder, bfly_width):
 
     if len(result.symbols) != len(spec["symbols"]) or result.realigned or result.stream_errors:
         raise RuntimeError(f"case {name}: streams do not decode as generated")
+    totals = result.saturation_totals()
+    stage = spec.get("saturates")
+    if any(count for other, count in totals.items() if other != stage) or (stage and totals[stage] == 0):
+        raise RuntimeError(f"case {name}: saturations {totals}, expected in {stage or 'no stage'} alone")
     sizes = sum((folder / f"{name}_{kind}.hex").stat().st_size for kind in ("cfg", "desc", "re", "out", "len"))
     data_res = " ".join(str(symbol.data_res) for symbol in result.symbols)
     print(
