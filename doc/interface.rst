@@ -178,6 +178,8 @@ Every symbol has one descriptor packet, ``tlast`` on its last beat:
 
 P is ``ceil(N_RB / 2)`` for 2-RB PRGs, ``ceil(N_RB / 4)`` for 4-RB PRGs and 1 for a wideband PRG, where N_RB is the carrier's ``carrier_rbs``. A weight beat holds ``w00`` (port 0, layer 0) in bits 31:0, ``w01`` in 63:32, ``w10`` in 95:64 and ``w11`` in 127:96. Weights and the phase are Q1.15.
 
+A packet whose ``tlast`` comes before its P weight beats is short: it sets ``STREAM_ERROR``, and the PRGs without a weight beat get zero weights as soon as the ``tlast`` beat has been taken, without waiting for the next packet. The symbol is therefore sent out even when it is the last before ``run`` falls or before the mapper pauses. A packet of the phase beat alone is short unless P is 0, which it is when ``carrier_rbs`` is 0 with 2-RB or 4-RB PRGs. A packet that ends before its phase beat is dropped whole and sets ``REALIGNED``. A packet with more than P weight beats is long: it sets no status bit, and its beats after the P-th are discarded up to and including its ``tlast``. They wait in the precoder's weight FIFO of four beats until the precoder has walked the symbol's last bin, so a long packet can hold ``desc_tready`` low, and the next symbol's allocation with it, until then.
+
 .. list-table:: Allocation descriptor
    :header-rows: 1
 
@@ -308,7 +310,7 @@ The transform is the N-point inverse DFT without the 1 / N factor, computed by d
 
 A radix-2 pass takes ``u0 = a + b`` and ``u1 = a - b`` with no twiddle. The twiddle ``W(e) = e^{+j 2 pi e / N}``, indexed at 4,096 points (``e4 = e 4096 / N``), comes from two tables for i = 0 to 512, ``C[i] = floor(M cos(2 pi i / 4096) + 0.5)`` and ``S[i] = floor(M sin(2 pi i / 4096) + 0.5)``, M = 2^(B-1) - 1. With q = e4 >> 10 and r = e4 mod 1024, ``(c, s) = (C[r], S[r])`` for r <= 512 and ``(S[1024 - r], C[1024 - r])`` above. The twiddle is then ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for q = 0 to 3.
 
-A saturation anywhere sets the ``SATURATED`` status bit.
+A saturation anywhere, in the phase folding, in a port's precoding sum or in a butterfly, sets the ``SATURATED`` status bit.
 
 Cyclic prefix and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +375,7 @@ Registers
      - ``FFT``
      - RW
      - 0x0013
-     - bits 1:0 ``fft_size`` (log2 N - 9); bits 6:4 ``RATE`` (log2 R, 1 to 6)
+     - bits 1:0 ``fft_size`` (log2 N - 9); bits 6:4 ``RATE`` (log2 R, 1 to 6). ``RATE`` 0 and 7 are stored, read back and applied as written. 0 gives R = 1: a sample pair leaves on every sample clock that has one ready, so ``txN_valid`` can be high in consecutive cycles, and since a normal-CP symbol then lasts fewer core cycles than the transform of both ports at every N, a continuous carrier underflows. 7 acts as 6, R = 64.
    * - 0x05
      - ``CARRIER_RBS``
      - RW
@@ -425,7 +427,7 @@ Registers 0x04 to 0x17 are the carrier settings. Writes change only the ring's s
 Apply and run
 ~~~~~~~~~~~~~
 
-An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply.
+An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply. An apply written while ``apply_busy`` is 1 is dropped: it is neither performed nor refused, ``apply_refused`` keeps its value, and only the write's ``run`` and ``clear`` bits take effect. Software therefore waits for ``apply_busy`` to read 0 before it writes the next apply.
 
 ``run`` reaches the core and sample domains through synchronizers. When ``run`` falls, the allocator starts no new symbol, and symbols already accepted are sent out; ``core_idle`` rises once the last has left the FIFO. Note that ``core_idle`` also reads 0 while the sample domain is in reset, because the FIFO's write side holds its flush until the sample side has left reset. An apply is therefore refused for as long as ``sample_rst_n`` is low, for example while the sample clock is not yet running at bring-up.
 

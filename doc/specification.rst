@@ -318,6 +318,55 @@ In scan shift all three trees run on ``test_clk``, so they must meet within a fe
 
 The clock report (``make clock-report``) gives the mean arrival of ``test_clk`` at each tree's registers and their spread.
 
+FIFO crossing
+~~~~~~~~~~~~~
+
+The sample FIFO (``async_fifo``) takes samples from the core domain, its write side, to the sample domain, its read side, in eight entries. Each side keeps a binary and a 4-bit Gray pointer and passes the Gray pointer to the other side through a two-flop synchronizer. Between flushes a pointer moves by one step, one bit at a time, so a synchronized copy shows either the old or the new pointer.
+
+A reset of either side flushes both. Each side has a request and an acknowledge register, which reach the other side through a synchronizer of their own, apart from the pointer's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or term
+     - write side (core)
+     - read side (sample)
+   * - request: set by the side's reset, cleared a cycle after the acknowledge has come back
+     - ``write_request <= write_request && !read_ack_delayed``
+     - ``read_request <= read_request && !write_ack_delayed``
+   * - acknowledge of the other side's request
+     - ``write_ack <= read_request_synced``
+     - ``read_ack <= write_request_synced``
+   * - the other side's acknowledge, a cycle after its synchronizer
+     - ``read_ack_delayed <= read_ack_synced``
+     - ``write_ack_delayed <= write_ack_synced``
+   * - mask
+     - ``wflush = write_request || read_ack_synced || read_request_synced || write_ack``: ``wfull`` is 1, and the CP inserter and the idle term do not use ``wlevel``
+     - ``read_flush = read_request || write_ack_synced || write_request_synced || read_ack``: ``rvalid`` is 0
+   * - pointer set to 0
+     - at an edge after a cycle with ``read_ack_synced || read_request_synced``
+     - at an edge after a cycle with ``write_ack_synced || write_request_synced``
+
+Otherwise a pointer moves only by a push or a pop, and each side's mask stops its own pushes or pops. Up to release 1.1 each side's reset set its pointer to 0 at the edge that raised its request, and the other side masked on the synchronized request alone, so the request and a pointer bit could resolve a cycle apart and the read side could take an entry that it had already sent.
+
+Proof. A synchronizer shows a change of its input at the second or the third edge of its own clock after the change, each bit for itself, so two changes made at one edge of the sending side can show a cycle apart, in any bits and in either order, while a change made later never shows before one made earlier. For a change at time t let n(t) be the second edge of the watching side after t: every bit of the change shows at n(t) or n(t) + 1, and n(t) does not decrease as t grows. Cycle c is the cycle that begins at edge c.
+
+A pointer moves by more than one bit only where it is set to 0 from another value, and within a flush that happens only at the first clearing edge E0: the clear terms are part of the side's own mask, so the pointer stays 0 until they have fallen. A pointer leaves 0 only after a cycle in which its side's whole mask was 0, so at E0 every term of the mask was raised by the present flush and none is left from an earlier one. It remains to show, for each side and each clear term, that the watching side masks in every cycle up to and including n(E0), so that its first unmasked cycle begins at n(E0) + 1 or later, when every bit of the pointer shows 0.
+
+Read side watching the write pointer:
+
+1. Cleared on ``read_ack_synced``, in the write side's own flush. ``read_ack`` rose before E0, and the read side has masked since. ``read_ack`` falls one edge after ``write_request_synced`` falls. ``write_request`` falls at E1, the write edge after E0, because it waits for ``read_ack_delayed``, so its fall shows at n(E1) or later, and n(E1) >= n(E0). ``read_ack`` is therefore 1 in cycle n(E0) and falls at n(E0) + 1 at the earliest.
+2. Cleared on ``read_request_synced``, in the read side's own flush. ``write_ack`` rises at E0 as well. ``read_request`` rose with the read side's reset, before E0. It falls one edge after ``write_ack_delayed`` rises, which is one edge after ``write_ack_synced`` rises, at n(E0) or later, so ``read_request`` is 1 up to cycle n(E0) + 1 at least. It falls only while ``write_ack_synced`` is 1, and ``write_ack_synced`` stays 1 until ``write_ack`` falls, which waits for ``read_request_synced`` to fall. The two terms mask without a gap from before E0 to after n(E0) + 1.
+
+Write side watching the read pointer, the same with the sides swapped:
+
+3. Cleared on ``write_ack_synced``, in the read side's own flush. ``write_ack`` rose before E0 and falls one edge after ``read_request_synced`` falls. ``read_request`` falls at the read edge after E0, which shows at n(E0) or later, so ``write_ack`` is 1 in cycle n(E0) and ``wflush`` with it.
+4. Cleared on ``write_request_synced``, in the write side's own flush. ``read_ack`` rises at E0 as well. ``write_request`` rose with the write side's reset and falls one edge after ``read_ack_delayed`` rises, at n(E0) + 2 at the earliest, and from then ``read_ack_synced`` holds ``wflush`` until ``read_ack`` falls, which waits for ``write_request_synced`` to fall.
+
+So with any one-cycle skew between the synchronizers' outputs, and between the bits of one synchronizer, no unmasked cycle of either side sees a pointer move by more than one step. The cycle by which the request follows the clear gives cases 1 and 3 their margin: were the request to fall at E0, its fall could show at n(E0) and the last pointer bit at n(E0) + 1, with the acknowledge falling at that same edge, and the first unmasked cycle would meet the last bit with none to spare. The first edge of a reset can still take the push or pop that was due before the request rose, a step of one bit that the other side sees like any other.
+
+At power-on both pointers are unknown. Each reset raises its side's request, and no request falls before the other side has left reset and acknowledged it, so each side masks, with ``wfull`` at 1 and ``rvalid`` at 0, until its pointer has been cleared, which happens once both sides are out of reset. ``make reset-x`` checks that no output stays unknown.
+
 Resets
 ------
 

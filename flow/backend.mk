@@ -260,3 +260,9 @@ $(PATCH_BUILD)/route.odb: $(ECO_BUILD)/route.odb $(ECO_BUILD)/final_ss.spef $(EC
 	FLOW_BUILD=$(PATCH_BUILD) PATCH_START=$(ECO_BUILD) PATCH_EDITS=$(PATCH_BUILD)/edits.tcl \
 		PATCH_SHIFT_SDC=constraints/shift.sdc $(call run_stage,flow/patch.tcl,$(PATCH_BUILD)/patch.log)
 	grep '^patch:' $(PATCH_BUILD)/patch.log
+
+# The except list of the ECO configuration's [frozen] table: the cells that the edits remove, from
+# the edit report. The list in signoff/ is written from this output.
+.PHONY: eco-frozen-except
+eco-frozen-except: $(PATCH_BUILD)/edits.tcl
+	awk '/^  removed cell / {printf "%s\"%s\"", (count++ ? ", " : ""), $$3} END {print ""}' $(PATCH_BUILD)/edits.txt
