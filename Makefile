@@ -57,7 +57,8 @@ test:
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the layout lane, after the model's tests and the OCC simulation's
-# bad inputs. Once placed, the design gets the floorplan check, the early sign-off run, the
+# bad inputs: release 1.1's bench, coverage and mutants, the patched bench of release 1.2, the FIFO
+# flush check on the patched FIFO, and the fault checks, which must fail on release 1.1's RTL. Once placed, the design gets the floorplan check, the early sign-off run, the
 # equivalence proof against the RTL and the own checks' bad inputs, side by side.
 ci:
 	$(MAKE) -j2 ci-function ci-layout
@@ -65,6 +66,7 @@ ci:
 ci-function: model-test occ-sim-cases eco-src
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco
+	$(MAKE) fifo-flush fault-tests
 
 ci-layout: place
 	$(MAKE) -j3 check-floorplan early-placed equivalence-placed backend-check-cases

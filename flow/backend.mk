@@ -166,8 +166,8 @@ backend-checks: clock-report vt-share layout-openings occ-gating scan-en-timing 
 # breakdown of the worst of each from the project's own timer session on the run's layout, as an RST
 # excerpt for the run record. Neither folder is a prerequisite, so that pointing them at another
 # build's run never wakes the layout stages' rules there.
-WORST_PATHS_RUN ?= build/signoff/$(TOP)
-WORST_PATHS_LAYOUT ?= $(ECO_BUILD)
+WORST_PATHS_RUN ?= build/signoff/$(TOP)_eco
+WORST_PATHS_LAYOUT ?= $(PATCH_BUILD)
 WORST_PATHS_WORK ?= build/worst_paths
 WORST_PATHS_RST ?= build/worst_paths.rst
 

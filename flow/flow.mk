@@ -39,11 +39,11 @@ doc/layout_placed.png: $(FLOW_BUILD)/placed.def flow/image.tcl
 	  $(VIEWER) flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 	magick $(FLOW_BUILD)/placed_full.png -resize 800x800 -colors 64 $@
 
-# The routed picture shows the layout that sign-off reads, after the ECO stage.
-doc/layout.png: $(FLOW_BUILD)/eco/final.def flow/image.tcl
-	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(FLOW_BUILD)/eco/final_full.png QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) flow/image.tcl > $(FLOW_BUILD)/eco/image_final.log 2>&1
-	magick $(FLOW_BUILD)/eco/final_full.png -resize 640x640 -colors 64 $@
+# The routed picture shows the layout that sign-off reads, release 1.2's after the functional ECO.
+doc/layout.png: $(PATCH_BUILD)/final.def flow/image.tcl
+	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(PATCH_BUILD)/final_full.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/image.tcl > $(PATCH_BUILD)/image_final.log 2>&1
+	magick $(PATCH_BUILD)/final_full.png -resize 640x640 -colors 64 $@
 
 # The check must also fail on a floorplan with known faults.
 check-floorplan: $(FLOW_BUILD)/placed.def

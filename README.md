@@ -75,17 +75,19 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, bench, coverage and mutants, synthesis, floorplan and placement, the floorplan check, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
+| `make ci` | the test command: the model's tests, release 1.1's bench, coverage and mutants, release 1.2's patched bench, the FIFO flush check and the fault checks, synthesis, floorplan and placement, the floorplan check, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
 | `make test` | the sign-off command's bench checks alone |
 | `make model-test` | the model's tests, with the proof of the IFFT buffer schedule |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth-units` | synthesis with each unit kept as a module, counted into `doc/unit_cells.rst` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
-| `make signoff` | the layout to GDS, the project's own checks and the whole sign-off run |
-| `make release` | `make signoff`, then `signoff run --release` into `build/signoff-release`, one after the other |
+| `make signoff` | release 1.1's layout to GDS, the functional ECO on it, the project's own checks on the ECO layout and the patched RTL, the equivalence of the ECO netlist with the patched RTL, and the ECO configuration's whole sign-off run |
+| `make signoff-1.1` | the same for release 1.1 alone, with its own configuration |
+| `make eco-src`, `patch` | the patched copy of the RTL and bench in `build/eco_src`, and the functional ECO on release 1.1's routed database in `build/pnr/patch` |
+| `make release` | `make signoff`, then `signoff run --release` on the ECO configuration into `build/signoff-release`, one after the other |
 | `make worst-paths` | each mode's worst setup and hold paths from a finished sign-off run, with a breakdown of the worst, into `build/worst_paths.rst` |
 | `make handoff` | GDS, netlist, LEF (open over the keep-out and the sensor access, and checked), Liberty for each mode and corner, SPEF and a self-contained SDC for each mode and corner, read back and checked against the committed constraints, in `build/handoff`, listed in its `MANIFEST` |
-| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `sram-port-paths`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs |
+| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `sram-port-paths`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings`, `fifo-flush`, `equivalence-patch` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs, and `make fault-tests` requires the checks of the faults fixed in release 1.2 to fail on release 1.1's RTL |
 
 The flow needs the installed sign-off command, `signoff`, which judges every result; the machine's open tools (OpenROAD, Verilator, Yosys, KLayout); the ASAP7 platform under `$FLOW_HOME`; and Python 3 with NumPy and pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are in `tools/README.rst`.
 
