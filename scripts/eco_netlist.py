@@ -273,6 +273,33 @@ def values(netlist):
     return value
 
 
+def supports(netlist):
+    """The registers, SRAM outputs and ports that a net's cone reads."""
+    memo = {}
+
+    def support(net):
+        if net in memo:
+            return memo[net]
+        result = frozenset()
+        source = netlist.driver.get(net)
+        if is_constant(net) or source is None:
+            pass
+        elif source[0] == "port":
+            result = frozenset([("port", source[1])])
+        else:
+            _, name, pin = source
+            cell, pins = netlist.instances[name]
+            if is_boundary(cell):
+                result = frozenset([("q", base_name(name), pin)])
+            else:
+                parts = [support(n) for p, n in pins.items() if DIRECTIONS[cell].get(p) != "OUTPUT"]
+                result = frozenset().union(*parts)
+        memo[net] = result
+        return result
+
+    return support
+
+
 def rare(value):
     ones = bin(value & FIRST_GROUP).count("1")
     return ones < PATTERN_GROUPS[0][0] // 100 or ones > PATTERN_GROUPS[0][0] * 99 // 100
@@ -313,8 +340,21 @@ def main():
 
     layout_sinks = sinks(layout)
     new_sinks = sinks(new)
+    # A sink has changed where its value differs over the patterns, or where its cone reads a
+    # register that only the patched netlist has: a difference that needs a rare pattern, such as a
+    # carry from a new condition into a counter's upper bits, then still counts.
+    layout_bases = {base_name(name) for name, (cell, pins) in layout.instances.items() if is_boundary(cell)}
+    new_registers = {("q", base_name(name), pin) for name, (cell, pins) in new.instances.items()
+                     if is_boundary(cell) and base_name(name) not in layout_bases
+                     for pin in pins if DIRECTIONS[cell].get(pin) == "OUTPUT"}
+    new_support = supports(new)
+
+    def reads_new_register(net):
+        return not new_registers.isdisjoint(new_support(net))
+
     changed = sorted(key for key, net in new_sinks.items()
-                     if key not in layout_sinks or layout_signature(layout_sinks[key]) != new_signature(net))
+                     if key not in layout_sinks or layout_signature(layout_sinks[key]) != new_signature(net)
+                     or reads_new_register(net))
     removed_sinks = sorted(key for key in layout_sinks if key not in new_sinks and key[-1] not in SCAN_PINS)
 
     # Layout nets by function, preferring a net driven by a logic cell over a buffer's. Nets whose
@@ -416,7 +456,7 @@ def main():
                     result = add_register(name)[pin]
             else:
                 key = new_signature(net)
-                if key in layout_by_signature:
+                if key in layout_by_signature and not reads_new_register(net):
                     result = layout_by_signature[key]
                 else:
                     cell_name = f"eco_{safe(name)}"
