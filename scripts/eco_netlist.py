@@ -473,6 +473,8 @@ def main():
 
     added_registers = {}
 
+    # The database escapes the brackets of a register's name, as it does for every register that
+    # it read from Verilog.
     def add_register(name):
         if name in added_registers:
             return added_registers[name]
@@ -480,7 +482,8 @@ def main():
         outputs = {}
         connections = {}
         added_registers[name] = outputs
-        new_cells[name] = (cell, connections)
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        new_cells[escaped] = (cell, connections)
         for pin, net in pins.items():
             if DIRECTIONS[cell].get(pin) == "OUTPUT":
                 outputs[pin] = new_net(safe(name) + "_" + pin)
@@ -489,7 +492,7 @@ def main():
             if DIRECTIONS[cell].get(pin) == "OUTPUT":
                 continue
             if pin == "CLK":
-                connections[pin], anchors[name] = clock_net_for(name, pin)
+                connections[pin], anchors[escaped] = clock_net_for(name, pin)
             else:
                 connections[pin] = map_net(net)
         return outputs

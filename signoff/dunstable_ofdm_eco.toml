@@ -2,11 +2,15 @@ include = "signoff/dunstable_ofdm.limits.toml"
 design = "build/eco_src/design.json"
 
 # Release 1.2: release 1.1's routed database with the functional ECO of eco/release-1.2.patch. The
-# patched copy of the RTL and bench, and its synthesis, are made by make.
+# patched copy of the RTL and bench, and its synthesis, are made by make. -D layout=FOLDER points the
+# run at another build of the ECO.
+[vars]
+layout = "build/pnr/patch"
+
 [files]
 synth = "build/eco_synth/dunstable_ofdm.v"
-def = "build/pnr/patch/final.def"
-gds = "build/pnr/patch/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # FROZEN
 # The start is release 1.1's layout after its hold-fix stage. The ECO adds cells and rewires pins;
@@ -16,33 +20,35 @@ gds = "build/pnr/patch/final.gds"
 start = "build/pnr/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_088620_", "_101094_", "_101322_", "_124346_", "_124881_", "_129396_", "_129398_", "_129433_",
-  "_129436_", "_129438_", "_129439_", "_129440_", "_129441_", "_129477_", "_129478_", "_129479_",
-  "_129663_", "_129664_", "_129665_", "_129666_", "_129667_", "_129669_", "_129670_", "_129671_",
-  "_129672_", "_129673_", "_129674_", "_129675_", "_129676_", "_129677_", "_129678_", "_129679_",
-  "_129680_", "_129681_", "_129682_", "_129683_", "_129684_", "_129685_", "_129686_", "_129687_",
-  "_129688_", "_129689_", "_129690_", "_129691_", "_129692_", "_129693_", "_129694_", "_129695_",
-  "_129696_", "_129697_", "_129698_", "_129699_", "_129700_", "_129702_", "_129703_", "_129704_",
-  "_129705_", "_129706_", "_129707_", "_129708_", "_129709_", "_129710_", "_129711_", "_129712_",
-  "_129713_", "_129714_", "_129715_", "_129716_", "_129717_", "_129718_", "_129719_", "_129720_",
-  "_129721_", "_129722_", "_129723_", "_129724_", "_129725_", "_129726_", "_129727_", "_129728_",
-  "_129729_", "_129730_", "_129731_", "_129732_", "_129733_", "_129735_", "_129736_", "_129737_",
-  "_129738_", "_129739_", "_129740_", "_129741_", "_129742_", "_129743_", "_129744_", "_129745_",
-  "_129746_", "_129747_", "_129748_", "_129766_", "_129767_", "_129769_", "_129776_", "_129777_",
-  "_129791_", "_129845_", "_129846_", "_129847_", "_129848_", "_129849_", "_129851_", "_129852_",
-  "_129853_", "_129854_", "_129855_", "_129856_", "_129857_", "_129858_", "_129859_", "_129860_",
-  "_129861_", "_129862_", "_129863_", "_129864_", "_129865_", "_129866_", "_129867_", "_129868_",
-  "_129869_", "_129870_", "_131541_", "_131542_", "_131543_", "_131544_", "_131545_", "_131546_",
-  "_131547_", "_131548_", "_131550_", "_131559_", "_136389_", "_136390_", "_136391_", "_136392_",
-  "_136393_", "_136400_", "_136453_", "_136454_", "_136455_", "_136456_", "_136781_", "_136787_",
-  "_136788_", "_136789_", "_136790_", "_138883_", "_138884_", "_138885_", "_138886_", "_138887_",
-  "_138888_", "_138889_", "_138891_", "_138892_", "_138893_", "_138894_", "load_slew12452",
-  "rebuffer10812", "rebuffer11086", "rebuffer11087", "rebuffer11089", "rebuffer11093",
-  "rebuffer11094", "rebuffer11138", "rebuffer13591", "rebuffer13601", "rebuffer13602",
-  "rebuffer13606", "rebuffer13608", "rebuffer13609", "rebuffer9891", "remap13864", "remap13865",
-  "remap17043", "remap17136", "remap17137", "remap17138", "remap17139", "remap17140", "remap17153",
-  "remap17154", "remap17156", "remap17157", "remap17158", "remap17163", "remap17164", "remap17176",
-  "remap17177", "remap17178", "remap17180", "remap17181"
+  "_088620_", "_101094_", "_101101_", "_101322_", "_124346_", "_124881_", "_129396_", "_129398_",
+  "_129433_", "_129436_", "_129438_", "_129439_", "_129440_", "_129441_", "_129451_", "_129452_",
+  "_129453_", "_129477_", "_129478_", "_129479_", "_129480_", "_129482_", "_129483_", "_129484_",
+  "_129485_", "_129487_", "_129488_", "_129640_", "_129663_", "_129664_", "_129665_", "_129666_",
+  "_129667_", "_129669_", "_129670_", "_129671_", "_129672_", "_129673_", "_129674_", "_129675_",
+  "_129676_", "_129677_", "_129678_", "_129679_", "_129680_", "_129681_", "_129682_", "_129683_",
+  "_129684_", "_129685_", "_129686_", "_129687_", "_129688_", "_129689_", "_129690_", "_129691_",
+  "_129692_", "_129693_", "_129694_", "_129695_", "_129696_", "_129697_", "_129698_", "_129699_",
+  "_129700_", "_129702_", "_129703_", "_129704_", "_129705_", "_129706_", "_129707_", "_129708_",
+  "_129709_", "_129710_", "_129711_", "_129712_", "_129713_", "_129714_", "_129715_", "_129716_",
+  "_129717_", "_129718_", "_129719_", "_129720_", "_129721_", "_129722_", "_129723_", "_129724_",
+  "_129725_", "_129726_", "_129727_", "_129728_", "_129729_", "_129730_", "_129731_", "_129732_",
+  "_129733_", "_129735_", "_129736_", "_129737_", "_129738_", "_129739_", "_129740_", "_129741_",
+  "_129742_", "_129743_", "_129744_", "_129745_", "_129746_", "_129747_", "_129748_", "_129766_",
+  "_129767_", "_129769_", "_129776_", "_129777_", "_129791_", "_129842_", "_129845_", "_129846_",
+  "_129847_", "_129848_", "_129849_", "_129851_", "_129852_", "_129853_", "_129854_", "_129855_",
+  "_129856_", "_129857_", "_129858_", "_129859_", "_129860_", "_129861_", "_129862_", "_129863_",
+  "_129864_", "_129865_", "_129866_", "_129867_", "_129868_", "_129869_", "_129870_", "_131541_",
+  "_131542_", "_131543_", "_131544_", "_131545_", "_131546_", "_131547_", "_131548_", "_131550_",
+  "_131559_", "_136389_", "_136390_", "_136391_", "_136392_", "_136393_", "_136400_", "_136453_",
+  "_136454_", "_136455_", "_136456_", "_136781_", "_136787_", "_136788_", "_136789_", "_136790_",
+  "_138883_", "_138884_", "_138885_", "_138886_", "_138887_", "_138888_", "_138889_", "_138891_",
+  "_138892_", "_138893_", "_138894_", "load_slew12452", "rebuffer10812", "rebuffer11086",
+  "rebuffer11087", "rebuffer11089", "rebuffer11093", "rebuffer11094", "rebuffer11138",
+  "rebuffer13591", "rebuffer13601", "rebuffer13602", "rebuffer13606", "rebuffer13608",
+  "rebuffer13609", "rebuffer9891", "remap13864", "remap13865", "remap17043", "remap17136",
+  "remap17137", "remap17138", "remap17139", "remap17140", "remap17153", "remap17154", "remap17156",
+  "remap17157", "remap17158", "remap17163", "remap17164", "remap17176", "remap17177", "remap17178",
+  "remap17180", "remap17181"
 ]
 reason = "the cells of the old cones that drive nothing after the ECO are removed"
 
