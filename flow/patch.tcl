@@ -123,6 +123,48 @@ global_placement -incremental -timing_driven -skip_io
 detailed_placement
 release_cells $locked
 
+# CLOCKS OF NEW REGISTERS
+# Each new register moves to the clock leaf of the nearest start register on its own tree, with at
+# most two new registers on a leaf: on the leaf of the register whose name is nearest, 12 new loads
+# took one leaf's clock slew to 62.9 ps at TT, over the 60 ps that sign-off allows (release-6).
+proc tree_of {net_name} {
+  regsub {^clknet_leaf_[0-9]+_} $net_name {}
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cell_before [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set leaf [[$clock_pin getNet] getName]
+  if {[string match clknet_leaf_* $leaf]} {
+    lappend leaves [list {*}[$inst getLocation] $leaf]
+  }
+}
+set leaf_added {}
+foreach {name anchor} $eco_anchors {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set tree [tree_of [[$clock_pin getNet] getName]]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach entry $leaves {
+    lassign $entry other_x other_y leaf
+    if {[tree_of $leaf] ne $tree || ([dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= 2)} continue
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no clock leaf of [tree_of [[$clock_pin getNet] getName]] for $name"
+  }
+  eco_connect $inst CLK $best
+  dict incr leaf_added $best
+  puts "patch: $name clocked from $best, [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+}
+
 # DESIGN RULES
 # Cells of the start keep their size and place: repair may only size the new cells and add buffers.
 # Slew and capacitance are repaired on placement estimates before the first route, timing on the
