@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``release-5``). The findings on release 1.0 give the figures of the run that closed them.
+The plan was reviewed before design work, and a second time later, by reviewers who had only the requirements and the plan. Each row gives the failing case they worked through, its severity, what the design does about it and the test or run that covers it. The state column gives the result of that test or run on the current design (bench runs of commit a88f8a6 and later, layout runs ``route-1`` to ``release-8``). The findings on release 1.0 give the figures of the run that closed them.
 
 First review
 ------------
@@ -245,22 +245,22 @@ Reading release 1.1's RTL against the interface note, the specification and the 
      - medium
      - The phase fold and each port combiner register a saturation flag with their result, qualified by its valid, and the precoder ORs them into the event beside the IFFT's.
      - bench run ``mixed``: cases ``sat_precoder``, ``sat_precoder_port1``, ``sat_phase`` and ``sat_ifft`` each clip in one stage, check the sticky bit and its ``clear``, and compare every sample
-     - STATE_E1
+     - passed (``release-7`` and ``release-8`` sign-off bench and gate simulation); fails on release 1.1
    * - E2
      - A descriptor packet with fewer than P weight beats, or a carrier with P = 0, as the last symbol before ``run`` falls: the precoder waits for the next packet's phase beat, so the symbol never plays, ``core_idle`` stays 0 and every apply is refused until a core reset.
      - high
      - ``tlast`` enters the weight FIFO. Once a packet's ``tlast`` beat has been taken, every PRG still due gets zero weights at once and ``STREAM_ERROR`` is set; a legal P = 0 carrier sets no error. A long packet sets no bit and its surplus beats are dropped, as the interface note now says.
      - bench run ``backpressure``: cases ``short_desc``, ``no_prg`` and ``long_desc`` played to their end after ``run`` falls, ``core_idle`` rising and the next apply accepted, every sample compared
-     - STATE_E2
+     - passed (``release-7`` and ``release-8`` sign-off bench and gate simulation); fails on release 1.1
    * - E3
      - A core reset while samples play, with the FIFO empty and both pointers at 5: the write side zeroes its Gray pointer on the edge at which its flush request rises, and if the read side's synchronizers resolve the request late and a pointer bit early, ``rvalid`` rises for a cycle and ``memory[5]`` leaves again with ``tx_valid``.
      - medium
      - Each side clears its pointer only while the other side masks it, once the acknowledge of its own request has come back or while it serves the other side's request, and drops its request a cycle after the pointer is 0. The specification's section on the FIFO crossing gives the proof cycle by cycle.
      - ``make fifo-flush``: the FIFO alone with a synchronizer model that holds chosen bits back by a cycle, resets of either side at every pointer value
-     - STATE_E3
+     - passed (``release-7`` and ``release-8``, ``make fifo-flush``); fails on release 1.1
    * - E4
      - The integration notes let one ``test_clk`` period serve every capture, but the sample OCC needs 6.5 PLL cycles, 13.2 ns, after the select falls, so with one period the mux can return to ``test_clk`` during the second pulse and cut it short.
      - medium
      - The specification derives the shortest low time of ``scan_en``, 5 ns plus 6.5 PLL cycles: one ``test_clk`` cycle for the core OCC and two for the sample OCC at the tester's timing. The interface note and the integration notes state it once. No RTL change.
      - ``make occ-sim`` and ``occ-sim-netlist`` capture at exactly the shortest time and pass; ``make occ-sim-cases`` runs them one ``test_clk`` period shorter and must fail
-     - STATE_E4
+     - passed (``release-7`` and ``release-8``, ``make occ-sim occ-sim-netlist``, ``occ-sim-cases``)

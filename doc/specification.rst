@@ -501,3 +501,5 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit d10623d, after the first whole sign-off runs. From then on an RTL change needs a reason from a report, a review finding or a failing test. Review R3 was such a reason: the butterfly, the engine, the precoder's fill and the CP inserter's read map changed for it, and the RTL was frozen again at commit 5dffca0, which is release 1.1. The frozen outline is a square die of at most 302.40 um (91,446 um2). The floorplan sizes the core from the cells at 52% utilization, so release 1.0 had a die of 302.40 um around a core of 298.08 um, and release 1.1, with fewer cells, a die of 300.24 um around a core of 295.92 um.
+
+Release 1.2 changes release 1.1 by a functional ECO, so release 1.1's RTL in ``rtl/`` stays frozen and ``make`` still builds its layout. The fixes of the findings on release 1.1 (review table) are a patch of the RTL and the bench in ``eco/``, applied to a copy. The ECO stage copies the changed cones of the patched synthesis into release 1.1's routed database after its hold-fix stage, with every cell of that database left in place and size, and the ECO's own sign-off configuration holds the layout to it through a ``[frozen]`` table. The patch adds 13 registers (4 of them the ``tlast`` bits of the weight FIFO) and changes the next state of 162 more, all in the precoder, the core's status bits and the sample FIFO. The new registers are not on the scan chains.

@@ -436,3 +436,73 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 46,351
      - ``release-1.1.rst``
+   * - eco-struct
+     - 73579b5 (a FIFO-only patch)
+     - functional ECO with the edits found by structure: 47,091 cells added; global route of the changed nets overflowed (GRT-0232)
+     -
+     -
+     -
+     - GRT-0232
+     -
+     -
+     - ``release-1.2.rst``
+   * - eco-func-1
+     - 73579b5 (a FIFO-only patch)
+     - edits by function against the synthesized netlist, routed; sign-off's frozen check passed, its equivalence check failed on one FIFO register
+     - +31.4
+     - 0
+     - +12.0
+     -
+     - 0
+     -
+     - ``release-1.2.rst``
+   * - eco-rtl-1
+     - 73579b5 (the patch of the time)
+     - edits by function against the layout's netlist; setup missed at the weight registers, then met with zero_pending, placement of the new cells and repair on extracted wires
+     - -99.9, then +31.4
+     - -6,947, then 0
+     - +10.6
+     -
+     - 0
+     -
+     - ``release-1.2.rst``
+   * - eco-full
+     - c9ce665
+     - whole sign-off of the ECO configuration: equiv and rtl failed on prgs_taken[2:8], parasitics, power and IR on the new registers' names; record had no row yet; the other 24 checks passed
+     - +36.1 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     -
+     - 0
+     -
+     - ``release-1.2.rst``
+   * - release-6
+     - 1a10af6
+     - first release attempt of release 1.2, clean clone: every own check passed; make signoff's sign-off run failed clocks only (clock-pin slew 62.9 ps at TT on a new register's leaf)
+     - +36.1 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     -
+     - 0
+     - 46,365
+     - ``release-1.2.rst``
+   * - release-7
+     - 8ebac62
+     - release 1.2, clean clone: every own check passed, make signoff SIGNOFF PASS (29 passed), signoff run --release SIGNOFF PASS (30 passed); hand-off cut off by a machine stop
+     - +36.1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     -
+     - ``release-1.2.rst``
+   * - release-8
+     - 8ebac62
+     - release 1.2 repeated in a new clean clone after the machine stop: same edits, figures and verdicts as release-7; make handoff and make worst-paths passed
+     - +36.1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     -
+     - ``release-1.2.rst``

@@ -13,3 +13,17 @@ dunstable_ofdm,setup_slack_ns,0.036065
 dunstable_ofdm,synth_cells,75355
 dunstable_ofdm,timed_endpoints,83712
 dunstable_ofdm,wire_length_um,1.41317e+06
+dunstable_ofdm_eco,bench_ifft_cycles,12297
+dunstable_ofdm_eco,cell_area_um2,12591.7
+dunstable_ofdm_eco,core_area_um2,87568.6
+dunstable_ofdm_eco,die_area_um2,90144.1
+dunstable_ofdm_eco,excepted_endpoints,4578
+dunstable_ofdm_eco,exceptions,48
+dunstable_ofdm_eco,hold_slack_ns,0.011777
+dunstable_ofdm_eco,max_delays_ns,12.9234
+dunstable_ofdm_eco,period_ns,0.88889
+dunstable_ofdm_eco,power_mw,113.782
+dunstable_ofdm_eco,setup_slack_ns,0.036066
+dunstable_ofdm_eco,synth_cells,75358
+dunstable_ofdm_eco,timed_endpoints,83751
+dunstable_ofdm_eco,wire_length_um,1.41739e+06
