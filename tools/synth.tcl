@@ -48,6 +48,21 @@ if {[llength $clock_cells]} {
   puts "clock cells held: [llength $clock_cells]"
 }
 
+# Both ties of each revision bit stay, and so does the bit's net, so the read logic takes the tie's
+# output and a metal change of the tie reaches it. dont_touch on the wrapper instance would not do,
+# since constants at its outputs still pass to the readers.
+set revision_ties [get_cells -quiet {*u_revision_bit.u_tie_high *u_revision_bit.u_tie_low}]
+set revision_nets [get_nets -quiet *u_revision_bit.value]
+if {[info exists units_kept]} {
+  puts "revision ties not held under the kept units"
+} elseif {[llength $revision_ties] == 0 || [llength $revision_ties] != 2 * [llength $revision_nets]} {
+  error "revision ties: [llength $revision_ties] ties for [llength $revision_nets] bit nets"
+} else {
+  set_dont_touch $revision_ties
+  set_dont_touch $revision_nets
+  puts "revision ties held: [llength $revision_ties], nets held: [llength $revision_nets]"
+}
+
 # SYNTHESIS
 set options {}
 if {$env(SYNTH_STAGES) ne ""} {

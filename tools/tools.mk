@@ -123,7 +123,7 @@ equivalence-placed: $(FLOW_BUILD)/placed.v $(SYNTH_NETLIST)
 .PHONY: equivalence-synth equivalence-placed
 
 # SYNTHESIS OF THE PATCHED RTL
-# The functional ECO's netlist comes from the same script and settings, run on the patched copy of
+# A metal-only change's netlist comes from the same script and settings, run on the patched copy of
 # the RTL.
 ECO_SYNTH_DIR = build/eco_synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
@@ -136,13 +136,13 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json $(wildcard constraints/*) tools/syn
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages SYNTH_REPORTS=$(ECO_SYNTH_DIR)/reports \
 	$(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR).log 2>&1 || (tail -20 $(ECO_SYNTH_DIR).log; exit 1)
 
-# The functional ECO's routed netlist against the patched RTL, as for the placed netlist.
+# A metal-only change's routed netlist against the patched RTL, as for the placed netlist.
 EQCHECK_PATCH_DIR = $(realpath build)/eqcheck_patch
 
-equivalence-patch: $(PATCH_BUILD)/final.v $(ECO_SYNTH_NETLIST)
+equivalence-patch: $(METAL_BUILD)/final.v $(ECO_SYNTH_NETLIST)
 	rm -rf $(EQCHECK_PATCH_DIR)
 	mkdir -p $(EQCHECK_PATCH_DIR)/inputs
-	python3 scripts/drop_output.py $(PATCH_BUILD)/final.v scan_out $(EQCHECK_PATCH_DIR)/inputs/netlist.v
+	python3 scripts/drop_output.py $(METAL_BUILD)/final.v scan_out $(EQCHECK_PATCH_DIR)/inputs/netlist.v
 	cp -r $(ECO_SYNTH_DIR)/stages $(EQCHECK_PATCH_DIR)/inputs/stages
 	$(GATESYN) ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 		--remove-port scan_out \
