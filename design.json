@@ -27,6 +27,7 @@
     "rtl/async_fifo.sv",
     "rtl/sample_output.sv",
     "rtl/ring_node.sv",
+    "rtl/revision_bit.sv",
     "rtl/config_regs.sv",
     "rtl/config_core.sv",
     "rtl/config_sample.sv",

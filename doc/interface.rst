@@ -371,6 +371,11 @@ Registers
      - R
      -
      - bit 0 ``apply_busy``; bit 1 ``apply_refused``; bit 2 ``core_apply_needed``; bit 3 ``sample_apply_needed``; bit 4 ``core_idle``; bit 5 ``UNDERFLOW``; bit 6 ``SATURATED``; bit 7 ``REALIGNED``; bit 8 ``STREAM_ERROR``
+   * - 0x03
+     - ``REVISION``
+     - R
+     - 0x0200
+     - bits 15:8 the major and bits 7:0 the minor release number of the layout (0x0200 for release 2.0). Each bit is a tie cell chosen in metal, so a metal-only revision changes the value without a new base layer.
    * - 0x04
      - ``FFT``
      - RW

@@ -18,9 +18,12 @@ module async_fifo #(
 );
 
   // Each reset raises its side's flush request, which stays up until the other
-  // side has acknowledged it. A side holds its pointer at 0 from its own request
-  // until the acknowledge falls again, and while it serves the other side's
-  // request, so both pointers are 0 before either side moves again.
+  // side has acknowledged it. A side clears its pointer only while the other side
+  // masks it: once the acknowledge of its own request has come back, or while it
+  // serves the other side's request. Its request falls a cycle after the pointer
+  // is 0, so the other side sees the pointer settle while it still masks. The
+  // pointer stays 0 until the acknowledge falls again, so both pointers are 0
+  // before either side moves again (specification, section on the FIFO crossing).
 
   logic [WIDTH-1:0] memory [8];
 
@@ -40,6 +43,8 @@ module async_fifo #(
   logic       write_ack;
   logic       read_request_synced;
   logic       read_ack_synced;
+  logic       read_ack_delayed;                 // read_ack_synced a cycle later
+  logic       write_clear;
   logic       push;
 
   logic [3:0] read_binary;
@@ -49,6 +54,8 @@ module async_fifo #(
   logic       read_ack;
   logic       write_request_synced;
   logic       write_ack_synced;
+  logic       write_ack_delayed;                // write_ack_synced a cycle later
+  logic       read_clear;
   logic       read_flush;
 
   // WRITE SIDE
@@ -71,18 +78,24 @@ module async_fifo #(
   assign wlevel = write_binary - gray_to_binary(read_gray_synced);
   assign push = wvalid && !wfull;
 
+  // The read side masks from its acknowledge of this side's request, and from its own
+  // request until this side's acknowledge has fallen.
+  assign write_clear = read_ack_synced || read_request_synced;
+
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       write_request <= 1'b1;
       write_ack <= 1'b0;
+      read_ack_delayed <= 1'b0;
     end else begin
-      write_request <= write_request && !read_ack_synced;
+      write_request <= write_request && !read_ack_delayed;
       write_ack <= read_request_synced;
+      read_ack_delayed <= read_ack_synced;
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_rst || wflush) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (push) begin
@@ -117,18 +130,24 @@ module async_fifo #(
   assign rvalid = !read_flush && (read_gray != write_gray_synced);
   assign rdata = memory[read_binary[2:0]];
 
+  // The write side masks from its acknowledge of this side's request, and from its own
+  // request until this side's acknowledge has fallen.
+  assign read_clear = write_ack_synced || write_request_synced;
+
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       read_request <= 1'b1;
       read_ack <= 1'b0;
+      write_ack_delayed <= 1'b0;
     end else begin
-      read_request <= read_request && !write_ack_synced;
+      read_request <= read_request && !write_ack_delayed;
       read_ack <= write_request_synced;
+      write_ack_delayed <= write_ack_synced;
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_rst || read_flush) begin
+    if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (rpop && rvalid) begin

@@ -38,6 +38,7 @@ module config_regs
 );
 
   localparam logic [15:0] ID_VALUE = 16'h0FD1;
+  localparam logic [15:0] REVISION_VALUE = 16'h0200;    // release 2.0
 
   localparam logic [1:0] APPLY_IDLE    = 2'd0;
   localparam logic [1:0] APPLY_REQUEST = 2'd1;
@@ -202,6 +203,17 @@ module config_regs
     end
   end
 
+  // REVISION
+  // Each bit comes from its own pair of tie cells, so a metal-only revision
+  // can change the value. Synthesis holds both cells and the output net.
+  logic [15:0] revision;
+
+  for (genvar k = 0; k < 16; k++) begin : gen_revision
+    revision_bit #(.VALUE(REVISION_VALUE[k])) u_revision_bit (
+      .value(revision[k])
+    );
+  end
+
   // READ MUX
   logic [15:0] status_word;
 
@@ -213,6 +225,7 @@ module config_regs
       16'h0000: reg_read_data = ID_VALUE;
       16'h0001: reg_read_data = {13'd0, clear, apply_busy, run};
       16'h0002: reg_read_data = status_word;
+      16'h0003: reg_read_data = revision;
       16'h0004: reg_read_data = {9'd0, staged.rate_log2, 2'd0, staged.fft_size};
       16'h0005: reg_read_data = {7'd0, staged.carrier_rbs};
       16'h0006: reg_read_data = {4'd0, staged.cp_length};

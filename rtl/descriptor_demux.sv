@@ -17,6 +17,7 @@ module descriptor_demux
 
   output logic [127:0] weight_data,
   output logic         weight_is_phase,
+  output logic         weight_last,
   output logic         weight_valid,
   input  logic         weight_ready,
 
@@ -44,6 +45,7 @@ module descriptor_demux
   // STREAM ROUTING
   assign weight_data = in_tdata;
   assign weight_is_phase = first_weight;
+  assign weight_last = in_tlast;
   assign weight_valid = (state == WEIGHTS) && in_tvalid;
 
   always_comb begin

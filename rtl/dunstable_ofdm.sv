@@ -147,9 +147,12 @@ module dunstable_ofdm
   logic         realigned;
   logic         stream_error;
   logic         saturated_event;
+  logic         precoder_saturated;
+  logic         ifft_saturated;
   logic         demux_realign;
   logic         alloc_realign;
   logic         alloc_stream_error;
+  logic         precoder_stream_error;
   logic [15:0]  transform_cycles;
   logic         transform_cycles_valid;
 
@@ -207,7 +210,7 @@ module dunstable_ofdm
     .core_idle             (core_idle),
     .saturated_event       (saturated_event),
     .realign_event         (demux_realign || alloc_realign),
-    .stream_error_event    (alloc_stream_error),
+    .stream_error_event    (alloc_stream_error || precoder_stream_error),
     .saturated             (saturated),
     .realigned             (realigned),
     .stream_error          (stream_error),
@@ -285,6 +288,7 @@ module dunstable_ofdm
   logic         alloc_reject;
   logic [127:0] weight_data;
   logic         weight_is_phase;
+  logic         weight_last;
   logic         weight_valid;
   logic         weight_ready;
 
@@ -301,6 +305,7 @@ module dunstable_ofdm
     .alloc_reject   (alloc_reject),
     .weight_data    (weight_data),
     .weight_is_phase(weight_is_phase),
+    .weight_last    (weight_last),
     .weight_valid   (weight_valid),
     .weight_ready   (weight_ready),
     .realign        (demux_realign)
@@ -400,6 +405,7 @@ module dunstable_ofdm
     .cfg              (cfg),
     .weight_data      (weight_data),
     .weight_is_phase  (weight_is_phase),
+    .weight_last      (weight_last),
     .weight_valid     (weight_valid),
     .weight_ready     (weight_ready),
     .rd_en            (grid_rd_en),
@@ -423,7 +429,9 @@ module dunstable_ofdm
     .buf_side_state   (buffer_state),
     .buf_fill_done    (buf_fill_done),
     .buf_fill_side    (buf_fill_side),
-    .buf_ctx          (buf_ctx)
+    .buf_ctx          (buf_ctx),
+    .saturated        (precoder_saturated),
+    .stream_error     (precoder_stream_error)
   );
 
   // SAMPLE BUFFERS AND IFFT
@@ -498,10 +506,13 @@ module dunstable_ofdm
     .ifft_addr             (ifft_addr),
     .ifft_wdata            (ifft_wdata),
     .ifft_rdata            (ifft_rdata),
-    .saturated             (saturated_event),
+    .saturated             (ifft_saturated),
     .transform_cycles      (transform_cycles),
     .transform_cycles_valid(transform_cycles_valid)
   );
+
+  // A clip in the precoder or the IFFT sets SATURATED.
+  assign saturated_event = ifft_saturated || precoder_saturated;
 
   // CYCLIC PREFIX AND FIFO
   logic [64:0] fifo_wdata;

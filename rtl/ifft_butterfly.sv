@@ -54,8 +54,9 @@ module ifft_butterfly #(
 
   // TWIDDLE INDEX
   // Registered beside the engine's operand stage, so that the table lookup runs in parallel
-  // with the sums of stage 1.
-  logic [9:0]  s0_index [6][3];                 // copies per third of the cosine and sine words
+  // with the sums of stage 1. Register arrays here have one unpacked dimension, because the RTL
+  // comparison and synthesis name the bits of a two-dimensional one differently.
+  logic [9:0]  s0_index [18];                   // output q of copy c at 3 * c + q
   logic [1:0]  s0_quadrant [3];
   logic        s0_mirror [3];
 
@@ -70,7 +71,7 @@ module ifft_butterfly #(
       s0_quadrant[q] <= exponent[q][11:10];
       s0_mirror[q] <= exponent[q][9] && (exponent[q][8:0] != '0);
       for (int c = 0; c < 6; c++) begin
-        s0_index[c][q] <= exponent[q][9] && (exponent[q][8:0] != '0) ? 10'd0 - exponent[q][9:0] : exponent[q][9:0];
+        s0_index[3 * c + q] <= exponent[q][9] && (exponent[q][8:0] != '0) ? 10'd0 - exponent[q][9:0] : exponent[q][9:0];
       end
     end
   end
@@ -79,8 +80,8 @@ module ifft_butterfly #(
   logic               s1_valid;
   logic               s1_saturated;
   logic [31:0]        s1_y0;
-  logic signed [15:0] s1_factor [3][4];         // t operand of each product, see stage 2
-  logic signed [TW-1:0] s1_w [3][4];            // twiddle factor of each product, see stage 2
+  logic signed [15:0] s1_factor [12];           // t operand of product k of output q at 4 * q + k
+  logic signed [TW-1:0] s1_w [12];              // twiddle factor of product k of output q at 4 * q + k
 
   logic signed [17:0] round_all;
   logic signed [18:0] sum_re [4];
@@ -133,9 +134,9 @@ module ifft_butterfly #(
     twiddle_rom #(
       .BFLY_WIDTH(BFLY_WIDTH)
     ) u_twiddle_rom (
-      .index0 (s0_index[c][0]),
-      .index1 (s0_index[c][1]),
-      .index2 (s0_index[c][2]),
+      .index0 (s0_index[3 * c]),
+      .index1 (s0_index[3 * c + 1]),
+      .index2 (s0_index[3 * c + 2]),
       .cos0   (copy_cos[c][0]),
       .sin0   (copy_sin[c][0]),
       .cos1   (copy_cos[c][1]),
@@ -177,14 +178,14 @@ module ifft_butterfly #(
     s1_saturated <= in_valid && (scaled_clip != '0);
     // One copy of t_re or t_im, and of w_re or w_im, for each of the four products
     for (int q = 0; q < 3; q++) begin
-      s1_factor[q][0] <= clip16(32'(scaled_re[q + 1]));
-      s1_factor[q][1] <= clip16(32'(scaled_im[q + 1]));
-      s1_factor[q][2] <= clip16(32'(scaled_re[q + 1]));
-      s1_factor[q][3] <= clip16(32'(scaled_im[q + 1]));
-      s1_w[q][0] <= rotated_re[q];
-      s1_w[q][1] <= rotated_im[q];
-      s1_w[q][2] <= rotated_im[q];
-      s1_w[q][3] <= rotated_re[q];
+      s1_factor[4 * q] <= clip16(32'(scaled_re[q + 1]));
+      s1_factor[4 * q + 1] <= clip16(32'(scaled_im[q + 1]));
+      s1_factor[4 * q + 2] <= clip16(32'(scaled_re[q + 1]));
+      s1_factor[4 * q + 3] <= clip16(32'(scaled_im[q + 1]));
+      s1_w[4 * q] <= rotated_re[q];
+      s1_w[4 * q + 1] <= rotated_im[q];
+      s1_w[4 * q + 2] <= rotated_im[q];
+      s1_w[4 * q + 3] <= rotated_re[q];
     end
   end
 
@@ -206,8 +207,8 @@ module ifft_butterfly #(
   always_comb begin
     for (int q = 0; q < 3; q++) begin
       for (int k = 0; k < 4; k++) begin
-        w_high[q][k] = s1_w[q][k][TW-1:LO];
-        w_low[q][k] = {1'b0, s1_w[q][k][LO-1:0]};
+        w_high[q][k] = s1_w[4 * q + k][TW-1:LO];
+        w_low[q][k] = {1'b0, s1_w[4 * q + k][LO-1:0]};
       end
     end
   end
@@ -216,11 +217,11 @@ module ifft_butterfly #(
     s2_saturated <= s1_saturated;
     s2_y0 <= s1_y0;
     for (int q = 0; q < 3; q++) begin
-      s2_high_re[q] <= HW'(s1_factor[q][0] * w_high[q][0]) - HW'(s1_factor[q][1] * w_high[q][1]);
-      s2_high_im[q] <= HW'(s1_factor[q][2] * w_high[q][2]) + HW'(s1_factor[q][3] * w_high[q][3]);
-      s2_low_re[q] <= LW'(s1_factor[q][0] * w_low[q][0]) - LW'(s1_factor[q][1] * w_low[q][1])
+      s2_high_re[q] <= HW'(s1_factor[4 * q] * w_high[q][0]) - HW'(s1_factor[4 * q + 1] * w_high[q][1]);
+      s2_high_im[q] <= HW'(s1_factor[4 * q + 2] * w_high[q][2]) + HW'(s1_factor[4 * q + 3] * w_high[q][3]);
+      s2_low_re[q] <= LW'(s1_factor[4 * q] * w_low[q][0]) - LW'(s1_factor[4 * q + 1] * w_low[q][1])
                       + LW'(PRODUCT_ROUND);
-      s2_low_im[q] <= LW'(s1_factor[q][2] * w_low[q][2]) + LW'(s1_factor[q][3] * w_low[q][3])
+      s2_low_im[q] <= LW'(s1_factor[4 * q + 2] * w_low[q][2]) + LW'(s1_factor[4 * q + 3] * w_low[q][3])
                       + LW'(PRODUCT_ROUND);
     end
   end

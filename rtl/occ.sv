@@ -54,8 +54,8 @@ module occ (
   // side, whatever the latch or test_clk holds. In test mode the gate is closed
   // except during a burst, and the burst starts only after the select has settled,
   // so the select switches while both mux inputs are low. scan_en must stay low
-  // for six PLL cycles plus half a test_clk period, or the select could return to
-  // test_clk during the burst.
+  // for half a test_clk period plus six and a half PLL cycles, or the select could
+  // return to test_clk during the burst.
   clock_gate u_gate (
     .clk        (pll_clk),
     .enable     (gate_enable),

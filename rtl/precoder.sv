@@ -10,6 +10,7 @@ module precoder
   // weight beats from the descriptor demux
   input  logic [127:0]      weight_data,
   input  logic              weight_is_phase,
+  input  logic              weight_last,
   input  logic              weight_valid,
   output logic              weight_ready,
 
@@ -37,7 +38,11 @@ module precoder
   input  logic [1:0][1:0]   buf_side_state,
   output logic              buf_fill_done,
   output logic              buf_fill_side,
-  output symbol_ctx_t       buf_ctx
+  output symbol_ctx_t       buf_ctx,
+
+  // status
+  output logic              saturated,          // a fold or a port sample was clipped
+  output logic              stream_error        // a descriptor packet ended before its P weight beats
 );
 
   localparam logic [1:0] BUFFER_EMPTY = 2'd0;
@@ -71,6 +76,7 @@ module precoder
   // WEIGHT FIFO
   logic [127:0] head_data;
   logic         head_is_phase;
+  logic         head_last;
   logic         head_valid;
   logic         head_pop;
 
@@ -79,10 +85,12 @@ module precoder
     .rst         (rst),
     .in_data     (weight_data),
     .in_is_phase (weight_is_phase),
+    .in_last     (weight_last),
     .in_valid    (weight_valid),
     .in_ready    (weight_ready),
     .out_data    (head_data),
     .out_is_phase(head_is_phase),
+    .out_last    (head_last),
     .out_valid   (head_valid),
     .out_pop     (head_pop)
   );
@@ -162,6 +170,9 @@ module precoder
   logic        prg_allowed;
   logic        start_prg;
   logic        empty_prg;
+  logic        zero_pending;                    // zero weights due, a cycle after empty_prg
+  logic        packet_ended;                    // the beat last taken ended its packet
+  logic        first_zeroed;                    // PRG 0 zeroed before the descriptor was latched
   logic        take_next;
 
   logic        fold_valid;
@@ -170,14 +181,17 @@ module precoder
   logic        folded_valid;
   logic [3:0]  folded_tag;
   logic [31:0] folded_weight;
+  logic        folded_saturated;
 
   // Only PRG 0 is folded before the symbol's descriptor is latched.
   assign prg_allowed = (state == WALK) ? (prgs_taken != prg_total)
                                        : ((state == WAIT_SIDES) && (prgs_taken == 9'd0));
-  assign start_prg = prg_allowed && !prg_issuing && !prg_in_flight && !next_full && head_valid;
+  assign start_prg = prg_allowed && !prg_issuing && !prg_in_flight && !next_full
+                  && (head_valid || packet_ended);
 
-  // A phase beat where a PRG beat is due means a short packet: its PRGs get zero weights.
-  assign empty_prg = start_prg && head_is_phase;
+  // Once the packet's tlast has been taken, each PRG still due gets zero weights at once, so a
+  // short packet never waits for the next packet's phase beat.
+  assign empty_prg = start_prg && packet_ended;
 
   // Stray weight beats ahead of a phase beat are dropped.
   assign head_pop = ((state == SETUP_PHASE) && head_valid)
@@ -186,6 +200,32 @@ module precoder
   always_ff @(posedge clk) begin
     if (state == SETUP_PHASE && head_valid && head_is_phase) begin
       phase <= head_data[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_ended <= 1'b0;
+    end else if (head_pop) begin
+      packet_ended <= head_last;
+    end
+  end
+
+  // SHORT PACKET
+  // A PRG zeroed in the walk lies within the carrier's P. PRG 0 is zeroed before the descriptor
+  // is latched, so it counts in the walk's first cycle, where prg_total shows whether the carrier
+  // has a PRG at all (P is 0 when CARRIER_RBS is 0).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_zeroed <= 1'b0;
+      stream_error <= 1'b0;
+    end else begin
+      if (empty_prg && state == WAIT_SIDES) begin
+        first_zeroed <= 1'b1;
+      end else if (state == WALK) begin
+        first_zeroed <= 1'b0;
+      end
+      stream_error <= (state == WALK) && (empty_prg || (first_zeroed && prg_total != 9'd0));
     end
   end
 
@@ -202,15 +242,16 @@ module precoder
   end
 
   precoder_phase_multiplier u_phase_multiplier (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (fold_valid),
-    .in_tag    (fold_tag),
-    .in_weight (fold_weight),
-    .phase     (phase),
-    .out_valid (folded_valid),
-    .out_tag   (folded_tag),
-    .out_weight(folded_weight)
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (fold_valid),
+    .in_tag       (fold_tag),
+    .in_weight    (fold_weight),
+    .phase        (phase),
+    .out_valid    (folded_valid),
+    .out_tag      (folded_tag),
+    .out_weight   (folded_weight),
+    .out_saturated(folded_saturated)
   );
 
   always_ff @(posedge clk) begin
@@ -220,7 +261,10 @@ module precoder
     if (folded_valid && folded_tag == TAG_IDENTITY) begin
       identity_folded <= folded_weight;
     end
-    if (empty_prg) begin
+    // The zero weights are written a cycle after empty_prg, which keeps its deep terms off the
+    // weight registers. The walk takes a set no sooner than two cycles after next_full rises.
+    zero_pending <= empty_prg;
+    if (zero_pending) begin
       for (int i = 0; i < 4; i++) begin
         next_weights[i] <= '0;
       end
@@ -548,24 +592,34 @@ module precoder
 
   logic [31:0] sample0;
   logic [31:0] sample1;
+  logic        sample0_saturated;
+  logic        sample1_saturated;
+  logic [2:0]  tail_valid;
 
   precoder_port_combiner u_port0 (
-    .clk    (clk),
-    .weight0(d_weights[0]),
-    .weight1(d_weights[1]),
-    .code0  (d_code0),
-    .code1  (d_code1),
-    .sample (sample0)
+    .clk         (clk),
+    .weight0     (d_weights[0]),
+    .weight1     (d_weights[1]),
+    .code0       (d_code0),
+    .code1       (d_code1),
+    .scaled_valid(tail_valid[1]),
+    .sample      (sample0),
+    .saturated   (sample0_saturated)
   );
 
   precoder_port_combiner u_port1 (
-    .clk    (clk),
-    .weight0(d_weights[2]),
-    .weight1(d_weights[3]),
-    .code0  (d_code0),
-    .code1  (d_code1),
-    .sample (sample1)
+    .clk         (clk),
+    .weight0     (d_weights[2]),
+    .weight1     (d_weights[3]),
+    .code0       (d_code0),
+    .code1       (d_code1),
+    .scaled_valid(tail_valid[1]),
+    .sample      (sample1),
+    .saturated   (sample1_saturated)
   );
+
+  // Each flag is registered with its stage's result and counts only for a valid one.
+  assign saturated = folded_saturated || sample0_saturated || sample1_saturated;
 
   // FILL PLACEMENT
   // Bit 0 of a bin is the top lane bit of the fill layout, so the two bins of a pair share
@@ -581,7 +635,6 @@ module precoder
   assign e_lane = position_lane(fill_form, e_bin);
 
   // COMBINER DELAY (stages F to H)
-  logic [2:0] tail_valid;
   logic [2:0] tail_last;
   logic [2:0] tail_odd;
   logic [2:0] tail_bank;

@@ -8,7 +8,8 @@ module precoder_phase_multiplier (
   input  logic [31:0] phase,
   output logic        out_valid,
   output logic [3:0]  out_tag,
-  output logic [31:0] out_weight
+  output logic [31:0] out_weight,
+  output logic        out_saturated             // out_weight was clipped, with out_valid
 );
 
   // Every 16 x 16 product is taken as four 8 x 8 products on the operand bytes,
@@ -24,40 +25,40 @@ module precoder_phase_multiplier (
 
   // STAGE 1: OPERANDS
   // Byte h of a value is signed for h = 1 and unsigned for h = 0. Each byte is held in four
-  // copies, one for each product that reads it.
-  logic signed [8:0] weight_i [2][4];           // [byte][copy]
-  logic signed [8:0] weight_q [2][4];
-  logic signed [8:0] phase_i [2][4];
-  logic signed [8:0] phase_q [2][4];
+  // copies, one for each product that reads it. The arrays are one-dimensional, because the RTL
+  // comparison and synthesis name the bits of a two-dimensional register array differently.
+  logic signed [8:0] weight_i [8];              // copy c of byte h at 4 * h + c
+  logic signed [8:0] weight_q [8];
+  logic signed [8:0] phase_i [8];
+  logic signed [8:0] phase_q [8];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      weight_i[1][c] <= {in_weight[31], in_weight[31:24]};
-      weight_i[0][c] <= {1'b0, in_weight[23:16]};
-      weight_q[1][c] <= {in_weight[15], in_weight[15:8]};
-      weight_q[0][c] <= {1'b0, in_weight[7:0]};
-      phase_i[1][c] <= {phase[31], phase[31:24]};
-      phase_i[0][c] <= {1'b0, phase[23:16]};
-      phase_q[1][c] <= {phase[15], phase[15:8]};
-      phase_q[0][c] <= {1'b0, phase[7:0]};
+      weight_i[4 + c] <= {in_weight[31], in_weight[31:24]};
+      weight_i[c] <= {1'b0, in_weight[23:16]};
+      weight_q[4 + c] <= {in_weight[15], in_weight[15:8]};
+      weight_q[c] <= {1'b0, in_weight[7:0]};
+      phase_i[4 + c] <= {phase[31], phase[31:24]};
+      phase_i[c] <= {1'b0, phase[23:16]};
+      phase_q[4 + c] <= {phase[15], phase[15:8]};
+      phase_q[c] <= {1'b0, phase[7:0]};
     end
     tag1 <= in_tag;
   end
 
   // STAGE 2: BYTE PRODUCTS
-  // Indexed [weight byte][phase byte].
-  logic signed [16:0] ii [2][2];
-  logic signed [16:0] qq [2][2];
-  logic signed [16:0] iq [2][2];
-  logic signed [16:0] qi [2][2];
+  logic signed [16:0] ii [4];                   // weight byte a, phase byte b at 2 * a + b
+  logic signed [16:0] qq [4];
+  logic signed [16:0] iq [4];
+  logic signed [16:0] qi [4];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 2; b++) begin
-        ii[a][b] <= 17'(weight_i[a][b] * phase_i[b][a]);
-        qq[a][b] <= 17'(weight_q[a][b] * phase_q[b][a]);
-        iq[a][b] <= 17'(weight_i[a][2 + b] * phase_q[b][2 + a]);
-        qi[a][b] <= 17'(weight_q[a][2 + b] * phase_i[b][2 + a]);
+        ii[2 * a + b] <= 17'(weight_i[4 * a + b] * phase_i[4 * b + a]);
+        qq[2 * a + b] <= 17'(weight_q[4 * a + b] * phase_q[4 * b + a]);
+        iq[2 * a + b] <= 17'(weight_i[4 * a + 2 + b] * phase_q[4 * b + 2 + a]);
+        qi[2 * a + b] <= 17'(weight_q[4 * a + 2 + b] * phase_i[4 * b + 2 + a]);
       end
     end
     tag2 <= tag1;
@@ -68,12 +69,12 @@ module precoder_phase_multiplier (
   logic signed [18:0] q_by_byte [3];
 
   always_ff @(posedge clk) begin
-    i_by_byte[0] <= 19'(ii[0][0]) - 19'(qq[0][0]);
-    i_by_byte[1] <= 19'(ii[1][0]) + 19'(ii[0][1]) - 19'(qq[1][0]) - 19'(qq[0][1]);
-    i_by_byte[2] <= 19'(ii[1][1]) - 19'(qq[1][1]);
-    q_by_byte[0] <= 19'(iq[0][0]) + 19'(qi[0][0]);
-    q_by_byte[1] <= 19'(iq[1][0]) + 19'(iq[0][1]) + 19'(qi[1][0]) + 19'(qi[0][1]);
-    q_by_byte[2] <= 19'(iq[1][1]) + 19'(qi[1][1]);
+    i_by_byte[0] <= 19'(ii[0]) - 19'(qq[0]);
+    i_by_byte[1] <= 19'(ii[2]) + 19'(ii[1]) - 19'(qq[2]) - 19'(qq[1]);
+    i_by_byte[2] <= 19'(ii[3]) - 19'(qq[3]);
+    q_by_byte[0] <= 19'(iq[0]) + 19'(qi[0]);
+    q_by_byte[1] <= 19'(iq[2]) + 19'(iq[1]) + 19'(qi[2]) + 19'(qi[1]);
+    q_by_byte[2] <= 19'(iq[3]) + 19'(qi[3]);
     tag3 <= tag2;
   end
 
@@ -103,9 +104,14 @@ module precoder_phase_multiplier (
     end
   endfunction
 
+  function automatic logic clips(input logic signed [19:0] value);
+    return (value > 20'sd32767) || (value < -20'sd32768);
+  endfunction
+
   always_ff @(posedge clk) begin
     out_weight <= {saturate(i_scaled), saturate(q_scaled)};
     out_tag <= tag4;
+    out_saturated <= valid4 && (clips(i_scaled) || clips(q_scaled));
   end
 
   // VALID CHAIN

@@ -5,18 +5,22 @@ module precoder_port_combiner (
   input  logic [31:0] weight1,                  // w_p1 {I, Q}
   input  logic [15:0] code0,                    // layer 0 {I, Q}
   input  logic [15:0] code1,                    // layer 1 {I, Q}
-  output logic [31:0] sample
+  input  logic        scaled_valid,             // stage 3 holds a bin
+  output logic [31:0] sample,
+  output logic        saturated                 // sample was clipped, with the sample
 );
 
   // Each 16 x 8 product is taken as two 8 x 8 products on the weight bytes,
   // which are added in the next stage with the other products of the sum.
 
   // STAGE 1: OPERANDS
-  // Weights as {high byte, low byte}, in the order w0 I, w0 Q, w1 I, w1 Q.
+  // Weights as {high byte, low byte}, in the order w0 I, w0 Q, w1 I, w1 Q. The code copies are
+  // held in one-dimensional arrays, because the RTL comparison and synthesis name the bits of a
+  // two-dimensional register array differently.
   logic signed [7:0] weight_high [4];
   logic signed [8:0] weight_low [4];
-  logic signed [7:0] code_i [2][4];             // [layer][copy], one copy per product
-  logic signed [7:0] code_q [2][4];
+  logic signed [7:0] code_i [8];                // copy c of layer l at 4 * l + c, one copy per product
+  logic signed [7:0] code_q [8];
 
   always_ff @(posedge clk) begin
     weight_high[0] <= weight0[31:24];
@@ -28,10 +32,10 @@ module precoder_port_combiner (
     weight_low[2] <= {1'b0, weight1[23:16]};
     weight_low[3] <= {1'b0, weight1[7:0]};
     for (int i = 0; i < 4; i++) begin
-      code_i[0][i] <= code0[15:8];
-      code_q[0][i] <= code0[7:0];
-      code_i[1][i] <= code1[15:8];
-      code_q[1][i] <= code1[7:0];
+      code_i[i] <= code0[15:8];
+      code_q[i] <= code0[7:0];
+      code_i[4 + i] <= code1[15:8];
+      code_q[4 + i] <= code1[7:0];
     end
   end
 
@@ -48,14 +52,14 @@ module precoder_port_combiner (
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      ii_high[l] <= weight_high[2 * l] * code_i[l][0];
-      ii_low[l] <= 16'(weight_low[2 * l] * code_i[l][1]);
-      qq_high[l] <= weight_high[2 * l + 1] * code_q[l][0];
-      qq_low[l] <= 16'(weight_low[2 * l + 1] * code_q[l][1]);
-      iq_high[l] <= weight_high[2 * l] * code_q[l][2];
-      iq_low[l] <= 16'(weight_low[2 * l] * code_q[l][3]);
-      qi_high[l] <= weight_high[2 * l + 1] * code_i[l][2];
-      qi_low[l] <= 16'(weight_low[2 * l + 1] * code_i[l][3]);
+      ii_high[l] <= weight_high[2 * l] * code_i[4 * l];
+      ii_low[l] <= 16'(weight_low[2 * l] * code_i[4 * l + 1]);
+      qq_high[l] <= weight_high[2 * l + 1] * code_q[4 * l];
+      qq_low[l] <= 16'(weight_low[2 * l + 1] * code_q[4 * l + 1]);
+      iq_high[l] <= weight_high[2 * l] * code_q[4 * l + 2];
+      iq_low[l] <= 16'(weight_low[2 * l] * code_q[4 * l + 3]);
+      qi_high[l] <= weight_high[2 * l + 1] * code_i[4 * l + 2];
+      qi_low[l] <= 16'(weight_low[2 * l + 1] * code_i[4 * l + 3]);
     end
   end
 
@@ -92,8 +96,13 @@ module precoder_port_combiner (
     end
   endfunction
 
+  function automatic logic clips(input logic signed [17:0] value);
+    return (value > 18'sd32767) || (value < -18'sd32768);
+  endfunction
+
   always_ff @(posedge clk) begin
     sample <= {saturate(scaled_i), saturate(scaled_q)};
+    saturated <= scaled_valid && (clips(scaled_i) || clips(scaled_q));
   end
 
 endmodule

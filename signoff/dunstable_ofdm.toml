@@ -38,20 +38,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# RTL COMPARISON
-# The RTL reader names a register array with two unpacked indices by two indices (s0_index[5][28]),
-# synthesis by three (s0_index[0][0][0]), so the comparison cannot pair these arrays by name. They
-# are listed by their RTL names, and the rest of both units is compared register by register.
-[[retimed]]
-registers = ["u_ifft_engine.u_butterfly.s0_index*", "u_ifft_engine.u_butterfly.s1_factor*",
-             "u_ifft_engine.u_butterfly.s1_w*",
-             "u_precoder.u_phase_multiplier.weight_i*", "u_precoder.u_phase_multiplier.weight_q*",
-             "u_precoder.u_phase_multiplier.phase_i*", "u_precoder.u_phase_multiplier.phase_q*",
-             "u_precoder.u_phase_multiplier.ii*", "u_precoder.u_phase_multiplier.qq*",
-             "u_precoder.u_phase_multiplier.iq*", "u_precoder.u_phase_multiplier.qi*",
-             "u_precoder.u_port*.code_i*", "u_precoder.u_port*.code_q*"]
-reason = "two-dimensional register arrays, named apart by the RTL reader and by synthesis: the butterfly's table index copies and product operands, the precoder phase multiplier's operand copies and byte products, and each port combiner's code copies. The equivalence checker proves the placed netlist equal to the RTL (make equivalence-placed), and sign-off's equiv proves the final netlist equal to the synthesized one"
-
 # STRUCTURE
 [[allow]]
 what = "latch"
@@ -134,3 +120,21 @@ reason = "scan_out is read by the tester only in shift; in capture its chain's l
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+# The faults E1 to E3 of the review table, put back by a reverse patch each.
+[[fault]]
+name = "e1_saturation"
+patch = "tests/faults/e1_saturation.patch"
+fails = "bench"
+
+[[fault]]
+name = "e2_descriptor_length"
+patch = "tests/faults/e2_descriptor_length.patch"
+fails = "bench"
+
+[[fault]]
+name = "e3_fifo_flush"
+patch = "tests/faults/e3_fifo_flush.patch"
+command = "make fifo-flush FIFO=rtl/async_fifo.sv"
+says = "FIFO FLUSH FAIL"

@@ -9,7 +9,7 @@ module dunstable_ofdm_tb;
   localparam int RE_MAX = 65536;
   localparam int OUT_MAX = 131072;
   localparam int SYMBOL_MAX = 64;
-  localparam int SHOW_MAX = 12;                 // errors printed in full
+  localparam int SHOW_MAX = 12;                 // errors printed in full, unless +show_errors= says
 
   // CLOCK PERIODS, NS
   localparam real SAMPLE_PERIOD = 2.03451;
@@ -20,6 +20,7 @@ module dunstable_ofdm_tb;
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CONTROL = 16'h0001;
   localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] REG_REVISION = 16'h0003;
   localparam logic [15:0] REG_FFT = 16'h0004;
   localparam logic [15:0] REG_CARRIER_RBS = 16'h0005;
   localparam logic [15:0] REG_CP_LEN = 16'h0006;
@@ -31,6 +32,7 @@ module dunstable_ofdm_tb;
   localparam logic [15:0] REG_IFFT_CYCLES = 16'h000C;
   localparam logic [15:0] REG_SSB_W = 16'h0010;
   localparam logic [15:0] ID_VALUE = 16'h0FD1;
+  localparam logic [15:0] REVISION_VALUE = 16'h0200;
 
   localparam logic [15:0] CONTROL_RUN = 16'h0001;
   localparam logic [15:0] CONTROL_APPLY = 16'h0002;
@@ -161,14 +163,15 @@ module dunstable_ofdm_tb;
 
   // ERROR LOG
   int errors = 0;
+  int show_max = SHOW_MAX;
   string test_name = "workload";
   bit checks_on = 1'b0;                         // set once the first reset has acted
 
   function automatic void note_error(string message);
     errors++;
-    if (errors <= SHOW_MAX)
+    if (errors <= show_max)
       $display("%t ERROR %s", $realtime, message);
-    else if (errors == SHOW_MAX + 1)
+    else if (errors == show_max + 1)
       $display("%t ERROR further errors are counted only", $realtime);
   endfunction
 
@@ -872,10 +875,10 @@ module dunstable_ofdm_tb;
     wait_core_idle();
   endtask
 
-  task automatic finish_case(bit sustained);
+  task automatic finish_case(bit sustained, bit saturating = 1'b0);
     stop_after_case();
     read_status();
-    if (status[SATURATED] !== 1'b0)
+    if (!saturating && status[SATURATED] !== 1'b0)
       note_error($sformatf("%s: SATURATED set on case %s: STATUS %04h", test_name, case_name, status));
     if (sustained && status[UNDERFLOW] !== 1'b0)
       note_error($sformatf("%s: UNDERFLOW set while playing case %s: STATUS %04h", test_name, case_name, status));
@@ -1249,6 +1252,109 @@ module dunstable_ofdm_tb;
     finish_case(1);
   endtask
 
+  task automatic clear_sticky_bits();
+    ring_write(REG_CONTROL, control_value | CONTROL_CLEAR);
+    ring_wait(8);
+    ring_write(REG_CONTROL, control_value);
+    ring_wait(8);
+  endtask
+
+  // SATURATION
+  // Each case clips in one stage alone: the phase fold, the precoder or the IFFT. The sticky bit must be
+  // set once the case has played, and clear must take it back to 0.
+  task automatic test_saturation(string name, string stage);
+    clear_sticky_bits();
+    expect_status(SATURATED, 0, $sformatf("%s: before case %s", test_name, name));
+    start_case(name, 1);
+    finish_case(1, 1);
+    if (status[SATURATED] !== 1'b1)
+      note_error($sformatf("%s: case %s saturates in the %s, but SATURATED reads 0: STATUS %04h", test_name, name,
+                           stage, status));
+    ring_write(REG_CONTROL, control_value | CONTROL_CLEAR);
+    ring_wait(8);
+    expect_status(SATURATED, 0, $sformatf("%s: case %s, while clear is held", test_name, name));
+    ring_write(REG_CONTROL, control_value);
+    ring_wait(8);
+    expect_status(SATURATED, 0, $sformatf("%s: case %s, after clear", test_name, name));
+  endtask
+
+  // DESCRIPTOR PACKET LENGTH
+  // run falls once the symbol before the last has started to play. By then the allocator has taken the
+  // last symbol, which must still play whole; core_idle must rise after it, and the next apply must be
+  // accepted. A block that waits for the next packet to end a short one holds that symbol for good, so
+  // each wait here has a time limit, and a core reset then frees the block for the next test.
+  task automatic play_to_stop(string name, bit stream_error, string what);
+    realtime limit;
+    bit idle;
+    clear_sticky_bits();
+    load_case(name);
+    configure_case();
+    apply_settings();
+    begin_output(0, 1);
+    start_streams(0);
+    set_run(1);
+    limit = $realtime + 2.0 * out_count * case_rate * SAMPLE_PERIOD * 1ns + 20us;
+    while ((out_position <= out_start[symbol_count - 2] || desc_next < desc_count || re_next < re_count)
+           && $realtime < limit)
+      @(posedge sample_clk);
+    set_run(0);
+
+    // every sample, then core_idle
+    read_status();
+    while (status[CORE_IDLE] !== 1'b1 && out_position < out_count && $realtime < limit)
+      read_status();
+    if (status[CORE_IDLE] === 1'b1 && out_count - out_position > 16)
+      note_error($sformatf("%s: %s: core_idle high with %0d samples of case %s still to come", test_name, what,
+                           out_count - out_position, case_name));
+    while (out_position < out_count && $realtime < limit)
+      @(posedge sample_clk);
+    if (out_position < out_count)
+      note_error($sformatf("%s: %s: %0d of %0d samples of case %s sent, symbol %0d of %0d never finished",
+                           test_name, what, out_position, out_count, case_name, symbol_of(out_position),
+                           symbol_count));
+    idle = 1'b0;
+    while (!idle && $realtime < limit) begin
+      read_status();
+      idle = status[CORE_IDLE] === 1'b1;
+    end
+    if (!idle)
+      note_error($sformatf("%s: %s: core_idle stays low after run fell: STATUS %04h", test_name, what, status));
+    if (status[STREAM_ERROR] !== stream_error)
+      note_error($sformatf("%s: %s: STREAM_ERROR reads %b, expected %b: STATUS %04h", test_name, what,
+                           status[STREAM_ERROR], stream_error, status));
+    if (status[SATURATED] !== 1'b0 || status[UNDERFLOW] !== 1'b0 || status[REALIGNED] !== 1'b0)
+      note_error($sformatf("%s: %s: SATURATED, UNDERFLOW or REALIGNED set: STATUS %04h", test_name, what, status));
+    if (desc_next != desc_count || re_next != re_count)
+      note_error($sformatf("%s: %s: %0d of %0d descriptor and %0d of %0d RE beats taken", test_name, what,
+                           desc_next, desc_count, re_next, re_count));
+
+    // the next apply
+    request_apply();
+    if (status[APPLY_REFUSED] !== 1'b0)
+      note_error($sformatf("%s: %s: the apply after the case was refused: STATUS %04h", test_name, what, status));
+    $display("%t case %s played, %0d samples compared, %0d mismatches so far", $realtime, case_name,
+             samples_compared, mismatches);
+    if (!idle)
+      recover_core();
+  endtask
+
+  task automatic recover_core();
+    monitor_mode = IGNORE;
+    core_rst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    open_streams();
+    wait_core_idle();
+    $display("%t core reset to free the block", $realtime);
+  endtask
+
+  // A long packet sets no status bit, and its surplus beats are dropped.
+  task automatic test_descriptor_lengths();
+    play_to_stop("short_desc", 1, "short descriptor packets");
+    play_to_stop("no_prg", 0, "a carrier with no PRG");
+    play_to_stop("long_desc", 0, "long descriptor packets");
+  endtask
+
   task automatic test_underflow(string name);
     logic [15:0] cycles;
     load_case(name);
@@ -1304,6 +1410,7 @@ module dunstable_ofdm_tb;
 
     // reset values
     expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION");
     expect_register(REG_CONTROL, 16'h0000, "reset");
     expect_register(REG_FFT, 16'h0013, "reset");
     expect_register(REG_CARRIER_RBS, 16'd264, "reset");
@@ -1350,13 +1457,15 @@ module dunstable_ofdm_tb;
     // read-only and unused addresses
     ring_write(REG_ID, 16'h1234);
     expect_register(REG_ID, ID_VALUE, "ID after a write");
+    ring_write(REG_REVISION, ~REVISION_VALUE);
+    expect_register(REG_REVISION, REVISION_VALUE, "REVISION after a write");
     ring_write(REG_IFFT_CYCLES, 16'h0055);
     expect_register(REG_IFFT_CYCLES, 16'h0000, "IFFT_CYCLES after a write");
     read_status();
     data = status;
     ring_write(REG_STATUS, 16'hFFFF);
     expect_register(REG_STATUS, data, "STATUS after a write");
-    unused[0] = 16'h0003;
+    unused[0] = 16'h0083;
     unused[1] = 16'h000D;
     unused[2] = 16'h000E;
     unused[3] = 16'h000F;
@@ -1838,6 +1947,7 @@ module dunstable_ofdm_tb;
     $timeformat(-9, 3, " ns", 14);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("show_errors=%d", show_max));
     $display("%t test %s, core clock %0.5f ns", $realtime, test_name, core_period);
     power_on_reset();
     open_streams();
@@ -1846,13 +1956,20 @@ module dunstable_ofdm_tb;
       "scs15": test_spacing("scs15_512", "scs15_4096");
       "scs30": test_spacing("scs30_512", "scs30_4096");
       "scs120": test_spacing("scs120_512", "scs120_2048");
-      "mixed": play_case("mixed", 1);
+      "mixed": begin
+        play_case("mixed", 1);
+        test_saturation("sat_precoder", "precoder");
+        test_saturation("sat_precoder_port1", "precoder");
+        test_saturation("sat_phase", "phase fold");
+        test_saturation("sat_ifft", "IFFT");
+      end
       "core_reset": test_core_reset();
       "sample_reset": test_sample_reset();
       "ring_reset": test_ring_reset("short");
       "backpressure": begin
         test_backpressure("short");
         test_surplus_weights("surplus");
+        test_descriptor_lengths();
       end
       "underflow": test_underflow("short");
       "ring": test_ring();

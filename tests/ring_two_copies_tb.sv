@@ -10,9 +10,10 @@ module ring_two_copies_tb;
 
   localparam int RESET_CYCLES = 16;             // ring cycles
 
-  localparam logic [15:0] ID      = 16'h00;
-  localparam logic [15:0] CP_LEN  = 16'h06;
-  localparam logic [15:0] MARKER  = 16'hA5C3;   // data word of a frame nobody serves
+  localparam logic [15:0] ID       = 16'h00;
+  localparam logic [15:0] REVISION = 16'h03;
+  localparam logic [15:0] CP_LEN   = 16'h06;
+  localparam logic [15:0] MARKER   = 16'hA5C3;  // data word of a frame nobody serves
 
   logic core_clk   = 1'b0;
   logic sample_clk = 1'b0;
@@ -120,6 +121,8 @@ module ring_two_copies_tb;
     frame("read CP_LEN copy1", header(0, 1), CP_LEN, '0, 16'h8000, 16'd200);
     frame("read ID copy0", header(0, 0), ID, '0, 16'h8000, 16'h0FD1);
     frame("read ID copy1", header(0, 1), ID, '0, 16'h8000, 16'h0FD1);
+    frame("read REVISION copy0", header(0, 0), REVISION, '0, 16'h8000, 16'h0200);
+    frame("read REVISION copy1", header(0, 1), REVISION, '0, 16'h8000, 16'h0200);
 
     // The frame is sent as a write so that a node serving it by mistake also changes CP_LEN.
     frame("write CP_LEN hops 2", header(1, 2), CP_LEN, MARKER, header(1, 0), MARKER);

@@ -5,7 +5,7 @@ build=${BUILD_DIR:-$root/build}/reset_x
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
-for library in INVBUF_RVT_TT_201020 AO_RVT_TT_201020 SEQ_RVT_TT_220101; do
+for library in INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 SEQ_RVT_TT_220101; do
   echo "-v $cells/asap7sc7p5t_$library.v"
 done > "$build/files.f"
 design=${DESIGN_JSON:-$root/design.json}
