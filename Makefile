@@ -9,21 +9,21 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= $(THREADS)
 
-# FUNCTIONAL ECO SOURCES
-# Release 1.2 fixes release 1.1 by a patch on a copy of its RTL and bench; release 1.1's own files
-# stay as they are, so that its layout is built from them.
-ECO_PATCH ?= eco/release-1.2.patch
+# METAL-ONLY CHANGE SOURCES
+# A metal-only change keeps the base layout's RTL as it is and gives its own RTL as a patch on a
+# copy. The trial change sets REVISION to 0x0201.
+ECO_PATCH ?= eco/revision-0x0201.patch
 ECO_SRC = build/eco_src
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-PATCH_BUILD ?= build/pnr/patch
+METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
+METAL_BUILD ?= build/pnr/metal
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: eco-src signoff-1.1 synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim occ-sim-netlist \
-	occ-sim-cases reset-x ring-two-copies fifo-flush fault-tests scan-shift equivalence early release
+.PHONY: eco-src synth model-test cases test ci ci-function ci-layout early-placed signoff handoff occ-sim occ-sim-netlist \
+	occ-sim-cases reset-x ring-two-copies fifo-flush scan-shift equivalence early release
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -38,7 +38,7 @@ cases:
 	python3 model/gen_cases.py
 
 # PATCHED COPY
-# The copy's design.json names the patched files.
+# For a metal-only change. The copy's design.json names the patched files.
 $(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(wildcard tb/*.sv tb/models/*.sv)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -57,38 +57,30 @@ test:
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the layout lane, after the model's tests and the OCC simulation's
-# bad inputs: release 1.1's bench, coverage and mutants, the patched bench of release 1.2, the FIFO
-# flush check on the patched FIFO, and the fault checks, which must fail on release 1.1's RTL. Once placed, the design gets the floorplan check, the early sign-off run, the
-# equivalence proof against the RTL and the own checks' bad inputs, side by side.
+# bad inputs: the bench, coverage and mutants, then the FIFO flush check. Once placed, the design
+# gets the floorplan and scan check, the spare-cell check, the early sign-off run, the equivalence
+# proof against the RTL and the own checks' bad inputs, side by side.
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-test occ-sim-cases eco-src
+ci-function: model-test occ-sim-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco
-	$(MAKE) fifo-flush fault-tests
+	$(MAKE) fifo-flush
 
 ci-layout: place
-	$(MAKE) -j3 check-floorplan early-placed equivalence-placed backend-check-cases
+	$(MAKE) -j3 check-floorplan spare-cells-placed early-placed equivalence-placed backend-check-cases pin-check-case
 
 early-placed: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early
 
 # SIGN-OFF
-# Release 1.2: release 1.1's layout to GDS, the functional ECO on it, the project's own checks on the
-# ECO layout and the patched RTL, the equivalence of the ECO netlist with the patched RTL, then the
-# ECO configuration's whole sign-off.
-ECO_CHECKS = occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share layout-openings occ-gating \
-	scan-en-timing sram-port-paths fifo-flush equivalence-patch
+# Release 2.0: the layout to GDS with its shift-mode hold-fix stage, the project's own checks on it,
+# and the whole sign-off run, the faults E1 to E3 among them.
+OWN_CHECKS = occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share layout-openings occ-gating \
+	scan-en-timing sram-port-paths fifo-flush spare-cells pin-check
 
-signoff: patch
-	$(MAKE) $(ECO_CHECKS) CHECK_BUILD=$(PATCH_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
-
-# Release 1.1's own sign-off, on its layout after the hold-fix stage.
-signoff-1.1: eco
-	$(MAKE) occ-sim occ-sim-netlist reset-x ring-two-copies scan-shift clock-report vt-share layout-openings occ-gating scan-en-timing \
-		sram-port-paths CHECK_BUILD=$(ECO_BUILD)
+signoff: eco
+	$(MAKE) $(OWN_CHECKS) CHECK_BUILD=$(ECO_BUILD) PIN_CHECK_LEF=$(ECO_BUILD)/views/$(TOP).lef
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # RELEASE
@@ -96,7 +88,23 @@ signoff-1.1: eco
 # follow one another and never overlap.
 release:
 	$(MAKE) signoff
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-release
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-release
+
+# METAL-ONLY TRIAL
+# REVISION to 0x0201 in metal alone on a copy of the routed database after the hold-fix stage: bit 0
+# moves to its other tie, and bit 1 is driven through a spare inverter from its other tie. The
+# trial's configuration holds the base layers to the start and proves the netlist equal to the
+# patched RTL, so a revision bit that synthesis had folded fails it.
+.PHONY: metal-trial
+
+$(METAL_BUILD)/route.odb: $(ECO_BUILD)/route.odb flow/metal.tcl $(FLOW_SCRIPTS)
+	mkdir -p $(METAL_BUILD)
+	FLOW_BUILD=$(METAL_BUILD) METAL_START=$(ECO_BUILD) $(call run_stage,flow/metal.tcl,$(METAL_BUILD)/metal.log)
+	grep '^metal:' $(METAL_BUILD)/metal.log
+
+metal-trial: $(METAL_BUILD)/final.def $(METAL_BUILD)/final.gds $(ECO_SYNTH_NETLIST)
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,equiv,rtl,structure,routing,drc,lvs,parasitics,slack \
+		--out build/signoff-metal
 
 # HAND-OFF
 # The views that chip integration takes: GDS, netlist, LEF, Liberty per mode and corner, SPEF and the
@@ -111,14 +119,15 @@ HANDOFF_DIR = build/handoff
 HANDOFF_MODES = func capture shift
 HANDOFF_CORNERS = ss ff
 
-handoff: patch
+handoff: eco
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(addprefix $(HANDOFF_DIR)/,func.sdc capture.sdc shift.sdc clocks_interfaces.tcl)
-	cp -p $(PATCH_BUILD)/final.gds $(PATCH_BUILD)/final.v $(PATCH_BUILD)/final_ss.spef $(PATCH_BUILD)/final_ff.spef $(HANDOFF_DIR)/
-	cp -p $(addprefix $(PATCH_BUILD)/views/,$(LIBERTY_VIEWS)) $(HANDOFF_DIR)/
-	python3 scripts/lef_keepout.py open $(PATCH_BUILD)/views/$(TOP).lef $(PATCH_BUILD)/final.def $(HANDOFF_DIR)/$(TOP).lef
-	python3 scripts/lef_keepout.py check $(HANDOFF_DIR)/$(TOP).lef $(PATCH_BUILD)/final.def
-	$(MAKE) handoff-constraints HANDOFF_LAYOUT=$(PATCH_BUILD)
+	cp -p $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef $(HANDOFF_DIR)/
+	cp -p $(addprefix $(ECO_BUILD)/views/,$(LIBERTY_VIEWS)) $(HANDOFF_DIR)/
+	python3 scripts/lef_keepout.py open $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/final.def $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/lef_keepout.py check $(HANDOFF_DIR)/$(TOP).lef $(ECO_BUILD)/final.def
+	$(MAKE) pin-check CHECK_BUILD=$(ECO_BUILD)
+	$(MAKE) handoff-constraints HANDOFF_LAYOUT=$(ECO_BUILD)
 	$(MAKE) handoff-manifest
 
 # HAND-OFF CONSTRAINTS
@@ -134,7 +143,7 @@ handoff: patch
 #   differs from the committed SDC's by more than 1 ps. Each prints one PASS or FAIL line.
 # The rules read the hand-off folder's copies and name the DEF only in the recipe, so that pointing
 # HANDOFF_LAYOUT at another build's layout never wakes the layout stages' rules.
-HANDOFF_LAYOUT ?= $(PATCH_BUILD)
+HANDOFF_LAYOUT ?= $(ECO_BUILD)
 HANDOFF_WORK = build/handoff-work
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS = $(HANDOFF_CASES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
@@ -227,24 +236,11 @@ ring-two-copies:
 	DESIGN_JSON=$(DESIGN_JSON) tests/run_ring_two_copies.sh
 
 # The clock-crossing FIFO alone, with a synchronizer model that holds chosen bits back by a cycle,
-# through resets of either side. FIFO names the file to check, by default the patched copy's.
-FIFO ?= $(ECO_SRC)/rtl/async_fifo.sv
+# through resets of either side. FIFO names the file to check.
+FIFO ?= rtl/async_fifo.sv
 
-fifo-flush: $(ECO_SRC)/design.json
+fifo-flush:
 	tests/run_fifo_flush.sh $(FIFO)
-
-# The checks of the faults found in release 1.1 must fail on its RTL, in rtl/: the saturation and
-# descriptor-length checks of the patched bench's runs mixed and backpressure, played on release
-# 1.1's RTL, and the FIFO flush check.
-FAULT_TESTS_DIR = build/fault_tests
-
-fault-tests: $(ECO_SRC)/design.json
-	mkdir -p $(FAULT_TESTS_DIR)
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-		d["bench"]["files"] = json.load(open(sys.argv[1]))["bench"]["files"]; \
-		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC)/design.json $(FAULT_TESTS_DIR)/design.json
-	DESIGN_JSON=$(FAULT_TESTS_DIR)/design.json FAULT_TESTS_DIR=$(FAULT_TESTS_DIR) SIMULATOR=$(BENCH_SIMULATOR) \
-		tests/run_fault_tests.sh
 
 equivalence: equivalence-synth
 

@@ -228,7 +228,7 @@ The new buffer layout and block schedule changed the architecture, so the plan w
 Findings on release 1.1
 -----------------------
 
-Reading release 1.1's RTL against the interface note, the specification and the integration notes turned up the four faults below. Release 1.1 is frozen, so release 1.2 fixes them by a functional ECO on its routed database (``eco/release-1.2.patch``, ``runs/release-1.2.rst``). Each test fails on release 1.1's RTL, as ``make fault-tests`` shows, and passes on the patched RTL.
+Reading release 1.1's RTL against the interface note, the specification and the integration notes turned up the four faults below. Release 1.2 fixed them by a functional ECO on release 1.1's routed database (``runs/release-1.2.rst``), and release 2.0 has the fixes in its RTL. From release 2.0 on, the tests of E1 to E3 are sign-off faults: a reverse patch each in ``tests/faults/`` puts the fault back into a copy, and sign-off's ``faults`` check requires the bench (E1, E2) or ``make fifo-flush`` (E3) to fail there.
 
 .. list-table::
    :header-rows: 1
@@ -244,19 +244,19 @@ Reading release 1.1's RTL against the interface note, the specification and the 
      - Default settings, then one PRG weight beat with w00 = w01 = ``0x7fff_7fff`` and phase ``0x7fff_0000`` and one PDSCH RE whose layer codes are both ``0x7f80``: y0 I is about 65,276 before the clip and leaves as ``0x7fff``, but ``SATURATED`` stays 0, because only the IFFT flags a clip.
      - medium
      - The phase fold and each port combiner register a saturation flag with their result, qualified by its valid, and the precoder ORs them into the event beside the IFFT's.
-     - bench run ``mixed``: cases ``sat_precoder``, ``sat_precoder_port1``, ``sat_phase`` and ``sat_ifft`` each clip in one stage, check the sticky bit and its ``clear``, and compare every sample
+     - bench run ``mixed``: cases ``sat_precoder``, ``sat_precoder_port1``, ``sat_phase`` and ``sat_ifft`` each clip in one stage, check the sticky bit and its ``clear``, and compare every sample; sign-off fault ``e1_saturation``
      - passed (``release-7`` and ``release-8`` sign-off bench and gate simulation); fails on release 1.1
    * - E2
      - A descriptor packet with fewer than P weight beats, or a carrier with P = 0, as the last symbol before ``run`` falls: the precoder waits for the next packet's phase beat, so the symbol never plays, ``core_idle`` stays 0 and every apply is refused until a core reset.
      - high
      - ``tlast`` enters the weight FIFO. Once a packet's ``tlast`` beat has been taken, every PRG still due gets zero weights at once and ``STREAM_ERROR`` is set; a legal P = 0 carrier sets no error. A long packet sets no bit and its surplus beats are dropped, as the interface note now says.
-     - bench run ``backpressure``: cases ``short_desc``, ``no_prg`` and ``long_desc`` played to their end after ``run`` falls, ``core_idle`` rising and the next apply accepted, every sample compared
+     - bench run ``backpressure``: cases ``short_desc``, ``no_prg`` and ``long_desc`` played to their end after ``run`` falls, ``core_idle`` rising and the next apply accepted, every sample compared; sign-off fault ``e2_descriptor_length``
      - passed (``release-7`` and ``release-8`` sign-off bench and gate simulation); fails on release 1.1
    * - E3
      - A core reset while samples play, with the FIFO empty and both pointers at 5: the write side zeroes its Gray pointer on the edge at which its flush request rises, and if the read side's synchronizers resolve the request late and a pointer bit early, ``rvalid`` rises for a cycle and ``memory[5]`` leaves again with ``tx_valid``.
      - medium
      - Each side clears its pointer only while the other side masks it, once the acknowledge of its own request has come back or while it serves the other side's request, and drops its request a cycle after the pointer is 0. The specification's section on the FIFO crossing gives the proof cycle by cycle.
-     - ``make fifo-flush``: the FIFO alone with a synchronizer model that holds chosen bits back by a cycle, resets of either side at every pointer value
+     - ``make fifo-flush``: the FIFO alone with a synchronizer model that holds chosen bits back by a cycle, resets of either side at every pointer value; sign-off fault ``e3_fifo_flush``
      - passed (``release-7`` and ``release-8``, ``make fifo-flush``); fails on release 1.1
    * - E4
      - The integration notes let one ``test_clk`` period serve every capture, but the sample OCC needs 6.5 PLL cycles, 13.2 ns, after the select falls, so with one period the mux can return to ``test_clk`` during the second pulse and cut it short.
@@ -264,3 +264,177 @@ Reading release 1.1's RTL against the interface note, the specification and the 
      - The specification derives the shortest low time of ``scan_en``, 5 ns plus 6.5 PLL cycles: one ``test_clk`` cycle for the core OCC and two for the sample OCC at the tester's timing. The interface note and the integration notes state it once. No RTL change.
      - ``make occ-sim`` and ``occ-sim-netlist`` capture at exactly the shortest time and pass; ``make occ-sim-cases`` runs them one ``test_clk`` period shorter and must fail
      - passed (``release-7`` and ``release-8``, ``make occ-sim occ-sim-netlist``, ``occ-sim-cases``)
+
+Findings on release 1.2
+-----------------------
+
+Release 1.2's records show five weaknesses that a routed-database ECO could not remove. Release 2.0 is a new base layout that removes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - F1
+     - The net from ``core_clk``'s port to its OCC is driven by a repair buffer from placement (``wire15601``, a BUFx6f with 26 fF and 77 ps of slew), which the clock-tree script never planned: 102.2 ps of slew at the gate's clock pin at SS, 117 ps from the port to the gate's output.
+     - medium
+     - The clock-tree script builds each clock port's net to its first gates as a chain of root buffers, dont_touch from then on, and placement keeps repair off the port nets (specification, section Clocks).
+     - ``make clock-report``: slew at each OCC's clock inputs at most 50 ps at SS, every root pin within sign-off's clock-pin limit, no foreign buffer on a root net; bad input ``clock_report_bad_root.v``
+     - STATE_F1
+   * - F2
+     - Release 1.2 has no spare cells, so the smallest fix after it needs new base layers, and no register tells software a metal revision from its base.
+     - high
+     - Spare groups within 30 um of every function cell, and a ``REVISION`` register whose bits are tie pairs that a metal change can swap.
+     - ``make spare-cells``; bench run ``ring`` reads ``REVISION``; the trial metal-only change to 0x0201 (``runs/release-2.0.rst``)
+     - STATE_F2
+   * - F3
+     - The 13 registers that release 1.2's ECO added are on no scan chain, so scan reaches neither them nor the logic that only they observe.
+     - medium
+     - The registers are in the RTL, so every flip-flop of the function is swapped and stitched; only the OCCs' counters and synchronizers stay off.
+     - ``make check-floorplan`` (every scan flop on a chain), ``make scan-shift``
+     - STATE_F3
+   * - F4
+     - The RTL comparison lists 15 two-dimensional register arrays as ``[[retimed]]``, because the RTL reader and synthesis name their bits apart.
+     - low
+     - The arrays are one-dimensional, the ``[[retimed]]`` entry is gone, and the points that still rest on random cycles are listed with their cause.
+     - sign-off ``rtl`` with no ``[[retimed]]`` entry (``runs/release-2.0.rst``)
+     - STATE_F4
+   * - F5
+     - Ten core chains of up to 1,194 flip-flops against about 1,000 planned, because twelve scan ports carry about 12,400 flops and two chains held only the sample and ring flops.
+     - low
+     - Twelve chains balanced to within one flop, at most 1,040 each, passing from the sample or ring tree into the core tree in shift.
+     - ``make check-floorplan`` at 1,040, ``make scan-shift``, shift-mode hold at SS and FF across each tree change
+     - STATE_F5
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan's release 2.0 section was reviewed against the requirements and the implemented design before the work began. Each finding has its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - B1
+     - ``core_clk`` enters about 150 um south of its OCC. On release 1.2's route the slew rose from 73.0 ps at the BUFx6f to 102.2 ps at the gate's clock pin at SS, so no single driver at the pin reaches 50 ps at the OCC.
+     - high
+     - A buffer at the pin, one beside the OCC and more between them, none driving more than 60 um.
+     - ``make clock-report``, which prints each OCC input's slew and fails over 50 ps
+     - STATE_B1
+   * - B2
+     - Release 1.2's ECO stood at -31.88 ps after its first route and closed only with 61 added buffers. A metal-only change adds, moves and sizes nothing, and a spare may be 30 um away.
+     - high
+     - Release 2.0 keeps at least release 1.2's slack, and a trial metal-only change on a copy of its routed database is signed off for ``frozen`` with ``base_layers``, equivalence, DRC, LVS and slack.
+     - sign-off slack of release 2.0 against release 1.2's; the trial's run record
+     - STATE_B2
+   * - B3
+     - Flat synthesis can fold a tie's constant into the ring's read logic and leave the tie driving nothing. That netlist equals the RTL, and a later reconnection in metal would change nothing.
+     - high
+     - The synthesis script holds both ties and the output net of each revision bit and stops when it finds them short.
+     - the trial's equivalence check against the RTL that reads 0x0201, which fails on a folded bit; an equivalence run with one bit's ties swapped in a copy of the netlist failed as it must
+     - STATE_B3
+   * - B4
+     - CI applied ``eco/release-1.2.patch`` and ran ``make fault-tests``, which needs the E1 to E3 checks to fail on ``rtl/``. With the patch in the RTL both fail.
+     - high
+     - E1 to E3 are sign-off ``[[fault]]`` entries, a reverse patch each, and the release 1.2 steps leave CI.
+     - sign-off ``faults`` in ``make signoff``
+     - STATE_B4
+   * - B5
+     - The plan's test section kept chains within a domain, and ten same-domain core chains of at most 1,040 cannot hold about 11,960 core flops. The CI check still accepted 1,500.
+     - medium
+     - The specification's test section takes the release 2.0 rule, and the floorplan and scan check follows it.
+     - ``make check-floorplan`` at the new figure, in CI
+     - STATE_B5
+
+Review of the release 2.0 specification
+---------------------------------------
+
+The changed sections of the specification (clock root nets, the revision register, spare cells and revision tie pairs, chains across clock trees, metal-only changes, the RTL freeze) were reviewed by reading, by a reviewer who had only the requirements and those sections and worked concrete cases through them. The shift-timing table was still empty then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - S1
+     - The trial moves bit 0 to its other tie and drives bit 1, which stays 0, through a spare inverter. An open inverter output or a folded bit 1 also reads 0, and the equivalence check sees a change only in bit 0, so nothing in the flow would find a folded bit among bits 1 to 15.
+     - high
+     - ``make spare-cells`` fails unless exactly one tie of each pair drives a load, which a folded bit cannot meet. The trial keeps 0x0201, which the plan names, and the text says what it proves: bit 1 reads 0 only if the inverter's input is on the right tie, and an open output leaves a net undriven, which sign-off's routing and structure checks find.
+     - ``make spare-cells`` (bad input with both ties of a bit unloaded); the trial's run record
+     - STATE_S1
+   * - S2
+     - "Its netlist is the synthesis of that copy" would give a netlist with new cells and names and without the spare, which cannot match the changed layout.
+     - high
+     - The netlist is written from the changed database; the synthesis of the patched copy is only the reference of the equivalence check. The patch changes ``REVISION_VALUE`` in the copy, never in ``rtl/``.
+     - text (specification, section Metal-only changes)
+     - done
+   * - S3
+     - A spare ``DFFHQNx3`` that joins the core clock 25 um away is a plain flop behind a functional tree, which the floorplan check fails, and it can join no chain, so test patterns cannot cover the new logic. The procedure said nothing of reset, which no ASAP7 scan flop has.
+     - high
+     - The spare flops are ``SDFHx3`` with every input on the group's tie net, left out of the chain counts by name. The procedure splices a spare into the nearest chain in metal (at most 1,033 flops), takes ``SE`` from the nearest ``scan_en`` net, and brings reset in through the group's AND2.
+     - ``make spare-cells``, ``make check-floorplan``, ``make scan-shift`` on the release layout
+     - STATE_S3
+   * - S4
+     - On a metal revision ``make spare-cells`` still counts a used spare, and cells that repair and the hold-fix stage add after the spares are placed could lie beyond 30 um with no step to add a group. "A group is added at every cell" read as one group per cell.
+     - medium
+     - The check counts by name and judges the base layout; a metal-only change lists the spares it used. Groups are planned 4 um inside the rule and the routed DEF is checked. The text says groups are added one at a time until no cell is left beyond 26 um.
+     - ``make spare-cells`` on the routed DEF after the hold-fix stage
+     - STATE_S4
+   * - S5
+     - The argument that the capturing core flop is clocked no later than the launching flop rests on mean tree arrivals. With 5% OCV on about 300 ps of unshared tree, a core flop at the mean is captured about 16 ps after launch at SS.
+     - medium
+     - The argument is replaced by the timing: at both tree changes the capture clock comes 20 to 34 ps after launch in the hold analysis, and the clock-to-QN and the wire to SI cover it. A layout that missed hold there would take a ``DLLx1`` lockup latch.
+     - shift-mode hold and setup at SS and FF across both tree changes (specification, section Test); sign-off shift-mode slack
+     - STATE_S5
+   * - S6
+     - The floorplan check lists the trees that a chain passes without limiting them, so a stitch with a tree change in the wrong direction would pass it.
+     - medium
+     - Sign-off times every path into an ``SI`` pin in shift at SS, TT and FF, so such a change is timed there; the text says so. The check is not extended.
+     - sign-off shift-mode hold
+     - STATE_S6
+   * - S7
+     - "The base layout keeps at least the slack of the layout before it, because a spare can stand 30 um away" derives nothing, and a new layout inherits no slack.
+     - medium
+     - The text states release 1.2's slack as a target, not a derivation, and gives what a spare 30 um away can cost. The flow repairs setup toward a 45 ps reserve and hold toward 18 to 20 ps.
+     - sign-off slack of release 2.0 against release 1.2's (``runs/release-2.0.rst``)
+     - STATE_S7
+   * - S8
+     - The metal stage reads the database after the hold-fix stage and then "the final files follow", and clears dont_touch without setting it again. A later fill, diode or repair step would break ``base_layers``.
+     - medium
+     - The stage runs no repair, placement or diode insertion, the final steps add no cell, and dont_touch is set again on everything cleared.
+     - sign-off ``frozen`` (``base_layers``) on the trial
+     - STATE_S8
+   * - S9
+     - ``RATE`` 0 is applied as written and lets ``txN_valid`` rise in consecutive cycles, against the requirements' "at most every other cycle".
+     - medium
+     - Not fixed in release 2.0, whose function changes only as the freeze section lists. The interface note states the behaviour, and software must not write 0. It stays open in the README.
+     - none
+     - open
+   * - S10
+     - The chain table counts 12,380 scan flops, which seemed to leave out the 13 registers of the E1 to E3 fixes.
+     - low
+     - Release 2.0's netlist has 12,380 scan flops with those 13 among them (release 1.2 had 12,367 on chains). The text says which netlist the figures come from.
+     - ``make check-floorplan`` on the release layout
+     - STATE_S10
+   * - S11
+     - The spare section measured 52% over the outline and the freeze section over the core, and 167 um2 of spares cannot explain a rise from 52% to 53%.
+     - low
+     - One basis, cells and SRAMs over the core area, and the text names what raises the figure after the floorplan.
+     - text; floorplan report
+     - done

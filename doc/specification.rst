@@ -309,10 +309,40 @@ The constraints define no generated clocks. Each clock propagates from its port 
 
 Insertion is counted from each OCC's clock gate input, so the gate and mux (100 to 170 ps at SS) count against the 350 ps. The tree below them has about 180 to 250 ps. The OCCs sit at the centroid of their sinks, the core OCC east of the keep-out at mid-height and the sample OCC at the east edge, with LVT or SLVT root cells.
 
+The OCCs stand far from their ports (``core_clk`` enters on the south edge about 150 um below its OCC), so the clock-tree script builds each net from a clock port to its first gates as a chain of root buffers. A buffer sits at the pin and another beside the first gate, with more between them so that no buffer drives more than 60 um of wire. The chain leaves the pin square to its edge and then turns toward the gate. All root buffers are SLVT, because their delay adds to the clock's latency from the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first gates
+     - path (um)
+     - root buffers, pin first
+   * - ``core_clk``
+     - core OCC gate and counter
+     - 184
+     - BUFx12, three BUFx12 at 46 um steps, BUFx4 beside the gate
+   * - ``sample_clk``
+     - sample OCC gate and counter
+     - 91
+     - BUFx12, BUFx12 at 45 um, BUFx4 beside the gate
+   * - ``ring_clk``
+     - ring mux
+     - 105
+     - BUFx12, BUFx12 at 52 um, BUFx4 beside the mux
+   * - ``test_clk``
+     - the three muxes' branch drivers, the select latches' buffers
+     - 185
+     - BUFx12, four BUFx12 at 46 um steps, the last at the centroid of the muxes
+
+A BUFx12 that drives 46 to 52 um of M5 and one buffer input gives 25 to 30 ps of slew at the far end at SS in the clock-tree stage's estimate, and at most 22.5 ps on the routed layout, against 102 ps at the core gate from a single buffer at the pin. The 60 um step leaves room under the 50 ps limit for routing on thinner layers than the estimate. The buffer beside the gate is a BUFx4, because it drives only the gate and the counter's local buffer a few microns away (17 ps at SS), and its small input loads the last segment less.
+
+Repair must never buffer or resize these nets. Placement holds the port nets out of its port buffering and repair, and the clock-tree script marks every root net and buffer dont_touch, which later stages keep. The clock report fails if a buffer that the clock-tree script did not place stands on a root net, if an OCC's clock input (the gate's ``CLK`` pin, the counter's flops, or the ring mux input) sees more than 50 ps of slew at SS, or if any pin of a root net sees more than 60 ps.
+
 In scan shift all three trees run on ``test_clk``, so they must meet within a few tens of picoseconds, or every shift path between the domains needs hold buffers for the difference. The clock-tree script builds this part of the clock itself and keeps it out of repair:
 
-- a strong buffer at the ``test_clk`` pin, and a branch driver of its own for each mux, three quarters of the way from the pin to the muxes;
-- a local buffer beside each OCC's select latch on the pin buffer's net, so that the latch and its mux see ``test_clk`` as the OCC simulation checks them;
+- the root chain from the ``test_clk`` pin to the centroid of the muxes, where each mux has a branch driver of its own;
+- a local buffer beside each OCC's select latch, fed from the chain buffer nearest to it, so that the latch sees ``test_clk`` ahead of its mux, as the OCC simulation checks it;
 - delay buffers that bring the shallower trees to at least 15 ps after the core tree's mean arrival in shift, so that the many shift paths from the small domains into the core need no hold buffers. Behind the sample OCC they stand at the root of its tree, after the mux, because ahead of the mux they would delay its ``test_clk`` against its select latch. The sample tree is then about 100 ps deeper in functional mode as well, still within the 350 ps. The ring mux has no latch, so its delay stands ahead of its branch driver and ``ring_clk`` keeps its own insertion;
 - delay buffers between the ``scan_en`` pin and the two select latches. Without them ``scan_en`` reaches the latches before ``test_clk`` does, so a change just after a ``test_clk`` rise at the pins could pass a latch that is still closing. The script adds them until the earliest ``scan_en`` arrival at each latch is 40 ps after the rise at its clock pin at FF (about 65 ps at SS), which keeps the window below before the rise.
 
@@ -377,6 +407,15 @@ Configuration
 
 The ring domain keeps the staged carrier settings. An apply is a level request that the core domain acknowledges; the core loads its copy on the request's synchronized rising edge and then loads the sample domain's copy (``RATE``) by a second request and acknowledge. A ring reset therefore loads nothing. A sample reset reloads the sample copy from the core's copy by the same handshake, with no apply, so a running carrier can recover from a sample reset alone. Each symbol's own settings travel with its grid side and buffer side.
 
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (ring address 0x03) holds the release number of the layout, 0x0200 for release 2.0. Each of its 16 bits comes from a ``revision_bit`` wrapper in ``config_regs``, which holds a high and a low tie cell side by side (``gen_revision[K].u_revision_bit.u_tie_high`` and ``u_tie_low``). The wrapper's parameter connects its output to one of the two, and the other tie drives nothing. Writes to the address are ignored.
+
+Flat synthesis could fold a tie's constant into the read logic and leave the tie driving nothing. That netlist still equals the RTL and passes every check, but a later change of the tie in metal would change nothing. The synthesis script therefore holds both ties and the output net of every bit, so the read logic takes the bit as a signal from the cell that drives it.
+
+A metal-only revision changes a bit by moving its output from one tie to the other in metal, with the base layers left as they are. We change ``REVISION_VALUE`` in ``config_regs`` with it, because the equivalence check of the changed netlist against the old RTL fails on that bit of the ring read data.
+
 Floorplan
 ---------
 
@@ -389,10 +428,106 @@ The outline is square and set by 52% utilization, standard cells and macros over
 - The butterfly, twiddle ROM and IFFT control sit east of the keep-out between the bands. The CP inserter, FIFO and sample output are at the east edge, the ring node at the north edge and the scan and OCC controls at the south edge.
 - Signals use M1 to M7. The supply grid has M1 and M2 rails that stop at the keep-out, M5 and M6 straps that cross it, and an M8 and M9 mesh that carries the block's supply pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed for metal-only fixes. They are created after the first global placement and the scan stitching, so the floorplan's utilization (standard cells and SRAMs over the core area, 51.5% for release 2.0's netlist in release 1.1's core) is measured without them. They add 1,200 cells (1.4% of the placed cells) and about 170 um2 of the core's 87,569 um2, 0.2 points. The rest of the rise to the routed figure (README) comes from the scan flops, the port buffers, repair and the clock tree. Each group ``spare_N`` contains the cells below, in LVT and in sizes that can drive a few hundred microns of wire (the AOI and OAI cells at x1, the largest that ASAP7 has).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+   * - ``spare_N_flop0``, ``spare_N_flop1``
+     - ``SDFHx3``
+   * - ``spare_N_nand2``, ``_nor2``, ``_inv``, ``_buf``
+     - ``NAND2x2``, ``NOR2x2``, ``INVx4``, ``BUFx4``
+   * - ``spare_N_and2``, ``_or2``, ``_xor2``
+     - ``AND2x4``, ``OR2x4``, ``XOR2x2``
+   * - ``spare_N_aoi21``, ``_oai21``, ``_aoi22``, ``_oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+   * - ``spare_N_tiehi``, ``spare_N_tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+   * - ``spare_N_hold``
+     - ``TIELOx1``, which drives every input of the group on net ``spare_N_low``
+
+Every output is open. The flops are scan flops, so that a spare flop that joins the logic can also join a chain in metal alone. Their clock, data, scan and enable inputs are on ``spare_N_low``, so they are on no clock tree and no scan chain, and the floorplan check and ``make scan-shift`` leave ``spare_*`` flops out of their chain counts.
+
+We plan one group for each tile of a 28 um grid over the core that holds cells, pulled halfway from the tile's centre toward its cells' centroid, and off the SRAMs with their halo, the keep-out and the blocked strips. Then, one at a time, a group is added at a cell that is still more than 26 um from every planned point, until none is left, and the groups are legalized. The 4 um left below the 30 um rule covers the cells that repair, the clock tree and the hold-fix stage add later, which the check on the routed DEF counts. The rule is that the centre of every function cell lies within 30 um, in a straight line, of a group's centre, where a group's centre is the mean of its cells' centres. The route to a spare can be up to 42 um long in Manhattan distance, and twice that out and back. Function cells are all standard cells except the spares, taps, fill and decap cells (LEF classes ``WELLTAP``, ``SPACER`` and ``ENDCAP`` too), and the SRAMs are left out. ``make spare-cells`` checks the routed DEF and ``make spare-cells-placed`` the placed one: both fail on a group short of two flops or of any gate type above, or on a cell beyond 30 um.
+
+The gates and the ``spare_N_low`` nets are dont_touch. The flops must stay free, because a dont_touch flop stops the tree builder, so they are held FIRM once legalized instead. Repair otherwise shrinks an unloaded ``SDFHx3`` to x1, which a metal-only change could not undo. Note that the database refuses to connect a pin to a dont_touch net, or to rewire a dont_touch cell, so a metal-only change must clear dont_touch on the cells and nets that it rewires first.
+
+A spare flop joins the logic in a metal-only change as follows:
+
+- its ``CLK`` is taken off ``spare_N_low`` and connected to the nearest leaf net of the wanted clock, one whose buffer has room under its fanout and slew limits;
+- ``D`` is connected to the new logic through the group's AND2 with the domain's active-high reset inverted (a spare inverter), because no ASAP7 scan flop has a reset pin and every functional flop resets synchronously;
+- ``QN`` goes to its loads, through a spare inverter where the true polarity is needed;
+- ``SE`` goes to the nearest ``scan_en`` buffer net, and the flop is spliced into the nearest chain: its ``SI`` takes the ``QN`` net of a chain flop a few microns away, and that flop's old successor takes the spare's ``QN`` on its ``SI``. The chain then holds one flop more (at most 1,033 of the 1,040 allowed);
+- the clock tree, the shift and functional timing and the four-state reset check are run again with the routed parasitics, since the leaf's load and skew change. Hold can only be mended with the group's spare buffer.
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+Each of the 16 revision bits is a wrapper with a high and a low tie cell (``*u_revision_bit*u_tie_high`` and ``*u_tie_low`` under one prefix), one driving the read logic and the other unloaded, so that a metal-only change can move the load to the other tie. Both cells are dont_touch from the floorplan on, before any step that could merge, size or remove a tie cell. After global placement the unloaded tie is moved beside its loaded twin, and legalization leaves the two abutting or a few sites apart. The layout stops on a tie without its twin, and ``make spare-cells`` fails on a pair whose centres are more than 5 um apart or in which not exactly one tie drives a load. A bit that synthesis had folded into the read logic would leave both its ties driving nothing.
+
+``make spare-cells`` counts each group's cells by name and type, whether or not a metal-only change has used them, so it judges the base layout. A metal-only change lists the spares that it took in its run record.
+
 Test
 ----
 
-Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops after the floorplan, and twelve chains are stitched by location after the first global placement: ten for the core, one for the sample domain and one for the ring. A chain stays within a clock domain and never ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and ``scan_out`` is gated by ``test_mode``.
+Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops after the floorplan, and twelve chains are stitched by location after the first global placement. Every flip-flop of the function is on a chain. Only the OCCs' own pulse counters and synchronizers, which their clock ports clock directly, stay plain and off the chains. The chains are balanced to within one flop, the longest holds at most 1,040 flops, and no chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and ``scan_out`` is gated by ``test_mode``.
+
+Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. Chain 10 starts with the sample flops and chain 11 with the ring flops, and each is filled up with the core flops nearest to the centre of its first part. A chain may pass from one clock tree to another in shift, and these two are the only ones that do, each once and into the core tree. On the netlist of release 1.2 (12,380 scan flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - trees in shift order
+     - tree changes
+   * - 0 to 9
+     - 1,031 or 1,032
+     - core
+     - 0
+   * - 10
+     - 1,032
+     - sample (114), core (918)
+     - 1
+   * - 11
+     - 1,032
+     - ring (316), core (716)
+     - 1
+
+No lockup latch is placed, because the shift-mode timing shows that none is needed. In shift all three trees run on ``test_clk``, and the clock-tree script puts the mean arrivals of the sample and ring trees after the core tree's (section Clocks). That holds only on average. In the hold analysis, with on-chip variation, the capturing core flop at both changes is clocked 20 to 34 ps after the launching flop, and the launching flop's clock-to-QN and its wire to SI cover that with margin. A trial layout with these chains, routed from the netlist of release 1.2's patched RTL (the same 12,380 scan flops as release 2.0, before the revision register and the array names), after the hold-fix stage, timed in shift (``constraints/shift.sdc``, propagated clocks, the corner's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - capture clock after launch clock (SS, FF)
+     - SS hold
+     - FF hold
+     - SS setup
+     - FF setup
+   * - chain 10, ``u_sample_output.tx0_data[6]`` (sample) to ``u_ifft_engine.u_butterfly.s1_factor[1][2][13]`` (core)
+     - 20.0 ps, 28.0 ps
+     - +148.7 ps
+     - +46.9 ps
+     - +9,408.4 ps
+     - +9,571.3 ps
+   * - chain 11, ``u_ring_reset.u_sync.q`` (ring) to ``u_config_core.cfg[124]`` (core)
+     - 25.3 ps, 33.7 ps
+     - +128.4 ps
+     - +42.4 ps
+     - +9,424.4 ps
+     - +9,575.7 ps
+
+A layout on which either change misses hold at SS or FF after the hold-fix stage needs a lockup latch (``DLLx1``, open while its clock is low) between the two flops, clocked from the launching flop's tree. Sign-off times every path into an ``SI`` pin in shift at SS, TT and FF, so any tree change that a later stitch makes is timed there as well, although the floorplan check only lists the trees.
+
+In capture ``scan_en`` is low, so the order of a chain plays no part. Each enabled OCC passes its two PLL pulses, the OCCs in turn, and the ring tree takes ``test_clk``. A flop on the tree of an OCC that is not pulsing holds the bit that shift loaded, since that OCC's gate stays closed. A chain that holds registers of both OCCs therefore unloads the captured bits of the pulsed tree's flops and the loaded bits of the rest, and the pattern generator must model the flops behind a closed OCC as holding.
+
+The floorplan check (``make check-floorplan``) traces each chain on the placed layout from ``scan_in`` through SI and QN to the AND with ``test_mode`` in front of ``scan_out``. It fails on a missing chain, a chain of more than 1,040 flops, a scan flop on no chain, a plain flop behind a functional clock tree, or a chain that ends on a synchronizer's first stage. It lists the trees that each chain passes without limiting them. ``tests/cases/floorplan_bad.def`` holds one short chain with such faults and must fail it. ``make scan-shift`` flushes every chain through the routed netlist in the simulator and checks that the chains together hold every scan flop of the netlist.
 
 The sign-off's capture reports list only the worst paths of each clock, so the project's own check ``make occ-gating`` (``scripts/occ_gating.tcl``) lists every timing check at each OCC's clock gate, select latch and AO22 mux and at the ring mux. It reads the routed layout with the corner's parasitics and ``constraints/capture.sdc`` as after the clock tree, with clocks propagated and the timer's clock-gating checks enabled, in one session at SS and one at FF. It finds the cells by query, gives each timed check its clock and slack, and names the constant behind each check that capture switches off: ``test_mode`` holds the gate's test enable, ``scan_en`` the latch input and the latch output each mux select, so the timer infers no clock-gating check at any AO22 and each mux passes one clock. The gate enables' setup and hold against the PLL clock must be timed. The check fails on a negative slack, a gate or mux that the query does not find, a gate enable without a timed setup or hold, a check that is neither timed nor held by a constant, or a report that it cannot read. ``tests/cases/occ_gating_bad.v`` holds a late gate enable and a tied one, on which it must fail.
 
@@ -497,9 +632,28 @@ Verification
 
 The bit-exact Python model writes the test cases, and the self-checking testbench compares every output sample with them. The testbench drives only the block's ports and reads the ``IFFT_CYCLES`` register for the throughput figure. The transform's hazard rules and its latency are assertions in the engine, and the fill's are assertions in the precoder. The OCC outputs and the scan shift are simulated by the project's own scripts.
 
+Metal-only changes
+------------------
+
+From release 2.0 on, a fix is made first in metal alone on the routed database of the base layout, with the base layers (every cell, its place and size, the taps and fill) left as they are. Such a change can only rewire: it takes spare cells into the logic, moves revision bits from one tie to the other and cuts or joins nets. Its RTL is a patch in ``eco/`` that ``make`` applies to a copy of ``rtl/`` and the bench, which change ``REVISION_VALUE`` with the rest (``rtl/`` itself stays as the base layout's). Its netlist is written from the changed database. The synthesis of the patched copy is the reference that sign-off's equivalence check proves that netlist against, and the RTL check compares it with the patched RTL. Its own sign-off configuration includes the same limits, with a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and ``base_layers`` against the base layout.
+
+The stage (``flow/metal.tcl``) reads the base layout's routed database after the hold-fix stage, clears dont_touch on each cell and net that it rewires, makes the connections, removes the wires of every net that it touched and routes those nets again, incrementally, with every other wire kept, and sets dont_touch again on what it cleared. It runs no repair, placement or diode insertion. The final files (DEF, netlist, parasitics, GDS) are then written as for the base layout, by steps that add no cell.
+
+A metal-only fix cannot mend its own timing, so the base layout carries the reserve. We hold it to at least release 1.2's sign-off slack (setup +36.1 ps at SS, hold +11.8 ps at FF, in every mode). This is a target taken from the last release, not derived: a spare 30 um away in a straight line can take up to about 85 um of wire out and back and one gate, which at SS costs in the order of 30 to 50 ps on a critical path, so a fix on a path with less slack than that must use a spare nearer to it or wait for a base-layer revision.
+
+The trial change that release 2.0 is checked with sets ``REVISION`` to 0x0201: bit 0 moves to its other tie, and bit 1, which stays 0, is driven through the nearest spare inverter from its other tie. Bit 1 reads 0 only if the inverter's input is on the right tie. A spare whose output were left open would leave the bit's net undriven, which sign-off's routing and structure checks find, while the equivalence check reads such a net as 0 and would not. The equivalence check of the changed netlist with the patched RTL fails if bit 0 had been folded into the read logic, and ``make spare-cells`` fails on the base layout for any bit whose ties both drive nothing, which is what a folded bit leaves.
+
 RTL freeze
 ----------
 
-The RTL was frozen at commit d10623d, after the first whole sign-off runs. From then on an RTL change needs a reason from a report, a review finding or a failing test. Review R3 was such a reason: the butterfly, the engine, the precoder's fill and the CP inserter's read map changed for it, and the RTL was frozen again at commit 5dffca0, which is release 1.1. The frozen outline is a square die of at most 302.40 um (91,446 um2). The floorplan sizes the core from the cells at 52% utilization, so release 1.0 had a die of 302.40 um around a core of 298.08 um, and release 1.1, with fewer cells, a die of 300.24 um around a core of 295.92 um.
+The RTL was frozen at commit d10623d, after the first whole sign-off runs. From then on an RTL change needs a reason from a report, a review finding or a failing test. Review R3 was such a reason: the butterfly, the engine, the precoder's fill and the CP inserter's read map changed for it, and the RTL was frozen again at commit 5dffca0, which is release 1.1. The frozen outline is a square die of at most 302.40 um (91,446 um2). Release 1.0 had a die of 302.40 um around a core of 298.08 um, and release 1.1, with fewer cells, a die of 300.24 um around a core of 295.92 um, the side that 52% utilization gave. Every later base layout keeps release 1.1's core, and the floorplan stops if the cells would need a larger one at 52%.
 
-Release 1.2 changes release 1.1 by a functional ECO, so release 1.1's RTL in ``rtl/`` stays frozen and ``make`` still builds its layout. The fixes of the findings on release 1.1 (review table) are a patch of the RTL and the bench in ``eco/``, applied to a copy. The ECO stage copies the changed cones of the patched synthesis into release 1.1's routed database after its hold-fix stage, with every cell of that database left in place and size, and the ECO's own sign-off configuration holds the layout to it through a ``[frozen]`` table. The patch adds 13 registers (4 of them the ``tlast`` bits of the weight FIFO) and changes the next state of 162 more, all in the precoder, the core's status bits and the sample FIFO. The new registers are not on the scan chains.
+Release 1.2 changed release 1.1 by a functional ECO on its routed database, with the fixes of the findings on release 1.1 as a patch of the RTL and the bench applied to a copy. It is built from its own commit (README, table of releases).
+
+Release 2.0 is a new base layout, and the RTL freeze moves to its commit. Each change has its reason in the review table:
+
+- the fixes of E1 to E3 (findings on release 1.1) are now in ``rtl/``: saturation flags in the phase fold and the port combiners, ``tlast`` through the weight FIFO with zero weights for the PRGs still due, and the FIFO flush that clears a pointer only while the other side masks it. Their 13 registers are ordinary scan flip-flops now. Each fix is held by a sign-off fault that puts it back (review rows E1 to E3);
+- the read-only ``REVISION`` register at ring address 0x03, built from revision-bit wrappers (section Revision register), because release 1.2 gave software no way to tell a metal revision from its base (finding F2);
+- the two-dimensional register arrays of the butterfly, the phase fold and the port combiners are written as one-dimensional arrays, so that the RTL comparison pairs every register by name (finding F4). The function and the flip-flops are unchanged.
+
+Nothing else in the function changes. The ports, pin shapes, pin order, outline and SRAM places are release 1.2's, and ``make pin-check`` compares them with a table written from release 1.2's floorplan.

@@ -25,7 +25,7 @@ endef
 .PHONY: cts route final views eco clock-report vt-share layout-openings occ-gating occ-gating-ss occ-gating-ff \
 	scan-en-timing scan-en-timing-ss scan-en-timing-ff scan-en-timing-case backend-checks backend-check-cases \
 	worst-paths worst-paths-cases sram-port-paths sram-port-paths-case sram-port-paths-func \
-	sram-port-paths-capture sram-port-paths-shift
+	sram-port-paths-capture sram-port-paths-shift spare-cells spare-cells-placed spare-cells-cases
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -84,12 +84,36 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # never matches the flow's stage rules there.
 CHECK_BUILD ?= $(FLOW_BUILD)
 
-clock-report: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef
+# The FF session reports the clock roots alone, for their delay at the fast corner.
+clock-report: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.spef $(CHECK_BUILD)/final_ff.spef
 	CLOCK_REPORT_DEF=$(CHECK_BUILD)/final.def CLOCK_REPORT_SPEF=$(CHECK_BUILD)/final_ss.spef \
 	CLOCK_REPORT_SDC=$(FLOW_SDC) $(TIMER) scripts/clock_report.tcl | tee $(CHECK_BUILD)/clock_report.log
+	CLOCK_REPORT_DEF=$(CHECK_BUILD)/final.def CLOCK_REPORT_SPEF=$(CHECK_BUILD)/final_ff.spef CLOCK_REPORT_CORNER=ff \
+	CLOCK_REPORT_SDC=$(FLOW_SDC) $(TIMER) scripts/clock_report.tcl | tee $(CHECK_BUILD)/clock_report_ff.log
 
 vt-share: $(CHECK_BUILD)/final.def
 	python3 scripts/vt_share.py $< | tee $(CHECK_BUILD)/vt_share.log
+
+# Every spare group complete, and every function cell within 30 um of a group's centre. It reads any
+# DEF, so CI runs it on the placed layout too.
+spare-cells: $(CHECK_BUILD)/final.def
+	python3 scripts/spare_cells.py $< $(GDS_LEFS) | tee $(CHECK_BUILD)/spare_cells.log
+
+spare-cells-placed: $(FLOW_BUILD)/placed.def
+	python3 scripts/spare_cells.py $< $(GDS_LEFS) | tee $(FLOW_BUILD)/spare_cells.log
+
+# The check must fail on a small layout with one group removed, one group short of its XOR, a
+# revision tie pair split apart and a revision bit whose ties both drive nothing, as a bit folded
+# into the read logic would leave them.
+spare-cells-cases:
+	mkdir -p build
+	python3 scripts/spare_cells.py tests/cases/spare_cells_bad.def $(GDS_LEFS) \
+		> build/spare_cells_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^spare_cells: FAIL 4 faults; 3 groups' build/spare_cells_bad.log
+	grep -q 'gen_revision\[0\].u_revision_bit: 0 of its ties drive a load, 1 must$$' build/spare_cells_bad.log
+	grep -q 'group spare_1 lacks xor2$$' build/spare_cells_bad.log
+	grep -q 'u_far is 53.1 um from the nearest group spare_2, over 30 um$$' build/spare_cells_bad.log
+	grep -q 'gen_revision\[1\].u_revision_bit.u_tie_high and u_tie_low are 12.0 um apart' build/spare_cells_bad.log
 
 # Nothing drawn in the keep-out below M5, nor on M5 to M7 in the sensor's window and corridor.
 layout-openings: $(CHECK_BUILD)/final.gds $(CHECK_BUILD)/final.def
@@ -166,8 +190,8 @@ backend-checks: clock-report vt-share layout-openings occ-gating scan-en-timing 
 # breakdown of the worst of each from the project's own timer session on the run's layout, as an RST
 # excerpt for the run record. Neither folder is a prerequisite, so that pointing them at another
 # build's run never wakes the layout stages' rules there.
-WORST_PATHS_RUN ?= build/signoff/$(TOP)_eco
-WORST_PATHS_LAYOUT ?= $(PATCH_BUILD)
+WORST_PATHS_RUN ?= build/signoff/$(TOP)
+WORST_PATHS_LAYOUT ?= $(ECO_BUILD)
 WORST_PATHS_WORK ?= build/worst_paths
 WORST_PATHS_RST ?= build/worst_paths.rst
 
@@ -203,11 +227,17 @@ $(CHECK_BUILD)/final_ss.sdf: $(CHECK_BUILD)/final.def $(CHECK_BUILD)/final_ss.sp
 		$(TIMER) scripts/occ_sdf.tcl > $(CHECK_BUILD)/final_ss_sdf.log 2>&1 || (tail -20 $(CHECK_BUILD)/final_ss_sdf.log; exit 1)
 
 # The own checks must fail on their small bad inputs.
-backend-check-cases: worst-paths-cases scan-en-timing-case sram-port-paths-case
+backend-check-cases: worst-paths-cases scan-en-timing-case sram-port-paths-case spare-cells-cases
 	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad.v CLOCK_REPORT_TOP=clock_report_bad \
 		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
 		$(TIMER) scripts/clock_report.tcl > build/clock_report_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep -q 'clock_report: FAIL core_clk: skew' build/clock_report_bad.log
+	CLOCK_REPORT_NETLIST=tests/cases/clock_report_bad_root.v CLOCK_REPORT_TOP=clock_report_bad_root \
+		CLOCK_REPORT_SDC=tests/cases/clock_report_bad.sdc CLOCK_REPORT_CLOCKS=core_clk \
+		$(TIMER) scripts/clock_report.tcl > build/clock_report_bad_root.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q 'clock_report: FAIL core_clk: wire15601 (HB1xp67_ASAP7_75t_R) on the root is not a clock-tree buffer' \
+		build/clock_report_bad_root.log
+	grep -q 'clock_report: FAIL core_clk: slew 86.2 ps at u_icg/CLK over 50.0' build/clock_report_bad_root.log
 	OCC_GATING_NETLIST=tests/cases/occ_gating_bad.v OCC_GATING_TOP=occ_gating_bad OCC_GATING_CORNER=SS \
 		OCC_GATING_SDC=tests/cases/occ_gating_bad.sdc OCC_GATING_OCCS=u_core_occ \
 		$(TIMER) scripts/occ_gating.tcl > build/occ_gating_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
@@ -239,30 +269,39 @@ backend-check-cases: worst-paths-cases scan-en-timing-case sram-port-paths-case
 	grep 'handoff_read_check: FAIL handoff_read_bad.sdc: 2 unmatched, 0 errors; 6 port figures, 8 off by more than 1 ps' \
 		build/handoff_read_bad.log
 
-# FUNCTIONAL ECO
-# The layout of release 1.2 is release 1.1's, after its hold-fix stage, with the cones that the RTL
-# patch changes. scripts/eco_netlist.py compares the synthesized netlists before and after the patch
-# and writes the edits; flow/patch.tcl makes them on a copy of the database, places the new cells
-# with every cell of the start held, repairs, and routes the changed nets.
-PATCH_LEFS = $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram7_256x256.lef
+# PINS AND SRAM PLACES
+# Release 2.0 must keep release 1.2's ports, pin shapes, pin order, outline and SRAM places, so that the
+# top can take its LEF in place of release 1.2's. PIN_TABLE holds them, written from the floorplan DEF of
+# release 1.2 (commit 8ebac62, whose floorplan is release 1.1's). To write it again, clone the repository
+# at that commit into a folder of its own, create build/ there, run make floorplan in the clone, then
+# make pin-table PIN_TABLE_DEF=CLONE/build/pnr/floorplan.def here. The generator refuses a DEF that
+# is not in a clean clone at PIN_TABLE_COMMIT.
+PIN_TABLE = signoff/release-1.2-pins.csv
+PIN_TABLE_COMMIT = 8ebac62
 
-.PHONY: patch
-patch: $(PATCH_BUILD)/final.def $(PATCH_BUILD)/final.gds \
-	$(PATCH_BUILD)/views/$(TOP).lef $(addprefix $(PATCH_BUILD)/views/,$(LIBERTY_VIEWS))
+.PHONY: pin-table pin-check pin-check-case
 
-$(PATCH_BUILD)/edits.tcl: $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/final.v scripts/eco_netlist.py
-	mkdir -p $(PATCH_BUILD)
-	python3 scripts/eco_netlist.py $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/final.v $@ \
-		$(PATCH_BUILD)/edits.txt $(PATCH_LEFS) $(filter %.gz,$(SYNTH_LIBS))
+pin-table:
+	test -n "$(PIN_TABLE_DEF)" || { echo "pin-table: set PIN_TABLE_DEF to release 1.2's floorplan DEF"; exit 1; }
+	python3 scripts/pin_table.py write $(PIN_TABLE_DEF) $(PIN_TABLE_COMMIT) $(PIN_TABLE)
 
-$(PATCH_BUILD)/route.odb: $(ECO_BUILD)/route.odb $(ECO_BUILD)/final_ss.spef $(ECO_BUILD)/final_ff.spef \
-		$(PATCH_BUILD)/edits.tcl flow/patch.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
-	FLOW_BUILD=$(PATCH_BUILD) PATCH_START=$(ECO_BUILD) PATCH_EDITS=$(PATCH_BUILD)/edits.tcl \
-		PATCH_SHIFT_SDC=constraints/shift.sdc $(call run_stage,flow/patch.tcl,$(PATCH_BUILD)/patch.log)
-	grep '^patch:' $(PATCH_BUILD)/patch.log
+# The hand-off LEF (or the LEF view, in make signoff) against the table, with the SRAM places and die area from the layout's DEF. Both
+# files are named only in the recipe, so that the check never wakes the layout stages' rules.
+PIN_CHECK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 
-# The except list of the ECO configuration's [frozen] table: the cells that the edits remove, from
-# the edit report. The list in signoff/ is written from this output.
-.PHONY: eco-frozen-except
-eco-frozen-except: $(PATCH_BUILD)/edits.tcl
-	awk '/^  removed cell / {printf "%s\"%s\"", (count++ ? ", " : ""), $$3} END {print ""}' $(PATCH_BUILD)/edits.txt
+pin-check:
+	python3 scripts/pin_table.py check $(PIN_TABLE) $(PIN_CHECK_LEF) $(CHECK_BUILD)/final.def \
+		| tee $(CHECK_BUILD)/pin_check.log
+
+# The check must fail on release 1.2's floorplan abstract with desc_tdata[0] one M4 track (48 nm) up,
+# and on a DEF with u_grid.u_side_a_layer1.u_macro turned from N to FN. It needs no layout.
+pin-check-case:
+	mkdir -p build
+	python3 scripts/pin_table.py check $(PIN_TABLE) tests/cases/pin_table_bad.lef tests/cases/pin_table_bad.def \
+		> build/pin_table_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q \
+		'^pin_table: FAIL pin desc_tdata\[0\] M4 0.000 183.552 0.084 183.576 in the table, M4 0.000 183.600 0.084 183.624 in the LEF$$' \
+		build/pin_table_bad.log
+	grep -q '^pin_table: FAIL SRAM u_grid.u_side_a_layer1.u_macro at 55.410 2.160 N in the table, 55.410 2.160 FN in ' \
+		build/pin_table_bad.log
+	grep -q '^pin_table: FAIL 2 differences ' build/pin_table_bad.log

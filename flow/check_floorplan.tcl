@@ -12,10 +12,9 @@ set target_sensor_layers {M5 M6 M7}         ;# open over the sensor's window
 set target_sensor_corridor_layer M7         ;# open from the window to the north edge
 set target_top_layer M7
 set target_sram_count 12
-set target_chains {core_clk 10 sample_clk 1 ring_clk 1}
-# The plan's 1,000 flops a chain assumed about 10,000 core flops. The twelve scan ports are fixed
-# and the core has about 14,000, so ten core chains of up to 1,500 are the target.
-set target_chain_limit 1500
+set target_chain_count 12
+set target_chain_limit 1040
+set target_domain_clocks {core_clk sample_clk ring_clk}
 # The first register of each synchronizer wrapper; its reset gate hides the crossing from a trace.
 set target_sync_first_stage {*_sync.meta*}
 set target_pin_edges {
@@ -75,8 +74,8 @@ foreach range [list $signal_layers $clock_layers] {
 if {$top_signal_layer ne $target_top_layer} {
   fail "settings: top signal layer $top_signal_layer"
 }
-if {$scan_chains ne $target_chains} {
-  fail "settings: chains $scan_chains, target $target_chains"
+if {$scan_chain_count != $target_chain_count} {
+  fail "settings: $scan_chain_count chains, target $target_chain_count"
 }
 if {$scan_chain_limit > $target_chain_limit} {
   fail "settings: chain limit $scan_chain_limit"
@@ -380,7 +379,15 @@ if {[llength $sram_faults] > 0} {
   pass "srams: [llength $srams] in facing pairs, south band N or FN, north band S or FS"
 }
 
-if {$stage eq "floorplan"} {
+# A floorplan has its scan flops but no chains yet. Chains found in one are judged all the same.
+set linked_scan_inputs 0
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+    incr linked_scan_inputs
+  }
+}
+if {$stage eq "floorplan" && $linked_scan_inputs == 0} {
   puts "[expr {$failures ? "FAILED" : "PASSED"}] $stage check, $failures faults"
   exit [expr {$failures > 0}]
 }
@@ -407,6 +414,9 @@ proc sequential {inst} {
 # never through a register.
 set clock_ports_of {}
 proc clock_ports {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   if {[dict exists $::clock_ports_of $net]} {
     return [dict get $::clock_ports_of $net]
   }
@@ -428,7 +438,7 @@ proc clock_ports {net} {
   dict set ::clock_ports_of $net $ports
   return $ports
 }
-set domain_clocks [dict keys $target_chains]
+set domain_clocks $target_domain_clocks
 proc domain {inst} {
   set ports [clock_ports [[$inst findITerm CLK] getNet]]
   set found {}
@@ -494,16 +504,17 @@ proc output_net {inst} {
   return NULL
 }
 
-set chain_counts {}
 set chain_faults {}
+set chain_sizes {}
+set tree_changes 0
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
 set stitched 0
-for {set index 0} {$index < 12} {incr index} {
+for {set index 0} {$index < $target_chain_count} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     lappend chain_faults "chain $index has no scan_in"
@@ -539,16 +550,28 @@ for {set index 0} {$index < 12} {incr index} {
     lappend chain_faults "chain $index holds [llength $flops] flops, over $target_chain_limit"
   }
 
-  set domains [lsort -unique [concat {*}[lmap flop $flops {domain $flop}]]]
-  if {[llength $domains] != 1} {
-    lappend chain_faults "chain $index spans clocks {$domains}"
-  } else {
-    dict incr chain_counts [lindex $domains 0]
+  lappend chain_sizes [llength $flops]
+
+  # A chain may pass from one clock tree to another. The trees are listed, not judged.
+  set trees {}
+  foreach flop $flops {
+    set tree [join [domain $flop] +]
+    if {$tree eq ""} {
+      set tree none
+    }
+    if {[lindex $trees end-1] eq $tree} {
+      lset trees end [expr {[lindex $trees end] + 1}]
+    } else {
+      lappend trees $tree 1
+    }
   }
+  incr tree_changes [expr {[llength $trees] / 2 - 1}]
+  puts [format "info scan chain %2d: %4d flops, %s" $index [llength $flops] [join $trees { }]]
 
   # The tail must not be a synchronizer's first stage.
   set tail [lindex $flops end]
-  set source [driver_of [[$tail findITerm D] getNet]]
+  set data [[$tail findITerm D] getNet]
+  set source [expr {$data eq "NULL" ? "" : [driver_of $data]}]
   while {$source ne "" && [passes_through $source]} {
     set input ""
     foreach iterm [$source getITerms] {
@@ -586,15 +609,40 @@ for {set index 0} {$index < 12} {incr index} {
 if {$stitched != $scan_flops} {
   lappend chain_faults "[expr {$scan_flops - $stitched}] of $scan_flops scan flops are on no chain"
 }
-if {$chain_counts ne $target_chains && [llength $chain_faults] == 0} {
-  lappend chain_faults "chains per clock $chain_counts, target $target_chains"
+
+# Every flop on a functional clock tree is a scan flop. Only flops that a clock port clocks through
+# buffers alone, the OCCs' own counters and synchronizers, may stay off the chains, and a spare flop
+# with a tied clock is on no tree.
+set plain_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|ASYNC)} [[$inst getMaster] getName]] || [$inst findITerm SI] ne "NULL"} continue
+  if {[llength [domain $inst]] == 0} continue
+  set net [[$inst findITerm CLK] getNet]
+  set source [driver_of $net]
+  while {$source ne "" && [passes_through $source]} {
+    set net NULL
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    set source [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  }
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+    lappend plain_flops [$inst getName]
+  }
 }
+if {[llength $plain_flops] > 0} {
+  lappend chain_faults "plain flops behind a clock tree: [llength $plain_flops], such as [lrange $plain_flops 0 2]"
+}
+
 if {[llength $chain_faults] > 0} {
   foreach fault $chain_faults {
     fail "scan: $fault"
   }
 } else {
-  pass "scan: 12 chains ($chain_counts), $stitched flops, each ends through the test_mode AND"
+  pass [format "scan: %d chains of %d to %d flops, %d flops, %d tree changes, each ends through the test_mode AND" \
+    $target_chain_count [tcl::mathfunc::min {*}$chain_sizes] [tcl::mathfunc::max {*}$chain_sizes] $stitched $tree_changes]
 }
 
 puts "[expr {$failures ? "FAILED" : "PASSED"}] $stage check, $failures faults"

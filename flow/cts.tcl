@@ -92,23 +92,158 @@ foreach port {core_clk sample_clk ring_clk} {
     [lmap inst [concat $gate $mux] {$inst getName}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# PORT BUFFERS
-# The clock ports now reach across the die to the OCCs, and test_clk to the
-# three muxes, so each gets a strong buffer at its pin.
-set port_buffer BUFx12_ASAP7_75t_SL
-foreach port {core_clk sample_clk ring_clk test_clk} {
-  set location [lmap value [[[$block findBTerm $port] getBBox] ll] {expr {$value / double($dbu)}}]
-  insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $port] getNet] getName] \
-    -location $location -buffer_name clkbuf_port_$port -net_name clknet_port_$port
+# ROOT CHAINS
+# Each clock port reaches its first gates through a chain of root buffers: one at the pin, one
+# beside the gate (the ring mux for ring_clk, the test branch drivers for test_clk), and more between
+# them so that no buffer drives more than clock_root_span of wire. The chain leaves the pin square
+# to its edge and then turns toward the gate. A single buffer at the pin left 102 ps of slew at the
+# core gate at SS, 150 um away, and repair hung a buffer of its own on that net.
+set chain_buffer BUFx12_ASAP7_75t_SL
+set chain_last_buffer BUFx4_ASAP7_75t_SL
+set die [$block getDieArea]
+
+# Puts buffers along the path from a clock pin to a point, one after another ahead of the given
+# loads, the last at the point. Returns the path's length.
+proc root_chain {port loads target_x target_y last_cell} {
+  set pin_box [[$::block findBTerm $port] getBBox]
+  set pin_x [expr {[$pin_box xCenter] / double($::dbu)}]
+  set pin_y [expr {[$pin_box yCenter] / double($::dbu)}]
+  if {[$pin_box yMin] <= [$::die yMin] || [$pin_box yMax] >= [$::die yMax]} {
+    lassign [list $pin_x $target_y] corner_x corner_y
+  } else {
+    lassign [list $target_x $pin_y] corner_x corner_y
+  }
+  set first_leg [expr {abs($corner_x - $pin_x) + abs($corner_y - $pin_y)}]
+  set length [expr {$first_leg + abs($target_x - $corner_x) + abs($target_y - $corner_y)}]
+  set count [expr {max(1, int(ceil($length / $::clock_root_span)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$length * $index / $count}]
+    if {$distance <= $first_leg} {
+      set fraction [expr {$first_leg > 0 ? $distance / $first_leg : 0.0}]
+      set location [list [expr {$pin_x + $fraction * ($corner_x - $pin_x)}] [expr {$pin_y + $fraction * ($corner_y - $pin_y)}]]
+    } else {
+      set fraction [expr {($distance - $first_leg) / ($length - $first_leg)}]
+      set location [list [expr {$corner_x + $fraction * ($target_x - $corner_x)}] \
+        [expr {$corner_y + $fraction * ($target_y - $corner_y)}]]
+    }
+    set cell [expr {$index == $count ? $last_cell : $::chain_buffer}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name clkbuf_root_${port}_$index -net_name clknet_root_${port}_$index
+  }
+  return $length
 }
+
+proc pin_buffer {port loads} {
+  set pin_box [[$::block findBTerm $port] getBBox]
+  insert_buffer -buffer_cell $::chain_buffer -load_pins $loads \
+    -location [list [expr {[$pin_box xCenter] / double($::dbu)}] [expr {[$pin_box yCenter] / double($::dbu)}]] \
+    -buffer_name clkbuf_port_$port -net_name clknet_port_$port
+}
+
+foreach port {core_clk sample_clk ring_clk} {
+  lassign [clock_root $port] gate mux net
+  set first [expr {$gate ne "" ? $gate : $mux}]
+  set box [$first getBBox]
+  set loads {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set occ_cells [get_cells [lmap inst [concat $gate $mux] {$inst getName}]]
+  unset_dont_touch $occ_cells
+  pin_buffer $port $loads
+  set length [root_chain $port $loads [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] \
+    $chain_last_buffer]
+  set_dont_touch $occ_cells
+  puts [format "cts: %s reaches %s over %.1f um" $port [$first getName] $length]
+}
+
+# OCC CLOCK PINS
+# The OCC counters and synchronizers (on the ungated PLL clocks) sit outside every tree, and their
+# clock pins reached 127 ps of slew at TT against the 60 ps allowed when they hung on the long port
+# nets. Each group of such pins gets a buffer of its own beside it.
+set local_clock_buffer BUFx4_ASAP7_75t_SL
+set local_index 0
+foreach port {core_clk sample_clk ring_clk} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master_name]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(DFF|SDF|DLL|DHL)} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        regexp {^[^.]+} [$inst getName] group
+        dict lappend groups $group $inst
+      }
+    }
+    dict for {group insts} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $insts {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+      }
+      set count [llength $insts]
+      set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+      insert_buffer -buffer_cell $local_clock_buffer -load_pins [lmap inst $insts {string cat [$inst getName] /CLK}] \
+        -location $location -buffer_name clkbuf_local_$local_index -net_name clknet_local_$local_index
+      puts "cts: $count clock pins of $group on $port behind clkbuf_local_$local_index"
+      incr local_index
+    }
+  }
+}
+
+# TEST CLOCK PORT
+set mux_cells [get_cells [lmap {clock mux} $clock_mux {$mux getName}]]
+unset_dont_touch $mux_cells
+pin_buffer test_clk [lmap iterm [[[$block findBTerm test_clk] getNet] getITerms] {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]
+set_dont_touch $mux_cells
+
+# ROOT PROTECTION
+# Every net and buffer from a functional clock port to its OCC, and test_clk's pin, are dont_touch
+# from here to the end of the flow, so that no repair stage buffers or resizes them. test_clk's
+# chain follows with its branches, because a buffer can't be inserted after a dont_touch driver.
+proc port_chain {port} {
+  set nets {}
+  set buffers {}
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $nets $buffers]
+}
+foreach port {core_clk sample_clk ring_clk} {
+  lassign [port_chain $port] nets buffers
+  set_dont_touch [get_nets $nets]
+  set_dont_touch [get_cells $buffers]
+}
+set_dont_touch [get_nets [[[$block findBTerm test_clk] getNet] getName]]
 detailed_placement
 
 # TEST CLOCK BRANCHES
-# Each clock mux takes test_clk from a branch driver of its own. The drivers stand three quarters
-# of the way from the port to the centroid of the muxes, where repair had put one buffer for all
-# three. The OCC select latches stay on the port buffer's net, each behind a local buffer, so that
-# their timing against the muxes and against scan_en is as the OCC simulation checks it. These nets
-# are dont_touch from here on, and the branches are balanced once the trees exist.
+# Each clock mux takes test_clk from a branch driver of its own. The drivers stand at the centroid
+# of the muxes, at the end of test_clk's root chain. At three quarters of the way there, the pin
+# buffer drove 165 ps of slew at SS into them, and the branches to the sample and ring muxes were
+# about 90 um long. Each OCC select latch has a local buffer fed from the chain, so that it sees
+# test_clk ahead of its mux, as the OCC simulation checks it. These nets are dont_touch from here
+# on, and the branches are balanced once the trees exist.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -119,7 +254,6 @@ proc driver_of {net} {
 }
 set test_buffer BUFx12_ASAP7_75t_SL
 set test_latch_buffer BUFx4_ASAP7_75t_SL
-set test_split_fraction 0.75
 set test_port_buffer [[lindex [[[$block findBTerm test_clk] getNet] getITerms] 0] getInst]
 set test_port_net [[$test_port_buffer findITerm Y] getNet]
 set test_nets [list $test_port_net]
@@ -145,9 +279,8 @@ foreach {clock mux} $clock_mux {
   set centroid_x [expr {$centroid_x + $x / 3.0}]
   set centroid_y [expr {$centroid_y + $y / 3.0}]
 }
-lassign [$test_port_buffer getLocation] port_x port_y
-set split_x [expr {($port_x + $test_split_fraction * ($centroid_x - $port_x)) / $dbu}]
-set split_y [expr {($port_y + $test_split_fraction * ($centroid_y - $port_y)) / $dbu}]
+set split_x [expr {$centroid_x / $dbu}]
+set split_y [expr {$centroid_y / $dbu}]
 foreach {clock mux} $clock_mux {
   foreach iterm [$test_port_net getITerms] {
     if {[$iterm getInst] eq $mux} {
@@ -165,8 +298,35 @@ foreach {clock mux} $clock_mux {
   dict set test_branch $clock [driver_of $branch]
   lappend test_nets $branch
 }
+root_chain test_clk [lmap {clock driver} $test_branch {string cat [$driver getName] /A}] $split_x $split_y $chain_buffer
+
+# Each latch buffer moves to the output of the chain buffer nearest to it, which keeps its wire
+# short and its test_clk still ahead of the muxes'.
+set chain_drivers [concat $test_port_buffer [lmap inst [get_cells clkbuf_root_test_clk_*] {sta::sta_to_db_inst $inst}]]
+foreach latch $test_latches {
+  set latch_buffer [driver_of [[$latch findITerm CLK] getNet]]
+  lassign [$latch_buffer getLocation] latch_x latch_y
+  set nearest {}
+  foreach driver $chain_drivers {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set input [$latch_buffer findITerm A]
+  $input disconnect
+  $input connect [[$nearest findITerm Y] getNet]
+  puts "cts: [$latch getName] on test_clk behind [$nearest getName]"
+}
+set_dont_touch [get_cells {clkbuf_port_test_clk* clkbuf_root_test_clk_*}]
+lassign [port_chain test_clk] chain_nets
+foreach name $chain_nets {
+  lappend test_nets [$block findNet $name]
+}
 set_dont_touch [get_nets [lmap net $test_nets {$net getName}]]
-puts [format "cts: test_clk branch drivers at %.1f %.1f, %d latches on the port buffer, %d nets dont_touch" \
+puts [format "cts: test_clk branch drivers at %.1f %.1f, %d latches on the root chain, %d nets dont_touch" \
   $split_x $split_y [llength $test_latches] [llength $test_nets]]
 detailed_placement
 
@@ -212,50 +372,7 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf $root_buffer -buf_list $tree
   -max_skew $max_skew -max_slew $max_slew
 set_propagated_clock [all_clocks]
 
-# The nets from the clock ports to the OCCs, and test_clk to the three muxes,
-# are left out of the trees and cross the die.
-repair_clock_nets
 report_cts
-
-# CLOCK PINS AHEAD OF THE TREES
-# The OCC select latches (on test_clk) and the OCC counters (on the ungated PLL clocks) sit on
-# the long nets from the clock ports, outside every tree, and their clock pins reached 127 ps of
-# slew at TT against the 60 ps allowed. Each group of such pins gets a buffer of its own beside it.
-set local_clock_buffer BUFx4_ASAP7_75t_SL
-set local_index 0
-foreach port {core_clk sample_clk ring_clk} {
-  set queue [list [[$block findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set groups {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master_name]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^(DFF|SDF|DLL|DHL)} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
-        regexp {^[^.]+} [$inst getName] group
-        dict lappend groups $group $inst
-      }
-    }
-    dict for {group insts} $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach inst $insts {
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter]}]
-        set sum_y [expr {$sum_y + [$box yCenter]}]
-      }
-      set count [llength $insts]
-      set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-      insert_buffer -buffer_cell $local_clock_buffer -load_pins [lmap inst $insts {string cat [$inst getName] /CLK}] \
-        -location $location -buffer_name clkbuf_local_$local_index -net_name clknet_local_$local_index
-      puts "cts: $count clock pins of $group on $port behind clkbuf_local_$local_index"
-      incr local_index
-    }
-  }
-}
 
 # CONSTANT CONTROLS
 # test_mode and scan_en are constants under every mode's case analysis, so repair leaves the nets
@@ -499,6 +616,8 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_nets [lsort -unique [lmap net $test_nets {$net getName}]]]
+lassign [port_chain test_clk] chain_nets chain_buffers
+set_dont_touch [get_cells $chain_buffers]
 detailed_placement
 
 # CONSTRAINTS AGAIN
@@ -514,8 +633,8 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-set setup_margin 10
-set hold_margin 10
+set setup_margin 45
+set hold_margin 18
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

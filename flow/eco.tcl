@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 
 # REPAIR
 set setup_margin 0
-set hold_margin 5
+set hold_margin 20
 remove_fillers
 global_route -start_incremental
 # The nets behind the constant test controls are repaired with the case analysis lifted, as in the

@@ -1,4 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/spares.tcl
+revision_ties_hold
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -49,14 +51,23 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
+# The core that 52% utilization gave at release 1.1 is kept, so that the ports, pins and SRAM
+# places stay as release 1.2 handed them off. A netlist that would need a larger core at 52% stops
+# here.
 set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 set core_side [expr {ceil($core_side / $outline_grid) * $outline_grid}]
+if {$core_side > $frozen_core_side + 0.001} {
+  error [format "floorplan: a core of %.2f um is needed at %.0f%%, over the frozen %.2f um" $core_side \
+    [expr {100.0 * $core_utilization}] $frozen_core_side]
+}
+set core_side $frozen_core_side
 set die_side [expr {$core_side + 2 * $core_margin}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_margin + $core_side}]
 set core_y1 $core_x1
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core side %.2f um" $cell_area $macro_area $core_side]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core side %.2f um, utilization %.1f%%" $cell_area $macro_area \
+  $core_side [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site

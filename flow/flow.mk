@@ -10,8 +10,9 @@ FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sensor.tcl flow/scan.tcl
-PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sensor.tcl flow/scan.tcl \
+	flow/spares.tcl
+PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl
 
 .PHONY: floorplan place picture-placed picture-routed check-floorplan
 
@@ -39,11 +40,11 @@ doc/layout_placed.png: $(FLOW_BUILD)/placed.def flow/image.tcl
 	  $(VIEWER) flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 	magick $(FLOW_BUILD)/placed_full.png -resize 800x800 -colors 64 $@
 
-# The routed picture shows the layout that sign-off reads, release 1.2's after the functional ECO.
-doc/layout.png: $(PATCH_BUILD)/final.def flow/image.tcl
-	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(PATCH_BUILD)/final_full.png QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) flow/image.tcl > $(PATCH_BUILD)/image_final.log 2>&1
-	magick $(PATCH_BUILD)/final_full.png -resize 640x640 -colors 64 $@
+# The routed picture shows the layout that sign-off reads, after the shift-mode hold-fix stage.
+doc/layout.png: $(ECO_BUILD)/final.def flow/image.tcl
+	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(ECO_BUILD)/final_full.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/image.tcl > $(ECO_BUILD)/image_final.log 2>&1
+	magick $(ECO_BUILD)/final_full.png -resize 640x640 -colors 64 $@
 
 # The check must also fail on a floorplan with known faults.
 check-floorplan: $(FLOW_BUILD)/placed.def

@@ -35,17 +35,29 @@ scan_enable_tree
 # whole block (OCCs, reset bypasses, scan-out gates), so its tree has small clusters.
 scan_enable_tree $scan_mode_port $test_mode_fanout
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+revision_ties_join
+spares_place
+
 # REPAIR AND LEGALIZE
 # Global placement leaves a few hundred cells inside the keep-out. They are legalized before repair,
 # because legalizing them only afterwards moved some of them up to 56 um from the sizes and buffers
 # that repair had chosen for them.
 detailed_placement
 
-# Every switching port meets a buffer of its own before any logic.
+# Every switching port meets a buffer of its own before any logic. The clock ports' nets are held
+# out of this and of repair, because the clock-tree script builds them once the OCCs have moved.
+set clock_port_nets [get_nets -of_objects [get_ports $clock_ports]]
+set_dont_touch $clock_port_nets
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# A metal-only fix can add, move or size nothing, so the base layout is repaired toward a reserve
+# above release 1.2's sign-off slack (+36.1 ps setup at SS, +11.8 ps hold at FF).
+set setup_margin 45
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $clock_port_nets
 detailed_placement
 check_placement
 write_db $build_dir/placed.odb

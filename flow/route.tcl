@@ -19,8 +19,8 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-set setup_margin 5
-set hold_margin 8
+set setup_margin 45
+set hold_margin 20
 global_route -start_incremental
 # As in the clock-tree stage, the nets behind the constant test controls are repaired with the
 # case analysis lifted: on routed wires ~test_mode still reached 513 ps at the OCC gates (route-5).

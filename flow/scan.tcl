@@ -131,7 +131,7 @@ proc scan_clusters {points size} {
 proc scan_stitch {} {
   set db [ord::get_db]
   set domain_of {}
-  foreach {clock count} $::scan_chains {
+  foreach clock [list $::scan_fill_clock {*}$::scan_seed_clocks] {
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
       dict set domain_of [get_full_name $cell] $clock
     }
@@ -143,9 +143,13 @@ proc scan_stitch {} {
   # They are kept under the database's names, which escape a bus bit's
   # brackets where the timer's names do not.
   set first_stage {}
-  foreach name [dict keys $domain_of] {
+  set tree_of {}
+  set points {}
+  dict for {name domain} $domain_of {
     set inst [$::block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+    dict set tree_of [$inst getName] $domain
+    dict lappend points $domain [list $inst [[$inst getBBox] xCenter] [[$inst getBBox] yCenter]]
     if {[string match $::sync_first_stage_pattern $name]} {
       dict set first_stage [$inst getName] 1
       continue
@@ -153,93 +157,138 @@ proc scan_stitch {} {
     set source [scan_net_source [[$inst findITerm D] getNet]]
     if {[lindex $source 0] ne "inst"} continue
     set source_name [string map {\\ {}} [[lindex $source 1] getName]]
-    if {[dict exists $domain_of $source_name] && [dict get $domain_of $source_name] ne [dict get $domain_of $name]} {
+    if {[dict exists $domain_of $source_name] && [dict get $domain_of $source_name] ne $domain} {
       dict set first_stage [$inst getName] 1
     }
   }
 
-  set chain 0
-  set test_mode_net [[$::block findBTerm $::scan_mode_port] getNet]
-  set gate_master [$db findMaster $::scan_out_gate]
-  foreach {clock count} $::scan_chains {
-    set flops {}
-    dict for {name domain} $domain_of {
-      set inst [$::block findInst $name]
-      if {$domain eq $clock && $inst ne "NULL" && [$inst findITerm SI] ne "NULL"} {
-        lappend flops [list $inst [[$inst getBBox] xCenter]]
-      }
-    }
-    set flops [lsort -integer -index 1 $flops]
-    set total [llength $flops]
-    for {set slab 0} {$slab < $count} {incr slab} {
-      set first [expr {$slab * $total / $count}]
-      set last [expr {($slab + 1) * $total / $count - 1}]
-      set order [scan_order [lmap item [lrange $flops $first $last] {lindex $item 0}]]
-      if {[llength $order] == 0} {
-        error "scan: chain $chain of $clock has no flops"
-      }
-      if {[llength $order] > $::scan_chain_limit} {
-        puts "scan: chain $chain holds [llength $order] flops, over $::scan_chain_limit"
-      }
-
-      # Swap a synchronizer first stage at the tail with the last flop that is none.
-      for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-        if {![dict exists $first_stage [[lindex $order $tail] getName]]} break
-      }
-      set tail_flop [lindex $order $tail]
-      set order [lreplace $order $tail $tail]
-      lappend order $tail_flop
-
-      set previous [scan_port_net "scan_in\[$chain\]"]
-      foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-          set previous [odb::dbNet_create $::block "scan_q_[$inst getName]"]
-          [$inst findITerm QN] connect $previous
-        }
-      }
-
-      # The chain leaves through an AND with test_mode, so scan_out is 0 in
-      # functional mode, and through the port's own buffer where it has one.
-      set out_net [scan_port_net "scan_out\[$chain\]"]
-      set gate [odb::dbInst_create $::block $gate_master "scan_out_gate_$chain"]
-      set gate_net [odb::dbNet_create $::block "scan_out_gated_$chain"]
-      [$gate findITerm A] connect $previous
-      [$gate findITerm B] connect $test_mode_net
-      [$gate findITerm Y] connect $gate_net
-      set driver ""
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      set anchor [lindex $order end]
-      if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-        foreach iterm [$driver getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $gate_net
-          }
-        }
-        set anchor $driver
-      } else {
-        if {$driver ne ""} {
-          foreach iterm [$driver getITerms] {
-            if {[$iterm getNet] eq $out_net} {
-              $iterm disconnect
-            }
-          }
-        }
-        odb::dbNet_destroy $gate_net
-        [$gate findITerm Y] connect $out_net
-      }
-      $gate setLocation [[$anchor getBBox] xMin] [[$anchor getBBox] yMin]
-      $gate setPlacementStatus PLACED
-      puts [format "scan: chain %2d %-10s %5d flops" $chain $clock [llength $order]]
-      incr chain
+  set total [dict size $tree_of]
+  set scan_flops 0
+  foreach inst [$::block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr scan_flops
     }
   }
+  if {$total != $scan_flops} {
+    error "scan: [expr {$scan_flops - $total}] of $scan_flops scan flops belong to no clock of the chains"
+  }
+
+  # PARTITION
+  # Chain sizes differ by one flop at most. The last chains each start with
+  # the flops of one seed clock and take the core flops nearest to them, and
+  # the remaining core flops go to the first chains in slabs from west to east.
+  set count $::scan_chain_count
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend sizes [expr {($chain + 1) * $total / $count - $chain * $total / $count}]
+  }
+  set pool [dict get $points $::scan_fill_clock]
+  set first_seeded [expr {$count - [llength $::scan_seed_clocks]}]
+  set orders {}
+  set chain $first_seeded
+  foreach clock $::scan_seed_clocks {
+    set seed [dict get $points $clock]
+    set room [expr {[lindex $sizes $chain] - [llength $seed]}]
+    if {$room < 0} {
+      error "scan: $clock has [llength $seed] flops, more than chain $chain holds"
+    }
+    set x [expr {[tcl::mathfunc::double [expr [join [lmap point $seed {lindex $point 1}] +]]] / [llength $seed]}]
+    set y [expr {[tcl::mathfunc::double [expr [join [lmap point $seed {lindex $point 2}] +]]] / [llength $seed]}]
+    set pool [lsort -real -index 3 [lmap point $pool {
+      lassign $point inst px py
+      list $inst $px $py [expr {($px - $x) ** 2 + ($py - $y) ** 2}]
+    }]]
+    set fill [lrange $pool 0 [expr {$room - 1}]]
+    set pool [lrange $pool $room end]
+    dict set orders $chain [concat [scan_order [lmap point $seed {lindex $point 0}]] \
+      [scan_order [lmap point $fill {lindex $point 0}]]]
+    incr chain
+  }
+  set pool [lsort -integer -index 1 $pool]
+  set first 0
+  for {set chain 0} {$chain < $first_seeded} {incr chain} {
+    set last [expr {$first + [lindex $sizes $chain] - 1}]
+    dict set orders $chain [scan_order [lmap point [lrange $pool $first $last] {lindex $point 0}]]
+    set first [expr {$last + 1}]
+  }
+
+  set test_mode_net [[$::block findBTerm $::scan_mode_port] getNet]
+  set gate_master [$db findMaster $::scan_out_gate]
+  set changes 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set order [dict get $orders $chain]
+    if {[llength $order] == 0} {
+      error "scan: chain $chain has no flops"
+    }
+    if {[llength $order] > $::scan_chain_limit} {
+      error "scan: chain $chain holds [llength $order] flops, over $::scan_chain_limit"
+    }
+
+    # Swap a synchronizer first stage at the tail with the last flop that is none.
+    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+      if {![dict exists $first_stage [[lindex $order $tail] getName]]} break
+    }
+    set tail_flop [lindex $order $tail]
+    set order [lreplace $order $tail $tail]
+    lappend order $tail_flop
+
+    set previous [scan_port_net "scan_in\[$chain\]"]
+    set trees {}
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $::block "scan_q_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+      }
+      set tree [dict get $tree_of [$inst getName]]
+      if {[lindex $trees end-1] eq $tree} {
+        lset trees end [expr {[lindex $trees end] + 1}]
+      } else {
+        lappend trees $tree 1
+      }
+    }
+
+    # The chain leaves through an AND with test_mode, so scan_out is 0 in
+    # functional mode, and through the port's own buffer where it has one.
+    set out_net [scan_port_net "scan_out\[$chain\]"]
+    set gate [odb::dbInst_create $::block $gate_master "scan_out_gate_$chain"]
+    set gate_net [odb::dbNet_create $::block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $gate_net
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set anchor [lindex $order end]
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $gate_net
+        }
+      }
+      set anchor $driver
+    } else {
+      if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm getNet] eq $out_net} {
+            $iterm disconnect
+          }
+        }
+      }
+      odb::dbNet_destroy $gate_net
+      [$gate findITerm Y] connect $out_net
+    }
+    $gate setLocation [[$anchor getBBox] xMin] [[$anchor getBBox] yMin]
+    $gate setPlacementStatus PLACED
+    set chain_changes [expr {[llength $trees] / 2 - 1}]
+    incr changes $chain_changes
+    puts [format "scan: chain %2d %5d flops, tree changes %d, %s" $chain [llength $order] $chain_changes [join $trees { }]]
+  }
+  puts "scan: $count chains of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] flops, $total flops, $changes tree changes"
 }
 
 # SCAN ENABLE TREE

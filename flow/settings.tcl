@@ -12,6 +12,7 @@ set site asap7sc7p5t
 set core_utilization 0.52
 set core_margin 2.16                        ;# die edge to core, for the pins
 set outline_grid 2.16                       ;# rows, sites and M4 tracks meet here
+set frozen_core_side 295.92                 ;# release 1.1's core, kept by every later base layout
 set keepout_fraction [expr {1.0 / 3.0}]     ;# side of the keep-out over the core side
 set keepout_center {0.40 0.50}              ;# share of the core width and height
 set keepout_layers {M1 M2 M3 M4}
@@ -78,12 +79,18 @@ set top_signal_layer M7
 # PLACEMENT
 set place_density_margin 0.20
 
+# CLOCK ROOTS
+set clock_ports {core_clk sample_clk ring_clk test_clk}
+set clock_root_span 60.0                    ;# most wire, in um, behind one root buffer
+
 # SCAN
 set scan_flop_pattern DFFHQNx*
-set scan_chains {core_clk 10 sample_clk 1 ring_clk 1}
-# Twelve scan ports give ten core chains, and the core holds about 14,000 flops, so a core chain
-# holds up to 1,500 rather than the 1,000 first planned.
-set scan_chain_limit 1500
+set scan_chain_count 12
+set scan_chain_limit 1040
+set scan_fill_clock core_clk
+# The sample and ring flops (about 430) each start a chain that core flops fill up by location, so
+# only two chains pass from one clock tree to another in shift.
+set scan_seed_clocks {sample_clk ring_clk}
 set scan_band_height 5.0                     ;# rows of the serpentine in a chain's slab
 set scan_enable_port scan_en
 set scan_mode_port test_mode
@@ -93,3 +100,31 @@ set scan_tree_upper_fanout 6
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
 set sync_first_stage_pattern {*_sync.meta*}     ;# first stage of each synchronizer wrapper
+
+# SPARE CELLS
+# Groups for metal-only fixes, one a grid tile and more where a cell is left beyond the reach. The
+# flops are scan flops, so that a fix can splice one into the nearest chain in metal; the floorplan
+# and scan checks leave spare_* flops out of their chain counts.
+set spare_pitch 28.0                        ;# grid over the core, um
+set spare_pull 0.5                          ;# share of the way from a tile centre to its cells' centroid
+set spare_reach 30.0                        ;# farthest function cell from a group centre, um
+set spare_plan_reach 26.0                   ;# planned before legalization and repair move cells
+set spare_sample_step 4.0                   ;# row samples for cells that repair adds later, um
+set spare_group {
+  flop0 SDFHx3_ASAP7_75t_L
+  flop1 SDFHx3_ASAP7_75t_L
+  nand2 NAND2x2_ASAP7_75t_L
+  nor2  NOR2x2_ASAP7_75t_L
+  inv   INVx4_ASAP7_75t_L
+  buf   BUFx4_ASAP7_75t_L
+  and2  AND2x4_ASAP7_75t_L
+  or2   OR2x4_ASAP7_75t_L
+  xor2  XOR2x2_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  tiehi TIEHIx1_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L
+}
+set spare_hold_master TIELOx1_ASAP7_75t_L   ;# drives every input of its group

@@ -2,9 +2,13 @@ set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/settings.tcl
 
 # LIMITS
-# From the specification's targets, at SS.
+# From the specification's targets, at SS. The root slew limits hold at every corner, and the
+# clock-pin limit of sign-off (60 ps at TT) is taken here at the corner that is read.
 set skew_limit 80.0
 set insertion_limit 350.0
+set first_gate_slew_limit 50.0
+set root_slew_limit 60.0
+set corner [string toupper [expr {[info exists ::env(CLOCK_REPORT_CORNER)] ? $::env(CLOCK_REPORT_CORNER) : "ss"}]]
 set limited_clocks {core_clk sample_clk}
 set clocks [expr {[info exists ::env(CLOCK_REPORT_CLOCKS)] ? $::env(CLOCK_REPORT_CLOCKS) : {core_clk sample_clk ring_clk}}]
 
@@ -13,10 +17,10 @@ set lib_dir $platform_dir/lib/NLDM
 foreach vt $vt_flavors {
   set flavor [dict get {R RVT L LVT SL SLVT} $vt]
   foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/$sram_master.lib
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -150,6 +154,119 @@ foreach clock $clocks {
   dict set trees $clock $root
 }
 
+proc finish {} {
+  if {[llength $::failures]} {
+    foreach failure $::failures {
+      puts "clock_report: FAIL $failure"
+    }
+    exit 1
+  }
+  puts "clock_report: PASS"
+  exit 0
+}
+
+# ROOT NETS
+# The nets from each clock port through buffers to the first other cells, the OCC's clock inputs
+# (its gate and counter flops, the ring mux, or for test_clk the muxes and select latches). Every
+# buffer on them must be one that the clock-tree script placed (clkbuf_*), because a repair buffer
+# there is unplanned and may sit anywhere on the wire.
+proc root_walk {port} {
+  set buffers {}
+  set ends {}
+  set pins {}
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      lappend pins $name
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend ends $name
+      }
+    }
+  }
+  return [list $buffers $ends $pins]
+}
+
+proc pin_slew {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq ""} {
+    lappend ::failures "no timed pin $name"
+    return 0.0
+  }
+  return [get_property $pin slew_max]
+}
+
+proc root_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq ""} {
+    return "-"
+  }
+  return [format %.1f [get_property $pin arrival_max_rise]]
+}
+
+set root_ports $clocks
+if {[llength [get_ports -quiet test_clk]] && "test_clk" ni $root_ports} {
+  lappend root_ports test_clk
+}
+puts "root nets at $corner"
+puts [format "%-11s %7s %12s %18s %18s" port buffers "worst slew" "port to gate out" "port to mux out"]
+set root_lines {}
+foreach port $root_ports {
+  lassign [root_walk $port] buffers ends pins
+  foreach inst $buffers {
+    if {![string match clkbuf_* [$inst getName]]} {
+      lappend failures "$port: [$inst getName] ([[$inst getMaster] getName]) on the root is not a clock-tree buffer"
+    }
+  }
+  set worst 0.0
+  set worst_pin -
+  foreach name $pins {
+    set slew [pin_slew $name]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+  }
+  if {$worst > $root_slew_limit} {
+    lappend failures [format "%s: slew %.1f ps at %s over %.1f" $port $worst $worst_pin $root_slew_limit]
+  }
+  foreach name $ends {
+    set slew [pin_slew $name]
+    lappend root_lines [format "  %-11s %-50s %6.1f" $port $name $slew]
+    if {$slew > $first_gate_slew_limit} {
+      lappend failures [format "%s: slew %.1f ps at %s over %.1f" $port $slew $name $first_gate_slew_limit]
+    }
+  }
+  set gate_delay -
+  set mux_delay -
+  if {[dict exists $trees $port]} {
+    lassign [dict get $trees $port] gate mux input net
+    if {$gate ne ""} {
+      set gate_delay [root_arrival [$gate getName]/GCLK]
+    }
+    set mux_delay [root_arrival [$mux getName]/Y]
+  }
+  puts [format "%-11s %7d %12.1f %18s %18s" $port [llength $buffers] $worst $gate_delay $mux_delay]
+  set tag [string tolower $corner]
+  puts "FIGURE clock_root_slew_${port}_${tag}_ps [format %.1f $worst]"
+  if {$gate_delay ne "-"} {
+    puts "FIGURE clock_root_gate_delay_${port}_${tag}_ps $gate_delay"
+  }
+}
+puts "first gates behind the clock ports, slew (ps)"
+puts [join $root_lines "\n"]
+
+# The tree limits are at SS, so another corner reports the roots alone.
+if {$corner ne "SS"} {
+  finish
+}
+
 # FUNCTIONAL CLOCKS
 puts [format "%-11s %6s %6s %9s %22s %22s" clock flops skew insertion "from port min/mean/max" "SRAMs min/max"]
 set sinks_of {}
@@ -232,11 +349,4 @@ if {[llength [get_ports -quiet test_clk]]} {
   }
 }
 
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "clock_report: FAIL $failure"
-  }
-  exit 1
-}
-puts "clock_report: PASS"
-exit 0
+finish

@@ -26,7 +26,8 @@ echo "$root/tb/models/fakeram7_256x256.sv" >> "$build/files.f"
 echo "$netlist" >> "$build/files.f"
 echo "$root/tests/scan_shift_tb.sv" >> "$build/files.f"
 
-scan_flops=$(grep -cE '^[[:space:]]*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+[[:space:]]' "$netlist")
+# Spare scan flops are on no chain until a metal-only fix splices one in.
+scan_flops=$(grep -E '^[[:space:]]*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+[[:space:]]' "$netlist" | grep -cv '[[:space:]]spare_')
 
 "$root/tools/sim_scan_shift.sh" "$build/files.f" scan_shift_tb "$build/scan_shift.log" "+scan_flops=$scan_flops"
 status=$?
