@@ -403,8 +403,9 @@ proc driver_of {net} {
   }
   return ""
 }
+# Repair may put a clock inverter (CKINVDC) on a data net, the chains' QN nets among them.
 proc passes_through {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 proc sequential {inst} {
   return [regexp {^(DFF|SDF|ASYNC|DLL|DHL)} [[$inst getMaster] getName]]

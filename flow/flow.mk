@@ -11,7 +11,7 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/sensor.tcl flow/scan.tcl \
-	flow/spares.tcl
+	flow/spares.tcl signoff/release-1.2-pins.csv
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl
 
 .PHONY: floorplan place picture-placed picture-routed check-floorplan

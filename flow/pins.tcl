@@ -40,5 +40,28 @@ foreach port [get_ports *] {
   }
 }
 
+# FROZEN PLACES
+# From release 2.0 on every signal pin keeps the shape that release 1.2 handed off, so that the top
+# can take the new LEF in place of the old. The placer's result above would follow the netlist, so
+# each pin is put back where the table of release 1.2's floorplan has it. The edge groups stay as
+# the check that every port still belongs to an edge.
 lassign $pin_layers horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical -corner_avoidance $core_margin
+set table [open [file join $flow_dir .. $frozen_pin_table]]
+set frozen 0
+foreach line [split [read $table] "\n"] {
+  set fields [split $line ,]
+  if {[lindex $fields 0] ne "pin" || [lindex $fields 3] ne "SIGNAL"} continue
+  lassign $fields kind name direction use layer x0 y0 x1 y1
+  if {$name ni $placed_ports} {
+    error "pins: $name of the frozen table is not a port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr frozen
+}
+close $table
+if {$frozen != [llength $placed_ports]} {
+  error "pins: $frozen ports in the frozen table, [llength $placed_ports] in the design"
+}
+puts "pins: $frozen ports at release 1.2's places"

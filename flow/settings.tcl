@@ -59,6 +59,7 @@ set tap_distance 25
 
 # PINS
 set pin_layers {M4 M5}
+set frozen_pin_table signoff/release-1.2-pins.csv   ;# pins that every base layout keeps
 set pin_edges {
   west  {re_* desc_*}
   east  {tx0_* tx1_* sample_clk sample_rst_n}

@@ -151,7 +151,13 @@ if {[catch {
       lappend enables $pin
     }
   }
-  set scan_flops [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]]
+  # Spare scan flops have every input tied, and join a chain only in a metal-only change.
+  set scan_flops 0
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *] {
+    if {![string match spare_* [get_full_name $cell]]} {
+      incr scan_flops
+    }
+  }
   puts "scan_en_timing: $scan_flops scan flops, [llength $enables] of them clocked by test_clk"
   if {![llength $enables] || [llength $enables] != $scan_flops} {
     fail "[llength $enables] of $scan_flops scan flops are clocked by test_clk"
