@@ -300,22 +300,9 @@ foreach {clock mux} $clock_mux {
 }
 root_chain test_clk [lmap {clock driver} $test_branch {string cat [$driver getName] /A}] $split_x $split_y $chain_buffer
 
-# Each latch buffer moves to the output of the chain buffer nearest to it among the last three of
-# the chain, which keeps its test_clk ahead of the muxes' but not by more than the select's own path
-# to its mux. Fed from the pin buffer, the core latch opened 94 ps ahead of its mux's test_clk, and
-# the select's hold check at the mux failed by 0.6 ps at FF.
-set chain_drivers [list $test_port_buffer]
-while {1} {
-  set next {}
-  foreach iterm [[[[lindex $chain_drivers end] findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf_root_test_clk_* [[$iterm getInst] getName]]} {
-      set next [$iterm getInst]
-    }
-  }
-  if {$next eq ""} break
-  lappend chain_drivers $next
-}
-set chain_drivers [lrange $chain_drivers end-2 end]
+# Each latch buffer moves to the output of the chain buffer nearest to it, which keeps its wire
+# short and its test_clk still ahead of the muxes'.
+set chain_drivers [concat $test_port_buffer [lmap inst [get_cells clkbuf_root_test_clk_*] {sta::sta_to_db_inst $inst}]]
 foreach latch $test_latches {
   set latch_buffer [driver_of [[$latch findITerm CLK] getNet]]
   lassign [$latch_buffer getLocation] latch_x latch_y

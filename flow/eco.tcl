@@ -41,10 +41,8 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Shift-mode hold on the input ports takes delay that the same paths pay in functional setup
-# (desc_tvalid to the skid buffer's enables), so the margin stays a little above release 1.2's hold.
 set setup_margin 0
-set hold_margin 14
+set hold_margin 20
 remove_fillers
 global_route -start_incremental
 # The nets behind the constant test controls are repaired with the case analysis lifted, as in the
