@@ -41,10 +41,13 @@ doc/layout_placed.png: $(FLOW_BUILD)/placed.def flow/image.tcl
 	magick $(FLOW_BUILD)/placed_full.png -resize 800x800 -colors 64 $@
 
 # The routed picture shows the layout that sign-off reads, after the shift-mode hold-fix stage.
-doc/layout.png: $(ECO_BUILD)/final.def flow/image.tcl
-	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(ECO_BUILD)/final_full.png QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) flow/image.tcl > $(ECO_BUILD)/image_final.log 2>&1
-	magick $(ECO_BUILD)/final_full.png -resize 640x640 -colors 64 $@
+# The hold-fix stage's folder is named here, since backend.mk, which names it too, is read later.
+PICTURE_BUILD ?= $(FLOW_BUILD)/eco
+
+doc/layout.png: $(PICTURE_BUILD)/final.def flow/image.tcl
+	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$(PICTURE_BUILD)/final_full.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/image.tcl > $(PICTURE_BUILD)/image_final.log 2>&1
+	magick $(PICTURE_BUILD)/final_full.png -resize 640x640 -colors 64 $@
 
 # The check must also fail on a floorplan with known faults.
 check-floorplan: $(FLOW_BUILD)/placed.def
