@@ -477,7 +477,7 @@ Test
 
 Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops after the floorplan, and twelve chains are stitched by location after the first global placement. Every flip-flop of the function is on a chain. Only the OCCs' own pulse counters and synchronizers, which their clock ports clock directly, stay plain and off the chains. The chains are balanced to within one flop, the longest holds at most 1,040 flops, and no chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and ``scan_out`` is gated by ``test_mode``.
 
-Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. Chain 10 starts with the sample flops and chain 11 with the ring flops, and each is filled up with the core flops nearest to the centre of its first part. A chain may pass from one clock tree to another in shift, and these two are the only ones that do, each once and into the core tree. On the netlist of release 1.2 (12,380 scan flops):
+Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. Chain 10 starts with the sample flops and chain 11 with the ring flops, and each is filled up with the core flops nearest to the centre of its first part. A chain may pass from one clock tree to another in shift, and these two are the only ones that do, each once and into the core tree. Release 2.0 has 12,380 scan flops, the 13 registers of the E1 to E3 fixes among them:
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +499,7 @@ Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. C
      - ring (316), core (716)
      - 1
 
-No lockup latch is placed, because the shift-mode timing shows that none is needed. In shift all three trees run on ``test_clk``, and the clock-tree script puts the mean arrivals of the sample and ring trees after the core tree's (section Clocks). That holds only on average. In the hold analysis, with on-chip variation, the capturing core flop at both changes is clocked 20 to 34 ps after the launching flop, and the launching flop's clock-to-QN and its wire to SI cover that with margin. A trial layout with these chains, routed from the netlist of release 1.2's patched RTL (the same 12,380 scan flops as release 2.0, before the revision register and the array names), after the hold-fix stage, timed in shift (``constraints/shift.sdc``, propagated clocks, the corner's parasitics):
+No lockup latch is placed, because the shift-mode timing shows that none is needed. In shift all three trees run on ``test_clk``, and the clock-tree script puts the mean arrivals of the sample and ring trees after the core tree's (section Clocks). That holds only on average. In the hold analysis, with on-chip variation, the capturing core flop at both changes is clocked 36 to 39 ps after the launching flop, and the launching flop's clock-to-QN and its wire to SI cover that with margin. The routed layout of the release 2.0 candidate after the hold-fix stage, timed in shift (``constraints/shift.sdc``, propagated clocks, the corner's parasitics), run ``release-9`` (``release-11`` repeated the same layout):
 
 .. list-table::
    :header-rows: 1
@@ -510,18 +510,18 @@ No lockup latch is placed, because the shift-mode timing shows that none is need
      - FF hold
      - SS setup
      - FF setup
-   * - chain 10, ``u_sample_output.tx0_data[6]`` (sample) to ``u_ifft_engine.u_butterfly.s1_factor[1][2][13]`` (core)
-     - 20.0 ps, 28.0 ps
-     - +148.7 ps
-     - +46.9 ps
-     - +9,408.4 ps
-     - +9,571.3 ps
-   * - chain 11, ``u_ring_reset.u_sync.q`` (ring) to ``u_config_core.cfg[124]`` (core)
-     - 25.3 ps, 33.7 ps
-     - +128.4 ps
-     - +42.4 ps
-     - +9,424.4 ps
-     - +9,575.7 ps
+   * - chain 10, ``u_sample_output.tx0_data[6]`` (sample) to ``u_ifft_engine.u_butterfly.s1_factor[8][15]`` (core)
+     - 36.4 ps, 38.8 ps
+     - +143.0 ps
+     - +39.8 ps
+     - +9,411.3 ps
+     - +9,575.4 ps
+   * - chain 11, ``u_config_regs.u_status_sync.meta[3]`` (ring) to ``u_precoder.u_phase_multiplier.phase_q[7][0]`` (core)
+     - 37.6 ps, 39.2 ps
+     - +183.5 ps
+     - +57.2 ps
+     - +9,369.3 ps
+     - +9,558.6 ps
 
 A layout on which either change misses hold at SS or FF after the hold-fix stage needs a lockup latch (``DLLx1``, open while its clock is low) between the two flops, clocked from the launching flop's tree. Sign-off times every path into an ``SI`` pin in shift at SS, TT and FF, so any tree change that a later stitch makes is timed there as well, although the floorplan check only lists the trees.
 

@@ -103,3 +103,44 @@ Weaknesses
 - The RTL register count dropped by 85 and the SRAM's ``ce_in``, proved in release-2, is now undecided. The cause was not found.
 
 Not run: the layout, ``make equivalence-placed``, sign-off's ``equiv`` and every other sign-off check. Neither the RTL nor the netlists changed.
+
+Release 2.0: every register paired
+----------------------------------
+
+For release 2.0 the 15 arrays left in the entry (three in the butterfly, eight in the phase fold and two in each port combiner) are written as one-dimensional arrays of packed words, with the two indices folded into one (``s0_index[3 * c + q]``, ``weight_i[4 * byte + copy]``, ``ii[2 * a + b]``, ``code_i[4 * layer + copy]``). A packed inner dimension would have served the names as well, but a select from a signed packed array is unsigned and would have changed the products. A small experiment with synthesis and the RTL reader on four forms of an array showed that only two unpacked indices name bits apart: one unpacked index, a flat packed vector and a packed word in one unpacked index all come out the same on both sides. The function and the flip-flops are unchanged.
+
+The ``[[retimed]]`` entry is gone. Sign-off's ``rtl`` check was run on the synthesized netlist of the rewritten RTL (through an unplaced DEF written from it, since ``--early`` takes no ``--only``), before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - ``rtl``
+     - registers proved
+     - compare points on random cycles
+   * - before, with ``[[retimed]]``
+     - PASS
+     - 12,038 of 13,201
+     - 1,163 of 42,780
+   * - after, no ``[[retimed]]``
+     - PASS, no register unmatched
+     - 11,233 of 12,394
+     - 1,161 of 40,463
+
+Pairing every register hardly changes the points that rest on random cycles, because they were never the arrays' names. All 1,161 are registers whose next state the proof leaves undecided, and 64 random runs of 20,000 cycles found no difference in any of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - points
+   * - multiplier products: the butterfly's ``s2_high_re``, ``s2_high_im`` (22 bits each) and ``s2_low_re``, ``s2_low_im`` (18 each), three of each; the phase fold's ``ii``, ``qq``, ``iq``, ``qi`` (four of 13 bits each); both port combiners' ``ii``, ``qq``, ``iq``, ``qi`` high and low halves (two of 12 bits each)
+     - 832
+   * - four-input sums with a variable shift and a clip: the butterfly's ``s1_factor`` (twelve of 16 bits), ``s1_y0`` (32) and ``s1_saturated``
+     - 225
+   * - adder trees after the products: ``i_by_byte[1]``, ``i_scaled`` and ``q_scaled`` bits, and both ports' ``scaled_i`` and ``scaled_q``
+     - 93
+   * - wide XOR (parity) address bits of the engine's ``fetched`` word (11 bits of ``address[0]`` and ``address[1]``)
+     - 11
+
+The release run's own figure is in ``runs/release-2.0.rst``.

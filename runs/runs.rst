@@ -506,3 +506,73 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      -
      - ``release-1.2.rst``
+   * - flow-1
+     - e65c3d7 (before the pin and margin changes)
+     - release 2.0's RTL, chains, spares and root chains to the hold-fix stage in the working tree; sign-off slack, electrical and clocks only
+     - +26.9 (sign-off)
+     - 0
+     - +9.2 (sign-off, capture, ``ring_in_data[14]``)
+     -
+     -
+     -
+     - ``release-2.0.rst``
+   * - flow-2
+     - e65c3d7 with larger repair margins
+     - as flow-1 with setup margins of 45 ps and hold margins of 18 to 20 ps; 2,044 + 312 shift hold buffers; pin check failed on 300 moved pins; the metal-only trial rehearsed on it
+     - +64.8 (sign-off)
+     - 0
+     - +21.3 (sign-off)
+     -
+     - 0
+     -
+     - ``release-2.0.rst``
+   * - release-9
+     - f6ccb2a
+     - release 2.0 attempt, clean clone: layout and own checks; make scan-en-timing failed at FF (core select at its mux, hold -0.6 ps), so make release stopped
+     - +44.7 (flow)
+     - 0
+     - +21.9 (flow)
+     -
+     - 0
+     -
+     - ``release-2.0.rst``
+   * - release-10
+     - 8fcdc94
+     - select latches fed later on the root chain and a hold-fix margin of 14 ps: the OCC simulation with SS delays found runts for scan_en falls 0.30 to 0.37 ns before a test_clk rise, so make signoff stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-2.0.rst``
+   * - select-delay
+     - 8fcdc94 with two buffers after each select latch (not committed)
+     - the select hold at the core mux +24.5 ps at FF, but a select-latch setup violation (15 ps against 17) in the OCC simulation with SS delays
+     - +64.2 (flow)
+     -
+     - +19.5 (flow)
+     -
+     -
+     -
+     - ``release-2.0.rst``
+   * - release-11
+     - ce98529
+     - release 2.0 candidate, clean clone: the layout of release-9 again; own checks with make -k (all but the select hold passed); the sign-off run by hand with --record: SIGNOFF PASS, 28 passed
+     - +43.9 (sign-off)
+     - 0
+     - +17.9 (sign-off)
+     -
+     - 0
+     - 46,794
+     - ``release-2.0.rst``
+   * - metal-trial
+     - ce98529
+     - REVISION to 0x0201 in metal on release-11's routed database (make metal-trial): bit 0 to its other tie, bit 1 through spare inverter spare_50_inv; 4 nets rerouted; frozen, equiv, rtl, structure, routing, DRC, LVS, parasitics and slack passed
+     - +43.9 (sign-off)
+     - 0
+     - +17.9 (sign-off)
+     -
+     - 0
+     -
+     - ``release-2.0.rst``

@@ -1,0 +1,177 @@
+Release 2.0
+===========
+
+Release 2.0 is a new base layout that takes later fixes in metal alone: release 1.2's fixes of E1 to E3 in the RTL, a ``REVISION`` register of tie pairs, every flip-flop of the function on twelve balanced chains, spare groups, root buffer chains on the clock port nets, and release 1.2's pins, outline and SRAM places. Its ports, pins and SRAM places are compared with release 1.2's by ``make pin-check``.
+
+Release 2.0 is not made yet. The layout of commit ce98529 (run ``release-11``) misses one own check, the hold of the core OCC's select at its clock mux in shift at FF, by 0.6 ps (``signoff/pending``). Two fixes of it were tried and each broke the OCC simulation with SS delays; both are described below.
+
+First layouts
+-------------
+
+The first layouts were built in the working tree with the new RTL, spares, chains and root chains, before the release commits, and timed by sign-off alone (``signoff run --only slack,electrical,clocks``).
+
+``flow-1`` kept release 1.2's repair margins (setup 0 to 10 ps, hold 5 to 10 ps). Sign-off gave setup +26.9 ps at SS (``u_precoder.u_phase_multiplier.phase_q[4][0]`` to ``qq[1][15]``, a byte product) and hold +9.2 ps at FF in capture (``ring_in_data[14]`` to ``u_ring_node.ring_out_data[14]``), both short of release 1.2's +36.1 ps and +11.8 ps, which a metal-only fix needs as reserve::
+
+  setup/func/SS 0.02693 ns (at least 0), u_precoder.u_phase_multiplier.phase_q[4][0]$_DFF_P_/QN to u_precoder.u_phase_multiplier.qq[1][15]$_DFF_P_/D
+  hold/capture/FF 0.009208 ns (at least 0), ring_in_data[14] to u_ring_node.ring_out_data[14]$_DFF_P_/D
+
+The repair margins were raised (setup 45 ps at placement, the tree and global route, hold 18 to 20 ps), and ``flow-2`` gave setup +64.8 ps at SS and hold +21.3 ps at FF in every mode. Its shift hold-fix stage inserted 2,044 and 312 hold buffers against 239 and 19 before.
+
+Pins
+----
+
+The placer follows the netlist, so the changed netlist moved 300 of the 333 signal pins (``make pin-check`` on ``flow-2``)::
+
+  pin_table: FAIL pin core_rst_n M5 177.504 0.000 177.528 0.084 in the table, M5 177.984 0.000 178.008 0.084 in the LEF
+  pin_table: FAIL pin desc_tdata[0] M4 0.000 183.552 0.084 183.576 in the table, M4 0.000 201.888 0.084 201.912 in the LEF
+
+``flow/pins.tcl`` now puts every signal pin back where the table of release 1.2's floorplan has it, and a floorplan of the new netlist then matched all 333 to the database unit. The core side is held at release 1.1's 295.92 um, and the floorplan stops if the cells would need more at 52% (they need 51.5%).
+
+Release attempts
+----------------
+
+``release-9`` (commit f6ccb2a, clean clone, ``make release THREADS=6``) built the layout and passed every own check up to ``make scan-en-timing``, which failed at FF on the path from the core OCC's select latch through its AND to the mux select::
+
+  scan_en_timing: FAIL u_core_occ.u_mux.u_mux/B2 hold: slack -0.6 ps (data 15128.3 ps, required 15128.9 ps, clock latency 123.3 ps)
+
+The select must not change at the mux before ``test_clk``'s fall there, the fall that opened the latch. The root chain now takes ``test_clk`` 94 ps further to the mux's branch driver, while the core latch stayed on the pin buffer, so its select path of 99 ps (latch, AND and a repair buffer) is only just long enough.
+
+``release-10`` (commit 8fcdc94) fed each latch from one of the last three chain buffers, which gave the check +64.2 ps in a trial route. The OCC simulation with SS delays then failed: with the latch's clock 33 ps later, a ``scan_en`` fall 0.30 to 0.37 ns before a ``test_clk`` rise cut a core pulse to a runt, past the 0.3 ns setup window that the specification gives ``scan_en``::
+
+  u_pins_first core: falling output edge 0.403 ns after the PLL's and 5.244 ns after test_clk's last falling edge, ending a high phase of 0.040 ns: glitch or runt (capture 2499, scan_en falls 9.697 ns after test_clk rises, occ_en 01)
+
+A trial of two BUFx2 after each select latch (not committed), on the latch feed of ``release-9``, gave the select +24.5 ps of hold at FF and +95.0 ps at SS, but the same simulation then reported a setup violation at the sample select latch at the first ``test_clk`` rise after ``test_clk`` starts, 15 ps against a 17 ps limit. The cause was not found in the session.
+
+``release-11`` (commit ce98529) returns to ``release-9``'s clock-tree and hold-fix scripts. Its layout equals ``release-9``'s (the flow's final report gives the same +44.68 ps and +21.91 ps), so its own checks were run with ``make -k`` and its sign-off run followed by hand.
+
+The own checks of ``release-11``, with ``make -k`` in the clone (``make signoff`` stops at the first failing one)::
+
+  OCC SIM PASS (rtl, netlist-zero-delay, netlist-sdf-ss)
+  RESET X CHECK PASS
+  RING TWO COPIES PASS
+  SCAN SHIFT PASS (12 chains of 1,031 or 1,032)
+  clock_report: PASS (SS and FF)
+  vt_share: PASS SLVT 9.5 % of 91834 cells
+  layout_openings: PASS nothing drawn in the 7 routing blockages of build/pnr/eco/final.def
+  occ_gating: PASS SS, 4 timed checks met, worst 242.6 ps (u_core_occ u_core_occ.u_gate.u_icg/ENA setup), 20 disabled by constants
+  occ_gating: PASS FF, 4 timed checks met, worst 177.8 ps (u_sample_occ u_sample_occ.u_gate.u_icg/ENA hold), 20 disabled by constants
+  scan_en_timing: PASS SS, 14 checks met, times in ps
+  scan_en_timing: FAIL u_core_occ.u_mux.u_mux/B2 hold: slack -0.6 ps (data 15128.3 ps, required 15128.9 ps, clock latency 123.3 ps)
+  sram_port_paths: PASS (func, capture, shift)
+  PASS: FIFO flush check on rtl/async_fifo.sv
+  spare_cells: PASS 72 groups, 1152 spare cells, 1.25% of 91834 placed cells, farthest cell 24.7 um (hold23025), 16 revision tie pairs, widest 0.6 um
+  pin_table: PASS 335 pins (361 shapes) in order, the outline and 12 SRAMs ... equal signoff/release-1.2-pins.csv
+
+``signoff run signoff/dunstable_ofdm.toml -j 6 --record`` in the clone took 66 minutes::
+
+  PASS  faults       3 of 3 items passed, 261 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_ifft_cycles=12297 synth_cells=75774 die_area_um2=90144 core_area_um2=87569 cell_area_um2=13021 wire_length_um=1.4168e+06 power_mw=114 period_ns=0.88889 setup_slack_ns=0.043867 hold_slack_ns=0.017888 timed_endpoints=83788 exceptions=48 excepted_endpoints=4584 max_delays_ns=12.923
+  SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+``lock`` is not applicable in a clone outside the project's usual folder, which has no locked copy beside it. The faults: ``e1_saturation`` caught by ``run/test=mixed``, ``e2_descriptor_length`` by ``run/test=backpressure``, ``e3_fifo_flush`` by ``make fifo-flush`` printing ``FIFO FLUSH FAIL``. The RTL comparison passed with no ``[[retimed]]`` entry, with 1,165 of 40,463 compare points on random cycles (1,161 on the synthesized netlist, ``runs/rtl-comparison.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``release-8``)
+     - release 2.0 candidate (``release-11``)
+   * - setup, SS
+     - +36.1 ps
+     - +43.9 ps
+   * - hold, FF
+     - +11.8 ps
+     - +17.9 ps
+   * - cells after synthesis, placed
+     - 75,358, 87,104
+     - 75,774, 91,834
+   * - flip-flops, on chains
+     - 12,392, 12,367
+     - 12,392, 12,380 (and 144 spare scan flops)
+   * - spares
+     - none
+     - 72 groups, 1,152 cells (1.25%), farthest cell 24.7 um
+   * - skew core, sample
+     - 29.8, 3.9 ps
+     - 24.9, 4.4 ps
+   * - insertion core, sample
+     - 248.9, 262.5 ps
+     - 251.9, 249.6 ps
+   * - slew at the OCC clock inputs, SS
+     - 102.2 ps (core gate)
+     - 16.1 to 16.7 ps
+   * - SLVT
+     - 8.7%
+     - 9.5%
+   * - IR drop, worst rail
+     - 1.18%
+     - 1.16%
+   * - power, SS workload
+     - 113.8 mW
+     - 114.0 mW
+   * - chain lengths
+     - 10 of 1,193 or 1,194, 113, 316
+     - 1,031 or 1,032
+   * - coverage, lines and branches
+     - 98.9%, 98.5%
+     - 98.9%, 98.5%
+   * - mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+   * - compare points on random cycles
+     - 1,166 of 42,780
+     - 1,165 of 40,463
+
+WORSTPATHS
+
+Metal-only trial
+----------------
+
+``make metal-trial`` ran on a copy of ``release-11``'s routed database after the hold-fix stage, in the same clone. The stage took 13 s and rerouted four nets::
+
+  metal: 16 revision bits
+  metal: revision bit 0 from its low tie to its high tie on u_config_regs.gen_revision\[0\].u_revision_bit.value
+  metal: revision bit 1 through spare spare_50_inv (INVx4_ASAP7_75t_L), 3.7 um from its high tie
+  metal: 4 nets rerouted
+
+``signoff run signoff/dunstable_ofdm_metal.toml --only frozen,equiv,rtl,structure,routing,drc,lvs,parasitics,slack`` passed all nine checks (SIGNOFF PARTIAL, since the others were left out), with the netlist written from the changed database proved equal to the synthesis of the patched RTL that reads 0x0201, and compared with that RTL::
+
+  PASS  structure    7 of 7 items passed, 38 s
+  PASS  frozen       5 of 5 items passed, 244 s
+  PASS  equiv        6 of 6 items passed, 342 s
+  PASS  lvs          7 of 7 items passed, 428 s
+  PASS  parasitics   3 of 3 items passed, 1112 s
+  PASS  slack        54 of 54 items passed, 1113 s
+  PASS  rtl          7 of 7 items passed, 1481 s
+  PASS  routing      5 of 5 items passed, 1862 s
+  PASS  drc          3 of 3 items passed, 3370 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers``
+     - 0 changes each
+   * - cells added, resized, moved
+     - 0, 0, 0
+   * - cells removed
+     - 2 (sign-off's count; ``base_layers`` finds every cell in its place, and the two are most likely the low ties of bits 0 and 1, which drive nothing after the change; not traced further)
+   * - nets rerouted
+     - 4
+   * - setup at SS, hold at FF
+     - +43.9 ps, +17.9 ps, the base layout's figures
+   * - DRC violations
+     - 0
+
+A rehearsal of the same stage on ``flow-2`` gave the same nine passes. The trial uses one spare gate, ``spare_50_inv``, which ``make spare-cells`` still counts in its group.
+
+What was not run
+----------------
+
+- ``signoff run --release`` and ``make handoff``: not run, because the release waits for the select hold and the session's time ran out.
+- ``make signoff`` as one command did not reach its sign-off run on the candidate, since it stops on the failing own check; its steps were run one after the other by hand in the clone.
+- A third fix of the select hold. Candidates are a delay after the select's AND gate, which leaves the latch's output load as it is, or the select latch moved beside its mux. Why two buffers after the latch changed the latch's setup in the simulation was not found.
+- The shift-mode figures at the two tree changes come from a timer session on ``release-9``'s layout, which ``release-11`` repeats; that session is no committed check.
+- The OCC simulation runs at SS only.

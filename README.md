@@ -4,94 +4,104 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.2 (run `release-8`, after the functional ECO): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, and the keep-out for the thermal sensor left of centre, with the M7 corridor by which the chip reaches the sensor running from it to the north edge.
+The routed block of run `release-11`, the release 2.0 candidate: the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, the keep-out for the thermal sensor left of centre and the M7 corridor by which the chip reaches the sensor.
 
-**Release 1.2 is commit 8ebac62 (runs `release-7` and `release-8`).** It is release 1.1, commit 5dffca0, with a functional ECO on its routed database for four faults found by reading its RTL against the interface note (review table, findings on release 1.1): a clip in the precoder now sets `SATURATED` (E1), a short descriptor packet or a carrier without PRGs no longer holds its symbol until the next packet (E2), the sample FIFO no longer sends a stale sample after a reset (E3), and the shortest `scan_en` low time in capture is derived and stated (E4, no RTL change). From a clean checkout with an empty build folder, `make release` built release 1.1's layout, applied the ECO, ran the own checks and `make signoff`'s sign-off run, and then `signoff run --release`, one after the other, on the ECO's configuration; `make handoff` ran on the same build after them. `release-7` was cut off by a machine stop during its hand-off; `release-8` repeated it at the same commit in a new clean clone and gave the same verdicts and the same sign-off figures:
+**Release 2.0 is not made yet.** Its candidate, commit ce98529 (run `release-11`), is a new base layout that takes later fixes in metal alone: release 1.2's fixes of E1 to E3 in the RTL, each held by a sign-off fault; a read-only `REVISION` register (0x0200) of tie pairs that a metal change can swap; every flip-flop of the function on twelve chains of 1,031 or 1,032; 72 spare groups within 24.7 um of every cell; root buffer chains on the clock port nets; and release 1.2's pins, outline and SRAM places. From a clean clone with an empty build folder:
 
-- `make signoff`: every own check passed, and the sign-off run gave **SIGNOFF PASS dunstable_ofdm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record**;
-- `signoff run --release`: **SIGNOFF PASS dunstable_ofdm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults**, with `record` passed against the figures that `make signoff` had just written;
-- `make handoff` (`release-8`): every view built, the LEF check and the read check of all six constraint files passed (`handoff_read_check: PASS` for each mode at SS and FF, no unmatched object, no port more than 1 ps from the committed constraints).
+- `make eco` built the layout, and the project's own checks, run with `make -k`, all passed but one: `make scan-en-timing` at FF, where the core OCC's select reaches its mux 0.6 ps inside its hold check (`signoff/pending`). `make signoff` stops on that check, so the sign-off run followed by hand;
+- `signoff run signoff/dunstable_ofdm.toml --record`: **SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record**, the faults E1 to E3 among them;
+- `signoff run --release` and `make handoff` were not run, and the trial metal-only change ran on this layout as recorded below.
 
-The ECO adds 345 cells, 13 of them registers, removes 214 cells of the old cones, moves and resizes none of release 1.1's, and reroutes 1,011 nets (`runs/release-1.2.rst`). Release 1.1's RTL, constraints and layout scripts are unchanged; the RTL and bench changes are `eco/release-1.2.patch`, applied to a copy. A first attempt at commit 1a10af6 (`release-6`) stopped on the clock slew of a leaf that twelve new registers shared; the ECO now spreads them over the nearest leaves. Every figure below is release 1.2's unless the row names another run. Release 1.1 is recorded in `runs/release-1.1.rst` and release 1.0, commit 51320e3, in `runs/release-1.0.rst`.
+Two fixes of the select's hold broke the OCC simulation with SS delays (`runs/release-2.0.rst`), and the release waits for a third. Release 1.2, commit 8ebac62, is the signed-off release until then.
+
+| release | commit | what it changed | rebuilt from its commit by |
+|---|---|---|---|
+| 1.0 | 51320e3 | first sign-off of the block | `make release`, then `make handoff` |
+| 1.1 | 5dffca0 | the nine-cycle IFFT schedule (review R3) and the findings on release 1.0 | `make release`, then `make handoff` |
+| 1.2 | 8ebac62 | a functional ECO on release 1.1's routed database for E1 to E4 | `make release`, then `make handoff` |
+| 2.0 | not made (candidate ce98529) | a new base layout for metal-only changes: E1 to E3 in the RTL, `REVISION`, chains, spares, clock root chains | `make release`, then `make handoff` |
 
 ## Targets and results
 
-Each figure names its run; `runs/runs.rst` maps runs to commits. Sign-off times the extracted routed layout with 5% OCV. The SRAMs have only a typical timing view, so paths through them, and their power and IR drop, are estimates.
+Each figure is from run `release-11` (commit ce98529) unless the row names another; `runs/runs.rst` maps runs to commits. Sign-off times the extracted routed layout with 5% OCV. The SRAMs have only a typical timing view, so paths through them, and their power and IR drop, are estimates. Release 1.2's figure stands beside each where it changed.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the patched RTL and the ECO netlist | `release-8` sign-off bench, gatesim |
-| both 4,096-point transforms | at most 12,400 core cycles | 12,297 | `release-8` bench `workload` |
-| IFFT read-to-write latency | at most 9 cycles | 9 in every bench run (19 in release 1.0) | engine assertions, `release-8` sign-off bench |
-| cells | about 80,000 in the corrected plan (first estimate about 50,000) | 75,355 after synthesis of release 1.1, 75,358 for the patched RTL; 12,392 flip-flops; 87,104 placed cells with the clock tree, repair, hold and ECO buffers and taps | `release-8` |
-| die | at most 302.40 um square (frozen) | 300.24 um square, 90,144 um2, release 1.1's outline | `release-8` sign-off goals and frozen |
-| utilization at the floorplan | 52% | 52% (45,326 um2 of cells and SRAMs in a core 295.9 um square) | `release-5` floorplan report (the ECO keeps release 1.1's floorplan) |
-| setup, all modes, SS/TT/FF | not negative | +36.1 ps (func and capture at SS); +31.9 ps short after the ECO's first route, met again by setup repair | `release-8` sign-off slack, ECO log |
-| hold, all modes, SS/TT/FF | not negative | +11.8 ps (every mode at FF, between registers) | `release-8` sign-off slack |
-| capture mode, both functional periods | met, with every OCC gating check | core +36.1 ps at SS; both OCC gate enables met (worst +179.2 ps hold at FF) | `release-8` sign-off slack, `make occ-gating` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; clock pins 39.2 ps against 60 ps at TT | `release-8` sign-off electrical, clocks |
-| skew, core and sample | at most 80 ps | 29.8 ps, 3.9 ps | `release-8`, `make clock-report` |
-| insertion from each OCC | at most 350 ps | 248.9 ps core, 262.5 ps sample (with the delay buffers that meet the core tree in shift) | `release-8`, `make clock-report` |
-| SLVT share | at most 35% of cells | 8.7% of 87,104 | `release-8`, `make vt-share` |
-| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.18% on the worst rail | `release-8` sign-off ir |
-| power at SS, workload | | 113.8 mW | `release-8` sign-off power |
-| DRC, LVS, routing | clean | clean | `release-8` sign-off |
-| keep-out and sensor access | no cells, no routing below M5 | nothing drawn in the keep-out below M5 nor in the sensor's window and corridor | `release-8`, `make layout-openings` |
-| mutants | 85% of all, 70% of control | every mutant caught, all and control (100%), on the patched RTL | `release-8` sign-off mutants |
-| coverage | 90% lines and branches | 98.9% lines, 98.5% branches, on the patched RTL | `release-8` sign-off coverage |
-| `scan_en` in shift, from its pin | not negative | both select latches: setup +4,698.8 ps SS, +4,914.6 ps FF, hold +345.7 ps SS, +206.7 ps FF; SE pins of all 12,367 scan flops: setup +4,094.4 ps SS, +4,649.7 ps FF, hold +243.0 ps SS, +108.1 ps FF | `release-8`, `make scan-en-timing` |
-| OCC select at its clock mux in shift | not negative | each select latch through its AND to the mux select pins, against `test_clk` at the mux: setup +4,418.1 ps SS, hold +40.7 ps FF | `release-8`, `make scan-en-timing` |
-| scan shift through every chain | | 12 chains (10 of 1,193 or 1,194, 113 and 316 flops), passed on the ECO netlist; the ECO's 13 new registers are on no chain | `release-8`, `make scan-shift` |
-| OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, with `scan_en` low for the shortest time, on the RTL and on the routed OCC cells with SS delays | `release-8`, `make occ-sim occ-sim-netlist` |
-| `test_clk` in shift | the core, sample and ring trees meet | mean arrival 312.8, 342.5 and 314.6 ps from the pin, within 29.7 ps; release 1.1's hold-fix stage inserts 149 + 9 hold buffers, the ECO none | `release-8`, `make clock-report`, ECO log |
+| target | specification | measured | release 1.2 | source |
+|---|---|---|---|---|
+| output samples | equal to the bit-exact model | every sample of 12 bench runs equal, on the RTL and the routed netlist | the same | sign-off bench, gatesim |
+| both 4,096-point transforms | at most 12,400 core cycles | 12,297 | 12,297 | bench `workload` |
+| IFFT read-to-write latency | at most 9 cycles | 9 in every bench run | 9 | engine assertions |
+| cells | about 80,000 in the corrected plan | 75,774 after synthesis; 12,392 flip-flops; 91,834 placed cells with spares, clock tree, repair and hold buffers and taps | 75,358; 87,104 placed | synthesis log, sign-off, `make vt-share` |
+| die | at most 302.40 um square (frozen) | 300.24 um square, 90,144 um2, with release 1.2's pins and SRAM places | the same | sign-off goals, `make pin-check` |
+| utilization | 52% at the floorplan | 51.5% at the floorplan in release 1.1's core (cells and SRAMs over the core), 53% routed with spares | 52% | floorplan and final reports |
+| setup, all modes, SS/TT/FF | not negative, and at least release 1.2's for metal-only fixes | +43.9 ps (func and capture at SS) | +36.1 ps | sign-off slack |
+| hold, all modes, SS/TT/FF | as setup | +17.9 ps (capture at FF) | +11.8 ps | sign-off slack |
+| capture mode, both functional periods | met, with every OCC gating check | core +43.9 ps at SS; both OCC gate enables met (worst +177.8 ps hold at FF) | +36.1 ps | sign-off slack, `make occ-gating` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; clock pins 40.3 ps against 60 ps at TT | 39.2 ps | sign-off electrical, clocks |
+| slew at the OCCs' clock inputs | at most 50 ps at SS | 16.1 to 16.7 ps; worst root-net pin 41.4 ps | 102.2 ps at the core gate | `make clock-report` |
+| port to OCC gate output | given to the integrator | core 140.8 ps SS, 91.3 ps FF; sample 126.8 and 81.1 ps | core 117 ps SS | `make clock-report`, integration notes |
+| skew, core and sample | at most 80 ps | 24.9 ps, 4.4 ps | 29.8, 3.9 ps | `make clock-report` |
+| insertion from each OCC | at most 350 ps | 251.9 ps core, 249.6 ps sample | 248.9, 262.5 ps | `make clock-report` |
+| SLVT share | at most 35% of cells | 9.5% of 91,834 | 8.7% | `make vt-share` |
+| static IR drop at SS, 4 mW per SRAM | at most 3% per rail | 1.16% on VSS, 0.82% on VDD | 1.18% | sign-off ir |
+| power at SS, workload | | 114.0 mW | 113.8 mW | sign-off power |
+| DRC, LVS, routing | clean | clean | clean | sign-off |
+| keep-out and sensor access | no cells, no routing below M5 | nothing drawn in the keep-out below M5 nor in the sensor's window and corridor | the same | `make layout-openings` |
+| mutants | 85% of all, 70% of control | 100%, 100% | 100% | sign-off mutants |
+| coverage | 90% lines and branches | 98.9% lines, 98.5% branches | the same | sign-off coverage |
+| faults E1 to E3 | each caught | 3 of 3 (bench runs `mixed` and `backpressure`, `make fifo-flush`) | tests that failed on release 1.1 | sign-off faults |
+| RTL comparison | every register paired | no `[[retimed]]` entry; 1,165 of 40,463 compare points on random cycles | 15 arrays retimed; 1,166 of 42,780 | sign-off rtl |
+| scan chains | every function flop on twelve chains of at most 1,040 | 12,380 flops, 1,031 or 1,032 a chain, two chains passing into the core tree; shift passed through every chain | 1,194 longest; 13 flops off the chains | `make scan-shift`, placed floorplan check |
+| spares | within 30 um of every function cell, 1 to 2% of the cells | 72 groups, 1,152 cells (1.25%), farthest cell 24.7 um; 16 revision tie pairs abutting | none | `make spare-cells` |
+| `scan_en` in shift, from its pin | not negative | select latches: setup +4,724.7 ps SS, +4,906.4 ps FF, hold +386.2 ps SS, +236.5 ps FF; the SE pins of all 12,380 scan flops met | the same checks met | `make scan-en-timing` |
+| OCC select at its clock mux in shift | not negative | setup +4,502.6 ps or more; hold +45.7 ps SS, **-0.6 ps FF** at the core mux's B2 | +40.7 ps FF | `make scan-en-timing`, `signoff/pending` |
+| OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, with `scan_en` low for the shortest time, on the RTL and on the routed OCC cells with SS delays | the same | `make occ-sim occ-sim-netlist` |
+| `test_clk` in shift | the core, sample and ring trees meet | mean arrival 406.9, 417.9 and 412.4 ps from the pin, within 11.0 ps | within 29.7 ps | `make clock-report` |
+| trial metal-only change | signed off for frozen base layers, equivalence, DRC, LVS and slack | `REVISION` 0x0201: 0 cells added, moved or resized, 4 nets rerouted; nine checks passed | | `make metal-trial`, `runs/release-2.0.rst` |
 
 ## Closed and open
 
-The RTL was frozen at commit d10623d, and again at release 1.1's commit 5dffca0 after the changes for review R3 (see the specification's section on the freeze). Release 1.2 leaves that RTL as it is and changes the layout by a functional ECO. The limits hold the outline to a die of at most 302.40 um square.
+The RTL freeze moves to release 2.0's commit when it is made (the specification's section on the freeze lists each change with its reason). Release 1.2 stays the signed-off release until then. The limits hold the outline to a die of at most 302.40 um square, and release 2.0 keeps release 1.1's 300.24 um.
 
-Closed:
+Closed in the release 2.0 candidate (`release-11` unless named):
 
-- the specification, with the planned size by unit beside the first estimates, the interface note, integration notes and review table, with a review of the nine-cycle schedule and the findings on release 1.1;
-- the bit-exact model, its tests and the test cases;
-- the full RTL at `BFLY_WIDTH` = 14, the self-checking testbench with twelve runs, coverage and mutants, on release 1.1's RTL and on release 1.2's patched copy;
-- the IFFT's read-to-write latency of nine cycles (review R3), with the block schedule, the pair-wise precoder fill and the CP inserter's final map (`runs/block-schedule.rst`);
-- the faults E1 to E4 of release 1.1, each with a test that fails on release 1.1's RTL (`make fault-tests`, `make occ-sim-cases`) and passes on release 1.2's: precoder and phase-fold clips set `SATURATED`, a short descriptor packet or a carrier without PRGs plays to its end and a short packet sets `STREAM_ERROR`, the FIFO clears each pointer only while the other side masks it (proof in the specification's section on the FIFO crossing, `make fifo-flush` with a skewed synchronizer model), and the shortest `scan_en` low time in capture (one `test_clk` cycle for the core OCC, two for the sample OCC);
-- the functional ECO on release 1.1's routed database: edits by function from the patched synthesis, every start cell left in place and size, the ECO netlist proved equal to the patched RTL (sign-off's equivalence and RTL checks, and `make equivalence-patch`), and the `[frozen]` check of ports, pins, pin order, outline and placement (`runs/release-1.2.rst`);
-- the RTL comparison, with only the two-dimensional register arrays that synthesis names apart listed as `[[retimed]]`: three in the butterfly and twelve in the precoder (`runs/rtl-comparison.rst`);
-- the three-mode constraints, the flow from synthesis to GDS with the shift-mode hold-fix stage, and the equivalence of the placed netlist with the RTL;
-- `test_clk`'s distribution, built by the clock-tree script with a driver for each mux, the trees balanced in shift and the nets kept from repair (`runs/test-clock.rst`);
-- the sensor access: a window on M5 to M7 inside the keep-out and an M7 corridor to the north edge, open in the LEF and empty in the GDS;
-- the hand-off views of release 1.2: GDS, netlist, LEF, Liberty for each mode at SS and FF, SPEF, and a self-contained SDC for each mode and corner, read back and checked;
-- the project's own checks: floorplan and scan targets, clock skew and insertion, SLVT share, the OCC gates' timing checks in capture, `scan_en` timed in shift from its pin to the select latches, the SE pins and each OCC's clock mux select at SS and FF, OCC pulses on the RTL and on the routed OCC cells with SS delays, scan shift through every chain of the ECO netlist, four-state reset, two copies on one ring, no path between a port and an SRAM pin, the FIFO flush check, nothing drawn in the keep-out or the sensor access;
-- the worst setup and hold path of each mode in the release records, broken down by `make worst-paths` (`runs/worst-paths-release-8.rst` for release 1.2).
+- release 1.2's fixes of E1 to E3 in `rtl/` and the bench, every bench case of release 1.2 kept and passing, each fault put back by a reverse patch in `tests/faults/` and caught by sign-off's `faults` check;
+- `REVISION` at ring address 0x03 (0x0200), 16 tie pairs held through synthesis and placed together, read by the bench and by the check of two copies on one ring; `make spare-cells` fails on a bit whose ties both drive nothing;
+- the RTL comparison with no `[[retimed]]` entry: every register paired, and the points that rest on random cycles listed with their cause (`runs/rtl-comparison.rst`);
+- every flip-flop of the function on twelve chains of 1,031 or 1,032 flops, two of them passing from the sample or ring tree into the core tree without a lockup latch (shift hold there +39.8 ps or more at FF);
+- 72 spare groups of 16 cells (two `SDFHx3`, NAND2, NOR2, INV, BUF, AND2, OR2, XOR2, AOI21, OAI21, AOI22, OAI22 and three ties), 1,152 cells or 1.25% of 91,834 placed cells, every function cell within 24.7 um of a group;
+- root buffer chains on the four clock port nets, kept from repair: 16.1 to 16.7 ps of slew at the OCC clock inputs at SS, against 102.2 ps at release 1.2's core gate;
+- release 1.2's pins, pin order, outline and SRAM places, checked against a table of its floorplan (`make pin-check`);
+- the trial metal-only change to `REVISION` 0x0201 on the candidate's routed database (`runs/release-2.0.rst`);
+- the review of the release 2.0 plan (B1 to B5) and of the changed specification (S1 to S11), in the review table.
 
 Open:
 
-- scan chains of 1,194 flops against the 1,000 first planned, since twelve scan ports carry about 12,400 flops;
-- the 13 registers that the ECO adds are plain flops outside the scan chains, so scan does not reach them or the logic that only they observe;
-- the net from `core_clk`'s port to its OCC is driven by a repair buffer (in release 1.1's worst path `wire15601`, a BUFx6f with 26 fF and 77 ps of slew, 117 ps from the port to the gate's output); the clock-tree script should build that net, which a routed-database ECO cannot do;
+- the hold of the core OCC's select at its clock mux in shift at FF, -0.6 ps (`signoff/pending`); release 2.0 is not made until it is met, and `signoff run --release` and `make handoff` were not run on the candidate;
+- `RATE` 0 lets `txN_valid` rise in consecutive cycles, against the requirements' every other cycle (review S9); release 2.0 changes no function beyond the freeze list, and the interface note states the behaviour;
+- the SRAMs have only a typical timing view, so paths through them, their power and their IR drop are estimates;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it;
-- the RTL comparison lists the two-dimensional register arrays of the butterfly and the precoder as `[[retimed]]`, and in `release-8` 1,166 of its 42,780 compare points rest on random runs, among them the engine's block records (`runs/rtl-comparison.rst`, `runs/block-schedule.rst`). Synthesis can name array bits as the RTL reader does, but that changes the netlist and needs a new layout;
-- the ECO finds changed registers by simulating both netlists over 6,144 patterns and by the new registers that a cone reads; a difference that no pattern reaches and no new register explains would be missed by the edits, and only the equivalence checks after the ECO would show it, as they did for `prgs_taken` (`runs/release-1.2.rst`);
-- the bench and gate simulation did not see that `prgs_taken` fault of an earlier ECO layout, nor did `make equivalence-patch`, which compares the outputs from reset rather than register by register: only sign-off's equivalence and RTL checks found it.
+- 1,165 of the RTL comparison's 40,463 compare points rest on random cycles, all undecided multiplier, adder and parity cones (`runs/rtl-comparison.rst`);
+- the OCC simulation runs at SS only, and the FIFO proof is by reasoning and the bench, with no model checker;
+- the spare check counts spares by name, so after a metal-only change it still counts the spares that the change used.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, release 1.1's bench, coverage and mutants, release 1.2's patched bench, the FIFO flush check and the fault checks, synthesis, floorplan and placement, the floorplan check, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
+| `make ci` | the test command: the model's tests, the bench, coverage and mutants, the FIFO flush check, synthesis, floorplan and placement, the floorplan and scan check, the spare-cell check on the placed DEF, the early sign-off run on the placed DEF, the equivalence of the placed netlist with the RTL, and the own checks' bad inputs |
 | `make test` | the sign-off command's bench checks alone |
 | `make model-test` | the model's tests, with the proof of the IFFT buffer schedule |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth-units` | synthesis with each unit kept as a module, counted into `doc/unit_cells.rst` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/` |
-| `make signoff` | release 1.1's layout to GDS, the functional ECO on it, the project's own checks on the ECO layout and the patched RTL, the equivalence of the ECO netlist with the patched RTL, and the ECO configuration's whole sign-off run |
-| `make signoff-1.1` | the same for release 1.1 alone, with its own configuration |
-| `make eco-src`, `patch` | the patched copy of the RTL and bench in `build/eco_src`, and the functional ECO on release 1.1's routed database in `build/pnr/patch` |
-| `make release` | `make signoff`, then `signoff run --release` on the ECO configuration into `build/signoff-release`, one after the other |
+| `make eco` | the shift-mode hold-fix stage on the routed layout, with its final files and views in `build/pnr/eco`, the layout that sign-off reads |
+| `make signoff` | the layout to GDS, the project's own checks on it and the whole sign-off run of `signoff/dunstable_ofdm.toml`, the faults E1 to E3 among them |
+| `make release` | `make signoff`, then `signoff run --release` into `build/signoff-release`, one after the other |
+| `make metal-trial` | the trial metal-only change (`REVISION` to 0x0201) on a copy of the routed layout, and its sign-off checks with `signoff/dunstable_ofdm_metal.toml` into `build/signoff-metal` |
 | `make worst-paths` | each mode's worst setup and hold paths from a finished sign-off run, with a breakdown of the worst, into `build/worst_paths.rst` |
-| `make handoff` | GDS, netlist, LEF (open over the keep-out and the sensor access, and checked), Liberty for each mode and corner, SPEF and a self-contained SDC for each mode and corner, read back and checked against the committed constraints, in `build/handoff`, listed in its `MANIFEST` |
-| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `sram-port-paths`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings`, `fifo-flush`, `equivalence-patch` | the project's own checks; `make backend-check-cases` and `occ-sim-cases` run them on their bad inputs, and `make fault-tests` requires the checks of the faults fixed in release 1.2 to fail on release 1.1's RTL |
+| `make handoff` | GDS, netlist, LEF (open over the keep-out and the sensor access, and checked, with its pins against release 1.2's), Liberty for each mode and corner, SPEF and a self-contained SDC for each mode and corner, read back and checked against the committed constraints, in `build/handoff`, listed in its `MANIFEST` |
+| `make occ-sim`, `occ-sim-netlist`, `occ-gating`, `scan-en-timing`, `sram-port-paths`, `reset-x`, `scan-shift`, `ring-two-copies`, `clock-report`, `vt-share`, `layout-openings`, `fifo-flush`, `spare-cells`, `pin-check` | the project's own checks; `make backend-check-cases`, `pin-check-case` and `occ-sim-cases` run them on their bad inputs |
+| `make pin-table` | writes the table of release 1.2's pins and SRAM places from its floorplan (see `flow/backend.mk`) |
 
 The flow needs the installed sign-off command, `signoff`, which judges every result; the machine's open tools (OpenROAD, Verilator, Yosys, KLayout); the ASAP7 platform under `$FLOW_HOME`; and Python 3 with NumPy and pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step that each one runs are in `tools/README.rst`.
 
