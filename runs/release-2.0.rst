@@ -123,7 +123,7 @@ The own checks of ``release-11``, with ``make -k`` in the clone (``make signoff`
      - 1,166 of 42,780
      - 1,165 of 40,463
 
-WORSTPATHS
+The worst path of each mode, by ``make worst-paths`` on the run (``runs/worst-paths-release-11.rst``): setup is worst on ``desc_tvalid`` to the descriptor skid buffer's data enables in func and capture (+43.9 ps at SS), whose functional path also carries the delay that shift-mode hold at the input ports needs, and hold is worst from ``ring_in_data[3]`` in capture (+17.9 ps at FF).
 
 Metal-only trial
 ----------------

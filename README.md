@@ -112,4 +112,4 @@ The flow needs the installed sign-off command, `signoff`, which judges every res
 - `doc/integration.rst`: notes for the top-level owner.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `signoff/pending`: each open sign-off item with its figure and cause, when there is one. Since the `scan_en` window was timed (commit 4263888) none is open, and the file is absent; the open items above are the project's own and sign-off judges none of them.
+- `signoff/pending`: each open item with its figure and cause. One row is open: the select hold at the core OCC's mux in shift (`occ_select_hold`), one of the project's own checks, which sign-off prints and does not judge.
