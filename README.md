@@ -10,7 +10,7 @@ The routed block of run `release-11`, the release 2.0 candidate: the grid SRAMs 
 
 - `make eco` built the layout, and the project's own checks, run with `make -k`, all passed but one: `make scan-en-timing` at FF, where the core OCC's select reaches its mux 0.6 ps inside its hold check (`signoff/pending`). `make signoff` stops on that check, so the sign-off run followed by hand;
 - `signoff run signoff/dunstable_ofdm.toml --record`: **SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record**, the faults E1 to E3 among them;
-- `signoff run --release` and `make handoff` were not run, and the trial metal-only change ran on this layout as recorded below.
+- `signoff run --release` and `make handoff` were not run. The trial metal-only change ran on a copy of this layout (table below, `runs/release-2.0.rst`).
 
 Two fixes of the select's hold broke the OCC simulation with SS delays (`runs/release-2.0.rst`), and the release waits for a third. Release 1.2, commit 8ebac62, is the signed-off release until then.
 
