@@ -344,6 +344,7 @@ In scan shift all three trees run on ``test_clk``, so they must meet within a fe
 - the root chain from the ``test_clk`` pin to the centroid of the muxes, where each mux has a branch driver of its own;
 - a local buffer beside each OCC's select latch, fed from the chain buffer nearest to it, so that the latch sees ``test_clk`` ahead of its mux, as the OCC simulation checks it;
 - delay buffers that bring the shallower trees to at least 15 ps after the core tree's mean arrival in shift, so that the many shift paths from the small domains into the core need no hold buffers. Behind the sample OCC they stand at the root of its tree, after the mux, because ahead of the mux they would delay its ``test_clk`` against its select latch. The sample tree is then about 100 ps deeper in functional mode as well, still within the 350 ps. The ring mux has no latch, so its delay stands ahead of its branch driver and ``ring_clk`` keeps its own insertion;
+- two buffers after each select's AND gate, ahead of its mux, so that the select cannot reach the mux before ``test_clk``'s fall there, the fall that opened the latch. The root chain takes ``test_clk`` about 94 ps further to the core mux than to its latch, and without them that hold check missed by 0.6 ps at FF. After the latch itself they would change its load and its timing against ``scan_en``, and the OCC simulation with SS delays then failed;
 - delay buffers between the ``scan_en`` pin and the two select latches. Without them ``scan_en`` reaches the latches before ``test_clk`` does, so a change just after a ``test_clk`` rise at the pins could pass a latch that is still closing. The script adds them until the earliest ``scan_en`` arrival at each latch is 40 ps after the rise at its clock pin at FF (about 65 ps at SS), which keeps the window below before the rise.
 
 The clock report (``make clock-report``) gives the mean arrival of ``test_clk`` at each tree's registers and their spread.

@@ -320,6 +320,43 @@ foreach latch $test_latches {
   $input connect [[$nearest findITerm Y] getNet]
   puts "cts: [$latch getName] on test_clk behind [$nearest getName]"
 }
+# SELECT DELAY
+# The select must not reach its mux before test_clk's fall there, the fall that opened the latch.
+# The root chain takes test_clk 94 ps further to the core mux than to its latch, against 99 ps of
+# select path, and the check failed by 0.6 ps at FF (release-11). Two buffers after each select's
+# AND gate add the margin. They stand after the gate and not after the latch, whose output load
+# and timing against scan_en then stay as the OCC simulation checks them.
+set select_delay_cell BUFx2_ASAP7_75t_R
+foreach latch $test_latches {
+  regexp {^[^.]+} [$latch getName] unit
+  set select_gate {}
+  foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set select_gate [$iterm getInst]
+    }
+  }
+  foreach index {1 2} {
+    foreach iterm [$select_gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set select_net [$iterm getNet]
+      }
+    }
+    set loads {}
+    foreach iterm [$select_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        unset_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+    set location [lmap value [$select_gate getLocation] {expr {$value / double($dbu)}}]
+    insert_buffer -buffer_cell $select_delay_cell -load_pins $loads -location $location \
+      -buffer_name select_delay_${unit}_$index -net_name select_delayed_${unit}_$index
+  }
+  puts "cts: select of $unit delayed after [$select_gate getName]"
+}
+foreach {clock mux} $clock_mux {
+  set_dont_touch [get_cells [$mux getName]]
+}
 set_dont_touch [get_cells {clkbuf_port_test_clk* clkbuf_root_test_clk_*}]
 lassign [port_chain test_clk] chain_nets
 foreach name $chain_nets {
