@@ -3,7 +3,7 @@ Release 2.0
 
 Release 2.0 is a new base layout that takes later fixes in metal alone: release 1.2's fixes of E1 to E3 in the RTL, a ``REVISION`` register of tie pairs, every flip-flop of the function on twelve balanced chains, spare groups, root buffer chains on the clock port nets, and release 1.2's pins, outline and SRAM places. Its ports, pins and SRAM places are compared with release 1.2's by ``make pin-check``.
 
-Release 2.0 is not made yet. The layout of commit ce98529 (run ``release-11``) misses one own check, the hold of the core OCC's select at its clock mux in shift at FF, by 0.6 ps (``signoff/pending``). Two fixes of it were tried and each broke the OCC simulation with SS delays; both are described below.
+Release 2.0 is not made yet. The layout of commit ce98529 (run ``release-11``) passed sign-off and missed one own check, the hold of the core OCC's select at its clock mux in shift at FF, by 0.6 ps. Two fixes of it broke the OCC simulation with SS delays. The third, two buffers after each select's AND gate (commit 412c19c), passed that check and the OCC simulation on the layout that it builds (run ``select-after-gate``), but the release run at that commit is still to come.
 
 First layouts
 -------------
@@ -125,6 +125,22 @@ The own checks of ``release-11``, with ``make -k`` in the clone (``make signoff`
 
 The worst path of each mode, by ``make worst-paths`` on the run (``runs/worst-paths-release-11.rst``): setup is worst on ``desc_tvalid`` to the descriptor skid buffer's data enables in func and capture (+43.9 ps at SS), whose functional path also carries the delay that shift-mode hold at the input ports needs, and hold is worst from ``ring_in_data[3]`` in capture (+17.9 ps at FF).
 
+Third fix of the select hold
+----------------------------
+
+Two ``BUFx2`` after each select's AND gate, ahead of the mux's select pins, leave the latch's output load and its timing against ``scan_en`` as they were. The clock-tree script of commit 412c19c, run from ``release-11``'s placed database at six threads (run ``select-after-gate``; the tree stage's log equals the trial's but for run times), then went to the hold-fix stage and its final files::
+
+  u_core_occ.u_mux.u_mux/B2                    hold        39.8   15164.5   15124.7     119.0
+  u_core_occ.u_mux.u_mux/A2                    hold        59.4   15184.1   15124.7     119.0
+  u_sample_occ.u_mux.u_mux/B2                  hold        39.6   15164.1   15124.5     123.4
+  u_sample_occ.u_mux.u_mux/A2                  hold        35.8   15160.3   15124.5     123.4
+  scan_en_timing: PASS FF, 14 checks met, times in ps
+  scan_en_timing: PASS SS, 14 checks met, times in ps
+  PASS: OCC simulation, netlist-zero-delay
+  PASS: OCC simulation, netlist-sdf-ss
+
+The flow's final report gave +43.79 ps of setup and +19.54 ps of hold, against +44.68 ps and +21.91 ps on ``release-11``. No other own check and no sign-off check was run on this layout.
+
 Metal-only trial
 ----------------
 
@@ -170,8 +186,8 @@ A rehearsal of the same stage on ``flow-2`` gave the same nine passes. The trial
 What was not run
 ----------------
 
-- ``signoff run --release`` and ``make handoff``: not run, because the release waits for the select hold and the session's time ran out.
+- ``signoff run --release``, ``make handoff`` and a whole ``make release`` at the commit of the third fix: not run, for lack of time in the session. The third fix was judged by ``make scan-en-timing`` and ``make occ-sim-netlist`` only; its sign-off figures are still ``release-11``'s.
 - ``make signoff`` as one command did not reach its sign-off run on the candidate, since it stops on the failing own check; its steps were run one after the other by hand in the clone.
-- A third fix of the select hold. Candidates are a delay after the select's AND gate, which leaves the latch's output load as it is, or the select latch moved beside its mux. Why two buffers after the latch changed the latch's setup in the simulation was not found.
+- Why two buffers after the latch changed the latch's setup in the OCC simulation was not found.
 - The shift-mode figures at the two tree changes come from a timer session on ``release-9``'s layout, which ``release-11`` repeats; that session is no committed check.
 - The OCC simulation runs at SS only.

@@ -576,3 +576,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      -
      - ``release-2.0.rst``
+   * - select-after-gate
+     - 412c19c
+     - two buffers after each select's AND gate, routed from release-11's placed database: make scan-en-timing passed at SS and FF (core select hold +39.8 ps at FF) and the OCC simulation with SS delays passed; no other check run
+     - +43.8 (flow)
+     - 0
+     - +19.5 (flow)
+     -
+     - 0
+     -
+     - ``release-2.0.rst``

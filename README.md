@@ -8,18 +8,18 @@ The routed block of run `release-11`, the release 2.0 candidate: the grid SRAMs 
 
 **Release 2.0 is not made yet.** Its candidate, commit ce98529 (run `release-11`), is a new base layout that takes later fixes in metal alone: release 1.2's fixes of E1 to E3 in the RTL, each held by a sign-off fault; a read-only `REVISION` register (0x0200) of tie pairs that a metal change can swap; every flip-flop of the function on twelve chains of 1,031 or 1,032; 72 spare groups within 24.7 um of every cell; root buffer chains on the clock port nets; and release 1.2's pins, outline and SRAM places. From a clean clone with an empty build folder:
 
-- `make eco` built the layout, and the project's own checks, run with `make -k`, all passed but one: `make scan-en-timing` at FF, where the core OCC's select reaches its mux 0.6 ps inside its hold check (`signoff/pending`). `make signoff` stops on that check, so the sign-off run followed by hand;
+- `make eco` built the layout, and the project's own checks, run with `make -k`, all passed but one: `make scan-en-timing` at FF, where the core OCC's select reached its mux 0.6 ps inside its hold check. `make signoff` stops on that check, so the sign-off run followed by hand;
 - `signoff run signoff/dunstable_ofdm.toml --record`: **SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record**, the faults E1 to E3 among them;
 - `signoff run --release` and `make handoff` were not run. The trial metal-only change ran on a copy of this layout (table below, `runs/release-2.0.rst`).
 
-Two fixes of the select's hold broke the OCC simulation with SS delays (`runs/release-2.0.rst`), and the release waits for a third. Release 1.2, commit 8ebac62, is the signed-off release until then.
+Two fixes of the select's hold broke the OCC simulation with SS delays. The third, commit 412c19c, adds two buffers after each select's AND gate: on the layout that it builds from the candidate's placement the select's hold is +39.8 ps at FF, and `make scan-en-timing` and the OCC simulation with SS delays pass (run `select-after-gate`, `runs/release-2.0.rst`). No other check and no sign-off ran at that commit, so release 2.0 waits for `make release` and `make handoff` there. Release 1.2, commit 8ebac62, is the signed-off release until then.
 
 | release | commit | what it changed | rebuilt from its commit by |
 |---|---|---|---|
 | 1.0 | 51320e3 | first sign-off of the block | `make release`, then `make handoff` |
 | 1.1 | 5dffca0 | the nine-cycle IFFT schedule (review R3) and the findings on release 1.0 | `make release`, then `make handoff` |
 | 1.2 | 8ebac62 | a functional ECO on release 1.1's routed database for E1 to E4 | `make release`, then `make handoff` |
-| 2.0 | not made (candidate ce98529) | a new base layout for metal-only changes: E1 to E3 in the RTL, `REVISION`, chains, spares, clock root chains | `make release`, then `make handoff` |
+| 2.0 | not made (candidate ce98529, select fix 412c19c) | a new base layout for metal-only changes: E1 to E3 in the RTL, `REVISION`, chains, spares, clock root chains | `make release`, then `make handoff` |
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Each figure is from run `release-11` (commit ce98529) unless the row names anoth
 | scan chains | every function flop on twelve chains of at most 1,040 | 12,380 flops, 1,031 or 1,032 a chain, two chains passing into the core tree; shift passed through every chain | 1,194 longest; 13 flops off the chains | `make scan-shift`, placed floorplan check |
 | spares | within 30 um of every function cell, 1 to 2% of the cells | 72 groups, 1,152 cells (1.25%), farthest cell 24.7 um; 16 revision tie pairs abutting | none | `make spare-cells` |
 | `scan_en` in shift, from its pin | not negative | select latches: setup +4,724.7 ps SS, +4,906.4 ps FF, hold +386.2 ps SS, +236.5 ps FF; the SE pins of all 12,380 scan flops met | the same checks met | `make scan-en-timing` |
-| OCC select at its clock mux in shift | not negative | setup +4,502.6 ps or more; hold +45.7 ps SS, **-0.6 ps FF** at the core mux's B2 | +40.7 ps FF | `make scan-en-timing`, `signoff/pending` |
+| OCC select at its clock mux in shift | not negative | setup +4,502.6 ps or more; hold +45.7 ps SS, **-0.6 ps FF** at the core mux's B2; +39.8 ps FF with the fix of 412c19c (run `select-after-gate`) | +40.7 ps FF | `make scan-en-timing` |
 | OCC capture pulses | exactly two, full width | two whole PLL pulses per capture from each OCC, with `scan_en` low for the shortest time, on the RTL and on the routed OCC cells with SS delays | the same | `make occ-sim occ-sim-netlist` |
 | `test_clk` in shift | the core, sample and ring trees meet | mean arrival 406.9, 417.9 and 412.4 ps from the pin, within 11.0 ps | within 29.7 ps | `make clock-report` |
 | trial metal-only change | signed off for frozen base layers, equivalence, DRC, LVS and slack | `REVISION` 0x0201: 0 cells added, moved or resized, 4 nets rerouted; nine checks passed | | `make metal-trial`, `runs/release-2.0.rst` |
@@ -76,7 +76,7 @@ Closed in the release 2.0 candidate (`release-11` unless named):
 
 Open:
 
-- the hold of the core OCC's select at its clock mux in shift at FF, -0.6 ps (`signoff/pending`); release 2.0 is not made until it is met, and `signoff run --release` and `make handoff` were not run on the candidate;
+- release 2.0 itself: the select-hold fix (412c19c) passed `make scan-en-timing` and the OCC simulation on its layout, but `make release` and `make handoff` at that commit have not run;
 - `RATE` 0 lets `txN_valid` rise in consecutive cycles, against the requirements' every other cycle (review S9); release 2.0 changes no function beyond the freeze list, and the interface note states the behaviour;
 - the SRAMs have only a typical timing view, so paths through them, their power and their IR drop are estimates;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it;
@@ -112,4 +112,4 @@ The flow needs the installed sign-off command, `signoff`, which judges every res
 - `doc/integration.rst`: notes for the top-level owner.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `signoff/pending`: each open item with its figure and cause. One row is open: the select hold at the core OCC's mux in shift (`occ_select_hold`), one of the project's own checks, which sign-off prints and does not judge.
+- `signoff/pending`: each open sign-off item with its figure and cause, when there is one. None is open: the select-hold row that `release-11` needed was removed with its fix (412c19c).
