@@ -432,7 +432,7 @@ The outline is square and set by 52% utilization, standard cells and macros over
 Spare cells
 ~~~~~~~~~~~
 
-Groups of spare cells are placed for metal-only fixes. They are created after the first global placement and the scan stitching, so the floorplan's utilization (standard cells and SRAMs over the core area, 51.5% for release 2.0's netlist in release 1.1's core) is measured without them. They add 1,200 cells (1.4% of the placed cells) and about 170 um2 of the core's 87,569 um2, 0.2 points. The rest of the rise to the routed figure (README) comes from the scan flops, the port buffers, repair and the clock tree. Each group ``spare_N`` contains the cells below, in LVT and in sizes that can drive a few hundred microns of wire (the AOI and OAI cells at x1, the largest that ASAP7 has).
+Groups of spare cells are placed for metal-only fixes. They are created after the first global placement and the scan stitching, so the floorplan's utilization (standard cells and SRAMs over the core area, 51.5% for release 2.0's netlist in release 1.1's core) is measured without them. On the layout of run ``release-11`` they are 72 groups, 1,152 cells (1.25% of the 91,834 placed cells) and about 160 um2 of the core's 87,569 um2, under 0.2 points, and the farthest function cell lies 24.7 um from a group. The rest of the rise to the routed figure (README) comes from the scan flops, the port buffers, repair and the clock tree. Each group ``spare_N`` contains the cells below, in LVT and in sizes that can drive a few hundred microns of wire (the AOI and OAI cells at x1, the largest that ASAP7 has).
 
 .. list-table::
    :header-rows: 1
