@@ -3,7 +3,133 @@ Release 2.0
 
 Release 2.0 is a new base layout that takes later fixes in metal alone: release 1.2's fixes of E1 to E3 in the RTL, a ``REVISION`` register of tie pairs, every flip-flop of the function on twelve balanced chains, spare groups, root buffer chains on the clock port nets, and release 1.2's pins, outline and SRAM places. Its ports, pins and SRAM places are compared with release 1.2's by ``make pin-check``.
 
-Release 2.0 is not made yet. The layout of commit ce98529 (run ``release-11``) passed sign-off and missed one own check, the hold of the core OCC's select at its clock mux in shift at FF, by 0.6 ps. Two fixes of it broke the OCC simulation with SS delays. The third, two buffers after each select's AND gate (commit 412c19c), passed that check and the OCC simulation on the layout that it builds (run ``select-after-gate``), but the release run at that commit is still to come.
+Release 2.0 is commit 73b750d, run ``release-12``: a clean clone with an empty build folder, ``make release THREADS=6`` and then ``make handoff``. The commit holds the clock-tree script of commit 412c19c, the third fix of the OCC select's hold (below), and only documents changed after it. The flow's final report gave +43.79 ps of setup and +19.54 ps of hold, the figures of run ``select-after-gate``, so the layout is the one that that run judged.
+
+Release run
+-----------
+
+The own checks in ``make signoff``, each on the layout after the hold-fix stage::
+
+  OCC SIM PASS (rtl, netlist-zero-delay, netlist-sdf-ss)
+  RESET X CHECK PASS
+  RING TWO COPIES PASS
+  SCAN SHIFT PASS (12 chains of 1,031 or 1,032)
+  clock_report: PASS (SS and FF)
+  vt_share: PASS SLVT 8.9 % of 92077 cells
+  layout_openings: PASS nothing drawn in the 7 routing blockages of build/pnr/eco/final.def
+  occ_gating: PASS SS, 4 timed checks met, worst 306.7 ps (u_core_occ u_core_occ.u_gate.u_icg/ENA setup), 20 disabled by constants
+  occ_gating: PASS FF, 4 timed checks met, worst 171.4 ps (u_sample_occ u_sample_occ.u_gate.u_icg/ENA hold), 20 disabled by constants
+  scan_en_timing: PASS SS, 14 checks met, times in ps
+  scan_en_timing: PASS FF, 14 checks met, times in ps
+  sram_port_paths: PASS SS func.sdc, no path between a port and an SRAM pin (and capture.sdc, shift.sdc)
+  PASS: FIFO flush check on rtl/async_fifo.sv
+  spare_cells: PASS 72 groups, 1152 spare cells, 1.25% of 92077 placed cells, farthest cell 24.3 um (hold17286), 16 revision tie pairs, widest 0.6 um
+  pin_table: PASS 335 pins (361 shapes) in order, the outline and 12 SRAMs of build/pnr/eco/views/dunstable_ofdm.lef and build/pnr/eco/final.def equal signoff/release-1.2-pins.csv
+
+The select's hold at its clock mux in shift, the check that ``release-11`` missed, from ``make scan-en-timing`` at FF::
+
+  u_core_occ.u_mux.u_mux/B2                    hold        39.8   15164.5   15124.7     119.0
+  u_sample_occ.u_mux.u_mux/A2                  hold        35.8   15160.3   15124.5     123.4
+
+``signoff run signoff/dunstable_ofdm.toml -j 6 --record``, the last step of ``make signoff``, took 65 minutes::
+
+  PASS  faults       3 of 3 items passed, 278 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_ifft_cycles=12297 synth_cells=75774 die_area_um2=90144 core_area_um2=87569 cell_area_um2=13044 wire_length_um=1.4241e+06 power_mw=113.98 period_ns=0.88889 setup_slack_ns=0.053306 hold_slack_ns=0.017811 timed_endpoints=83788 exceptions=48 excepted_endpoints=4584 max_delays_ns=12.923
+  SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+``signoff run signoff/dunstable_ofdm.toml -j 6 --release --out build/signoff-release`` followed it, against the record that it had just written::
+
+  PASS  faults       3 of 3 items passed, 272 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_ifft_cycles=12297 synth_cells=75774 die_area_um2=90144 core_area_um2=87569 cell_area_um2=13044 wire_length_um=1.4241e+06 power_mw=113.98 period_ns=0.88889 setup_slack_ns=0.053306 hold_slack_ns=0.017811 timed_endpoints=83788 exceptions=48 excepted_endpoints=4584 max_delays_ns=12.923
+  SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``lock`` is not applicable in a clone outside the project's usual folder, which has no locked copy beside it. The faults: ``e1_saturation`` caught by ``run/test=mixed``, ``e2_descriptor_length`` by ``run/test=backpressure``, ``e3_fifo_flush`` by ``make fifo-flush`` printing ``FIFO FLUSH FAIL``. The RTL comparison passed with no ``[[retimed]]`` entry, with 1,166 of 40,463 compare points on random cycles. The count moves by a few from run to run (1,161 to 1,167 on the same netlists), and the points of this run were not sorted by cause again; the causes of the 1,161 on the synthesized netlist are in ``runs/rtl-comparison.rst``.
+
+``make handoff`` then wrote the hand-off views in ``build/handoff`` (36 minutes)::
+
+  lef_keepout: PASS no obstruction over the 7 routing blockages on M1 M2 M3 M4 M5 M6 M7
+  pin_table: PASS 335 pins (361 shapes) in order, the outline and 12 SRAMs of build/handoff/dunstable_ofdm.lef and build/pnr/eco/final.def equal signoff/release-1.2-pins.csv
+  handoff_read_check: PASS dunstable_ofdm_func_ss.sdc: 0 unmatched, 0 errors; 623 port figures, 0 off by more than 1 ps from the committed SDC (largest 0.001 ps) ...
+
+and the same read check passed on the five other SDCs (``func_ff``, ``capture_ss``, ``capture_ff``, ``shift_ss``, ``shift_ff``).
+
+The worst path of each mode, by ``make worst-paths`` on the run (``runs/worst-paths-release-12.rst``): setup is worst from the IFFT engine's operand register to the butterfly's saturation flag in func and capture (+53.3 ps at SS), and hold is worst from ``ring_in_data[4]`` in capture (+17.8 ps at FF). The descriptor input that was worst in ``release-11`` (+43.9 ps) no longer is.
+
+Release 2.0 against release 1.2 and the candidate. Release 1.2's figures are from its record (run ``release-8``), the others from the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``release-8``)
+     - candidate (``release-11``)
+     - release 2.0 (``release-12``)
+   * - setup, SS
+     - +36.1 ps
+     - +43.9 ps
+     - +53.3 ps
+   * - hold, FF
+     - +11.8 ps
+     - +17.9 ps
+     - +17.8 ps
+   * - cells after synthesis, placed
+     - 75,358, 87,104
+     - 75,774, 91,834
+     - 75,774, 92,077
+   * - flip-flops, on chains
+     - 12,392, 12,367
+     - 12,392, 12,380 (and 144 spare scan flops)
+     - 12,392, 12,380 (and 144 spare scan flops)
+   * - spares
+     - none
+     - 72 groups, 1,152 cells (1.25%), farthest cell 24.7 um
+     - 72 groups, 1,152 cells (1.25%), farthest cell 24.3 um
+   * - skew core, sample
+     - 29.8, 3.9 ps
+     - 24.9, 4.4 ps
+     - 29.2, 5.2 ps
+   * - insertion core, sample
+     - 248.9, 262.5 ps
+     - 251.9, 249.6 ps
+     - 255.3, 248.3 ps
+   * - slew at the OCC clock inputs, SS
+     - 102.2 ps (core gate)
+     - 16.1 to 16.7 ps
+     - 16.1 to 16.5 ps
+   * - OCC select hold at its mux in shift, FF
+     - +40.7 ps
+     - -0.6 ps
+     - +35.8 ps
+   * - SLVT
+     - 8.7%
+     - 9.5%
+     - 8.9%
+   * - IR drop, worst rail
+     - 1.18%
+     - 1.16%
+     - 1.14%
+   * - power, SS workload
+     - 113.8 mW
+     - 114.0 mW
+     - 114.0 mW
+   * - chain lengths
+     - 10 of 1,193 or 1,194, 113, 316
+     - 1,031 or 1,032
+     - 1,031 or 1,032
+   * - coverage, lines and branches
+     - 98.9%, 98.5%
+     - 98.9%, 98.5%
+     - 98.9%, 98.5%
+   * - mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - compare points on random cycles
+     - 1,166 of 42,780
+     - 1,165 of 40,463
+     - 1,166 of 40,463
 
 First layouts
 -------------
@@ -69,59 +195,7 @@ The own checks of ``release-11``, with ``make -k`` in the clone (``make signoff`
   figures: bench_ifft_cycles=12297 synth_cells=75774 die_area_um2=90144 core_area_um2=87569 cell_area_um2=13021 wire_length_um=1.4168e+06 power_mw=114 period_ns=0.88889 setup_slack_ns=0.043867 hold_slack_ns=0.017888 timed_endpoints=83788 exceptions=48 excepted_endpoints=4584 max_delays_ns=12.923
   SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-``lock`` is not applicable in a clone outside the project's usual folder, which has no locked copy beside it. The faults: ``e1_saturation`` caught by ``run/test=mixed``, ``e2_descriptor_length`` by ``run/test=backpressure``, ``e3_fifo_flush`` by ``make fifo-flush`` printing ``FIFO FLUSH FAIL``. The RTL comparison passed with no ``[[retimed]]`` entry, with 1,165 of 40,463 compare points on random cycles (1,161 on the synthesized netlist, ``runs/rtl-comparison.rst``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.2 (``release-8``)
-     - release 2.0 candidate (``release-11``)
-   * - setup, SS
-     - +36.1 ps
-     - +43.9 ps
-   * - hold, FF
-     - +11.8 ps
-     - +17.9 ps
-   * - cells after synthesis, placed
-     - 75,358, 87,104
-     - 75,774, 91,834
-   * - flip-flops, on chains
-     - 12,392, 12,367
-     - 12,392, 12,380 (and 144 spare scan flops)
-   * - spares
-     - none
-     - 72 groups, 1,152 cells (1.25%), farthest cell 24.7 um
-   * - skew core, sample
-     - 29.8, 3.9 ps
-     - 24.9, 4.4 ps
-   * - insertion core, sample
-     - 248.9, 262.5 ps
-     - 251.9, 249.6 ps
-   * - slew at the OCC clock inputs, SS
-     - 102.2 ps (core gate)
-     - 16.1 to 16.7 ps
-   * - SLVT
-     - 8.7%
-     - 9.5%
-   * - IR drop, worst rail
-     - 1.18%
-     - 1.16%
-   * - power, SS workload
-     - 113.8 mW
-     - 114.0 mW
-   * - chain lengths
-     - 10 of 1,193 or 1,194, 113, 316
-     - 1,031 or 1,032
-   * - coverage, lines and branches
-     - 98.9%, 98.5%
-     - 98.9%, 98.5%
-   * - mutants, all and control
-     - 100%, 100%
-     - 100%, 100%
-   * - compare points on random cycles
-     - 1,166 of 42,780
-     - 1,165 of 40,463
+``lock`` is not applicable in a clone outside the project's usual folder, which has no locked copy beside it. In the project's folder at the same commit, ``signoff run signoff/dunstable_ofdm.toml --only lock`` passed (``PASS  lock  2 of 2 items passed``). The faults: ``e1_saturation`` caught by ``run/test=mixed``, ``e2_descriptor_length`` by ``run/test=backpressure``, ``e3_fifo_flush`` by ``make fifo-flush`` printing ``FIFO FLUSH FAIL``. The RTL comparison passed with no ``[[retimed]]`` entry, with 1,165 of 40,463 compare points on random cycles (1,161 on the synthesized netlist, ``runs/rtl-comparison.rst``).
 
 The worst path of each mode, by ``make worst-paths`` on the run (``runs/worst-paths-release-11.rst``): setup is worst on ``desc_tvalid`` to the descriptor skid buffer's data enables in func and capture (+43.9 ps at SS), whose functional path also carries the delay that shift-mode hold at the input ports needs, and hold is worst from ``ring_in_data[3]`` in capture (+17.9 ps at FF).
 
@@ -144,50 +218,53 @@ The flow's final report gave +43.79 ps of setup and +19.54 ps of hold, against +
 Metal-only trial
 ----------------
 
-``make metal-trial`` ran on a copy of ``release-11``'s routed database after the hold-fix stage, in the same clone. The stage took 13 s and rerouted four nets::
+``make metal-trial THREADS=6 SIGNOFF_JOBS=4`` ran on a copy of release 2.0's routed database after the hold-fix stage, in the release clone, beside the release's own sign-off run (run ``metal-trial-12``). The stage took 13 s and rerouted four nets::
 
   metal: 16 revision bits
   metal: revision bit 0 from its low tie to its high tie on u_config_regs.gen_revision\[0\].u_revision_bit.value
   metal: revision bit 1 through spare spare_50_inv (INVx4_ASAP7_75t_L), 3.7 um from its high tie
   metal: 4 nets rerouted
 
-``signoff run signoff/dunstable_ofdm_metal.toml --only frozen,equiv,rtl,structure,routing,drc,lvs,parasitics,slack`` passed all nine checks (SIGNOFF PARTIAL, since the others were left out), with the netlist written from the changed database proved equal to the synthesis of the patched RTL that reads 0x0201, and compared with that RTL::
+``signoff run signoff/dunstable_ofdm_metal.toml -j 4 --only frozen,equiv,rtl,structure,routing,drc,lvs,parasitics,slack --out build/signoff-metal`` passed all nine checks (SIGNOFF PARTIAL, since the others were left out), with the netlist written from the changed database proved equal to the synthesis of the patched RTL that reads 0x0201, and compared with that RTL::
 
   PASS  structure    7 of 7 items passed, 38 s
-  PASS  frozen       5 of 5 items passed, 244 s
-  PASS  equiv        6 of 6 items passed, 342 s
-  PASS  lvs          7 of 7 items passed, 428 s
-  PASS  parasitics   3 of 3 items passed, 1112 s
-  PASS  slack        54 of 54 items passed, 1113 s
-  PASS  rtl          7 of 7 items passed, 1481 s
-  PASS  routing      5 of 5 items passed, 1862 s
-  PASS  drc          3 of 3 items passed, 3370 s
+  PASS  equiv        6 of 6 items passed, 129 s
+  PASS  frozen       5 of 5 items passed, 279 s
+  PASS  lvs          7 of 7 items passed, 586 s
+  PASS  rtl          7 of 7 items passed, 586 s
+  PASS  parasitics   3 of 3 items passed, 938 s
+  PASS  slack        54 of 54 items passed, 940 s
+  PASS  routing      5 of 5 items passed, 1462 s
+  PASS  drc          3 of 3 items passed, 2271 s
+  figures: wire_length_um=1.4241e+06 period_ns=0.88889 setup_slack_ns=0.053306 hold_slack_ns=0.017811
+  SIGNOFF PARTIAL dunstable_ofdm_metal (not signed off): 9 passed; not run: lock, design, bench, ...
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - trial
+     - trial on ``release-12``
    * - ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers``
      - 0 changes each
    * - cells added, resized, moved
      - 0, 0, 0
    * - cells removed
-     - 2 (sign-off's count; ``base_layers`` finds every cell in its place, and the two are most likely the low ties of bits 0 and 1, which drive nothing after the change; not traced further)
+     - 2 (sign-off's count)
    * - nets rerouted
      - 4
    * - setup at SS, hold at FF
-     - +43.9 ps, +17.9 ps, the base layout's figures
+     - +53.3 ps, +17.8 ps, the base layout's figures
    * - DRC violations
      - 0
 
-A rehearsal of the same stage on ``flow-2`` gave the same nine passes. The trial uses one spare gate, ``spare_50_inv``, which ``make spare-cells`` still counts in its group.
+The two netlists that the ``frozen`` check writes from the start and the changed layout hold the same cells. Their difference is the three changed connections: the spare inverter now drives bit 1 from bit 1's high tie, bit 0's high tie drives bit 0, and the low ties of bits 0 and 1 keep no connection at all. These two ties are most likely the two cells that sign-off counts as removed; the check's own list was not read.
+
+The same stage on ``release-11`` (run ``metal-trial``, commit ce98529) and a rehearsal on ``flow-2`` gave the same nine passes and frozen figures, with +43.9 ps and +17.9 ps of slack on ``release-11``. The trial uses one spare gate, ``spare_50_inv``, which ``make spare-cells`` still counts in its group.
 
 What was not run
 ----------------
 
-- ``signoff run --release``, ``make handoff`` and a whole ``make release`` at the commit of the third fix: not run, for lack of time in the session. The third fix was judged by ``make scan-en-timing`` and ``make occ-sim-netlist`` only; its sign-off figures are still ``release-11``'s.
-- ``make signoff`` as one command did not reach its sign-off run on the candidate, since it stops on the failing own check; its steps were run one after the other by hand in the clone.
+- On the candidate ``release-11``, ``make signoff`` as one command did not reach its sign-off run, since it stopped on the failing own check; its steps were run one after the other by hand. On release 2.0 it ran as one command.
 - Why two buffers after the latch changed the latch's setup in the OCC simulation was not found.
-- The shift-mode figures at the two tree changes come from a timer session on ``release-9``'s layout, which ``release-11`` repeats; that session is no committed check.
+- The shift-mode figures at the two tree changes come from a timer session on ``release-9``'s layout, which ``release-11`` repeats; that session is no committed check and was not run on ``release-12``, whose sign-off hold in shift passed.
 - The OCC simulation runs at SS only.

@@ -586,3 +586,23 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      -
      - ``release-2.0.rst``
+   * - release-12
+     - 73b750d
+     - release 2.0, clean clone, make release THREADS=6: every own check passed, make signoff's sign-off run SIGNOFF PASS (28 passed) and the --release run SIGNOFF PASS (29 passed); make handoff passed
+     - +53.3 (sign-off)
+     - 0
+     - +17.8 (sign-off)
+     -
+     - 0
+     - 46,817
+     - ``release-2.0.rst``
+   * - metal-trial-12
+     - 73b750d
+     - REVISION to 0x0201 in metal on release-12's routed database (make metal-trial): 4 nets rerouted, 0 cells added, moved or resized; frozen, equiv, rtl, structure, routing, DRC, LVS, parasitics and slack passed
+     - +53.3 (sign-off)
+     - 0
+     - +17.8 (sign-off)
+     -
+     - 0
+     -
+     - ``release-2.0.rst``
