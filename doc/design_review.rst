@@ -285,31 +285,31 @@ Release 1.2's records show five weaknesses that a routed-database ECO could not 
      - medium
      - The clock-tree script builds each clock port's net to its first gates as a chain of root buffers, dont_touch from then on, and placement keeps repair off the port nets (specification, section Clocks).
      - ``make clock-report``: slew at each OCC's clock inputs at most 50 ps at SS, every root pin within sign-off's clock-pin limit, no foreign buffer on a root net; bad input ``clock_report_bad_root.v``
-     - passed (``release-11``: OCC clock inputs 16.1 to 16.7 ps at SS, worst root pin 41.4 ps against 60 ps, port to core gate output 140.8 ps at SS and 91.3 ps at FF)
+     - passed (``release-12``: OCC clock inputs 16.1 to 16.5 ps at SS, worst root pin 38.0 ps against 60 ps, port to core gate output 141.6 ps at SS and 91.6 ps at FF)
    * - F2
      - Release 1.2 has no spare cells, so the smallest fix after it needs new base layers, and no register tells software a metal revision from its base.
      - high
      - Spare groups within 30 um of every function cell, and a ``REVISION`` register whose bits are tie pairs that a metal change can swap.
      - ``make spare-cells``; bench run ``ring`` reads ``REVISION``; the trial metal-only change to 0x0201 (``runs/release-2.0.rst``)
-     - passed (``release-11``: 72 groups, farthest cell 24.7 um; bench ``ring`` reads 0x0200; trial metal-only change passed)
+     - passed (``release-12``: 72 groups, farthest cell 24.3 um; bench ``ring`` reads 0x0200; trial metal-only change ``metal-trial-12`` passed)
    * - F3
      - The 13 registers that release 1.2's ECO added are on no scan chain, so scan reaches neither them nor the logic that only they observe.
      - medium
      - The registers are in the RTL, so every flip-flop of the function is swapped and stitched; only the OCCs' counters and synchronizers stay off.
      - ``make check-floorplan`` (every scan flop on a chain), ``make scan-shift``
-     - passed (``release-11``: 12,380 of 12,380 scan flops on chains, ``make scan-shift`` passed; CI's floorplan check)
+     - passed (``release-12``: 12,380 of 12,380 scan flops on chains, ``make scan-shift`` passed; CI's floorplan check)
    * - F4
      - The RTL comparison lists 15 two-dimensional register arrays as ``[[retimed]]``, because the RTL reader and synthesis name their bits apart.
      - low
      - The arrays are one-dimensional, the ``[[retimed]]`` entry is gone, and the points that still rest on random cycles are listed with their cause.
      - sign-off ``rtl`` with no ``[[retimed]]`` entry (``runs/release-2.0.rst``)
-     - passed (``release-11`` sign-off ``rtl``, no ``[[retimed]]`` entry; 1,165 of 40,463 compare points on random cycles, listed in ``runs/rtl-comparison.rst``)
+     - passed (``release-12`` sign-off ``rtl``, no ``[[retimed]]`` entry; 1,166 of 40,463 compare points on random cycles; the causes of the 1,161 on the synthesized netlist are listed in ``runs/rtl-comparison.rst``)
    * - F5
      - Ten core chains of up to 1,194 flip-flops against about 1,000 planned, because twelve scan ports carry about 12,400 flops and two chains held only the sample and ring flops.
      - low
      - Twelve chains balanced to within one flop, at most 1,040 each, passing from the sample or ring tree into the core tree in shift.
      - ``make check-floorplan`` at 1,040, ``make scan-shift``, shift-mode hold at SS and FF across each tree change
-     - passed (``release-11``: 1,031 or 1,032 flops a chain; shift hold across the two tree changes +39.8 and +57.2 ps at FF)
+     - passed (``release-12``: 1,031 or 1,032 flops a chain; shift hold across the two tree changes +39.8 and +57.2 ps at FF on ``release-9``'s layout, and sign-off's shift hold +19.0 ps at FF on ``release-12``)
 
 Review of the release 2.0 plan
 ------------------------------
@@ -331,31 +331,31 @@ The plan's release 2.0 section was reviewed against the requirements and the imp
      - high
      - A buffer at the pin, one beside the OCC and more between them, none driving more than 60 um.
      - ``make clock-report``, which prints each OCC input's slew and fails over 50 ps
-     - passed (``release-11``, ``make clock-report`` at SS and FF)
+     - passed (``release-12``, ``make clock-report`` at SS and FF)
    * - B2
      - Release 1.2's ECO stood at -31.88 ps after its first route and closed only with 61 added buffers. A metal-only change adds, moves and sizes nothing, and a spare may be 30 um away.
      - high
      - Release 2.0 keeps at least release 1.2's slack, and a trial metal-only change on a copy of its routed database is signed off for ``frozen`` with ``base_layers``, equivalence, DRC, LVS and slack.
      - sign-off slack of release 2.0 against release 1.2's; the trial's run record
-     - passed (``release-11``: setup +43.9 ps at SS, hold +17.9 ps at FF, against +36.1 ps and +11.8 ps; trial passed nine sign-off checks)
+     - passed (``release-12``: setup +53.3 ps at SS, hold +17.8 ps at FF, against +36.1 ps and +11.8 ps; trial ``metal-trial-12`` passed nine sign-off checks)
    * - B3
      - Flat synthesis can fold a tie's constant into the ring's read logic and leave the tie driving nothing. That netlist equals the RTL, and a later reconnection in metal would change nothing.
      - high
      - The synthesis script holds both ties and the output net of each revision bit and stops when it finds them short.
      - the trial's equivalence check against the RTL that reads 0x0201, which fails on a folded bit; an equivalence run with one bit's ties swapped in a copy of the netlist failed as it must
-     - passed (trial ``equiv`` and ``rtl`` against the RTL that reads 0x0201; ``make spare-cells`` tie-load rule on ``release-11``)
+     - passed (trial ``equiv`` and ``rtl`` against the RTL that reads 0x0201; ``make spare-cells`` tie-load rule on ``release-12``)
    * - B4
      - CI applied ``eco/release-1.2.patch`` and ran ``make fault-tests``, which needs the E1 to E3 checks to fail on ``rtl/``. With the patch in the RTL both fail.
      - high
      - E1 to E3 are sign-off ``[[fault]]`` entries, a reverse patch each, and the release 1.2 steps leave CI.
      - sign-off ``faults`` in ``make signoff``
-     - passed (``release-11`` sign-off ``faults``: 3 of 3 caught)
+     - passed (``release-12`` sign-off ``faults``: 3 of 3 caught)
    * - B5
      - The plan's test section kept chains within a domain, and ten same-domain core chains of at most 1,040 cannot hold about 11,960 core flops. The CI check still accepted 1,500.
      - medium
      - The specification's test section takes the release 2.0 rule, and the floorplan and scan check follows it.
      - ``make check-floorplan`` at the new figure, in CI
-     - passed (CI dry run of commit f6ccb2a, and ``release-11``)
+     - passed (CI dry run of commit 73b750d, and ``release-12``)
 
 Review of the release 2.0 specification
 ---------------------------------------
@@ -377,7 +377,7 @@ The changed sections of the specification (clock root nets, the revision registe
      - high
      - ``make spare-cells`` fails unless exactly one tie of each pair drives a load, which a folded bit cannot meet. The trial keeps 0x0201, which the plan names, and the text says what it proves: bit 1 reads 0 only if the inverter's input is on the right tie, and an open output leaves a net undriven, which sign-off's routing and structure checks find.
      - ``make spare-cells`` (bad input with both ties of a bit unloaded); the trial's run record
-     - passed (``make spare-cells``: 16 pairs with one tie loaded on ``release-11``, bad input fails; trial's routing and structure passed)
+     - passed (``make spare-cells``: 16 pairs with one tie loaded on ``release-12``, bad input fails; trial's routing and structure passed)
    * - S2
      - "Its netlist is the synthesis of that copy" would give a netlist with new cells and names and without the spare, which cannot match the changed layout.
      - high
@@ -389,13 +389,13 @@ The changed sections of the specification (clock root nets, the revision registe
      - high
      - The spare flops are ``SDFHx3`` with every input on the group's tie net, left out of the chain counts by name. The procedure splices a spare into the nearest chain in metal (at most 1,033 flops), takes ``SE`` from the nearest ``scan_en`` net, and brings reset in through the group's AND2.
      - ``make spare-cells``, ``make check-floorplan``, ``make scan-shift`` on the release layout
-     - passed (``release-11``: 144 spare ``SDFHx3``, floorplan check and ``make scan-shift`` count 12,380 chain flops)
+     - passed (``release-12``: 144 spare ``SDFHx3``, ``make scan-shift`` passed through 12,380 chain flops; and CI's floorplan check in the dry run of commit 73b750d, whose placement ran at four threads)
    * - S4
      - On a metal revision ``make spare-cells`` still counts a used spare, and cells that repair and the hold-fix stage add after the spares are placed could lie beyond 30 um with no step to add a group. "A group is added at every cell" read as one group per cell.
      - medium
      - The check counts by name and judges the base layout; a metal-only change lists the spares it used. Groups are planned 4 um inside the rule and the routed DEF is checked. The text says groups are added one at a time until no cell is left beyond 26 um.
      - ``make spare-cells`` on the routed DEF after the hold-fix stage
-     - passed (``release-11``: farthest cell 24.7 um after the hold-fix stage)
+     - passed (``release-12``: farthest cell 24.3 um after the hold-fix stage)
    * - S5
      - The argument that the capturing core flop is clocked no later than the launching flop rests on mean tree arrivals. With 5% OCV on about 300 ps of unshared tree, a core flop at the mean is captured about 16 ps after launch at SS.
      - medium
@@ -407,13 +407,13 @@ The changed sections of the specification (clock root nets, the revision registe
      - medium
      - Sign-off times every path into an ``SI`` pin in shift at SS, TT and FF, so such a change is timed there; the text says so. The check is not extended.
      - sign-off shift-mode hold
-     - passed (``release-11`` sign-off shift-mode hold, +20.5 ps at FF)
+     - passed (``release-12`` sign-off shift-mode hold, +19.0 ps at FF)
    * - S7
      - "The base layout keeps at least the slack of the layout before it, because a spare can stand 30 um away" derives nothing, and a new layout inherits no slack.
      - medium
      - The text states release 1.2's slack as a target, not a derivation, and gives what a spare 30 um away can cost. The flow repairs setup toward a 45 ps reserve and hold toward 18 to 20 ps.
      - sign-off slack of release 2.0 against release 1.2's (``runs/release-2.0.rst``)
-     - passed (``release-11``: +43.9 ps setup, +17.9 ps hold)
+     - passed (``release-12``: +53.3 ps setup, +17.8 ps hold)
    * - S8
      - The metal stage reads the database after the hold-fix stage and then "the final files follow", and clears dont_touch without setting it again. A later fill, diode or repair step would break ``base_layers``.
      - medium
@@ -431,7 +431,7 @@ The changed sections of the specification (clock root nets, the revision registe
      - low
      - Release 2.0's netlist has 12,380 scan flops with those 13 among them (release 1.2 had 12,367 on chains). The text says which netlist the figures come from.
      - ``make check-floorplan`` on the release layout
-     - passed (``release-11``)
+     - passed (CI dry run of commit 73b750d, whose placement ran at four threads)
    * - S11
      - The spare section measured 52% over the outline and the freeze section over the core, and 167 um2 of spares cannot explain a rise from 52% to 53%.
      - low

@@ -90,20 +90,20 @@ Each functional clock enters a port and passes the block's own clock controller 
    * - ``core_clk``
      - core PLL, south
      - core OCC, east of the keep-out at mid-height
-     - 354.1 / 367.1 / 378.9
-     - 251.9
+     - 353.8 / 368.3 / 382.9
+     - 255.3
    * - ``sample_clk``
      - DAC clock synthesizer, east
      - sample OCC, at the east edge
-     - 356.6 / 358.6 / 360.9
-     - 249.6
+     - 354.5 / 356.6 / 359.7
+     - 248.3
    * - ``ring_clk``
      - ring, north
      - ring mux
-     - 177.1 / 180.5 / 183.2
-     - 97.8
+     - 180.9 / 184.7 / 189.0
+     - 99.8
 
-The SRAMs' clock pins sit on the core register tree, at 346.7 to 372.0 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. The sample tree has four delay buffers at its root and the ring branch five, about 24 ps each at SS, which bring their registers to the core tree's arrival in scan shift, so the sample clock's latency from its port is about 100 ps longer than the tree itself needs. In scan shift ``test_clk`` reaches the core registers 406.9 ps after its port on average, the sample registers 417.9 ps and the ring registers 412.4 ps, within 11.0 ps of each other. The figures are from the clock report (``make clock-report``) on the layout of run ``release-11``. Skew is 24.9 ps over the core registers and SRAMs, 4.4 ps in the sample domain and 6.1 ps in the ring domain.
+The SRAMs' clock pins sit on the core register tree, at 346.7 to 373.1 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. The sample tree has four delay buffers at its root and the ring branch five, about 24 ps each at SS, which bring their registers to the core tree's arrival in scan shift, so the sample clock's latency from its port is about 100 ps longer than the tree itself needs. In scan shift ``test_clk`` reaches the core registers 401.0 ps after its port on average, the sample registers 411.3 ps and the ring registers 406.3 ps, within 10.2 ps of each other. The figures are from the clock report (``make clock-report``) on the layout of run ``release-12``, which is release 2.0. Skew is 29.2 ps over the core registers and SRAMs, 5.2 ps in the sample domain and 8.1 ps in the ring domain.
 
 Each port reaches its OCC through a chain of root buffers, which takes most of the latency ahead of the gate. The clock report gives the delay from each port to the gate's output and to the mux output at SS and FF.
 
@@ -114,14 +114,14 @@ Each port reaches its OCC through a chain of root buffers, which takes most of t
      - port to gate output, SS / FF (ps)
      - port to mux output, SS / FF (ps)
    * - ``core_clk``
-     - 140.8 / 91.3
-     - 166.5 / 107.0
+     - 141.6 / 91.6
+     - 167.4 / 107.4
    * - ``sample_clk``
-     - 126.8 / 81.1
-     - 147.3 / 93.8
+     - 126.6 / 81.0
+     - 146.9 / 93.7
    * - ``ring_clk``
      - no gate
-     - 110.7 / 70.5
+     - 114.6 / 73.5
 
 Core, sample and ring are asynchronous to each other inside the block, and the top needs no relation between them.
 

@@ -432,7 +432,7 @@ The outline is square and set by 52% utilization, standard cells and macros over
 Spare cells
 ~~~~~~~~~~~
 
-Groups of spare cells are placed for metal-only fixes. They are created after the first global placement and the scan stitching, so the floorplan's utilization (standard cells and SRAMs over the core area, 51.5% for release 2.0's netlist in release 1.1's core) is measured without them. On the layout of run ``release-11`` they are 72 groups, 1,152 cells (1.25% of the 91,834 placed cells) and about 160 um2 of the core's 87,569 um2, under 0.2 points, and the farthest function cell lies 24.7 um from a group. The rest of the rise to the routed figure (README) comes from the scan flops, the port buffers, repair and the clock tree. Each group ``spare_N`` contains the cells below, in LVT and in sizes that can drive a few hundred microns of wire (the AOI and OAI cells at x1, the largest that ASAP7 has).
+Groups of spare cells are placed for metal-only fixes. They are created after the first global placement and the scan stitching, so the floorplan's utilization (standard cells and SRAMs over the core area, 51.5% for release 2.0's netlist in release 1.1's core) is measured without them. On the layout of release 2.0 (run ``release-12``) they are 72 groups, 1,152 cells (1.25% of the 92,077 placed cells) and about 160 um2 of the core's 87,569 um2, under 0.2 points, and the farthest function cell lies 24.3 um from a group. The rest of the rise to the routed figure (README) comes from the scan flops, the port buffers, repair and the clock tree. Each group ``spare_N`` contains the cells below, in LVT and in sizes that can drive a few hundred microns of wire (the AOI and OAI cells at x1, the largest that ASAP7 has).
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +500,7 @@ Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. C
      - ring (316), core (716)
      - 1
 
-No lockup latch is placed, because the shift-mode timing shows that none is needed. In shift all three trees run on ``test_clk``, and the clock-tree script puts the mean arrivals of the sample and ring trees after the core tree's (section Clocks). That holds only on average. In the hold analysis, with on-chip variation, the capturing core flop at both changes is clocked 36 to 39 ps after the launching flop, and the launching flop's clock-to-QN and its wire to SI cover that with margin. The routed layout of the release 2.0 candidate after the hold-fix stage, timed in shift (``constraints/shift.sdc``, propagated clocks, the corner's parasitics), run ``release-9`` (``release-11`` repeated the same layout):
+No lockup latch is placed, because the shift-mode timing shows that none is needed. In shift all three trees run on ``test_clk``, and the clock-tree script puts the mean arrivals of the sample and ring trees after the core tree's (section Clocks). That holds only on average. In the hold analysis, with on-chip variation, the capturing core flop at both changes is clocked 36 to 39 ps after the launching flop, and the launching flop's clock-to-QN and its wire to SI cover that with margin. The routed layout of the release 2.0 candidate after the hold-fix stage, timed in shift (``constraints/shift.sdc``, propagated clocks, the corner's parasitics), run ``release-9`` (``release-11`` repeated the same layout). Release 2.0 (run ``release-12``) changed only the OCC select buffers after that, and its shift-mode hold passed in sign-off (worst +17.8 ps at FF over all modes), but this table was not measured again on it:
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +651,7 @@ The RTL was frozen at commit d10623d, after the first whole sign-off runs. From 
 
 Release 1.2 changed release 1.1 by a functional ECO on its routed database, with the fixes of the findings on release 1.1 as a patch of the RTL and the bench applied to a copy. It is built from its own commit (README, table of releases).
 
-Release 2.0 is a new base layout, and the RTL freeze moves to its commit. Each change has its reason in the review table:
+Release 2.0 is a new base layout, and the RTL freeze moves to its commit, 73b750d. Each change has its reason in the review table:
 
 - the fixes of E1 to E3 (findings on release 1.1) are now in ``rtl/``: saturation flags in the phase fold and the port combiners, ``tlast`` through the weight FIFO with zero weights for the PRGs still due, and the FIFO flush that clears a pointer only while the other side masks it. Their 13 registers are ordinary scan flip-flops now. Each fix is held by a sign-off fault that puts it back (review rows E1 to E3);
 - the read-only ``REVISION`` register at ring address 0x03, built from revision-bit wrappers (section Revision register), because release 1.2 gave software no way to tell a metal revision from its base (finding F2);
