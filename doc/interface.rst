@@ -234,7 +234,13 @@ A packet whose ``tlast`` comes before its P weight beats is short: it sets ``STR
    * - 95:65
      - ``dmrs_cinit``
      - Gold-sequence initialization for DMRS and PTRS
-   * - 127:96
+   * - 97:96
+     - ``ptrs_rb_offset``
+     - PTRS RB offset k_ref^RB among the PDSCH RBs, taken modulo the PTRS RB spacing
+   * - 98
+     - ``pbch_last``
+     - with ``ssb_kind`` 2, this PBCH symbol is the SSB's last
+   * - 127:99
      - reserved
      - 0
    * - 158:128
@@ -265,14 +271,14 @@ Subcarrier k runs from 0 to K - 1, K = 12 N_RB, RB n = k / 12, j = k mod 12. Eac
    - PSS symbol: PSS value ``d_PSS(m - 56)`` for 56 <= m <= 182, else 0.
    - SSS symbol: SSS value ``d_SSS(m - 56)`` for 56 <= m <= 182; PBCH for m <= 47 and m >= 192; else 0.
    - PBCH symbol: PBCH for every m.
-   - PBCH: the PBCH DMRS where m mod 4 = ``CELL_ID`` mod 4, else a data RE. The DMRS takes QPSK value i, counted from 0 at the lowest PBCH DMRS RE of the symbol, from the ``pbch_dmrs_cinit`` sequence.
+   - PBCH: the PBCH DMRS where m mod 4 = ``CELL_ID`` mod 4, else a data RE. One ``pbch_dmrs_cinit`` sequence runs over the SSB's three PBCH symbols in ascending m, then in symbol order (TS 38.211 clause 7.4.3.1). The DMRS takes QPSK value i0 + i, where i counts from 0 at the lowest PBCH DMRS RE of the symbol, and i0 is 0 in a PBCH symbol without ``pbch_last``, 60 in an SSS symbol and 84 in a PBCH symbol with ``pbch_last``.
 
-2. CSI-RS, when ``csirs_symbol`` is set, ``csirs_start_rb`` <= n < ``csirs_start_rb`` + ``csirs_rbs`` and j is ``csirs_k0`` or ``csirs_k0`` + 1: value v = QPSK value n of the ``csirs_cinit`` sequence. Layer 0 is v; layer 1 is v at ``csirs_k0`` and -v at ``csirs_k0`` + 1.
+2. CSI-RS, when ``csirs_symbol`` is set, ``csirs_start_rb`` <= n < ``csirs_start_rb`` + ``csirs_rbs`` and j = ``csirs_k0`` + k' with k' = 0 or 1: value v = QPSK value 2n + k' of the ``csirs_cinit`` sequence. Layer 0 is v; layer 1 is v for k' = 0 and -v for k' = 1. These are the two ports of TS 38.211 clause 7.4.1.5.3 with density 1 and fd-CDM2.
 
 3. PDSCH, when ``pdsch_start_rb`` <= n < ``pdsch_start_rb`` + ``pdsch_rbs``:
 
    - DMRS symbol: for even k, value r = QPSK value k / 2 of the ``dmrs_cinit`` sequence; layer 0 is r, layer 1 is r when k mod 4 = 0 and -r when k mod 4 = 2. For odd k both layers are 0.
-   - PTRS, when ``ptrs_symbol`` is set, ``(n - pdsch_start_rb)`` is a multiple of 4 (``ptrs_every4``) or 2, and j = ``ptrs_offset``: layer 0 is QPSK value ``floor(k / 2)`` of the ``dmrs_cinit`` sequence, layer 1 is 0.
+   - PTRS, when ``ptrs_symbol`` is set, ``(n - pdsch_start_rb) mod K_PT`` = ``ptrs_rb_offset mod K_PT``, with K_PT = 4 when ``ptrs_every4`` is set and 2 otherwise, and j = ``ptrs_offset``: layer 0 is QPSK value ``floor(k / 2)`` of the ``dmrs_cinit`` sequence, layer 1 is 0. This is TS 38.211 clause 7.4.1.2.2 with k_ref^RB = ``ptrs_rb_offset``, which software computes from n_RNTI.
    - Otherwise a data RE.
 
 4. Otherwise both layers are 0.
@@ -380,7 +386,7 @@ Registers
      - ``FFT``
      - RW
      - 0x0013
-     - bits 1:0 ``fft_size`` (log2 N - 9); bits 6:4 ``RATE`` (log2 R, 1 to 6). ``RATE`` 0 and 7 are stored, read back and applied as written. 0 gives R = 1: a sample pair leaves on every sample clock that has one ready, so ``txN_valid`` can be high in consecutive cycles, and since a normal-CP symbol then lasts fewer core cycles than the transform of both ports at every N, a continuous carrier underflows. 7 acts as 6, R = 64.
+     - bits 1:0 ``fft_size`` (log2 N - 9); bits 6:4 ``RATE`` (log2 R, 1 to 6). ``RATE`` 0 and 7 are stored and read back as written; 0 acts as 1 (R = 2) and 7 as 6 (R = 64).
    * - 0x05
      - ``CARRIER_RBS``
      - RW
@@ -434,7 +440,7 @@ Apply and run
 
 An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply. An apply written while ``apply_busy`` is 1 is dropped: it is neither performed nor refused, ``apply_refused`` keeps its value, and only the write's ``run`` and ``clear`` bits take effect. Software therefore waits for ``apply_busy`` to read 0 before it writes the next apply.
 
-``run`` reaches the core and sample domains through synchronizers. When ``run`` falls, the allocator starts no new symbol, and symbols already accepted are sent out; ``core_idle`` rises once the last has left the FIFO. Note that ``core_idle`` also reads 0 while the sample domain is in reset, because the FIFO's write side holds its flush until the sample side has left reset. An apply is therefore refused for as long as ``sample_rst_n`` is low, for example while the sample clock is not yet running at bring-up.
+``run`` reaches the core and sample domains through synchronizers. While the core sees ``run`` at 1, both streams are read whenever there is room. While it sees ``run`` at 0, a stream takes a beat only to finish a packet that it has begun, or to start the one packet that the allocator waits for, when it holds the other packet of a symbol and this stream has nothing buffered. The allocator starts every symbol of which it holds both packets, whatever ``run`` is, so every symbol of which a beat was taken is sent out, apart from packets that realignment discards, and ``core_idle`` rises once the last has left the FIFO. A packet that the mapper leaves unfinished, or whose partner it does not offer, holds ``core_idle`` at 0 until ``run`` is set again or the core is reset. After a core reset each stream's first packet is taken and discarded whatever ``run`` is (Resets). Note that ``core_idle`` also reads 0 while the sample domain is in reset, because the FIFO's write side holds its flush until the sample side has left reset. An apply is therefore refused for as long as ``sample_rst_n`` is low, for example while the sample clock is not yet running at bring-up.
 
 Resets
 ------
