@@ -119,11 +119,14 @@ if {$stage eq "floorplan"} {
 }
 
 # KEEP-OUT
-# The box is worked out from the targets, not read back from the layout.
-set side [expr {$core_side * sqrt($target_keepout_area_share)}]
+# The box is worked out from the targets and the outline, not read back from the layout.
+set die_x0 [um [$die xMin]]
+set die_y0 [um [$die yMin]]
+set die_side [um [$die dx]]
+set side [expr {$die_side * sqrt($target_keepout_area_share)}]
 lassign $target_keepout_center share_x share_y
-set keepout_x0 [expr {$core_x0 + $share_x * $core_side - $side / 2}]
-set keepout_y0 [expr {$core_y0 + $share_y * $core_side - $side / 2}]
+set keepout_x0 [expr {$die_x0 + $share_x * $die_side - $side / 2}]
+set keepout_y0 [expr {$die_y0 + $share_y * $die_side - $side / 2}]
 set keepout_x1 [expr {$keepout_x0 + $side}]
 set keepout_y1 [expr {$keepout_y0 + $side}]
 set keepout [lmap value [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] {expr {round($value * $dbu)}}]
@@ -174,7 +177,8 @@ foreach layer_name $target_keepout_layers {
   }
 }
 if {$placement_blocked && [llength $open_layers] == 0} {
-  pass "keep-out: blocked for cells and for routing on $target_keepout_layers"
+  pass [format "keep-out: %.3f %.3f %.3f %.3f um blocked for cells and for routing on %s" \
+    {*}[lmap value $keepout {um $value}] $target_keepout_layers]
 }
 
 # Wires of any net on the blocked layers, supply rails included.

@@ -75,13 +75,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # KEEP-OUT
-# Snapped outward to whole sites and rows.
+# Sized and centred on the outline, then snapped outward to whole sites and rows.
 set site_width 0.054
 set row_height 0.27
-set keepout_side [expr {$core_side * $keepout_fraction}]
+set keepout_side [expr {$die_side * $keepout_fraction}]
 lassign $keepout_center share_x share_y
-set center_x [expr {$core_x0 + $share_x * $core_side}]
-set center_y [expr {$core_y0 + $share_y * $core_side}]
+set center_x [expr {$share_x * $die_side}]
+set center_y [expr {$share_y * $die_side}]
 set keepout_x0 [expr {$core_x0 + floor(($center_x - $keepout_side / 2 - $core_x0) / $site_width) * $site_width}]
 set keepout_x1 [expr {$core_x0 + ceil(($center_x + $keepout_side / 2 - $core_x0) / $site_width) * $site_width}]
 set keepout_y0 [expr {$core_y0 + floor(($center_y - $keepout_side / 2 - $core_y0) / $row_height) * $row_height}]

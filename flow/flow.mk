@@ -54,5 +54,9 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 	FLOW_CHECK_STAGE=floorplan FLOW_CHECK_DEF=tests/cases/floorplan_bad.def $(VIEWER) flow/check_floorplan.tcl \
 	  > build/check_floorplan_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
 	grep -q '^FAILED floorplan check' build/check_floorplan_bad.log
+	FLOW_CHECK_STAGE=floorplan FLOW_CHECK_DEF=tests/cases/floorplan_keepout_bad.def $(VIEWER) flow/check_floorplan.tcl \
+	  > build/check_floorplan_keepout_bad.log 2>&1 || status=$$?; test "$${status:-0}" -eq 1
+	grep -q '^FAIL keep-out: no hard placement blockage covers it' build/check_floorplan_keepout_bad.log
+	test $$(grep -c '^FAIL keep-out: no routing blockage covers it on M[1-4]$$' build/check_floorplan_keepout_bad.log) -eq 4
 	FLOW_CHECK_STAGE=floorplan FLOW_CHECK_DEF=$(FLOW_BUILD)/floorplan.def $(VIEWER) flow/check_floorplan.tcl
 	FLOW_CHECK_STAGE=placed FLOW_CHECK_DEF=$(FLOW_BUILD)/placed.def $(VIEWER) flow/check_floorplan.tcl

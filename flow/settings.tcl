@@ -13,8 +13,8 @@ set core_utilization 0.52
 set core_margin 2.16                        ;# die edge to core, for the pins
 set outline_grid 2.16                       ;# rows, sites and M4 tracks meet here
 set frozen_core_side 295.92                 ;# release 1.1's core, kept by every later base layout
-set keepout_fraction [expr {1.0 / 3.0}]     ;# side of the keep-out over the core side
-set keepout_center {0.40 0.50}              ;# share of the core width and height
+set keepout_fraction [expr {1.0 / 3.0}]     ;# side of the keep-out over the outline's side
+set keepout_center {0.40 0.50}              ;# share of the outline's width and height
 set keepout_layers {M1 M2 M3 M4}
 set min_row_span 14.0                       ;# narrower row areas get no taps
 set block_keepout_strips 1                  ;# no cells between the SRAM bands and the keep-out
