@@ -157,7 +157,7 @@ Operation
 
 Software writes the carrier settings over the ring, applies them, and sets ``run``. From then on the mapper sends, for every OFDM symbol, one descriptor packet and one RE packet, in symbol order. Each symbol leaves both antenna ports as its cyclic prefix followed by its N body samples, one sample per port every R sample clocks. Both ports carry the same sample index in the same cycle.
 
-A symbol's output starts at most about 18,000 core cycles after its last input beat (4,096 points). Throughput is one symbol per symbol period at every supported size and spacing, as long as the mapper keeps up.
+A symbol's output starts at most 18,000 core cycles after the later of its two ``tlast`` beats, when no earlier symbol is still in the block (4,096 points). Throughput is one symbol per symbol period at every supported size and spacing, as long as the mapper keeps up.
 
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
@@ -321,12 +321,12 @@ A saturation anywhere, in the phase folding, in a port's precoding sum or in a b
 Cyclic prefix and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each symbol leaves as samples N - L to N - 1 of its transform, then samples 0 to N - 1, where L is ``CP_LEN`` or ``CP_LONG`` by the symbol's ``cp_long``. The sample side sends one sample pair every R sample clocks, R = 2^``RATE``, with ``tx0_valid`` and ``tx1_valid`` high together for one cycle. Symbols follow each other with no gap while the block keeps up. When a sample is due and none is ready, no valid is given for that slot and the ``UNDERFLOW`` status bit is set; this is not counted before the first sample after ``run`` is set, nor while ``run`` is 0.
+Each symbol leaves as samples N - L to N - 1 of its transform, then samples 0 to N - 1, where L is ``CP_LEN`` or ``CP_LONG`` by the symbol's ``cp_long``. The sample side sends one sample pair every R sample clocks, R = 2^``RATE``, with ``tx0_valid`` and ``tx1_valid`` high together for one cycle. Symbols follow each other with no gap while the block keeps up. When a sample is due and none is ready, no valid is given for that slot and the ``UNDERFLOW`` status bit is set; this is not counted before the first sample after ``run`` is set, nor while ``run`` is 0, nor after a sample reset before output restarts.
 
 Register ring
 -------------
 
-The ring is a daisy chain of nodes, one per hardened copy. Every node passes each ring word to ``ring_out`` one ``ring_clk`` cycle after it arrives, so the words of a frame stay on consecutive cycles. A frame is three words with ``valid`` high on consecutive cycles: a header, an address and a data word.
+The ring is a daisy chain of nodes, one per hardened copy. Every node passes each ring word to ``ring_out`` one ``ring_clk`` cycle after it arrives, so the words of a frame stay on consecutive cycles. A frame is three words with ``valid`` high on consecutive cycles: a header, an address and a data word. Frames may follow each other with no idle cycle.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -353,6 +353,8 @@ A word that arrives without ``valid`` resets the frame's word count, so a frame 
 
 Registers
 ~~~~~~~~~
+
+Bits outside the fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +428,7 @@ Registers
      - ``IFFT_CYCLES``
      - R
      - 0
-     - the largest number of core cycles, since reset or ``clear``, from the cycle in which the engine takes a filled buffer side to its last butterfly write, over both ports' transforms of one symbol
+     - the largest number of core cycles, since the last core reset or ``clear``, from the cycle in which the engine takes a filled buffer side to its last butterfly write, over both ports' transforms of one symbol
    * - 0x10 to 0x17
      - ``SSB_W``
      - RW
@@ -438,7 +440,7 @@ Registers 0x04 to 0x17 are the carrier settings. Writes change only the ring's s
 Apply and run
 ~~~~~~~~~~~~~
 
-An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply. An apply written while ``apply_busy`` is 1 is dropped: it is neither performed nor refused, ``apply_refused`` keeps its value, and only the write's ``run`` and ``clear`` bits take effect. Software therefore waits for ``apply_busy`` to read 0 before it writes the next apply.
+An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply. An apply written together with ``run`` = 1 is refused. An apply written while ``apply_busy`` is 1 is dropped: it is neither performed nor refused, ``apply_refused`` keeps its value, and only the write's ``run`` and ``clear`` bits take effect. Software therefore waits for ``apply_busy`` to read 0 before it writes the next apply.
 
 ``run`` reaches the core and sample domains through synchronizers. While the core sees ``run`` at 1, both streams are read whenever there is room. While it sees ``run`` at 0, a stream takes a beat only to finish a packet that it has begun, or to start the one packet that the allocator waits for, when it holds the other packet of a symbol and this stream has nothing buffered. The allocator starts every symbol of which it holds both packets, whatever ``run`` is, so every symbol of which a beat was taken is sent out, apart from packets that realignment discards, and ``core_idle`` rises once the last has left the FIFO. A packet that the mapper leaves unfinished, or whose partner it does not offer, holds ``core_idle`` at 0 until ``run`` is set again or the core is reset. After a core reset each stream's first packet is taken and discarded whatever ``run`` is (Resets). Note that ``core_idle`` also reads 0 while the sample domain is in reset, because the FIFO's write side holds its flush until the sample side has left reset. An apply is therefore refused for as long as ``sample_rst_n`` is low, for example while the sample clock is not yet running at bring-up.
 
@@ -455,16 +457,16 @@ Each reset input is synchronized into its own domain, on assertion and on releas
    * - core
      - ``re_tready`` and ``desc_tready`` fall at the third ``core_clk`` edge after ``core_rst_n`` falls. The grid and sample buffers are emptied and the FIFO is flushed from both sides, so the samples in flight are lost. The core copy of the carrier settings returns to its reset values and ``core_apply_needed`` is set. After the release the streams are read again and each is discarded up to and including its first ``tlast``. Output starts again with the first symbol after an apply and ``run``.
    * - sample
-     - ``tx0_valid`` and ``tx1_valid`` fall at the third ``sample_clk`` edge after ``sample_rst_n`` falls. The FIFO is flushed from both sides and the CP inserter drops the symbol that it was sending. The sample copy returns to its reset value and ``sample_apply_needed`` is set. After the release the sample domain asks the core for its copy, with no apply; once it has it, ``sample_apply_needed`` clears and output restarts at the next symbol boundary.
+     - ``tx0_valid`` and ``tx1_valid`` fall at the third ``sample_clk`` edge after ``sample_rst_n`` falls. The FIFO is flushed from both sides. The symbol leaving the ports is cut, and the rest of the symbol that the CP inserter is reading is dropped, which is the next one when the cut symbol's last samples are already in the FIFO. The sample copy returns to its reset value and ``sample_apply_needed`` is set. After the release the sample domain asks the core for its copy, with no apply. ``sample_apply_needed`` clears only when the sample domain receives an applied core copy, so after a power-up it stays 1 until the first accepted apply. Output restarts with the next symbol that the CP inserter starts.
    * - ring
-     - The ring node, the staged registers and ``CONTROL`` return to their reset values. A ring reset loads nothing into the core or sample copies, so the carrier keeps running with its applied settings until ``run`` is seen low. Because ``run`` resets to 0, the block stops at the next symbol boundary.
+     - The ring node, the staged registers and ``CONTROL`` return to their reset values. A ring reset loads nothing into the core or sample copies, so the carrier keeps running with its applied settings until ``run`` is seen low. Because ``run`` resets to 0, the block stops at the next symbol boundary. The sticky status bits and ``IFFT_CYCLES`` are kept, and read again within five ``ring_clk`` cycles of the release. ``ring_out_valid`` falls at the fourth ``ring_clk`` edge after ``ring_rst_n`` falls and stays 0 until the release. The node drops ring words for three ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame that reaches it then does not come back.
 
 A transfer offered in the first cycle after a reset input is released is not accepted: ``tready`` rises three ``core_clk`` edges later. After a core reset the mapper starts each stream with one beat that has ``tlast`` set; that beat is discarded.
 
 Realignment
 ~~~~~~~~~~~
 
-The allocator compares the RE packet's header with the allocation descriptor at the start of every symbol. With ``d = (re_tag - desc_tag) mod 256``, the RE stream is ahead when d is 1 to 127, or d is 0 and its ``symbol`` is larger; it is behind otherwise, unless both match. An RE packet that is behind is discarded up to its ``tlast``; a descriptor packet that is behind is discarded whole. Either sets ``REALIGNED``. An RE packet whose ``tlast`` comes before or after its D data REs sets ``STREAM_ERROR``; missing REs are 0, and surplus beats are discarded up to ``tlast``.
+The allocator compares the RE packet's header with the allocation descriptor at the start of every symbol. With ``d = (re_tag - desc_tag) mod 256``, the RE stream is ahead when d is 1 to 127, or d is 0 and its ``symbol`` is larger; it is behind otherwise, unless both match. An RE packet that is behind is discarded up to its ``tlast``; a descriptor packet that is behind is discarded whole. Either sets ``REALIGNED``. A packet that is discarded as behind sets ``REALIGNED`` alone, whatever its length. An RE packet whose ``tlast`` comes before or after its D data REs sets ``STREAM_ERROR``; missing REs are 0, and surplus beats are discarded up to ``tlast``.
 
 Test modes
 ----------
