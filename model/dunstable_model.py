@@ -53,6 +53,8 @@ DESCRIPTOR_FIELDS = (
     ("csirs_rbs", 52, 9),
     ("csirs_k0", 61, 4),
     ("dmrs_cinit", 65, 31),
+    ("ptrs_rb_offset", 96, 2),
+    ("pbch_last", 98, 1),
     ("csirs_cinit", 128, 31),
     ("pbch_dmrs_cinit", 160, 31),
 )
@@ -81,6 +83,10 @@ DATA_CLASSES = (RE_PBCH_DATA, RE_PDSCH_DATA)
 
 SSB_SUBCARRIERS = 240
 IDENTITY_WEIGHTS = ((0x7FFF, 0), (0, 0), (0, 0), (0x7FFF, 0))
+
+# The SSB's one PBCH DMRS sequence gives 60 values to a PBCH symbol and 24 to the SSS symbol.
+PBCH_DMRS_FIRST_SSS = 60
+PBCH_DMRS_FIRST_LAST = 84
 
 
 def to_signed(value, bits):
@@ -254,6 +260,14 @@ def sss_sequence(n_id1, n_id2):
 
 
 # RESOURCE-GRID MAPPING
+def pbch_dmrs_first(desc):
+    if desc["ssb_kind"] == SSB_SSS:
+        return PBCH_DMRS_FIRST_SSS
+    if desc["ssb_kind"] == SSB_PBCH and desc["pbch_last"]:
+        return PBCH_DMRS_FIRST_LAST
+    return 0
+
+
 def classify(carrier, desc):
     """RE class of every subcarrier 0 .. K-1 by the first mapping rule that applies."""
     classes = np.full(carrier.subcarriers, RE_NONE, dtype=np.int64)
@@ -286,7 +300,7 @@ def classify(carrier, desc):
                 classes[k] = RE_DMRS if k % 2 == 0 else RE_DMRS_ZERO
             elif (
                 desc["ptrs_symbol"]
-                and (rb - desc["pdsch_start_rb"]) % ptrs_step == 0
+                and (rb - desc["pdsch_start_rb"]) % ptrs_step == desc["ptrs_rb_offset"] % ptrs_step
                 and j == desc["ptrs_offset"]
             ):
                 classes[k] = RE_PTRS
@@ -327,20 +341,22 @@ def allocate(carrier, desc, pairs, classes=None):
             layer0[positions, 0] = values * sync_amplitude
     positions = np.flatnonzero(classes == RE_PBCH_DMRS)
     if positions.size:
-        i_values, q_values = qpsk_values(desc["pbch_dmrs_cinit"], positions.size, amplitude)
-        layer0[positions, 0] = i_values
-        layer0[positions, 1] = q_values
+        first = pbch_dmrs_first(desc)
+        i_values, q_values = qpsk_values(desc["pbch_dmrs_cinit"], first + positions.size, amplitude)
+        layer0[positions, 0] = i_values[first:]
+        layer0[positions, 1] = q_values[first:]
 
     # CSI-RS
     positions = np.flatnonzero(classes == RE_CSIRS)
     if positions.size:
-        i_values, q_values = qpsk_values(desc["csirs_cinit"], carrier.carrier_rbs, amplitude)
-        rbs = positions // 12
-        sign = np.where(positions % 12 == desc["csirs_k0"], 1, -1)
-        layer0[positions, 0] = i_values[rbs]
-        layer0[positions, 1] = q_values[rbs]
-        layer1[positions, 0] = sign * i_values[rbs]
-        layer1[positions, 1] = sign * q_values[rbs]
+        i_values, q_values = qpsk_values(desc["csirs_cinit"], 2 * carrier.carrier_rbs, amplitude)
+        second = positions % 12 - desc["csirs_k0"]
+        index = 2 * (positions // 12) + second
+        sign = 1 - 2 * second
+        layer0[positions, 0] = i_values[index]
+        layer0[positions, 1] = q_values[index]
+        layer1[positions, 0] = sign * i_values[index]
+        layer1[positions, 1] = sign * q_values[index]
 
     # DMRS and PTRS
     positions = np.flatnonzero((classes == RE_DMRS) | (classes == RE_PTRS))

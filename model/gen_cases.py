@@ -42,7 +42,7 @@ def pbch_dmrs_cinit(cell_id):
 
 
 # CASES
-# Symbol 0 of every case has cp_long set so that every case plays CP_LONG once.
+# Symbol 0 of every case but the stop cases has cp_long set, so that each of them plays CP_LONG once.
 # A symbol may also set its phase, some PRG weight sets, its number of weight
 # beats and some data RE pairs (by data RE index) instead of random values.
 STREAM_KEYS = ("phase", "weights", "weight_beats", "codes")
@@ -60,10 +60,10 @@ CASES = {
         seed=1001, spacing=60, fft_size=3, rbs=264, rate=1, cell_id=501, ssb_start=1200,
         amplitude=0x7F5B, ssb_weights="random",
         symbols=[
-            full(264, cp_long=1, ssb_kind=1, ptrs_symbol=1, ptrs_offset=0, prg_size=0),
+            full(264, cp_long=1, ssb_kind=1, ptrs_symbol=1, ptrs_offset=0, ptrs_rb_offset=1, prg_size=0),
             full(264, ssb_kind=2, ptrs_symbol=1, ptrs_offset=0, prg_size=0),
             full(264, ssb_kind=3, dmrs_symbol=1, prg_size=0),
-            full(264, ssb_kind=2, ptrs_symbol=1, ptrs_offset=0, prg_size=0,
+            full(264, ssb_kind=2, pbch_last=1, ptrs_symbol=1, ptrs_offset=0, ptrs_rb_offset=3, prg_size=0,
                  csirs_symbol=1, csirs_start_rb=0, csirs_rbs=264, csirs_k0=4),
         ],
     ),
@@ -72,7 +72,7 @@ CASES = {
         amplitude=0x6040, ssb_weights="random",
         symbols=[
             full(25, cp_long=1, ssb_kind=1, dmrs_symbol=1, prg_size=1),
-            dict(ssb_kind=3, ptrs_symbol=1, ptrs_every4=1, ptrs_offset=7, prg_size=0,
+            dict(ssb_kind=3, ptrs_symbol=1, ptrs_every4=1, ptrs_offset=7, ptrs_rb_offset=3, prg_size=0,
                  pdsch_start_rb=1, pdsch_rbs=23,
                  csirs_symbol=1, csirs_start_rb=2, csirs_rbs=20, csirs_k0=8),
         ],
@@ -81,7 +81,8 @@ CASES = {
         seed=1003, spacing=15, fft_size=3, rbs=270, rate=3, cell_id=777, ssb_start=2004, scale=0x595,
         amplitude=0x7F5B, ssb_weights="random",
         symbols=[
-            full(270, cp_long=1, ssb_kind=2, ptrs_symbol=1, ptrs_offset=11, prg_size=2),
+            full(270, cp_long=1, ssb_kind=2, pbch_last=1, ptrs_symbol=1, ptrs_offset=11, ptrs_rb_offset=1,
+                 prg_size=2),
         ],
     ),
     "scs30_512": dict(
@@ -96,7 +97,8 @@ CASES = {
         seed=1005, spacing=30, fft_size=3, rbs=273, rate=2, cell_id=250, ssb_start=3036, scale=0x15A,
         amplitude=0x7F5B, ssb_weights="random",
         symbols=[
-            full(273, cp_long=1, ssb_kind=1, ptrs_symbol=1, ptrs_every4=1, ptrs_offset=5, prg_size=1),
+            full(273, cp_long=1, ssb_kind=1, ptrs_symbol=1, ptrs_every4=1, ptrs_offset=5, ptrs_rb_offset=1,
+                 prg_size=1),
         ],
     ),
     "scs120_512": dict(
@@ -104,7 +106,7 @@ CASES = {
         amplitude=0x7F5B, ssb_weights="random",
         symbols=[
             full(32, cp_long=1, ssb_kind=2, dmrs_symbol=1, prg_size=0),
-            full(32, ssb_kind=3, ptrs_symbol=1, ptrs_offset=3, prg_size=2,
+            full(32, ssb_kind=3, ptrs_symbol=1, ptrs_offset=3, ptrs_rb_offset=1, prg_size=2,
                  csirs_symbol=1, csirs_start_rb=4, csirs_rbs=8, csirs_k0=0),
         ],
     ),
@@ -114,7 +116,7 @@ CASES = {
         symbols=[
             full(132, cp_long=1, dmrs_symbol=1, prg_size=1,
                  csirs_symbol=1, csirs_start_rb=0, csirs_rbs=132, csirs_k0=6),
-            full(132, ssb_kind=1, ptrs_symbol=1, ptrs_offset=9, prg_size=0),
+            full(132, ssb_kind=1, ptrs_symbol=1, ptrs_offset=9, ptrs_rb_offset=2, prg_size=0),
         ],
     ),
     # Symbol 0 holds CSI-RS, SSB and PDSCH together. The SSB is not aligned to
@@ -126,7 +128,8 @@ CASES = {
         symbols=[
             dict(cp_long=1, ssb_kind=3, prg_size=1, pdsch_start_rb=8, pdsch_rbs=248,
                  csirs_symbol=1, csirs_start_rb=0, csirs_rbs=264, csirs_k0=2),
-            full(264, ssb_kind=2, ptrs_symbol=1, ptrs_every4=1, ptrs_offset=6, prg_size=2),
+            full(264, ssb_kind=2, pbch_last=1, ptrs_symbol=1, ptrs_every4=1, ptrs_offset=6, ptrs_rb_offset=2,
+                 prg_size=2),
         ],
     ),
     "short": dict(
@@ -208,6 +211,24 @@ CASES = {
             full(32, prg_size=2, weight_beats=6),
         ],
     ),
+    # A carrier with no RB, so every packet is the phase beat alone (P is 0) and
+    # every sample is 0. stop_cp41 is the same stream under CP_LEN 41, for the
+    # symbols that play after the bench's second apply.
+    "stop": dict(
+        seed=1018, spacing=120, fft_size=0, rbs=0, rate=3, cell_id=0, ssb_start=0, scale=0x155,
+        cp=(36, 416), amplitude=0x7F5B, ssb_weights="identity",
+        symbols=[dict(prg_size=0) for _ in range(7)],
+    ),
+    "stop_cp41": dict(
+        seed=1018, spacing=120, fft_size=0, rbs=0, rate=3, cell_id=0, ssb_start=0, scale=0x155,
+        cp=(41, 416), amplitude=0x7F5B, ssb_weights="identity",
+        symbols=[dict(prg_size=0) for _ in range(7)],
+    ),
+    "rate_zero": dict(
+        seed=1019, spacing=120, fft_size=0, rbs=32, rate=0, cell_id=9, ssb_start=0,
+        amplitude=0x7F5B, ssb_weights="identity",
+        symbols=[full(32, cp_long=1, dmrs_symbol=1, prg_size=0), full(32, prg_size=1)],
+    ),
 }
 
 
@@ -257,7 +278,7 @@ def re_packet(carrier, desc, rng, limit=127, codes=None):
 
 def registers(spec, scale, rng):
     n_points = 512 << spec["fft_size"]
-    cp_normal, cp_long = cp_lengths(spec["spacing"], n_points)
+    cp_normal, cp_long = spec.get("cp") or cp_lengths(spec["spacing"], n_points)
     values = {
         0x04: spec["fft_size"] | (spec["rate"] << 4),
         0x05: spec["rbs"],

@@ -146,6 +146,76 @@ def test_ssb_mapping():
     assert np.count_nonzero(classes == model.RE_PBCH_DATA) == 72
 
 
+# REFERENCE SIGNALS
+# QPSK values from the word-parallel Gold sequence above, apart from the model's.
+def qpsk_reference(c_init, count, amplitude):
+    bits = gold_word_parallel(c_init, 2 * count)
+    return [((1 - 2 * bits[2 * i]) * amplitude, (1 - 2 * bits[2 * i + 1]) * amplitude) for i in range(count)]
+
+
+def test_csirs_mapping():
+    carrier = model.Carrier({0x04: 0x0011, 0x05: 40, 0x09: 0x7F5B})
+    c_init = gen_cases.csirs_cinit(301, 3)
+    desc = model.decode_descriptor(
+        model.encode_descriptor(
+            {"csirs_symbol": 1, "csirs_start_rb": 0, "csirs_rbs": 40, "csirs_k0": 4, "csirs_cinit": c_init}
+        )
+    )
+    layer0, layer1, classes = model.allocate(carrier, desc, [])
+    r = qpsk_reference(c_init, 80, 0x5B)
+    for n in range(40):
+        assert tuple(layer0[12 * n + 4]) == r[2 * n] and tuple(layer0[12 * n + 5]) == r[2 * n + 1]
+        assert tuple(layer1[12 * n + 4]) == r[2 * n]
+        assert tuple(layer1[12 * n + 5]) == (-r[2 * n + 1][0], -r[2 * n + 1][1])
+    assert np.count_nonzero(classes == model.RE_CSIRS) == 80
+    assert np.count_nonzero(layer0.any(axis=1)) == 80
+
+
+def test_pbch_dmrs_over_three_symbols():
+    cell_id = 622
+    carrier = model.Carrier({0x05: 40, 0x0A: 60, 0x0B: cell_id, 0x09: 0x7F5B})
+    c_init = gen_cases.pbch_dmrs_cinit(cell_id)
+    values = []
+    counts = []
+    for kind, last in ((model.SSB_PBCH, 0), (model.SSB_SSS, 0), (model.SSB_PBCH, 1)):
+        desc = model.decode_descriptor(
+            model.encode_descriptor({"ssb_kind": kind, "pbch_last": last, "pbch_dmrs_cinit": c_init})
+        )
+        layer0, layer1, classes = model.allocate(carrier, desc, [])
+        positions = np.flatnonzero(classes == model.RE_PBCH_DMRS)
+        assert all(60 <= k < 300 and (k - 60) % 4 == cell_id % 4 for k in positions)
+        counts.append(positions.size)
+        values += [tuple(layer0[k]) for k in positions]
+        assert not layer1[positions].any()
+    assert counts == [60, 24, 60]
+    r = qpsk_reference(c_init, 144, 0x5B)
+    assert values[:60] == r[0:60]
+    assert values[60:84] == r[60:84]
+    assert values[84:] == r[84:144]
+
+
+@pytest.mark.parametrize("every4, rb_offset, ptrs_rbs", [(0, 1, [4, 6, 8, 10, 12, 14]), (1, 3, [6, 10, 14])])
+def test_ptrs_rb_offset(every4, rb_offset, ptrs_rbs):
+    carrier = model.Carrier({0x05: 40, 0x09: 0x7F5B})
+    c_init = gen_cases.dmrs_cinit(17, 1)
+    fields = {
+        "ptrs_symbol": 1, "ptrs_every4": every4, "ptrs_offset": 7, "ptrs_rb_offset": rb_offset,
+        "pdsch_start_rb": 3, "pdsch_rbs": 12, "dmrs_cinit": c_init,
+    }
+    desc = model.decode_descriptor(model.encode_descriptor(fields))
+    layer0, layer1, classes = model.allocate(carrier, desc, [])
+    positions = np.flatnonzero(classes == model.RE_PTRS)
+    assert list(positions) == [12 * n + 7 for n in ptrs_rbs]
+    r = qpsk_reference(c_init, 240, 0x5B)
+    assert [tuple(layer0[k]) for k in positions] == [r[k // 2] for k in positions]
+    assert not layer1[positions].any()
+
+    # the offset is taken modulo the spacing
+    fields["ptrs_rb_offset"] = rb_offset + 2 if not every4 else rb_offset
+    desc = model.decode_descriptor(model.encode_descriptor(fields))
+    assert list(np.flatnonzero(model.classify(carrier, desc) == model.RE_PTRS)) == list(positions)
+
+
 # TWIDDLES
 @pytest.mark.parametrize("bfly_width", [14, 16, 18])
 def test_twiddles(bfly_width):
@@ -317,6 +387,9 @@ def test_descriptor_fields():
     value = model.encode_descriptor({"dmrs_cinit": 1, "csirs_cinit": 1, "pbch_dmrs_cinit": 1, "csirs_k0": 1})
     assert value == (1 << 65) | (1 << 128) | (1 << 160) | (1 << 61)
     assert model.decode_descriptor(value)["dmrs_cinit"] == 1
+    value = model.encode_descriptor({"ptrs_rb_offset": 2, "pbch_last": 1})
+    assert value == (1 << 97) | (1 << 98)
+    assert model.decode_descriptor(1 << 96)["ptrs_rb_offset"] == 1
 
 
 def test_realignment():

@@ -32,7 +32,7 @@ module dunstable_ofdm_tb;
   localparam logic [15:0] REG_IFFT_CYCLES = 16'h000C;
   localparam logic [15:0] REG_SSB_W = 16'h0010;
   localparam logic [15:0] ID_VALUE = 16'h0FD1;
-  localparam logic [15:0] REVISION_VALUE = 16'h0200;
+  localparam logic [15:0] REVISION_VALUE = 16'h0300;
 
   localparam logic [15:0] CONTROL_RUN = 16'h0001;
   localparam logic [15:0] CONTROL_APPLY = 16'h0002;
@@ -226,9 +226,32 @@ module dunstable_ofdm_tb;
   int out_start [SYMBOL_MAX + 1];
   int case_rate = 2;
 
+  // RATE 0 plays as 1 and 7 as 6.
+  function automatic int rate_of(logic [2:0] rate_field);
+    if (rate_field == 3'd0)
+      return 2;
+    if (rate_field == 3'd7)
+      return 64;
+    return 1 << rate_field;
+  endfunction
+
   function automatic int symbol_of(int position);
     for (int s = 0; s < symbol_count; s++)
       if (position < out_start[s + 1])
+        return s;
+    return symbol_count;
+  endfunction
+
+  function automatic int desc_symbol_of(int beat);
+    for (int s = 0; s < symbol_count; s++)
+      if (beat < desc_start[s + 1])
+        return s;
+    return symbol_count;
+  endfunction
+
+  function automatic int re_symbol_of(int beat);
+    for (int s = 0; s < symbol_count; s++)
+      if (beat < re_start[s + 1])
         return s;
     return symbol_count;
   endfunction
@@ -295,7 +318,7 @@ module dunstable_ofdm_tb;
     case_rate = 2;
     for (int i = 0; i < cfg_count; i++)
       if (cfg_mem[i][31:16] == REG_FFT)
-        case_rate = 1 << cfg_mem[i][6:4];
+        case_rate = rate_of(cfg_mem[i][6:4]);
 
     // three times the case's output time, plus the pipeline and the ring work
     sample_total = out_count * case_rate;
@@ -347,6 +370,7 @@ module dunstable_ofdm_tb;
   bit desc_flush = 1'b0;                        // offer one tlast beat before the next packet
   bit desc_on_bus_flush = 1'b0;
   bit desc_reload = 1'b0;                       // replace the beat on the bus
+  int desc_hold_from = DESC_MAX;                // beats from this index on must not be taken
   bit desc_ready_seen = 1'b0;
   bit desc_prev_wait = 1'b0;
   logic [128:0] desc_prev_beat = '0;
@@ -357,8 +381,12 @@ module dunstable_ofdm_tb;
         if (desc_on_bus_flush) begin
           desc_flush = 1'b0;
           desc_on_bus_flush = 1'b0;
-        end else
+        end else begin
+          if (desc_next >= desc_hold_from)
+            note_error($sformatf("%s: descriptor beat %0d (symbol %0d) taken while run is 0", test_name, desc_next,
+                                 desc_symbol_of(desc_next)));
           desc_next++;
+        end
       end
       if (desc_reload || !(desc_tvalid && !desc_ready_seen)) begin
         desc_reload = 1'b0;
@@ -395,6 +423,7 @@ module dunstable_ofdm_tb;
   bit re_flush = 1'b0;
   bit re_on_bus_flush = 1'b0;
   bit re_reload = 1'b0;
+  int re_hold_from = RE_MAX;
   bit re_ready_seen = 1'b0;
   bit re_prev_wait = 1'b0;
   logic [64:0] re_prev_beat = '0;
@@ -405,8 +434,12 @@ module dunstable_ofdm_tb;
         if (re_on_bus_flush) begin
           re_flush = 1'b0;
           re_on_bus_flush = 1'b0;
-        end else
+        end else begin
+          if (re_next >= re_hold_from)
+            note_error($sformatf("%s: RE beat %0d (symbol %0d) taken while run is 0", test_name, re_next,
+                                 re_symbol_of(re_next)));
           re_next++;
+        end
       end
       if (re_reload || !(re_tvalid && !re_ready_seen)) begin
         re_reload = 1'b0;
@@ -899,7 +932,7 @@ module dunstable_ofdm_tb;
         fft = cfg_mem[i][15:0];
     fft[6:4] = 3'(rate_log2);
     ring_write(REG_FFT, fft);
-    case_rate = 1 << rate_log2;
+    case_rate = rate_of(3'(rate_log2));
     extend_deadline(3.0 * out_count * case_rate * SAMPLE_PERIOD * 1ns + 150us);
   endtask
 
@@ -910,6 +943,13 @@ module dunstable_ofdm_tb;
     begin_output(0, strict);
     start_streams(0);
     set_run(1);
+  endtask
+
+  task automatic play_case_applied(bit sustained);
+    begin_output(0, sustained);
+    start_streams(0);
+    set_run(1);
+    finish_case(sustained);
   endtask
 
   task automatic play_case(string name, bit sustained);
@@ -1398,6 +1438,137 @@ module dunstable_ofdm_tb;
     ring_wait(8);
     ring_write(REG_CONTROL, control_value);
     finish_case(1);
+  endtask
+
+  // STOP RULE
+  // Every symbol of which a beat was taken must leave whole before core_idle rises, and no packet may start
+  // while run is 0 unless the allocator waits for it as the partner of one that it holds. The carrier has
+  // no RB, so every sample is 0 and the symbols differ only in their number and length.
+  task automatic drain_after_stop(int last_symbol, string what);
+    realtime limit;
+    bit idle;
+    limit = $realtime + 2.0 * (out_start[last_symbol + 1] - out_position) * case_rate * SAMPLE_PERIOD * 1ns + 20us;
+    read_status();
+    while (status[CORE_IDLE] !== 1'b1 && out_position < out_start[last_symbol + 1] && $realtime < limit)
+      read_status();
+    if (status[CORE_IDLE] === 1'b1 && out_start[last_symbol + 1] - out_position > 16)
+      note_error($sformatf("%s: %s: core_idle high with %0d samples of symbols up to %0d still to come: STATUS %04h",
+                           test_name, what, out_start[last_symbol + 1] - out_position, last_symbol, status));
+    while (out_position < out_start[last_symbol + 1] && $realtime < limit)
+      @(posedge sample_clk);
+    if (out_position < out_start[last_symbol + 1])
+      note_error($sformatf("%s: %s: symbol %0d taken but never sent after run fell (%0d of %0d samples)",
+                           test_name, what, symbol_of(out_position), out_position, out_start[last_symbol + 1]));
+    read_status();
+    idle = status[CORE_IDLE] === 1'b1;
+    while (!idle && $realtime < limit) begin
+      read_status();
+      idle = status[CORE_IDLE] === 1'b1;
+    end
+    if (!idle)
+      note_error($sformatf("%s: %s: core_idle stays low after the taken symbols: STATUS %04h", test_name, what,
+                           status));
+    if (status[UNDERFLOW] !== 1'b0 || status[SATURATED] !== 1'b0 || status[REALIGNED] !== 1'b0
+        || status[STREAM_ERROR] !== 1'b0)
+      note_error($sformatf("%s: %s: a sticky status bit is set: STATUS %04h", test_name, what, status));
+  endtask
+
+  // The beats of the next symbol wait on both buses while run is 0.
+  task automatic expect_held(int symbol, string what);
+    repeat (200) @(posedge core_clk);
+    @(negedge core_clk);
+    if (desc_next != desc_start[symbol] || re_next != re_start[symbol])
+      note_error($sformatf("%s: %s: descriptor beat %0d and RE beat %0d on the buses, expected %0d and %0d",
+                           test_name, what, desc_next, re_next, desc_start[symbol], re_start[symbol]));
+    if (desc_tvalid !== 1'b1 || re_tvalid !== 1'b1 || desc_tready !== 1'b0 || re_tready !== 1'b0)
+      note_error($sformatf("%s: %s: symbol %0d not held: desc valid %b ready %b, re valid %b ready %b", test_name,
+                           what, symbol, desc_tvalid, desc_tready, re_tvalid, re_tready));
+  endtask
+
+  task automatic hold_streams(int symbol);
+    @(posedge core_clk);
+    desc_hold_from = desc_start[symbol];
+    re_hold_from = re_start[symbol];
+  endtask
+
+  task automatic release_streams();
+    @(posedge core_clk);
+    desc_hold_from = DESC_MAX;
+    re_hold_from = RE_MAX;
+  endtask
+
+  // Run from power-on reset: four symbols back to back with run dropped right after the fourth descriptor
+  // packet, a fifth offered while run is 0, then a new apply (CP_LEN 41) under which the fifth plays. Last,
+  // a descriptor packet taken while run is 1 whose RE packet is offered only after run has fallen.
+  task automatic test_stop_rule();
+    logic [15:0] fft;
+    load_case("stop");
+    configure_case();
+    ring_read(REG_FFT, fft);
+    if (fft !== 16'h0030)
+      note_error($sformatf("%s: FFT reads %04h before the first apply, expected 0030", test_name, fft));
+    apply_settings();
+    begin_output(0, 1);
+    @(posedge core_clk);
+    desc_next = 0;
+    desc_limit = desc_start[4];
+    re_next = 0;
+    re_limit = re_start[4];
+    desc_reload = 1'b1;
+    re_reload = 1'b1;
+    set_run(1);
+    while (desc_next < desc_start[4] && $realtime < deadline)
+      @(posedge core_clk);
+    set_run(0);
+
+    // Two more ring cycles, so that the core has seen run fall before symbol 4 is offered.
+    ring_wait(2);
+    hold_streams(4);
+    desc_limit = desc_start[5];
+    re_limit = re_start[5];
+    drain_after_stop(3, "four symbols, run dropped after the last descriptor packet");
+    expect_held(4, "fifth symbol offered after run fell");
+    if (desc_next == desc_start[4] && re_next == re_start[4])
+      $display("%t four symbols sent, fifth symbol held", $realtime);
+
+    // new apply, then the fifth symbol under it
+    load_case("stop_cp41");
+    configure_case();
+    apply_settings();
+    begin_output(4, 0);
+    release_streams();
+    set_run(1);
+
+    // descriptor packet 5 taken with run at 1, its RE packet offered after run falls
+    desc_limit = desc_start[6];
+    while (desc_next < desc_start[6] && $realtime < deadline)
+      @(posedge core_clk);
+    set_run(0);
+    ring_wait(2);
+    hold_streams(6);
+    desc_limit = desc_start[7];
+    re_limit = re_start[7];
+    drain_after_stop(5, "RE packet offered after run fell, its descriptor packet taken before");
+    expect_held(6, "seventh symbol offered after run fell");
+
+    // the rest of the case
+    release_streams();
+    @(posedge sample_clk);
+    segment_start = 1'b1;
+    set_run(1);
+    finish_case(0);
+  endtask
+
+  // RATE 0 is read back as written and plays as R = 2.
+  task automatic test_rate_zero(string name);
+    logic [15:0] fft;
+    load_case(name);
+    configure_case();
+    apply_settings();
+    ring_read(REG_FFT, fft);
+    if (fft[6:4] !== 3'd0)
+      note_error($sformatf("%s: FFT reads %04h, RATE written as 0", test_name, fft));
+    play_case_applied(1);
   endtask
 
   task automatic test_ring();
@@ -1953,7 +2124,10 @@ module dunstable_ofdm_tb;
     open_streams();
     case (test_name)
       "workload": test_workload();
-      "scs15": test_spacing("scs15_512", "scs15_4096");
+      "scs15": begin
+        test_stop_rule();
+        test_spacing("scs15_512", "scs15_4096");
+      end
       "scs30": test_spacing("scs30_512", "scs30_4096");
       "scs120": test_spacing("scs120_512", "scs120_2048");
       "mixed": begin
@@ -1964,7 +2138,10 @@ module dunstable_ofdm_tb;
         test_saturation("sat_ifft", "IFFT");
       end
       "core_reset": test_core_reset();
-      "sample_reset": test_sample_reset();
+      "sample_reset": begin
+        test_sample_reset();
+        test_rate_zero("rate_zero");
+      end
       "ring_reset": test_ring_reset("short");
       "backpressure": begin
         test_backpressure("short");
