@@ -233,7 +233,7 @@ A packet whose ``tlast`` comes before its P weight beats is short: it sets ``STR
      - first of the two CSI-RS subcarriers in each RB, 0 to 10
    * - 95:65
      - ``dmrs_cinit``
-     - Gold-sequence initialization for DMRS and PTRS
+     - Gold-sequence initialization for DMRS and PTRS; in a PTRS symbol, that of the slot's first DMRS symbol
    * - 97:96
      - ``ptrs_rb_offset``
      - PTRS RB offset k_ref^RB among the PDSCH RBs, taken modulo the PTRS RB spacing
@@ -321,7 +321,7 @@ A saturation anywhere, in the phase folding, in a port's precoding sum or in a b
 Cyclic prefix and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each symbol leaves as samples N - L to N - 1 of its transform, then samples 0 to N - 1, where L is ``CP_LEN`` or ``CP_LONG`` by the symbol's ``cp_long``. The sample side sends one sample pair every R sample clocks, R = 2^``RATE``, with ``tx0_valid`` and ``tx1_valid`` high together for one cycle. Symbols follow each other with no gap while the block keeps up. When a sample is due and none is ready, no valid is given for that slot and the ``UNDERFLOW`` status bit is set; this is not counted before the first sample after ``run`` is set, nor while ``run`` is 0, nor after a sample reset before output restarts.
+Each symbol leaves as samples N - L to N - 1 of its transform, then samples 0 to N - 1, where L is ``CP_LEN`` or ``CP_LONG`` by the symbol's ``cp_long``. The sample side sends one sample pair every R sample clocks, with R set by ``RATE`` as the ``FFT`` register gives it and ``tx0_valid`` and ``tx1_valid`` high together for one cycle. Symbols follow each other with no gap while the block keeps up. When a sample is due and none is ready, no valid is given for that slot and the ``UNDERFLOW`` status bit is set; this is not counted before the first sample after ``run`` is set, nor while ``run`` is 0, nor after a sample reset before output restarts.
 
 Register ring
 -------------
@@ -382,8 +382,8 @@ Bits outside the fields read 0 and ignore writes.
    * - 0x03
      - ``REVISION``
      - R
-     - 0x0200
-     - bits 15:8 the major and bits 7:0 the minor release number of the layout (0x0200 for release 2.0). Each bit is a tie cell chosen in metal, so a metal-only revision changes the value without a new base layer.
+     - 0x0300
+     - bits 15:8 the major and bits 7:0 the minor release number of the layout (0x0300 for release 3.0). Each bit is a tie cell chosen in metal, so a metal-only revision changes the value without a new base layer.
    * - 0x04
      - ``FFT``
      - RW
@@ -440,9 +440,9 @@ Registers 0x04 to 0x17 are the carrier settings. Writes change only the ring's s
 Apply and run
 ~~~~~~~~~~~~~
 
-An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply. An apply written together with ``run`` = 1 is refused. An apply written while ``apply_busy`` is 1 is dropped: it is neither performed nor refused, ``apply_refused`` keeps its value, and only the write's ``run`` and ``clear`` bits take effect. Software therefore waits for ``apply_busy`` to read 0 before it writes the next apply.
+An apply is a level request from the ring domain, acknowledged by the core domain. The core loads its copy on the synchronized rising edge of the request, then passes ``RATE`` to the sample domain by a second request and acknowledge. ``apply_busy`` stays 1 until both acknowledges have returned and fallen. An apply requested while ``run`` is 1 or ``core_idle`` is 0 is refused: nothing is loaded and ``apply_refused`` is set until the next accepted apply. An apply written together with ``run`` = 1 is refused. The core judges the request at its synchronized rising edge, with its own synchronized ``run`` and its own ``core_idle``, which counts a beat taken in that cycle. An apply written while ``apply_busy`` is 1 is dropped: it is neither performed nor refused, ``apply_refused`` keeps its value, and only the write's ``run`` and ``clear`` bits take effect. Software therefore waits for ``apply_busy`` to read 0 before it writes the next apply.
 
-``run`` reaches the core and sample domains through synchronizers. While the core sees ``run`` at 1, both streams are read whenever there is room. While it sees ``run`` at 0, a stream takes a beat only to finish a packet that it has begun, or to start the one packet that the allocator waits for, when it holds the other packet of a symbol and this stream has nothing buffered. The allocator starts every symbol of which it holds both packets, whatever ``run`` is, so every symbol of which a beat was taken is sent out, apart from packets that realignment discards, and ``core_idle`` rises once the last has left the FIFO. A packet that the mapper leaves unfinished, or whose partner it does not offer, holds ``core_idle`` at 0 until ``run`` is set again or the core is reset. After a core reset each stream's first packet is taken and discarded whatever ``run`` is (Resets). Note that ``core_idle`` also reads 0 while the sample domain is in reset, because the FIFO's write side holds its flush until the sample side has left reset. An apply is therefore refused for as long as ``sample_rst_n`` is low, for example while the sample clock is not yet running at bring-up.
+``run`` reaches the core and sample domains through synchronizers. While the core sees ``run`` at 1 and holds applied settings, both streams are read whenever there is room. Otherwise, that is while it sees ``run`` at 0 or after a core reset until the next accepted apply, a stream takes a beat only to finish a packet that it has begun, or to start the one packet that the allocator waits for. The allocator waits for an RE packet when it holds an allocation descriptor (beats 0 and 1) and no RE header is at its input, and for a descriptor packet when an RE header is at its input and no allocation descriptor is held; the waited-for stream must also have no beat in its skid buffer and no packet begun. The allocator starts every symbol of which it holds the allocation descriptor and the RE header, whatever ``run`` is, so every symbol of which a beat was taken is sent out and ``core_idle`` rises once the last has left the FIFO. The exceptions are packets that realignment discards, the first packet after a core reset, and the symbols that a core or sample reset loses. A packet that the mapper leaves unfinished, or whose partner it does not offer, holds ``core_idle`` at 0 until the mapper completes the pair or the core is reset. After a core reset each stream's first packet is taken and discarded whatever ``run`` is (Resets). Note that ``core_idle`` also reads 0 while the sample domain is in reset, because the FIFO's write side holds its flush until the sample side has left reset. An apply is therefore refused for as long as ``sample_rst_n`` is low, for example while the sample clock is not yet running at bring-up.
 
 Resets
 ------
@@ -459,7 +459,7 @@ Each reset input is synchronized into its own domain, on assertion and on releas
    * - sample
      - ``tx0_valid`` and ``tx1_valid`` fall at the third ``sample_clk`` edge after ``sample_rst_n`` falls. The FIFO is flushed from both sides. The symbol leaving the ports is cut, and the rest of the symbol that the CP inserter is reading is dropped, which is the next one when the cut symbol's last samples are already in the FIFO. The sample copy returns to its reset value and ``sample_apply_needed`` is set. After the release the sample domain asks the core for its copy, with no apply. ``sample_apply_needed`` clears only when the sample domain receives an applied core copy, so after a power-up it stays 1 until the first accepted apply. Output restarts with the next symbol that the CP inserter starts.
    * - ring
-     - The ring node, the staged registers and ``CONTROL`` return to their reset values. A ring reset loads nothing into the core or sample copies, so the carrier keeps running with its applied settings until ``run`` is seen low. Because ``run`` resets to 0, the block stops at the next symbol boundary. The sticky status bits and ``IFFT_CYCLES`` are kept, and read again within five ``ring_clk`` cycles of the release. ``ring_out_valid`` falls at the fourth ``ring_clk`` edge after ``ring_rst_n`` falls and stays 0 until the release. The node drops ring words for three ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame that reaches it then does not come back.
+     - The ring node, the staged registers and ``CONTROL`` return to their reset values. A ring reset loads nothing into the core or sample copies, so the carrier keeps running with its applied settings until ``run`` is seen low. Because ``run`` resets to 0, the block stops once the symbols of which a beat was taken have been sent. The sticky status bits and ``IFFT_CYCLES`` are kept, and read again within five ``ring_clk`` cycles of the release. ``ring_out_valid`` falls at the fourth ``ring_clk`` edge after ``ring_rst_n`` falls and stays 0 until the release. The node drops ring words for three ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame that reaches it then does not come back.
 
 A transfer offered in the first cycle after a reset input is released is not accepted: ``tready`` rises three ``core_clk`` edges later. After a core reset the mapper starts each stream with one beat that has ``tlast`` set; that beat is discarded.
 

@@ -6,7 +6,6 @@ module allocator
   input  logic         rst,
 
   input  carrier_cfg_t cfg,
-  input  logic         run,
   input  logic         applied,
 
   input  alloc_desc_t  alloc_desc,
@@ -32,7 +31,11 @@ module allocator
 
   output logic         realign,
   output logic         stream_error,
-  output logic         busy
+  output logic         busy,
+
+  // STOP RULE, from flops
+  output logic         re_start_one,            // the RE stream may start one packet
+  output logic         header_waiting           // an RE header waits for its descriptor
 );
 
   typedef enum logic [2:0] {
@@ -79,6 +82,8 @@ module allocator
   logic [11:0]  csirs_columns;                  // both CSI-RS subcarriers of an RB
   logic [11:0]  csirs_first_column;
   logic [11:0]  ptrs_column;
+  logic [1:0]   ptrs_rb_ref;                    // RB mod 4 of the PTRS RBs: start + offset
+  logic [1:0]   pbch_offset;                    // PBCH DMRS values before the symbol's first
   logic [7:0]   rs_pos;
   logic [7:0]   rs_neg;
   logic [7:0]   sync_pos;
@@ -120,7 +125,7 @@ module allocator
   logic [15:0]  s1_csirs_first;
   logic [15:0]  s1_ptrs;
   logic [15:0]  s1_second_rb;
-  logic [3:0]   s1_csirs_value;                 // QPSK bits of the first and second RB
+  logic [7:0]   s1_csirs_value;                 // two QPSK values of the first and of the second RB
   logic [15:0]  s1_dmrs;
   logic [15:0]  s1_ssb;
   logic [15:0]  s1_seq;
@@ -130,7 +135,7 @@ module allocator
 
   logic [15:0]  bound_mask [BOUNDS];
   logic [8:0]   line_wide;
-  logic [3:0]   csirs_line_value;
+  logic [7:0]   csirs_line_value;
 
   logic [1:0]   rb_carrier;                     // index 0 first RB of the line, 1 second
   logic [1:0]   rb_pdsch;
@@ -208,7 +213,8 @@ module allocator
   assign re_ahead = (tag_diff != 8'd0 && !tag_diff[7])
                  || (tag_diff == 8'd0 && re_tdata[11:8] > alloc_desc.symbol);
 
-  assign decide = (state == IDLE) && !re_flush && run && applied && alloc_valid && re_tvalid;
+  // Every symbol of which both packets are here starts, whatever run is.
+  assign decide = (state == IDLE) && !re_flush && applied && alloc_valid && re_tvalid;
   assign start = decide && re_match && side_empty[fill_side];
   assign reject = decide && re_ahead;
   assign drop_re = decide && !re_match && !re_ahead;
@@ -216,6 +222,13 @@ module allocator
   assign alloc_accept = start;
   assign alloc_reject = reject;
   assign header_take = start || drop_re;
+
+  // STOP RULE
+  // With run at 0 the RE stream starts a packet only for the flush, or as the partner of an
+  // offered descriptor; the descriptor stream only as the partner of a waiting RE header.
+  // Both fall once the beat is in the skid buffer, whose valid is a flop.
+  assign re_start_one = (state == IDLE) && !re_tvalid && (re_flush || alloc_valid);
+  assign header_waiting = (state == IDLE) && !re_flush && re_tvalid;
 
   // RE STREAM
   assign data_phase = (state == SETUP) || (state == INIT) || (state == LINES);
@@ -276,30 +289,45 @@ module allocator
   // SEQUENCE GENERATORS
 
   gold_sequence u_dmrs_gold (
-    .clk  (clk),
-    .rst  (rst),
-    .load (gold_load[0]),
-    .cinit(desc.dmrs_cinit),
+    .clk   (clk),
+    .rst   (rst),
+    .load  (gold_load[0]),
+    .cinit (desc.dmrs_cinit),
+    .offset(2'd0),
     .step (dmrs_step),
     .word (dmrs_word),
     .ready(dmrs_ready)
   );
 
   gold_sequence u_csirs_gold (
-    .clk  (clk),
-    .rst  (rst),
-    .load (gold_load[1]),
-    .cinit(desc.csirs_cinit),
+    .clk   (clk),
+    .rst   (rst),
+    .load  (gold_load[1]),
+    .cinit (desc.csirs_cinit),
+    .offset(2'd0),
     .step (csirs_step),
     .word (csirs_word),
     .ready(csirs_ready)
   );
 
+  // One PBCH DMRS sequence runs over the SSB's three PBCH symbols: the SSS symbol starts at value
+  // 60, the last PBCH symbol at value 84, two bits a value.
+  always_comb begin
+    if (desc.ssb_kind == SSB_SSS) begin
+      pbch_offset = 2'd1;
+    end else if (desc.ssb_kind == SSB_PBCH && desc.pbch_last) begin
+      pbch_offset = 2'd2;
+    end else begin
+      pbch_offset = 2'd0;
+    end
+  end
+
   gold_sequence u_pbch_gold (
-    .clk  (clk),
-    .rst  (rst),
-    .load (gold_load[2]),
-    .cinit(desc.pbch_dmrs_cinit),
+    .clk   (clk),
+    .rst   (rst),
+    .load  (gold_load[2]),
+    .cinit (desc.pbch_dmrs_cinit),
+    .offset(pbch_offset),
     .step (pbch_step),
     .word (pbch_word),
     .ready(pbch_ready)
@@ -329,7 +357,7 @@ module allocator
     .window (sync_window)
   );
 
-  // The PBCH DMRS has at most 60 QPSK values, so the first 128 bits are kept
+  // The PBCH DMRS of a symbol has at most 60 QPSK values, so the first 128 bits are kept
   // and consumed two bits per DMRS RE.
   assign pbch_step = (state == INIT) && pbch_ready && (pbch_loads != 3'd4);
 
@@ -354,6 +382,7 @@ module allocator
       csirs_columns <= (12'd1 << desc.csirs_k0) | (12'd2 << desc.csirs_k0);
       csirs_first_column <= 12'd1 << desc.csirs_k0;
       ptrs_column <= 12'd1 << desc.ptrs_offset;
+      ptrs_rb_ref <= desc.pdsch_start_rb[1:0] + desc.ptrs_rb_offset;
       for (int i = 0; i < 16; i++) begin
         pbch_dmrs_position[i] <= (2'(i) == 2'(cfg.cell_id[1:0] + cfg.ssb_start[1:0]));
       end
@@ -411,20 +440,21 @@ module allocator
     end
   end
 
-  // CSI-RS values of the two RBs: RB 4 group + phase of the current word
+  // CSI-RS values of the two RBs: RB n takes QPSK values 2 n and 2 n + 1, so a word holds
+  // 8 RBs, and the line's RBs 4 group + phase and the next lie in the word's half group[0].
   always_comb begin
-    logic [7:0] group_bits;
-    group_bits = csirs_word[8 * s0_group +: 8];
+    logic [15:0] group_bits;
+    group_bits = csirs_word[16 * s0_group[0] +: 16];
     case (s0_phase)
-      2'd1:    csirs_line_value = group_bits[5:2];
-      2'd2:    csirs_line_value = group_bits[7:4];
-      default: csirs_line_value = group_bits[3:0];
+      2'd1:    csirs_line_value = group_bits[11:4];
+      2'd2:    csirs_line_value = group_bits[15:8];
+      default: csirs_line_value = group_bits[7:0];
     endcase
   end
 
   assign load_s1 = (state == LINES) && s0_more && (!s1_valid || load_plan);
   assign dmrs_step = load_s1 && s0_line[0];
-  assign csirs_step = load_s1 && (s0_phase == 2'd2) && (s0_group == 2'd3);
+  assign csirs_step = load_s1 && (s0_phase == 2'd2) && s0_group[0];
 
   // RB conditions of the two RBs of the line
   assign rb_carrier = {s0_rb_next < num_rbs, s0_rb < num_rbs};
@@ -433,11 +463,12 @@ module allocator
   assign rb_csirs = {desc.csirs_symbol && s0_rb_next >= desc.csirs_start_rb && {1'b0, s0_rb_next} < csirs_end,
                      desc.csirs_symbol && s0_rb >= desc.csirs_start_rb && {1'b0, s0_rb} < csirs_end};
 
+  // (n - pdsch_start_rb) mod K = ptrs_rb_offset mod K, K = 4 or 2
   always_comb begin
     if (desc.ptrs_every4) begin
-      rb_ptrs = {s0_rb_next[1:0] == desc.pdsch_start_rb[1:0], s0_rb[1:0] == desc.pdsch_start_rb[1:0]};
+      rb_ptrs = {s0_rb_next[1:0] == ptrs_rb_ref, s0_rb[1:0] == ptrs_rb_ref};
     end else begin
-      rb_ptrs = {s0_rb_next[0] == desc.pdsch_start_rb[0], s0_rb[0] == desc.pdsch_start_rb[0]};
+      rb_ptrs = {s0_rb_next[0] == ptrs_rb_ref[0], s0_rb[0] == ptrs_rb_ref[0]};
     end
   end
 
@@ -535,11 +566,13 @@ module allocator
     for (int i = 0; i < 16; i++) begin
       logic       second;
       logic [1:0] dmrs_bits;
+      logic [3:0] csirs_rb_bits;
       logic [1:0] csirs_bits;
 
       second = s1_second_rb[i];
       dmrs_bits = s1_dmrs[2 * (i / 2) +: 2];
-      csirs_bits = second ? s1_csirs_value[3:2] : s1_csirs_value[1:0];
+      csirs_rb_bits = second ? s1_csirs_value[7:4] : s1_csirs_value[3:0];
+      csirs_bits = s1_csirs_first[i] ? csirs_rb_bits[1:0] : csirs_rb_bits[3:2];
       next_src0[i] = SRC_ZERO;
       next_src1[i] = SRC_ZERO;
       next_value0[i] = 2'd0;

@@ -1,10 +1,18 @@
-// Two-entry AXI4-Stream register slice with a registered ready.
+// Two-entry AXI4-Stream register slice with a registered ready and the stream's stop rule.
 module axis_skid #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
   input  logic             rst,
   input  logic             port_rst,
+
+  // STOP RULE
+  // While run is 0 a beat is taken only to finish a begun packet, or, with start_one, to start
+  // one packet. start_one must come from flops and must fall once the beat that it lets in is
+  // in the entries, so that it starts a single packet.
+  input  logic             run,
+  input  logic             start_one,
+  output logic             idle,                 // entries empty, no packet begun, no take
 
   input  logic [WIDTH-1:0] s_tdata,
   input  logic             s_tvalid,
@@ -24,6 +32,8 @@ module axis_skid #(
   logic             take;
   logic             out_free;
   logic             skid_valid_next;
+  logic             in_packet;                  // a beat without tlast taken since the last tlast
+  logic             in_packet_next;
 
   assign s_tready = ready_q;
   assign take = s_tvalid && ready_q;
@@ -76,14 +86,31 @@ module axis_skid #(
     end
   end
 
+  // PACKET TRACKER
+  // Counts at the port, so it covers the beats that still sit in the entries.
+  assign in_packet_next = take ? !s_tlast : in_packet;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet <= 1'b0;
+    end else begin
+      in_packet <= in_packet_next;
+    end
+  end
+
+  assign idle = !m_tvalid && !skid_valid && !in_packet && !take;
+
   // READY
   // Cleared by the early port reset, which leads rst by one cycle on both edges,
-  // so no beat is taken at an edge where the entries are still in reset.
+  // so no beat is taken at an edge where the entries are still in reset. In the
+  // cycle between the two releases rst stands for the flush's start_one, whose
+  // flops a one-cycle reset has not yet cleared, so ready rises at the same edge
+  // as without the stop rule.
   always_ff @(posedge clk) begin
     if (port_rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !skid_valid_next;
+      ready_q <= !skid_valid_next && (rst || run || in_packet_next || (start_one && !take));
     end
   end
 

@@ -38,7 +38,7 @@ module config_regs
 );
 
   localparam logic [15:0] ID_VALUE = 16'h0FD1;
-  localparam logic [15:0] REVISION_VALUE = 16'h0200;    // release 2.0
+  localparam logic [15:0] REVISION_VALUE = 16'h0300;    // release 3.0
 
   localparam logic [1:0] APPLY_IDLE    = 2'd0;
   localparam logic [1:0] APPLY_REQUEST = 2'd1;

@@ -21,7 +21,12 @@ module descriptor_demux
   output logic         weight_valid,
   input  logic         weight_ready,
 
-  output logic         realign
+  output logic         realign,
+
+  // STOP RULE, from flops
+  input  logic         header_waiting,          // an RE header waits at the allocator
+  output logic         start_one,               // the descriptor stream may start one packet
+  output logic         empty                    // no beat of a packet held
 );
 
   typedef enum logic [2:0] {
@@ -57,6 +62,12 @@ module descriptor_demux
   end
 
   assign take = in_tvalid && in_tready;
+
+  // STOP RULE
+  // With run at 0 a packet starts only for the flush, or as the partner of a waiting RE header,
+  // and only while the skid buffer in front holds nothing; its valid is a flop.
+  assign start_one = !in_tvalid && ((state == FLUSH) || (state == BEAT0 && header_waiting));
+  assign empty = (state == FLUSH) || (state == BEAT0);
 
   // DESCRIPTOR BEATS
   // Loaded in every cycle of the beat's state, which is left only on a take,

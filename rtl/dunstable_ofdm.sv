@@ -252,11 +252,25 @@ module dunstable_ofdm
   logic         desc_valid;
   logic         desc_last;
   logic         desc_ready;
+  logic         re_start_one;                   // stop rule: the streams may start one packet
+  logic         desc_start_one;
+  logic         re_skid_idle;
+  logic         desc_skid_idle;
+  logic         alloc_header_waiting;
+  logic         demux_empty;
+  logic         stream_run;
+
+  // The streams run only with applied settings: a symbol taken before the first apply after a
+  // core reset could neither start nor, being held, let core_idle rise for that apply.
+  assign stream_run = core_run && core_applied;
 
   axis_skid #(.WIDTH(64)) u_re_skid (
     .clk     (core_clk_g),
     .rst     (core_rst),
     .port_rst(core_port_rst),
+    .run     (stream_run),
+    .start_one(re_start_one),
+    .idle    (re_skid_idle),
     .s_tdata (re_tdata),
     .s_tvalid(re_tvalid),
     .s_tlast (re_tlast),
@@ -271,6 +285,9 @@ module dunstable_ofdm
     .clk     (core_clk_g),
     .rst     (core_rst),
     .port_rst(core_port_rst),
+    .run     (stream_run),
+    .start_one(desc_start_one),
+    .idle    (desc_skid_idle),
     .s_tdata (desc_tdata),
     .s_tvalid(desc_tvalid),
     .s_tlast (desc_tlast),
@@ -299,6 +316,9 @@ module dunstable_ofdm
     .in_tvalid      (desc_valid),
     .in_tlast       (desc_last),
     .in_tready      (desc_ready),
+    .header_waiting (alloc_header_waiting),
+    .start_one      (desc_start_one),
+    .empty          (demux_empty),
     .alloc_desc     (alloc_desc),
     .alloc_valid    (alloc_valid),
     .alloc_accept   (alloc_accept),
@@ -336,7 +356,6 @@ module dunstable_ofdm
     .clk           (core_clk_g),
     .rst           (core_rst),
     .cfg           (cfg),
-    .run           (core_run),
     .applied       (core_applied),
     .alloc_desc    (alloc_desc),
     .alloc_valid   (alloc_valid),
@@ -357,7 +376,9 @@ module dunstable_ofdm
     .side_ctx      (grid_fill_ctx),
     .realign       (alloc_realign),
     .stream_error  (alloc_stream_error),
-    .busy          (alloc_busy)
+    .busy          (alloc_busy),
+    .re_start_one  (re_start_one),
+    .header_waiting(alloc_header_waiting)
   );
 
   grid u_grid (
@@ -580,9 +601,14 @@ module dunstable_ofdm
   );
 
   // CORE IDLE
-  // Descriptors waiting in the demux do not count, so that a stopped carrier can
-  // be reconfigured while the mapper keeps streaming.
-  assign units_idle = !alloc_busy
+  // Every beat taken counts until its symbol has left, or its packet is dropped: the skid
+  // buffers, from the edge that takes it, a packet begun on either stream, the demux and an
+  // RE header at the allocator, which waits in the RE skid buffer. With run at 0 no stream
+  // starts a packet while these are idle, apart from the flush after a core reset.
+  assign units_idle = re_skid_idle
+                   && desc_skid_idle
+                   && demux_empty
+                   && !alloc_busy
                    && grid_side_empty == 2'b11
                    && buffer_state == '0
                    && fifo_wlevel == 4'd0

@@ -46,7 +46,9 @@ package ofdm_pkg;
     logic [30:0]  pbch_dmrs_cinit;              // beat 1, bits 62:32
     logic         reserved1b;                   // beat 1, bit 31
     logic [30:0]  csirs_cinit;                  // beat 1, bits 30:0
-    logic [31:0]  reserved0;                    // beat 0, bits 127:96
+    logic [28:0]  reserved0;                    // beat 0, bits 127:99
+    logic         pbch_last;                    // bit 98, with ssb_kind 2: the SSB's last PBCH symbol
+    logic [1:0]   ptrs_rb_offset;               // bits 97:96, PTRS RB offset among the PDSCH RBs
     logic [30:0]  dmrs_cinit;                   // bits 95:65
     logic [3:0]   csirs_k0;                     // bits 64:61
     logic [8:0]   csirs_rbs;                    // bits 60:52

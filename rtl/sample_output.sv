@@ -28,7 +28,8 @@ module sample_output (
   logic       discard;
   logic       send;
 
-  assign rate_mask = 6'((7'd1 << rate_log2) - 7'd1);
+  // RATE 0 paces as 1, so that a valid never follows another in the next cycle.
+  assign rate_mask = (rate_log2 == 3'd0) ? 6'd1 : 6'((7'd1 << rate_log2) - 7'd1);
   assign slot_due = started && ((slot_count & rate_mask) == 6'd0);
 
   // Output begins on a symbol start, so entries left from a dropped symbol are discarded.
