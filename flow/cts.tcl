@@ -636,11 +636,15 @@ foreach latch $test_latches {
   }
   puts "cts: $latch_delays delay buffers ahead of $name"
 }
+# The chains are sized on the net from the pin as it stands here. A repair buffer added on it later
+# delays scan_en at both latches and moves the window's far end past 0.3 ns before the rise at the
+# pin, so that net is kept from repair like the chains.
 foreach inst [$block getInsts] {
   if {[string match select_delay_* [$inst getName]]} {
     lappend test_nets [[$inst findITerm Y] getNet]
   }
 }
+lappend test_nets [[$block findBTerm scan_en] getNet]
 unset_input_delay -clock test_clk [get_ports scan_en]
 
 foreach pin $test_select_pins {
