@@ -91,10 +91,11 @@ release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-release
 
 # METAL-ONLY TRIAL
-# REVISION to 0x0201 in metal alone on a copy of the routed database after the hold-fix stage: bit 0
-# moves to its other tie, and bit 1 is driven through a spare inverter from its other tie. The
-# trial's configuration holds the base layers to the start and proves the netlist equal to the
-# patched RTL, so a revision bit that synthesis had folded fails it.
+# REVISION to 0x0201 in metal alone on a copy of release 2.0's routed database after the hold-fix
+# stage: bit 0 moves to its other tie, and bit 1 is driven through a spare inverter from its other
+# tie. The trial's configuration holds the base layers to the start and proves the netlist equal to
+# the patched RTL, so a revision bit that synthesis had folded fails it. Its patch applies to the RTL
+# of release 2.0 (commit 73b750d), at which the trial runs; neither make signoff nor CI runs it.
 .PHONY: metal-trial
 
 $(METAL_BUILD)/route.odb: $(ECO_BUILD)/route.odb flow/metal.tcl $(FLOW_SCRIPTS)

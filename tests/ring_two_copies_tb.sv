@@ -121,8 +121,8 @@ module ring_two_copies_tb;
     frame("read CP_LEN copy1", header(0, 1), CP_LEN, '0, 16'h8000, 16'd200);
     frame("read ID copy0", header(0, 0), ID, '0, 16'h8000, 16'h0FD1);
     frame("read ID copy1", header(0, 1), ID, '0, 16'h8000, 16'h0FD1);
-    frame("read REVISION copy0", header(0, 0), REVISION, '0, 16'h8000, 16'h0200);
-    frame("read REVISION copy1", header(0, 1), REVISION, '0, 16'h8000, 16'h0200);
+    frame("read REVISION copy0", header(0, 0), REVISION, '0, 16'h8000, 16'h0300);
+    frame("read REVISION copy1", header(0, 1), REVISION, '0, 16'h8000, 16'h0300);
 
     // The frame is sent as a write so that a node serving it by mistake also changes CP_LEN.
     frame("write CP_LEN hops 2", header(1, 2), CP_LEN, MARKER, header(1, 0), MARKER);
