@@ -606,3 +606,43 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      -
      - ``release-2.0.rst``
+   * - keepout-1
+     - b18c173
+     - route, with the keep-out sized on the outline (x = 70.038 to 170.154 um, y = 99.90 to 200.34 um) and the RATE and REVISION changes in the working tree; floorplan check passed
+     - +10.9 (route)
+     -
+     - +6.5 (route)
+     - 0
+     - 0
+     - 46,627
+     - ``release-3.0.rst``
+   * - rtl3-1
+     - a7ecaa8
+     - hold-fix stage with the release 3.0 RTL; sign-off slack and electrical passed; every own check passed but the OCC simulation with SS delays (test_clk edge spread 24 ps at the sample OCC, a repair buffer on the scan_en net)
+     - +62.4 (sign-off)
+     - 0
+     - +21.8 (sign-off)
+     -
+     - 0
+     - 46,838
+     - ``release-3.0.rst``
+   * - rtl3-2
+     - b1ab221
+     - hold-fix stage with the scan_en net kept from repair; OCC simulation with SS delays passed; sign-off slack and electrical passed
+     - +61.1 (sign-off)
+     - 0
+     - +21.7 (sign-off)
+     -
+     - 0
+     - 46,821
+     - ``release-3.0.rst``
+   * - release-13
+     - 964407a
+     - release 3.0, clean clone, make release THREADS=6: every own check passed, make signoff's sign-off run SIGNOFF PASS (28 passed) and the --release run SIGNOFF PASS (29 passed); make handoff passed
+     - +61.1 (sign-off)
+     - 0
+     - +21.7 (sign-off)
+     -
+     - 0
+     - 46,821
+     - ``release-3.0.rst``

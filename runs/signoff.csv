@@ -1,18 +1,18 @@
 name,figure,value
 dunstable_ofdm,bench_ifft_cycles,12297
-dunstable_ofdm,cell_area_um2,13043.7
+dunstable_ofdm,cell_area_um2,13290.5
 dunstable_ofdm,core_area_um2,87568.6
 dunstable_ofdm,die_area_um2,90144.1
-dunstable_ofdm,excepted_endpoints,4584
+dunstable_ofdm,excepted_endpoints,4602
 dunstable_ofdm,exceptions,48
-dunstable_ofdm,hold_slack_ns,0.017811
+dunstable_ofdm,hold_slack_ns,0.021686
 dunstable_ofdm,max_delays_ns,12.9234
 dunstable_ofdm,period_ns,0.88889
-dunstable_ofdm,power_mw,113.978
-dunstable_ofdm,setup_slack_ns,0.053306
-dunstable_ofdm,synth_cells,75774
-dunstable_ofdm,timed_endpoints,83788
-dunstable_ofdm,wire_length_um,1.42407e+06
+dunstable_ofdm,power_mw,114.473
+dunstable_ofdm,setup_slack_ns,0.0611
+dunstable_ofdm,synth_cells,75924
+dunstable_ofdm,timed_endpoints,83903
+dunstable_ofdm,wire_length_um,1.47094e+06
 dunstable_ofdm_eco,bench_ifft_cycles,12297
 dunstable_ofdm_eco,cell_area_um2,12591.7
 dunstable_ofdm_eco,core_area_um2,87568.6
