@@ -423,9 +423,9 @@ The changed sections of the specification (clock root nets, the revision registe
    * - S9
      - ``RATE`` 0 is applied as written and lets ``txN_valid`` rise in consecutive cycles, against the requirements' "at most every other cycle".
      - medium
-     - Not fixed in release 2.0, whose function changes only as the freeze section lists. The interface note states the behaviour, and software must not write 0. It stays open in the README.
-     - none
-     - open
+     - ``RATE`` 0 paces as 1 (R = 2), as the interface note's ``FFT`` row states.
+     - bench run with ``RATE`` 0 (no valid in consecutive cycles, output at R = 2)
+     - passed (``release-13``)
    * - S10
      - The chain table counts 12,380 scan flops, which seemed to leave out the 13 registers of the E1 to E3 fixes.
      - low
@@ -437,4 +437,108 @@ The changed sections of the specification (clock root nets, the revision registe
      - low
      - One basis, cells and SRAMs over the core area, and the text names what raises the figure after the floorplan.
      - text; floorplan report
+     - done
+
+Findings on release 2.0
+-----------------------
+
+Release 2.0 held three faults of function and one of floorplan. Release 3.0 is a new base layout that mends all four, because the keep-out's size changes the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - H1
+     - 512 points, four symbols back to back, ``run`` cleared right after the fourth descriptor's ``tlast``: the fourth symbol waits in the skid buffers and the descriptor demux, is neither started nor counted, ``core_idle`` rises, an apply of ``CP_LEN`` 41 is accepted, and the symbol later leaves with a prefix of 41 samples.
+     - high
+     - While ``run`` is 0 a stream starts a packet only as the partner that the allocator waits for, the allocator starts every symbol of which it holds both packets, and ``core_idle`` counts the skid buffers, a begun packet and the demux (interface note, Apply and run).
+     - bench run ``scs15`` (the stop rule's sequence, a held fifth symbol and a late RE partner)
+     - passed (``release-13``)
+   * - H2
+     - The CSI-RS took one QPSK value per RB, the PBCH DMRS restarted at r(0) in every SSB symbol, and PTRS RBs were counted from ``pdsch_start_rb`` with no offset, against TS 38.211 clauses 7.4.1.5.3, 7.4.3.1 and 7.4.1.2.2.
+     - high
+     - Two CSI-RS values per RB with the fd-CDM2 cover, one PBCH DMRS sequence over the SSB with ``pbch_last``, and ``ptrs_rb_offset``, in the interface note, the model and the allocator.
+     - model tests of each rule; bench runs ``workload``, ``scs15``, ``scs30``, ``scs120``, ``mixed`` and ``test_modes`` compare the cases bit-exact
+     - passed (``release-13``)
+   * - H3
+     - ``RATE`` 0 sent ``txN_valid`` in 1,094 pairs of consecutive sample cycles over two symbols (review S9).
+     - medium
+     - ``RATE`` 0 paces as 1.
+     - bench run ``sample_reset`` (case ``rate_zero``)
+     - passed (``release-13``)
+   * - H4
+     - The keep-out was a third of the core's side centred on the core, 98.7 by 98.8 um at x = 71.172 um and y = 100.71 um, short of one ninth of the outline by over a micron on the west edge, and its check took the same core-based target.
+     - medium
+     - The flow and its check size and centre the keep-out on the outline.
+     - ``make check-floorplan`` with the bad input ``floorplan_keepout_bad.def`` (release 2.0's box)
+     - passed (bad input fails, CI's floorplan check passes)
+
+Review of the release 3.0 specification
+---------------------------------------
+
+The changed parts of the interface note (the stop rule, the reference-signal mapping with its descriptor fields, ``RATE`` 0) and the keep-out of the floorplan were reviewed by reading, by a reviewer who had only the requirements and those documents and worked concrete cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - A1
+     - The note did not say which domain judges an apply against ``run`` and ``core_idle``. With ``run`` written 0 while the core still sees 1 and takes a descriptor beat, a check in the ring domain could accept an apply that changes that symbol's settings.
+     - medium
+     - The text says that the core judges the request at its synchronized rising edge with its own ``run`` and its own ``core_idle``, which counts a beat taken in that cycle.
+     - text; bench run with the stop and apply
+     - done
+   * - A2
+     - "Holds the other packet" read as the whole packet deadlocks a correct mapper: a descriptor packet of 132 PRG beats cannot finish before its RE packet is taken, because the weight FIFO holds four beats.
+     - medium
+     - The text defines the wait by the allocation descriptor (beats 0 and 1) or the RE header at the allocator, as the design does.
+     - text; bench run with the stop and apply
+     - done
+   * - A3
+     - Three sentences disagreed with the rule: the summary left out the packet discarded after a core reset and the symbols that a reset loses, "until run is set again" did not release ``core_idle``, and the ring reset row said the block stops at the next symbol boundary.
+     - low
+     - The summary names the exceptions, ``core_idle`` waits until the mapper completes the pair, and the ring reset row says the block stops once the taken symbols are sent.
+     - text
+     - done
+   * - G1
+     - The DMRS, PTRS and CSI-RS sequence indices count from the carrier's first subcarrier, while TS 38.211 counts from common resource block 0. A carrier that does not start at CRB 0 gets the wrong values, and no ``c_init`` can shift them.
+     - medium
+     - None in release 3.0, which adds no feature. A carrier start register would be needed.
+     - none
+     - open
+   * - G2
+     - PDSCH data on the odd subcarriers of a DMRS symbol (one CDM group without data) cannot be expressed, because the odd subcarriers of a DMRS symbol are always 0, and DMRS has no amplitude of its own.
+     - medium
+     - None in release 3.0, which adds no feature.
+     - none
+     - open
+   * - G3
+     - A PTRS symbol takes its values from the DMRS sequence of the slot's first DMRS symbol, which the note did not say, so software could load the PTRS symbol's own ``c_init``.
+     - low
+     - The descriptor table says that ``dmrs_cinit`` of a PTRS symbol is that of the slot's first DMRS symbol.
+     - text
+     - done
+   * - R1
+     - The output section gave R = 2^``RATE`` while the ``FFT`` row gives the clamp of 0 and 7.
+     - low
+     - The output section refers to the ``FFT`` row, which gives the rule once.
+     - text
+     - done
+   * - K1
+     - The floorplan text gave the keep-out as a third of "the side" and still derived a core of about 285 um, so a reader could size the box on the core as release 2.0 did.
+     - low
+     - The text names the outline, the snapped box and the frozen core.
+     - text; the floorplan check's bad input with release 2.0's box
      - done

@@ -28,7 +28,7 @@ These notes are for the owner of the vector signal generator's top level, which 
      - ``dunstable_ofdm_MODE_CORNER.sdc``
      - each mode at SS and FF
 
-Unless stated otherwise, the figures below come from run ``release-5`` of release 1.1, at commit 5dffca0, at SS (0.63 V, 100 C) on the extracted routed layout.
+Unless stated otherwise, the figures below come from run ``release-13`` of release 3.0, at commit 964407a, at SS (0.63 V, 100 C) on the extracted routed layout.
 
 Placement and pins
 ------------------
@@ -64,7 +64,7 @@ Supply pins
 Keep-out and the sensor
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The keep-out for the chip's thermal sensor and process monitor spans x = 71.172 to 169.884 um and y = 100.71 to 199.53 um from the block's origin, one ninth of the outline, centred 40% from the west edge and halfway up beside the IFFT. It holds no cells, no rails and no wires on M1 to M4. The block's M5 and M6 straps, its M7 to M9 mesh and its own signal wires on M5 to M7 cross it.
+The keep-out for the chip's thermal sensor and process monitor spans x = 70.038 to 170.154 um and y = 99.90 to 200.34 um from the block's origin. It holds the square of one ninth of the outline, 100.08 um on a side at x = 70.056 to 170.136 um and y = 100.08 to 200.16 um, centred 40% from the west edge and halfway up beside the IFFT, and is widened to whole sites and rows. It holds no cells, no rails and no wires on M1 to M4. The block's M5 and M6 straps, its M7 to M9 mesh and its own signal wires on M5 to M7 cross it.
 
 The sensor is placed by the top level anywhere inside the keep-out, on the standard-cell rows of the top's own grid. Its wires reach it this way:
 
@@ -90,20 +90,20 @@ Each functional clock enters a port and passes the block's own clock controller 
    * - ``core_clk``
      - core PLL, south
      - core OCC, east of the keep-out at mid-height
-     - 353.8 / 368.3 / 382.9
-     - 255.3
+     - 371.9 / 387.4 / 408.0
+     - 284.3
    * - ``sample_clk``
      - DAC clock synthesizer, east
      - sample OCC, at the east edge
-     - 354.5 / 356.6 / 359.7
-     - 248.3
+     - 396.9 / 398.8 / 401.5
+     - 292.3
    * - ``ring_clk``
      - ring, north
      - ring mux
-     - 180.9 / 184.7 / 189.0
-     - 99.8
+     - 203.3 / 208.4 / 213.3
+     - 123.0
 
-The SRAMs' clock pins sit on the core register tree, at 346.7 to 373.1 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. The sample tree has four delay buffers at its root and the ring branch five, about 24 ps each at SS, which bring their registers to the core tree's arrival in scan shift, so the sample clock's latency from its port is about 100 ps longer than the tree itself needs. In scan shift ``test_clk`` reaches the core registers 401.0 ps after its port on average, the sample registers 411.3 ps and the ring registers 406.3 ps, within 10.2 ps of each other. The figures are from the clock report (``make clock-report``) on the layout of run ``release-12``, which is release 2.0. Skew is 29.2 ps over the core registers and SRAMs, 5.2 ps in the sample domain and 8.1 ps in the ring domain.
+The SRAMs' clock pins sit on the core register tree, at 381.3 to 395.0 ps. The top level balances the mapper's tree against the core clock's latency from the block's port, and the specification's limit of 350 ps of insertion from each OCC is there to match that tree. The sample tree and the ring branch each have six delay buffers at their root, about 24 ps each at SS, which bring their registers to or just past the core tree's arrival in scan shift, so the sample clock's latency from its port is about 150 ps longer than the tree itself needs. In scan shift ``test_clk`` reaches the core registers 422.1 ps after its port on average, the sample registers 453.9 ps and the ring registers 450.9 ps, within 31.8 ps of each other. The figures are from the clock report (``make clock-report``) on the layout of run ``release-13``, which is release 3.0. Skew is 36.1 ps over the core registers and SRAMs, 4.6 ps in the sample domain and 10.0 ps in the ring domain.
 
 Each port reaches its OCC through a chain of root buffers, which takes most of the latency ahead of the gate. The clock report gives the delay from each port to the gate's output and to the mux output at SS and FF.
 
@@ -114,14 +114,14 @@ Each port reaches its OCC through a chain of root buffers, which takes most of t
      - port to gate output, SS / FF (ps)
      - port to mux output, SS / FF (ps)
    * - ``core_clk``
-     - 141.6 / 91.6
-     - 167.4 / 107.4
+     - 137.6 / 89.1
+     - 166.9 / 106.4
    * - ``sample_clk``
-     - 126.6 / 81.0
-     - 146.9 / 93.7
+     - 123.4 / 78.8
+     - 143.5 / 91.4
    * - ``ring_clk``
      - no gate
-     - 114.6 / 73.5
+     - 115.7 / 74.3
 
 Core, sample and ring are asynchronous to each other inside the block, and the top needs no relation between them.
 
@@ -194,12 +194,12 @@ The Liberty views are written one corner a session from the mode's constraints w
 
 The top times shift with the shift views, its own ``test_clk`` and its scan ports held as in the block's shift constraints, and capture with the capture views at the functional periods. For flat timing, the top reads the netlist, the SPEF of the corner and the mode's SDC of the same corner.
 
-Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. ``make sram-port-paths`` traces the SRAMs' combinational cones through every arc and times each port found in them with each mode's constraints. On release 1.1's layout (run ``rebuild-5``, the release commit's layout rebuilt) it found no port in either cone, so no path runs from an input to an SRAM pin or from an SRAM pin to an output in any mode. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
+Every port arc starts or ends at a flip-flop (or at a reset or test control), so no arc of the Liberty views passes through an SRAM. ``make sram-port-paths`` traces the SRAMs' combinational cones through every arc and times each port found in them with each mode's constraints. On release 3.0's layout (run ``release-13``) it found no port among the 1,740 startpoints of the SRAM inputs or the 2,304 endpoints of their outputs, so no path runs from an input to an SRAM pin or from an SRAM pin to an output in any mode. The block's own internal slack on the SRAM read paths rests on the SRAMs' typical-only view with a 10% derate, and is therefore an estimate.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst hold slack of the block is +11.8 ps, between two butterfly registers in every mode at FF. No path from or to a port is among the 15 worst hold paths of any mode's report, the last of which has +20.1 ps in capture. In release 1.0 the worst at a port was +9.0 ps, from ``ring_in_data[3]`` in capture at FF, against a minimum input delay of 0 ps after ``test_clk``'s mean arrival. Flat timing of a top with its blocks commonly reads hold a few picoseconds worse inside a block than the block alone, so the top should check hold flat at FF rather than take the margin for granted.
+The worst hold slack of the block is +21.7 ps at FF in every mode, into the scan input of the IFFT engine's ``key[6]`` register (sign-off, run ``release-13``). The worst paths at the ports were not listed again for release 3.0. Flat timing of a top with its blocks commonly reads hold a few picoseconds worse inside a block than the block alone, so the top should check hold flat at FF rather than take the margin for granted.
 
 Resets
 ------
@@ -228,25 +228,28 @@ Both copies sit on one ring, and each passes every ring word on one ``ring_clk``
 Test
 ----
 
-Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``test_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high:
+Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``test_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high. They hold every flip-flop of the function, 12,399 in all, and the OCCs' pulse counters and synchronizers are the only flip-flops off them. In shift all three trees take ``test_clk``, so a chain may pass from one tree to another. The table gives each chain's trees in shift order, from ``scan_in`` to ``scan_out``:
 
 .. list-table::
    :header-rows: 1
 
    * - chains
-     - domain
+     - trees in shift order
      - flip-flops each
-   * - 0 to 9
+   * - 0 to 2, 4 to 6, 8, 9
      - core
-     - 1,193 or 1,194
+     - 1,033
+   * - 3, 7
+     - core
+     - 1,034
    * - 10
-     - sample
-     - 113
+     - sample (114), then core (919)
+     - 1,033
    * - 11
-     - ring
-     - 316
+     - ring (316), then core (718)
+     - 1,034
 
-Every chain inverts, because the kit's scan flip-flop has only an inverted output. A pattern takes 1,194 shift cycles, the longest chain, which is 11.94 us at 100 MHz; unloading the last pattern overlaps loading the next. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``), and the enabled OCC sends exactly two full-width PLL pulses. The tester sets the resets and the OCC enables in shift and holds them through each capture, and moves ``scan_en`` only within 4.5 ns after a ``test_clk`` rise: a fall in the last 0.3 ns before a rise can cut a pulse short at the OCC output. ``scan_en`` then rises one ``test_clk`` cycle or more after its fall in a core capture, and two cycles or more in a sample capture. At other timing it must stay low for at least 10.9 ns (core) or 18.3 ns (sample). A shorter capture can return the mux to ``test_clk`` during the second pulse, which is then cut short. The block's constraints give ``scan_en`` that budget in shift, and ``make scan-en-timing`` times it through each select latch to its clock mux's select pins at SS and FF. ``scan_out`` is 0 while ``test_mode`` is 0.
+Every chain inverts, because the kit's scan flip-flop has only an inverted output. A pattern takes 1,034 shift cycles, the longest chain, which is 10.34 us at 100 MHz, and unloading the last pattern overlaps loading the next. In capture the tester drops ``scan_en`` and enables one OCC at a time (``occ_core_en`` or ``occ_sample_en``), and the enabled OCC sends exactly two full-width PLL pulses. The ring tree runs on ``test_clk`` in capture too, so the ring flip-flops capture at each ``test_clk`` rise while ``scan_en`` is low. A flip-flop behind an OCC that is not pulsing holds its loaded bit, so in a sample capture the core flip-flops of chains 10 and 11 keep what was shifted in, and in a core capture the sample flip-flops of chain 10 do. The tester sets the resets and the OCC enables in shift and holds them through each capture, and moves ``scan_en`` only within 4.5 ns after a ``test_clk`` rise: a fall in the last 0.3 ns before a rise can cut a pulse short at the OCC output. ``scan_en`` then rises one ``test_clk`` cycle or more after its fall in a core capture, and two cycles or more in a sample capture. At other timing it must stay low for at least 10.9 ns (core) or 18.3 ns (sample). A shorter capture can return the mux to ``test_clk`` during the second pulse, which is then cut short. The block's constraints give ``scan_en`` that budget in shift, and ``make scan-en-timing`` times it through each select latch to its clock mux's select pins at SS and FF. ``scan_out`` is 0 while ``test_mode`` is 0.
 
 Power and IR drop
 -----------------
@@ -257,10 +260,10 @@ Power and IR drop
    * - figure
      - value
    * - power at the sustained workload (60 kHz, 4,096 points), SS
-     - 113.8 mW, of which the SRAMs 86.5 mW
+     - 114.5 mW
    * - static IR drop on ``VDD``
-     - 6.4 mV, 1.02% of 0.63 V, 34% of the 3% budget
+     - 14.6 mV, 2.32% of 0.63 V, 77% of the 3% budget
    * - static IR drop on ``VSS``
-     - 7.4 mV, 1.18%, 39% of the 3% budget
+     - 8.4 mV, 1.33%, 44% of the 3% budget
 
-The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (1.98% on ``VDD``, 1.82% on ``VSS``) to its own grid. The figures are from sign-off's IR and power checks in run ``release-5``, the SRAMs' share an estimate, since they have only a typical view.
+The drop is measured from the block's own M9 supply pins with 4 mW per SRAM at full access. The chip's grid adds its own drop, so the chip-level budget must leave the block at least these shares and may give the rest (0.68% on ``VDD``, 1.67% on ``VSS``) to its own grid. The ``VDD`` figure peaks at two core clock-tree buffers at x = 170.9 um, y = 89.4 um, at the west end of rows that stop at the blocked strip south of the keep-out, where the rail is fed from the east. The figures are from sign-off's IR and power checks in run ``release-13``, the SRAMs' share an estimate, since they have only a typical view.

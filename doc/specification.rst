@@ -411,7 +411,7 @@ The ring domain keeps the staged carrier settings. An apply is a level request t
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-``REVISION`` (ring address 0x03) holds the release number of the layout, 0x0200 for release 2.0. Each of its 16 bits comes from a ``revision_bit`` wrapper in ``config_regs``, which holds a high and a low tie cell side by side (``gen_revision[K].u_revision_bit.u_tie_high`` and ``u_tie_low``). The wrapper's parameter connects its output to one of the two, and the other tie drives nothing. Writes to the address are ignored.
+``REVISION`` (ring address 0x03) holds the release number of the layout, 0x0300 for release 3.0. Each of its 16 bits comes from a ``revision_bit`` wrapper in ``config_regs``, which holds a high and a low tie cell side by side (``gen_revision[K].u_revision_bit.u_tie_high`` and ``u_tie_low``). The wrapper's parameter connects its output to one of the two, and the other tie drives nothing. Writes to the address are ignored.
 
 Flat synthesis could fold a tie's constant into the read logic and leave the tie driving nothing. That netlist still equals the RTL and passes every check, but a later change of the tie in metal would change nothing. The synthesis script therefore holds both ties and the output net of every bit, so the read logic takes the bit as a signal from the cell that drives it.
 
@@ -420,9 +420,9 @@ A metal-only revision changes a bit by moving its output from one tie to the oth
 Floorplan
 ---------
 
-The outline is square and set by 52% utilization, standard cells and macros over the core. With about 8,000 um2 of cells and 33,500 um2 of SRAM (12 x 33.25 x 84 um) the core is about 285 um on a side.
+The outline is square and set by 52% utilization, standard cells and macros over the core. The core is frozen at release 1.1's 295.92 um (section RTL freeze), inside a die of 300.24 um.
 
-- The keep-out for the thermal sensor and process monitor is a square one third of the side, centred 40% from the west and halfway up. It holds no cells and no routing below M5.
+- The keep-out for the thermal sensor and process monitor is a square one third of the outline's side (100.08 um, one ninth of the outline), centred 40% of the outline's width from the west and halfway up, and snapped outward to whole sites and rows from the core's origin: x = 70.038 to 170.154 um and y = 99.90 to 200.34 um. It holds no cells and no routing below M5.
 - The chip reaches the sensor through a window of 4.32 by 4.0 um inside the keep-out's north edge, where M5 to M7 are empty as well, and from there on M7 through a corridor of the same width to the north edge of the block (67 tracks). Both are routing blockages placed after the supply grid, in the first gaps between its M5, M6 and M7 straps nearest the keep-out's centre line, so that no strap is cut. The hand-off abstract is open there.
 - The SRAMs stand upright in a south band (N and FN) and a north band (S and FS), in facing pairs whose pin edges open into a shared channel of about 20 um. The clock and address end of each pin edge faces the middle band.
 - The grid pairs are at the west end, side A in the south band and side B in the north, so that the precoder reads both layers of a side from one channel. Port 0's sample buffers are in the south band and port 1's in the north, east of the grid.
@@ -432,7 +432,7 @@ The outline is square and set by 52% utilization, standard cells and macros over
 Spare cells
 ~~~~~~~~~~~
 
-Groups of spare cells are placed for metal-only fixes. They are created after the first global placement and the scan stitching, so the floorplan's utilization (standard cells and SRAMs over the core area, 51.5% for release 2.0's netlist in release 1.1's core) is measured without them. On the layout of release 2.0 (run ``release-12``) they are 72 groups, 1,152 cells (1.25% of the 92,077 placed cells) and about 160 um2 of the core's 87,569 um2, under 0.2 points, and the farthest function cell lies 24.3 um from a group. The rest of the rise to the routed figure (README) comes from the scan flops, the port buffers, repair and the clock tree. Each group ``spare_N`` contains the cells below, in LVT and in sizes that can drive a few hundred microns of wire (the AOI and OAI cells at x1, the largest that ASAP7 has).
+Groups of spare cells are placed for metal-only fixes. They are created after the first global placement and the scan stitching, so the floorplan's utilization (standard cells and SRAMs over the core area, 51.6% for release 3.0's netlist in release 1.1's core) is measured without them. On the layout of release 3.0 (run ``release-13``) they are 74 groups, 1,184 cells (1.25% of the 94,925 placed cells) and about 165 um2 of the core's 87,569 um2, under 0.2 points, and the farthest function cell lies 20.0 um from a group. The rest of the rise to the routed figure (README) comes from the scan flops, the port buffers, repair and the clock tree. Each group ``spare_N`` contains the cells below, in LVT and in sizes that can drive a few hundred microns of wire (the AOI and OAI cells at x1, the largest that ASAP7 has).
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +478,7 @@ Test
 
 Mux-D scan flip-flops (``SDFH``, which has only QN) replace the plain flip-flops after the floorplan, and twelve chains are stitched by location after the first global placement. Every flip-flop of the function is on a chain. Only the OCCs' own pulse counters and synchronizers, which their clock ports clock directly, stay plain and off the chains. The chains are balanced to within one flop, the longest holds at most 1,040 flops, and no chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, and ``scan_out`` is gated by ``test_mode``.
 
-Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. Chain 10 starts with the sample flops and chain 11 with the ring flops, and each is filled up with the core flops nearest to the centre of its first part. A chain may pass from one clock tree to another in shift, and these two are the only ones that do, each once and into the core tree. Release 2.0 has 12,380 scan flops, the 13 registers of the E1 to E3 fixes among them:
+Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. Chain 10 starts with the sample flops and chain 11 with the ring flops, and each is filled up with the core flops nearest to the centre of its first part. A chain may pass from one clock tree to another in shift, and these two are the only ones that do, each once and into the core tree. Release 3.0 has 12,399 scan flops (run ``release-13``):
 
 .. list-table::
    :header-rows: 1
@@ -488,19 +488,19 @@ Chains 0 to 9 hold core flops only, in slabs of equal count from west to east. C
      - trees in shift order
      - tree changes
    * - 0 to 9
-     - 1,031 or 1,032
+     - 1,033 or 1,034
      - core
      - 0
    * - 10
-     - 1,032
-     - sample (114), core (918)
+     - 1,033
+     - sample (114), core (919)
      - 1
    * - 11
-     - 1,032
-     - ring (316), core (716)
+     - 1,034
+     - ring (316), core (718)
      - 1
 
-No lockup latch is placed, because the shift-mode timing shows that none is needed. In shift all three trees run on ``test_clk``, and the clock-tree script puts the mean arrivals of the sample and ring trees after the core tree's (section Clocks). That holds only on average. In the hold analysis, with on-chip variation, the capturing core flop at both changes is clocked 36 to 39 ps after the launching flop, and the launching flop's clock-to-QN and its wire to SI cover that with margin. The routed layout of the release 2.0 candidate after the hold-fix stage, timed in shift (``constraints/shift.sdc``, propagated clocks, the corner's parasitics), run ``release-9`` (``release-11`` repeated the same layout). Release 2.0 (run ``release-12``) changed only the OCC select buffers after that, and its shift-mode hold passed in sign-off (worst +17.8 ps at FF over all modes), but this table was not measured again on it:
+No lockup latch is placed, because the shift-mode timing shows that none is needed. In shift all three trees run on ``test_clk``, and the clock-tree script puts the mean arrivals of the sample and ring trees after the core tree's (section Clocks). That holds only on average. In the hold analysis, with on-chip variation, the capturing core flop at both changes is clocked 36 to 39 ps after the launching flop, and the launching flop's clock-to-QN and its wire to SI cover that with margin. The table below comes from the routed layout of the release 2.0 candidate after the hold-fix stage, timed in shift (``constraints/shift.sdc``, propagated clocks, the corner's parasitics), run ``release-9``. It was not measured again on release 3.0, whose chains were stitched anew and whose shift-mode hold is timed by sign-off in every mode:
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +642,7 @@ The stage (``flow/metal.tcl``) reads the base layout's routed database after the
 
 A metal-only fix cannot mend its own timing, so the base layout carries the reserve. We hold it to at least release 1.2's sign-off slack (setup +36.1 ps at SS, hold +11.8 ps at FF, in every mode). This is a target taken from the last release, not derived: a spare 30 um away in a straight line can take up to about 85 um of wire out and back and one gate, which at SS costs in the order of 30 to 50 ps on a critical path, so a fix on a path with less slack than that must use a spare nearer to it or wait for a base-layer revision.
 
-The trial change that release 2.0 is checked with sets ``REVISION`` to 0x0201: bit 0 moves to its other tie, and bit 1, which stays 0, is driven through the nearest spare inverter from its other tie. Bit 1 reads 0 only if the inverter's input is on the right tie. A spare whose output were left open would leave the bit's net undriven, which sign-off's routing and structure checks find, while the equivalence check reads such a net as 0 and would not. The equivalence check of the changed netlist with the patched RTL fails if bit 0 had been folded into the read logic, and ``make spare-cells`` fails on the base layout for any bit whose ties both drive nothing, which is what a folded bit leaves.
+The trial change that release 2.0 is checked with (``make metal-trial`` at its commit, 73b750d, since its patch fits that RTL) sets ``REVISION`` to 0x0201: bit 0 moves to its other tie, and bit 1, which stays 0, is driven through the nearest spare inverter from its other tie. Bit 1 reads 0 only if the inverter's input is on the right tie. A spare whose output were left open would leave the bit's net undriven, which sign-off's routing and structure checks find, while the equivalence check reads such a net as 0 and would not. The equivalence check of the changed netlist with the patched RTL fails if bit 0 had been folded into the read logic, and ``make spare-cells`` fails on the base layout for any bit whose ties both drive nothing, which is what a folded bit leaves.
 
 RTL freeze
 ----------
@@ -658,3 +658,13 @@ Release 2.0 is a new base layout, and the RTL freeze moves to its commit, 73b750
 - the two-dimensional register arrays of the butterfly, the phase fold and the port combiners are written as one-dimensional arrays, so that the RTL comparison pairs every register by name (finding F4). The function and the flip-flops are unchanged.
 
 Nothing else in the function changes. The ports, pin shapes, pin order, outline and SRAM places are release 1.2's, and ``make pin-check`` compares them with a table written from release 1.2's floorplan.
+
+Release 3.0 is a new base layout with the same ports, pins, outline and SRAM places, and the RTL freeze moves to its commit, 964407a. Its changes, each with a bench test that fails on release 2.0:
+
+- the stop rule of both streams: while ``run`` is 0, or after a core reset until an apply, a stream takes a beat only to finish a packet or to give the allocator the partner of a packet that it holds, and the allocator starts every symbol of which it holds both packets whatever ``run`` is. ``core_idle`` counts the skid buffers, the descriptor demux and a begun packet, so an apply can no longer change the settings of a symbol already taken;
+- the reference signals of TS 38.211: two CSI-RS values per RB with the fd-CDM2 cover, one PBCH DMRS sequence over the SSB's three PBCH symbols, and the PTRS RB offset, with the descriptor fields ``ptrs_rb_offset`` and ``pbch_last``;
+- ``RATE`` 0 paces as 1, so that a valid never follows another in the next cycle (review S9);
+- ``REVISION`` reads 0x0300;
+- the keep-out is sized and centred on the outline rather than on the core (section Floorplan).
+
+Release 3.0's layout has no metal-only trial of its own. It keeps the same spare groups, revision tie pairs and slack reserve, which ``make spare-cells`` and sign-off check.
