@@ -218,7 +218,7 @@ Each domain has its own reset, synchronized inside the block on assertion and on
    * - ``ring_rst_n``
      - The ring node and the staged registers return to their reset values, and nothing is loaded into the running carrier. Because ``run`` resets to 0, the block stops at the next symbol boundary.
 
-A transfer offered in the first cycle after a reset is released is not taken. After a core reset the mapper sends one beat with ``tlast`` on each stream before the next packet. The interface note gives every case in full.
+A transfer offered in the first cycle after a reset is released is not taken. After a core reset the mapper sends one beat with ``tlast`` on each stream before the next packet. The interface note gives the shortest low time of a reset input and every case in full.
 
 Register ring
 -------------

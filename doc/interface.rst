@@ -447,7 +447,7 @@ An apply is a level request from the ring domain, acknowledged by the core domai
 Resets
 ------
 
-Each reset input is synchronized into its own domain, on assertion and on release, so every port changes only on its own clock. The flip-flops that drive ``re_tready``, ``desc_tready`` and ``txN_valid`` are cleared one cycle before the logic behind them enters reset, and rise one cycle after it leaves reset.
+Each reset input is synchronized into its own domain, on assertion and on release, so every port changes only on its own clock. The flip-flops that drive ``re_tready``, ``desc_tready`` and ``txN_valid`` are cleared one cycle before the logic behind them enters reset, and rise one cycle after it leaves reset. Each reset input must stay low for at least three cycles of its own clock. In test mode the synchronizers are bypassed and this limit does not apply.
 
 .. list-table::
    :header-rows: 1

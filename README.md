@@ -79,7 +79,7 @@ Closed in release 3.0 (`release-13` unless named), each with a test that fails o
 Open:
 
 - TS 38.211 counts the DMRS, PTRS and CSI-RS sequences from common resource block 0, and the block from the carrier's first subcarrier, so a carrier that does not start at CRB 0 gets other values (review G1); PDSCH data on the odd subcarriers of a DMRS symbol cannot be expressed (review G2). Both need a new register or field, which release 3.0 does not add;
-- the stop rule's bench test uses a carrier with no RB, so its symbols are told apart only by number and length; it pairs a descriptor taken before the stop with a later RE packet, not the other way round; and no test gives the core a reset of a single cycle;
+- the stop rule's bench test uses a carrier with no RB, so its symbols are told apart only by number and length; it pairs a descriptor taken before the stop with a later RE packet, not the other way round; and no test holds a reset input low for exactly three cycles, the shortest time that the interface note allows;
 - release 3.0 has no metal-only trial of its own; release 2.0's (`make metal-trial`) runs at commit 73b750d, whose RTL its patch fits;
 - the SRAMs have only a typical timing view, so paths through them, their power and their IR drop are estimates;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it;
