@@ -246,7 +246,7 @@ Proof
 RTL
   The engine takes the block keys pass by pass, port 0 then port 1, in ascending order of the block bits, and looks up each word's bank and address in the generated package a block ahead. A record of each block passes through four registers (fetched, upcoming, current, previous), from which the reads, issues and writes of the table above are decoded a cycle ahead. Operand register R0 takes c1 at -3, c3 at -1, c0 at 1 and c1 at 3, R1 takes c2 at -3 and 1, and R2 takes c3 at 3. Issues take half a word from one register (R0, R1, R0, R0 on side 0 and R0, R0, R1, R2 on side 1). The radix-2 pass keeps the same read offsets in blocks of four words, and stores each word in R0 or R1 with its lanes interleaved, so that each issue also takes half a register. Three hold registers keep the four results of the first three issues of each side, and the fourth comes straight from the butterfly into the write. The precoder reads each pair's word from its stage F, so that the word arrives with the pair's samples, and writes it back three cycles after the read, or four where a stall of exactly one cycle would put the write on the next pair's read. The CP inserter turns each time sample's position into bank, address and lane through the last stage's layout.
 
-  Assertions in the engine follow the data. Each operand register keeps the cycle of its read, each issue carries its oldest read through the three butterfly stages and the holds, and every write must come at most nine cycles after the oldest read it takes a result from. At ``ifft_done`` the largest latency of the transform must equal nine. Other assertions hold one access per bank and cycle, two words of a block in each bank, and each write to an address that its own block read. The precoder asserts that every read is written back to its bank and address three or four cycles later and that no word is read again before its write. Every bench run passes with these assertions, so the latency is nine cycles in each.
+  Assertions in the engine follow the data. Each operand register keeps the cycle of its read, each issue carries its oldest read through the three butterfly stages and the holds, and every write must come at most nine cycles after the oldest read it takes a result from. At ``ifft_done`` the largest latency of the transform must equal nine. Other assertions hold one access per bank and cycle, two words of a block in each bank, and each write to an address that its own block read. The precoder asserts that every read is written back to its bank and address three or four cycles later and that no word is read again before its write. A reset drops the reads whose write-backs are still due, so each of these checks looks back only to cycles after the last reset. Every bench run passes with these assertions, so the latency is nine cycles in each.
 
 Symbol timing
 -------------

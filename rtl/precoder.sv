@@ -804,13 +804,25 @@ module precoder
   end
 
   // ASSERTIONS
-  logic buffer_read;
+  // The registers and nets below feed the assertions only.
+  logic       buffer_read;
+  logic [2:0] checked_cycles;
 
   assign buffer_read = buf_en && !buf_we;
 
+  // A check that reads k cycles back waits until k cycles have passed since rst, because a reset
+  // clears the read pipeline and a sample taken before it has no write to follow.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked_cycles <= '0;
+    end else if (checked_cycles != 3'd4) begin
+      checked_cycles <= checked_cycles + 3'd1;
+    end
+  end
+
   // The two bins of a pair leave the combiners back to back
   a_pair_together: assert property (@(posedge clk) disable iff (rst)
-    (h_valid && h_odd) |-> $past(h_valid && !h_odd));
+    (checked_cycles >= 3'd1 && h_valid && h_odd) |-> $past(h_valid && !h_odd));
 
   // A deferred write never meets a second access
   a_one_access: assert property (@(posedge clk) disable iff (rst)
@@ -818,16 +830,17 @@ module precoder
 
   // Every read is written back to its word three cycles later, or four behind a read
   a_write_back: assert property (@(posedge clk) disable iff (rst)
-    ($past(buffer_read, 3) && !buffer_read) |->
+    (checked_cycles >= 3'd3 && $past(buffer_read, 3) && !buffer_read) |->
       (buf_en && buf_we && {buf_bank, buf_address} == $past({buf_bank, buf_address}, 3)));
   a_write_back_late: assert property (@(posedge clk) disable iff (rst)
-    ($past(buffer_read, 4) && $past(buffer_read, 1)) |->
+    (checked_cycles >= 3'd4 && $past(buffer_read, 4) && $past(buffer_read, 1)) |->
       (buf_en && buf_we && {buf_bank, buf_address} == $past({buf_bank, buf_address}, 4)));
 
   // No word is read again before its write has landed
   for (genvar k = 1; k <= 4; k++) begin : gen_pending
     a_no_pending_read: assert property (@(posedge clk) disable iff (rst)
-      buffer_read |-> !($past(buffer_read, k) && $past({buf_side, buf_bank, buf_address}, k) == {buf_side, buf_bank, buf_address}));
+      (checked_cycles >= 3'(k) && buffer_read) |->
+        !($past(buffer_read, k) && $past({buf_side, buf_bank, buf_address}, k) == {buf_side, buf_bank, buf_address}));
   end
 
 endmodule
