@@ -50,6 +50,15 @@ module dunstable_ofdm_tb;
 
   localparam int IFFT_CYCLES_LIMIT = 12400;
 
+  // THREE-CYCLE CORE RESETS
+  // Beat of the filling symbol's descriptor packet, then core edges from its take to the fall
+  localparam int SHORT_START_BEAT = 12;
+  localparam int SHORT_START_DELAY = 41;
+  localparam int SHORT_MIDDLE_BEAT = 93;
+  localparam int SHORT_MIDDLE_DELAY = 41;
+  localparam int SHORT_END_BEAT = 134;
+  localparam int SHORT_END_DELAY = 1001;
+
   // SURPLUS WEIGHT BEATS, CORE CYCLES
   localparam int SURPLUS_HOLD = 400;            // last PRG beat held
   localparam int SURPLUS_DELAY = 149;           // surplus beat after the last PRG beat, first packet
@@ -985,8 +994,9 @@ module dunstable_ofdm_tb;
     re_reload = 1'b1;
   endtask
 
-  // Core reset alone, restarted at symbol restart_symbol with a tlast beat on each stream.
-  task automatic core_reset_pulse(real offset, int restart_symbol);
+  // Core reset alone, low for low_cycles core edges, restarted at symbol restart_symbol with a tlast beat
+  // on each stream.
+  task automatic core_reset_pulse(real offset, int restart_symbol, int low_cycles);
     @(posedge core_clk);
     #(offset * 1ns);
     core_rst_n = 1'b0;
@@ -995,11 +1005,16 @@ module dunstable_ofdm_tb;
     monitor_mode = IGNORE;
     repeat (3) @(posedge core_clk);
     tready_low_required = 1'b1;
-    repeat (60) @(posedge core_clk);
+    repeat (low_cycles - 3) @(posedge core_clk);
     #(offset * 1ns);
     core_rst_n = 1'b1;
     desc_next = desc_start[restart_symbol];
     re_next = re_start[restart_symbol];
+
+    // After a three-cycle reset the sources can still hold a tready seen high before the third edge. The
+    // beat taken at that edge went with the reset and must not count.
+    desc_ready_seen = 1'b0;
+    re_ready_seen = 1'b0;
     desc_flush = 1'b1;
     re_flush = 1'b1;
     desc_reload = 1'b1;
@@ -1093,9 +1108,18 @@ module dunstable_ofdm_tb;
     play_case(large_case, 1);
   endtask
 
+  // A three-cycle reset is counted from the take of a weight beat, which the precoder takes a fixed number
+  // of cycles ahead of its PRG. The counts fit the release 3.0 pipeline, in which the cycle that ends at
+  // the fourth edge after the fall holds a sample buffer read, whose write-back the reset then cancels. A
+  // pipeline change can move that read by a cycle.
   task automatic test_core_reset();
     real offsets [3];
     int restart;
+    int fill_symbol;
+    int anchor;
+    int short_beats [3];
+    int short_delays [3];
+    int short_restarts [3];
     offsets[0] = 0.09;
     offsets[1] = core_period * 0.5 + 0.02;
     offsets[2] = core_period - 0.03;
@@ -1105,7 +1129,24 @@ module dunstable_ofdm_tb;
       wait_output(out_start[restart] + (out_start[restart + 1] - out_start[restart]) * (pulse + 1) / 4);
       $display("%t core reset %0d at symbol %0d", $realtime, pulse, symbol_of(out_position));
       restart = (restart + 1) % symbol_count;
-      core_reset_pulse(offsets[pulse], restart);
+      core_reset_pulse(offsets[pulse], restart, 63);
+    end
+
+    // three-cycle resets in fills
+    short_beats = '{SHORT_START_BEAT, SHORT_MIDDLE_BEAT, SHORT_END_BEAT};
+    short_delays = '{SHORT_START_DELAY, SHORT_MIDDLE_DELAY, SHORT_END_DELAY};
+    short_restarts = '{2, 1, 4};
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      fill_symbol = restart + 2;
+      anchor = desc_start[fill_symbol] + short_beats[pulse];
+      do
+        @(posedge core_clk);
+      while (desc_next <= anchor);
+      repeat (short_delays[pulse] - 2) @(posedge core_clk);
+      $display("%t three-cycle core reset %0d in the fill of symbol %0d, %0d cycles after descriptor beat %0d",
+               $realtime, pulse, fill_symbol, short_delays[pulse], short_beats[pulse]);
+      restart = short_restarts[pulse];
+      core_reset_pulse(offsets[pulse], restart, 3);
     end
     finish_case(0);
     if (resumed_symbol != -1)
