@@ -667,4 +667,6 @@ Release 3.0 is a new base layout with the same ports, pins, outline and SRAM pla
 - ``REVISION`` reads 0x0300;
 - the keep-out is sized and centred on the outline rather than on the core (section Floorplan).
 
+After the freeze, commit 284d0f5 changes only the precoder's assertions, which synthesis leaves out, so release 3.0's netlist and layout stand as they are.
+
 Release 3.0's layout has no metal-only trial of its own. It keeps the same spare groups, revision tie pairs and slack reserve, which ``make spare-cells`` and sign-off check.

@@ -646,3 +646,13 @@ One row per run that decided something. Setup and hold figures are for the core 
      - 0
      - 46,821
      - ``release-3.0.rst``
+   * - release-14
+     - 9c1ae2f
+     - release 3.0's layout after the assertion mend (netlist, DEF and SPEF identical to 964407a's); clean clones, make signoff's own checks passed and its sign-off run was stopped unfinished; signoff run --release SIGNOFF PASS (29 passed); make handoff passed
+     - +61.1 (sign-off)
+     - 0
+     - +21.7 (sign-off)
+     -
+     - 0
+     - 46,821
+     - ``reset-checks.rst``

@@ -6,11 +6,13 @@ Dunstable-OFDM is the NR downlink resource-grid mapper and OFDM modulator of a v
 
 The routed block of release 3.0 (run `release-13`): the grid SRAMs at the west end of the south and north bands, the sample buffers east of them, the keep-out for the thermal sensor left of centre and the M7 corridor by which the chip reaches the sensor.
 
-**Release 3.0 is commit 964407a** (run `release-13`), a new base layout that mends four faults of release 2.0: a symbol held at a run stop and later sent with the settings of a later apply, CSI-RS, PBCH DMRS and PTRS mapped otherwise than TS 38.211 maps them, `RATE` 0 sending valids in consecutive cycles, and a sensor keep-out sized on the core instead of the outline. `REVISION` reads 0x0300. Ports, pins, pin order, outline and SRAM places are release 1.2's, as in release 2.0. From a clean clone with an empty build folder, `make release THREADS=6` and then `make handoff` ran at that commit:
+**Release 3.0 is commit 964407a**, a new base layout that mends four faults of release 2.0: a symbol held at a run stop and later sent with the settings of a later apply, CSI-RS, PBCH DMRS and PTRS mapped otherwise than TS 38.211 maps them, `RATE` 0 sending valids in consecutive cycles, and a sensor keep-out sized on the core instead of the outline. `REVISION` reads 0x0300. Ports, pins, pin order, outline and SRAM places are release 1.2's, as in release 2.0. Commit 284d0f5 then changed only the precoder's assertions, one of which failed after a core reset of three cycles, and 9c1ae2f added such resets to the bench. Synthesis leaves assertions out, so the netlist, DEF and SPEF are byte for byte 964407a's and the GDS differs only in its time stamps (`runs/reset-checks.rst`). The release's figures now come from run `release-14` at commit 9c1ae2f, made from clean clones with empty build folders:
 
-- `make signoff`: every own check passed, then **SIGNOFF PASS dunstable_ofdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record**, the faults E1 to E3 among them;
-- `signoff run --release`: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels**;
+- `make signoff THREADS=6`: the layout, then every own check passed. Its sign-off run was stopped unfinished at the end of the session, with no check failed;
+- `signoff run --release`, in a second clone at the same commit after `make handoff` there: **SIGNOFF PASS dunstable_ofdm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels**, the faults E1 to E3 among them, its figures within 2% of release-13's record;
 - `make handoff`: the LEF open over the keep-out and the sensor access, its pins and the SRAM places equal to release 1.2's, and the six hand-off SDCs passed their read check.
+
+Run `release-13` at 964407a gave SIGNOFF PASS in both runs on the same layout.
 
 `lock` has nothing to compare in a clone outside the project's folder. There, at the same commit, `signoff run --only lock` passed.
 
@@ -26,7 +28,7 @@ Setup is +61.1 ps at SS and hold +21.7 ps at FF, against release 2.0's +53.3 ps 
 
 ## Targets and results
 
-Each figure is from run `release-13` (commit 964407a, release 3.0) unless the row names another; `runs/runs.rst` maps runs to commits. Sign-off times the extracted routed layout with 5% OCV. The SRAMs have only a typical timing view, so paths through them, and their power and IR drop, are estimates. Release 2.0's figure (run `release-12`) stands beside each where it changed.
+Each figure is from run `release-13` (commit 964407a, release 3.0) unless the row names another. Run `release-14` (commit 9c1ae2f) on the identical layout gave the same setup, hold, power, cell and area figures, and the bench rows hold for its twelve runs; `runs/runs.rst` maps runs to commits. Sign-off times the extracted routed layout with 5% OCV. The SRAMs have only a typical timing view, so paths through them, and their power and IR drop, are estimates. Release 2.0's figure (run `release-12`) stands beside each where it changed.
 
 | target | specification | measured | release 2.0 | source |
 |---|---|---|---|---|
@@ -65,7 +67,7 @@ Each figure is from run `release-13` (commit 964407a, release 3.0) unless the ro
 
 ## Closed and open
 
-The RTL freeze is at release 3.0's commit, 964407a (the specification's section on the freeze lists each change with its reason). The limits hold the outline to a die of at most 302.40 um square, and release 3.0 keeps release 1.1's 300.24 um.
+The RTL freeze is at release 3.0's commit, 964407a (the specification's section on the freeze lists each change with its reason). After it, commit 284d0f5 changed only assertions, which synthesis leaves out. The limits hold the outline to a die of at most 302.40 um square, and release 3.0 keeps release 1.1's 300.24 um.
 
 Closed in release 3.0 (`release-13` unless named), each with a test that fails on release 2.0:
 
@@ -76,10 +78,15 @@ Closed in release 3.0 (`release-13` unless named), each with a test that fails o
 - the `scan_en` net from its pin to the select-latch delay chains kept from repair, so that the OCC simulation with SS delays holds the 0.3 ns setup window (`runs/release-3.0.rst`);
 - the review of the changed specification (A1 to A3, G3, R1, K1), in the review table.
 
+Closed after release 3.0, with no change to its netlist or layout:
+
+- the precoder's assertions read back across a reset, so a core reset of three cycles, the shortest that the interface note allows, stopped the simulation when it met a sample-buffer read. They now look back only to cycles after the last reset (commit 284d0f5), and bench run `core_reset` holds the core reset low for exactly three cycles at three places in the fill, which fails on 964407a's RTL (commit 9c1ae2f, `runs/reset-checks.rst`).
+
 Open:
 
 - TS 38.211 counts the DMRS, PTRS and CSI-RS sequences from common resource block 0, and the block from the carrier's first subcarrier, so a carrier that does not start at CRB 0 gets other values (review G1); PDSCH data on the odd subcarriers of a DMRS symbol cannot be expressed (review G2). Both need a new register or field, which release 3.0 does not add;
-- the stop rule's bench test uses a carrier with no RB, so its symbols are told apart only by number and length; it pairs a descriptor taken before the stop with a later RE packet, not the other way round; and no test holds a reset input low for exactly three cycles, the shortest time that the interface note allows;
+- the stop rule's bench test uses a carrier with no RB, so its symbols are told apart only by number and length; it pairs a descriptor taken before the stop with a later RE packet, not the other way round; and no test holds the sample or ring reset input low for exactly three cycles, the shortest time that the interface note allows;
+- the bench's three-cycle core resets are placed by counting core cycles from a descriptor beat, since the bench sees only the ports. An RTL change that moves the precoder's fill by one cycle can put them on writes instead of the reads that they are meant to meet, and the run would then pass without meeting the hazard. The counts fit only the `short` case;
 - release 3.0 has no metal-only trial of its own; release 2.0's (`make metal-trial`) runs at commit 73b750d, whose RTL its patch fits;
 - the SRAMs have only a typical timing view, so paths through them, their power and their IR drop are estimates;
 - OpenSTA with the kit's Liberty as shipped leaves every register behind an OCC unclocked; the integration notes say how to read it;
